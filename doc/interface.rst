@@ -1,0 +1,420 @@
+Balchik-PAU interface
+=====================
+
+This is what software and the neighbouring blocks see of Balchik-PAU: the
+ports of ``pau_top``, their handshakes, the registers, and the ports of the
+hardened tile ``pau_tile``. It is meant to be complete enough to write a
+testbench from. The operation behind it is described in the plan
+(``doc/plan.rst``).
+
+All times are in cycles of ``clk_core`` unless a port says otherwise.
+A transfer on a valid/ready port happens on a rising clock edge where both
+valid and ready are high. Valid, once raised, stays high with its data stable
+until the transfer, except where a reset intervenes.
+
+Data formats
+------------
+
+Position record (64 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========  =====  ==========================================
+bits      name   meaning
+========  =====  ==========================================
+19:0      x      coordinate, unsigned, periodic frame of 2^20
+39:20     y      coordinate
+59:40     z      coordinate
+63:60     type   atom type
+========  =====  ==========================================
+
+A position flit (128 bits) carries record ``2j`` in bits 63:0 and record
+``2j+1`` in bits 127:64, where ``j`` counts the flits accepted in the step
+from 0.
+
+Pair record (46 bits)
+~~~~~~~~~~~~~~~~~~~~~
+
+========  ==============  ====================================================
+bits      name            meaning
+========  ==============  ====================================================
+21:0      dist_sq         reduced squared distance (see `Match rules`_)
+25:22     home_type       type of the home atom
+29:26     stream_type     type of the streamed atom
+36:30     home_entry      entry of the home atom in its tile (``h div 4``)
+45:37     stream_index    streamed index ``s`` (0 to 511)
+========  ==============  ====================================================
+
+The home atom's index is ``h = 4 * home_entry + N`` on pair port ``N``.
+
+Force return (112 bits)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+========  ==============  ==============================================
+bits      name            meaning
+========  ==============  ==============================================
+31:0      fx              force on the home atom, two's complement
+63:32     fy
+95:64     fz
+102:96    home_entry      as in the pair record
+111:103   stream_index    as in the pair record
+========  ==============  ==============================================
+
+Drain flit (128 bits)
+~~~~~~~~~~~~~~~~~~~~~
+
+==========  ========  ====================================================
+bits        name      meaning
+==========  ========  ====================================================
+31:0        fx        summed x component, modulo 2^32
+63:32       fy
+95:64       fz
+105:96      atom      flit number ``n``: home atom ``n`` for ``n < 512``,
+                      streamed atom ``n - 512`` otherwise
+111:106     zero
+127:112     count     number of returns summed into the entry, modulo 2^16
+==========  ========  ====================================================
+
+Top-level ports
+---------------
+
+==================  ====  =====  =========  ===================================
+port                dir   width  clock      purpose
+==================  ====  =====  =========  ===================================
+clk_core            in    1                 core clock, 1.1 GHz
+clk_reg             in    1                 register port clock, 250 MHz
+rst_core_n          in    1      async      core reset, active low
+rst_reg_n           in    1      async      register port reset, active low
+pos_valid           in    1      clk_core   position flit offered
+pos_ready           out   1      clk_core   position flit accepted
+pos_data            in    128    clk_core   position flit
+drain_valid         out   1      clk_core   drain flit offered
+drain_ready         in    1      clk_core   drain flit accepted
+drain_data          out   128    clk_core   drain flit
+pairN_valid         out   1      clk_core   pair offered on interface N (0-3)
+pairN_ready         in    1      clk_core   pair accepted
+pairN_data          out   46     clk_core   pair record
+forceN_valid        in    1      clk_core   force return offered on interface N
+forceN_ready        out   1      clk_core   force return accepted
+forceN_data         in    112    clk_core   force return
+reg_req             in    1      clk_reg    register request (four-phase)
+reg_ack             out   1      clk_reg    register acknowledge
+reg_write           in    1      clk_reg    1 for a write, 0 for a read
+reg_addr            in    16     clk_reg    byte address
+reg_wdata           in    32     clk_reg    write data
+reg_rdata           out   32     clk_reg    read data, valid while reg_ack is high
+scan_en             in    1      static     scan shift enable
+test_mode           in    1      static     test mode
+scan_in             in    5      scan       chain inputs (0-3 clk_core, 4 clk_reg)
+scan_out            out   5      scan       chain outputs
+==================  ====  =====  =========  ===================================
+
+Every output comes from a flip-flop. Every input goes to a flip-flop, except
+``pairN_ready``, which directly pops the output buffer of pair port N.
+
+In the functional mode ``scan_en`` and ``test_mode`` are 0. In the shift mode
+both are 1 and both clocks run at 100 MHz. ``test_mode`` takes each reset
+straight from its pin, so reset is controllable in test.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses. An address that is not listed,
+or that is not a multiple of 4, reads 0 and ignores writes. Bits not listed
+read 0 and ignore writes. Every register returns to its reset value on a core
+reset. The register port's own reset does not change them.
+
+=======  ============  ====  ===========  ==============================================
+address  name          type  reset        fields
+=======  ============  ====  ===========  ==============================================
+0x0000   ID            RO    0x50415501   identification
+0x0004   CONTROL       WO    0            bit 0 START, bit 1 ARM (both read 0)
+0x0008   STATUS        RO    0            bits 1:0 phase (0 IDLE, 1 LOAD, 2 MATCH,
+                                          3 DRAIN), bit 2 armed
+0x0010   N_STREAM      RW    0            bits 9:0
+0x0014   N_HOME        RW    0            bits 9:0
+0x0018   CUTOFF_SQ     RW    0            bits 21:0
+0x0020   LO_X          RW    0            bits 19:0, lower bound of the home box
+0x0024   LO_Y          RW    0            bits 19:0
+0x0028   LO_Z          RW    0            bits 19:0
+0x0030   HI_X          RW    0x100000     bits 20:0, upper bound (exclusive)
+0x0034   HI_Y          RW    0x100000     bits 20:0
+0x0038   HI_Z          RW    0x100000     bits 20:0
+0x0040   PASS_CYCLES   RO    0            length of the last completed pass
+0x0044   STRAY         RW1C  0            bits 3:0 sticky flag per interface,
+                                          bits 31:16 count of dropped returns
+=======  ============  ====  ===========  ==============================================
+
+Settings and step start
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``N_STREAM``, ``N_HOME``, ``CUTOFF_SQ`` and the bounds are step settings. The
+block copies all of them when a step starts and uses only the copies until the
+step's drain has ended. A write to a setting during a step therefore applies
+to the next step. A write in the same cycle as the step start also applies to
+the next step.
+
+A step starts in the IDLE phase, while the block is armed, at whichever comes
+first:
+
+* the first accepted position flit (``pos_ready`` is high in IDLE only when
+  ``N_STREAM`` is not 0), or
+* a write of 1 to CONTROL.START.
+
+The copied ``N_STREAM`` is limited to 512 and the copied ``N_HOME`` to the
+copied ``N_STREAM``. START in any other phase, or while the block is not
+armed, is ignored.
+
+Arming after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset the block is not armed. It accepts no position flit, ignores
+START and drops every force return (see `Force returns`_). Software writes
+CONTROL.ARM once the force pipelines hold no return for a pair sent before the
+reset, for example after resetting them too. From then on the block is armed
+until the next core reset. Writing ARM while armed has no effect.
+
+This keeps a return for a pair that was sent before the reset from being taken
+as the return of a new pair with the same interface, since nothing in a return
+tells the two apart.
+
+Pass counter
+~~~~~~~~~~~~
+
+PASS_CYCLES holds the length of the last completed pass: the cycles from the
+first cycle in which any tile sweeps to the last cycle in which any tile sweeps,
+both included, with stalls and waits between sweeps counted. With 512
+streamed and 512 home atoms, ``LANES`` = 4 and no stall it reads 16,384. A
+pass with no sweep cycle (``N_STREAM`` or ``N_HOME`` 0) reads 0. It is written
+when the pass ends and keeps its value through the drain and the next step's
+LOAD.
+
+Stray returns
+~~~~~~~~~~~~~
+
+STRAY bit N is set when a return on interface N is dropped. Bits 31:16 count
+dropped returns on all interfaces and stop at 0xFFFF. A write clears the flags
+whose bits are written 1, and any write clears the count.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``clk_reg``:
+
+1. The host sets ``reg_write``, ``reg_addr`` and (for a write) ``reg_wdata``
+   and raises ``reg_req``. These stay stable until ``reg_ack`` is high.
+2. The block performs the access in the core domain and raises ``reg_ack``.
+   For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The host lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The next request may be raised on the cycle
+   after ``reg_ack`` is seen low.
+
+A read returns the register's value at one cycle of ``clk_core`` between the
+request and the acknowledge. A write takes effect in one such cycle. The
+acknowledge follows the request after about ten cycles of ``clk_reg`` (two
+synchronizers and the core's access), and no bound on it is promised while the
+core is in reset.
+
+Position input
+--------------
+
+``pos_ready`` is high when the block is armed and running, and either the phase
+is IDLE with ``N_STREAM`` (the register) not 0, or the phase is LOAD with
+records still to come. LOAD accepts ``ceil(N_STREAM / 2)`` flits, one a cycle
+at most, and ends with the last. When ``N_STREAM`` is odd, the last flit's
+record in bits 127:64 is ignored. Record ``k`` becomes streamed atom ``k``, and
+for ``k < N_HOME`` also home atom ``k``.
+
+A step started by START with ``N_STREAM`` = 0 has an empty LOAD and an empty
+pass, and goes straight to the drain.
+
+Pair ports
+----------
+
+Pair port N carries the pairs that tile N keeps, in the order the tile emits
+them. The order between pairs is free. Each kept pair leaves exactly once.
+``pairN_valid`` and ``pairN_data`` come from an eight-entry buffer in the top,
+which ``pairN_ready`` pops without a register, so a pair is transferred exactly
+once whatever the pattern of ready.
+
+Force returns
+-------------
+
+Every pair gets exactly one force return on the force port of the same number.
+Returns may come in any order and at any time after their pair left.
+``forceN_ready`` is registered and can fall while the return's bank queue in
+the import accumulator is full. An accepted return on interface N, while the
+block is armed and interface N has pairs outstanding (sent and not yet
+returned), is added into tile N's accumulator at its home entry and, negated,
+into the import-force accumulator at its streamed index. It counts one return
+for each entry. Otherwise it is dropped, sets STRAY bit N and counts in STRAY.
+A dropped return changes no accumulator.
+
+Returns to one entry may come on consecutive cycles, from one interface or
+several. Each is added exactly once, whatever the distance between them.
+
+Drain
+-----
+
+The drain starts when all of these hold: the pass has ended, no pair is held
+in a tile (lanes, lane queues, pair queue, output register) or in the top's
+pair buffers and pipelines, no interface has a pair outstanding, the import
+queues and both accumulators' pipelines are empty, and no force return or pair
+has been transferred for the last 32 cycles. The last condition covers the
+returns still on their way from a force pin to tile 0's accumulator.
+
+The drain emits 1,024 flits in order: home atoms 0 to 511, then streamed atoms
+0 to 511. Entries that no return reached read zero with a count of 0. Each
+entry is cleared as it is read, so the next step starts from zero. The phase
+returns to IDLE in the cycle after the last flit is accepted. ``drain_ready``
+may be low for any time. No position flit is accepted during MATCH or DRAIN.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous inputs. Each is synchronized
+in its own domain, for assertion as well as release, so every ready, valid and
+acknowledge output changes only on its own clock.
+
+============  ====================  ====================================
+reset         minimum length        what it clears
+============  ====================  ====================================
+rst_core_n    8 cycles of clk_core  the whole core: phase, settings,
+                                    accumulators, queues, counts, arming
+rst_reg_n     8 cycles of clk_reg   the register port's handshake
+============  ====================  ====================================
+
+Core reset
+~~~~~~~~~~
+
+Two cycles after ``rst_core_n`` is seen low, ``pos_ready``, ``forceN_ready``,
+``pairN_valid`` and ``drain_valid`` fall. The core logic and the tiles are
+reset after that, so no transfer is accepted while any logic behind a port is
+in reset. After ``rst_core_n`` rises, these outputs stay low until every tile's
+reset stage has released. Then ``forceN_ready`` rises and the block is running
+but not armed.
+
+Pairs that were sent before the reset are no longer outstanding. Their returns
+are dropped as stray until software arms the block. Every accumulator entry
+reads zero after the reset. A register request in progress completes after the
+core is running again. A write can then be performed twice, with the same
+data.
+
+Register port reset
+~~~~~~~~~~~~~~~~~~~
+
+A reset of ``clk_reg``'s domain alone abandons a request in progress. The core
+may still perform it once. ``reg_ack`` is low during the reset and stays low
+after it until the core has seen the request fall. The core goes on with its
+step unchanged.
+
+Both resets may be asserted together or in either order, at any time.
+
+Match rules
+-----------
+
+For a streamed atom ``s`` and a home atom ``h`` in tile ``t`` (``h = 4e + t``):
+
+1. For each axis the difference ``d = (xs - xh) mod 2^20`` is taken as a signed
+   20-bit value. Its magnitude is shifted right by 6 bits and limited to 1023.
+   ``dist_sq`` is the sum of the three squares (22 bits).
+2. The doubled midpoint on each axis is ``m2 = (2 * xh + d) mod 2^21``, with
+   ``d`` sign-extended. The pair is owned when ``2 * LO <= m2 < 2 * HI`` on
+   every axis.
+3. Where both atoms are home atoms (``s < N_HOME``), the pair is tested from
+   both sides and kept only where ``(s > h) XOR (s + h odd)``. A self pair
+   (``s = h``) is dropped.
+4. A pair is kept when ``dist_sq <= CUTOFF_SQ``, it is owned, and rule 3 keeps
+   it.
+
+Software keeps ``CUTOFF_SQ`` below 1023^2 = 1,046,529. At that value and above,
+an axis that saturates still passes, so the cutoff no longer means a distance,
+and a difference of exactly 2^19 (half the frame) could be owned from one side
+only.
+
+Tile ports
+----------
+
+``pau_tile`` is hardened once and placed four times. Every port is registered
+at the tile's edge, except ``scan_en``, ``test_mode`` and ``tile_id``, which
+are static in each mode.
+
+==============  ====  =====  ====================================================
+port            dir   width  purpose
+==============  ====  =====  ====================================================
+clk_core        in    1      core clock
+rst_core_n      in    1      synchronous reset from the top's reset pipeline
+tile_id         in    2      tile number, tied at the top
+bcast_valid     in    1      broadcast beat
+bcast_op        in    2      CONFIG 0, HOME 1, SHADOW 2, DRAIN 3
+bcast_addr      in    11     operation's address and flags
+bcast_data      in    128    operation's data
+lane_free       out   1      one-cycle pulse: the shadow registers are free
+sweep_busy      out   1      the tile swept or stalled in the cycle before
+tile_idle       out   1      nothing is held or pending in the tile
+acc_valid       out   1      drain return beat
+acc_data        out   32     drain return data
+pair_valid      out   1      a pair leaves
+pair_data       out   46     pair record
+pair_credit     in    1      one-cycle pulse: one buffer entry freed in the top
+force_valid     in    1      force return
+force_data      in    112    force return record
+scan_en         in    1      scan shift enable
+test_mode       in    1      test mode
+scan_in         in    4      chain inputs
+scan_out        out   4      chain outputs
+==============  ====  =====  ====================================================
+
+Broadcast operations
+~~~~~~~~~~~~~~~~~~~~
+
+=======  ========================================  ===============================
+op       bcast_addr                                bcast_data
+=======  ========================================  ===============================
+CONFIG   bit 0: word select                        word 0: LO_X, LO_Y, LO_Z in
+                                                   59:0 (20 bits each), HI_X,
+                                                   HI_Y, HI_Z in 122:60 (21 each);
+                                                   word 1: CUTOFF_SQ in 21:0,
+                                                   N_HOME in 41:32
+HOME     8:0 index k of the record in 63:0,        records k and k + 1
+         bit 9: the record in 127:64 is valid
+SHADOW   8:0 streamed index of the record in       two streamed records
+         63:0, bit 9: the record in 127:64 is
+         valid, bit 10: last beat of the group
+DRAIN    6:0 entry to read and clear               unused
+=======  ========================================  ===============================
+
+The top sends both CONFIG words at the start of each step, before the first
+HOME beat. Word 1 also starts the tile's step: the tile derives its count of
+home atoms from ``N_HOME`` and its ``tile_id``.
+
+A HOME record with index ``k`` is written by the tile whose ``tile_id`` is
+``k mod 4``, at entry ``k div 4``.
+
+A group of up to ``LANES`` streamed atoms arrives in ``ceil(LANES / 2)`` SHADOW
+beats, lanes 0 and 1 in the first beat, and so on. A lane that receives no
+record is empty for that sweep. The top sends the first beat of a group only
+while it holds the tile's credit. Each tile has one credit after reset, uses
+it with the first beat, and gets it back with ``lane_free``.
+
+The tile swaps its shadow into its lanes in the first cycle of the next sweep,
+once the lanes have finished the previous one, and pulses ``lane_free`` in the
+following cycle. A tile with no home atoms swaps and pulses at once. A sweep
+reads the tile's home entries 0 to count - 1, one a cycle, and runs directly
+after the previous one if the next group has arrived. ``sweep_busy`` is high in
+each cycle after a cycle in which the tile read its home store for a sweep or
+stalled in one.
+
+A DRAIN beat reads and clears one accumulator entry. ``acc_valid`` is then high
+for exactly four cycles, from the fourth cycle after the beat was sampled,
+with ``fx``, ``fy``, ``fz`` and then the 16-bit count in bits 15:0. The top
+sends DRAIN beats only while ``tile_idle`` is high and at most one every four
+cycles to each tile.
+
+Pairs and forces at the tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile sends at most one pair a cycle and only while it holds a credit. It
+has eight credits after reset, uses one for each pair, and gets one back with
+each ``pair_credit`` pulse. The tile accepts a force return in every cycle and
+adds it into its accumulator. The top forwards only the returns that it
+accepts and does not drop.
