@@ -1,0 +1,201 @@
+Balchik-PAU constraints
+=======================
+
+Each hardened level has one SDC file for each mode, in ``constraints/``. Times
+are in ps and capacitances in fF, as in the kit's Liberty files. Both levels
+use the same clock uncertainty (27 ps setup, 8 ps hold), the same on-chip
+variation (5 % early and late on cells and nets) and 10 % on the SRAM macros,
+whose Liberty views are typical only. Every figure that rests on those views is
+an estimate.
+
+pau_tile
+--------
+
+The tile is hardened once and placed four times, so one set of constraints
+serves every instance. ``constraints/pau_tile_func.sdc`` holds the functional
+mode and ``constraints/pau_tile_shift.sdc`` the scan shift mode.
+
+=====  ========  =========  ===========  ============================
+mode   clk_core  scan_en    test_mode    port budgets (max / min)
+=====  ========  =========  ===========  ============================
+func   909 ps    0          0            440 / 0 ps, every port
+shift  10 ns     1          1            4,000 / 0 ps, every port
+=====  ========  =========  ===========  ============================
+
+``scan_en`` and ``test_mode`` are static in each mode and are held by case
+analysis. ``tile_id`` is tied at the top and has no edge register, so its
+paths are false in the functional mode. The shift mode times them against the
+4 ns budget, so every input keeps a bound in some mode. These are the only
+exceptions.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every tile port except ``clk_core``, ``scan_en``, ``test_mode`` and
+``tile_id`` is registered at the tile's edge. On the other side the top drives
+each tile input from a register near the tile and samples each tile output in
+a register near the tile, since its own long routes (the broadcast, the drain
+returns, the pair and force interfaces of ``u_tile0``) are pipelined. A port
+path is therefore one register-to-register path cut in two by the tile's
+boundary, and the budget says how much of the cycle each level may use.
+
+The budgets count from the mean clock arrival at the tile's registers
+(``at_mean_arrival clk_core``). Before the clock tree is built that is the
+ideal clock edge. After it, the top must deliver ``clk_core`` to its boundary
+registers within its own skew allowance of the tile's mean arrival.
+
+The cycle left after the setup uncertainty is 909 - 27 = 882 ps. A boundary
+path holds a launching register, the tile's port buffer, some wire on each
+side and a capturing register, plus the skew of each register against the
+mean arrival. At the SS corner with the 5 % derate:
+
+=============================================  =======  ================
+part                                           ps       side
+=============================================  =======  ================
+clock to output of an SDFHx1 (LVT)             75       launching
+port buffer in the tile                        35       tile
+wire and one repeater, up to 60 um             40       each side
+setup of an SDFHx1                             30       capturing
+skew of the register against the mean          30       tile
+skew of the register against the mean          50       top
+=============================================  =======  ================
+
+For an input the top's side then needs about 75 + 40 + 50 = 165 ps and the
+tile's about 35 + 40 + 30 + 30 = 135 ps. For an output the tile needs about
+75 + 35 + 40 + 30 = 180 ps and the top about 40 + 30 + 50 = 120 ps. Both sides
+need well under half the cycle and are built alike, so we split the cycle
+evenly: 882 / 2 = 441 ps, rounded down to 440 ps for the outside part of every
+input and every output. Each level keeps more than 250 ps of margin, enough
+for a register that the placer pulls away from its pin, or for a longer route
+at the top. All ports get the same delays because they all have the same
+structure.
+
+The minimum delays are 0. The top's data must not change at a tile input
+before the mean clock arrival at the tile's registers, and the tile's outputs
+may change as early as that arrival. Each level then repairs hold on its own
+side against the 8 ps hold uncertainty. At the top this means that a
+boundary register clocked early against the tile's mean arrival needs a hold
+buffer or two.
+
+Drive and load
+~~~~~~~~~~~~~~
+
+Every input, ``clk_core`` included, is driven by a ``BUFx4_ASAP7_75t_R``, the
+usual repeater at the top. Every output drives 10 fF: about 50 um of M4 or M5
+at 0.18 fF/um to the top's register, and its input pin.
+
+Shift mode
+~~~~~~~~~~
+
+In the shift mode ``clk_core`` runs at 100 MHz and every port has a budget of
+4 ns. ``scan_en`` and ``test_mode`` are both 1, so the clock gates pass the
+clock and the reset comes straight from the ``rst_core_n`` pin. Note that
+OpenSTA passes no clock edge through an ICG whose enable is held at 1, so the
+flow's own timing leaves the gated registers untimed in this mode. Sign-off
+times them.
+
+Measured
+~~~~~~~~
+
+After placement (run ``tile-place-2`` in ``runs/``), with ideal clocks and
+estimated wires, the tile uses this much of its 442 ps side:
+
+=====================  ===================  ==========
+port paths             slack                used
+=====================  ===================  ==========
+inputs to registers    336 ps               106 ps
+registers to outputs   253 ps               189 ps
+=====================  ===================  ==========
+
+The output side is dominated by the register's clock to output (106 ps into
+its fanout), which the flow can still size up after placement. The budgets are
+revised once, from the first routed flat timing of all four instances.
+
+pau_top
+-------
+
+The top level has two clocks, ``clk_core`` for everything but the register
+port and ``clk_reg`` for the register port's own side. They come from separate
+pins and have no fixed phase. ``constraints/pau_top_func.sdc`` holds the
+functional mode and ``constraints/pau_top_shift.sdc`` the scan shift mode. The
+four tiles are timed through the Liberty models of the placed tile, so the top's
+slack covers only the top's own paths up to the tile pins.
+
+=====  ==========  ========  =========  ===========
+mode   clk_core    clk_reg   scan_en    test_mode
+=====  ==========  ========  =========  ===========
+func   909 ps      4,000 ps  0          0
+shift  10,000 ps   10,000 ps 1          1
+=====  ==========  ========  =========  ===========
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are the specification's. As at the tile, every delay counts from
+the mean clock arrival at the top's own registers (``at_mean_arrival``), which
+is the ideal edge until the clock tree is built.
+
+=========================================  ========  =============  =============
+ports                                      clock     input max/min  output max/min
+=========================================  ========  =============  =============
+``pos_*``, ``drain_*``                     clk_core  455 / 0        455 / 0
+``pairN_*``, ``forceN_*``                  clk_core  364 / 0        364 / 0
+``reg_*``                                  clk_reg   1,600 / 0      1,600 / 0
+``scan_in[3:0]``, ``scan_out[3:0]``        clk_core  455 / 0        455 / 0
+``scan_in[4]``, ``scan_out[4]``            clk_reg   1,600 / 0      1,600 / 0
+every port in the shift mode               its own   4,000 / 0      4,000 / 0
+=========================================  ========  =============  =============
+
+The specification gives the scan ports a budget in the shift mode only. In the
+functional mode the first flop of each chain still samples ``scan_in`` at its
+SI pin and the last one drives ``scan_out``, so the ports keep a budget on the
+chain's clock there too: half a core cycle on the ``clk_core`` chains and the
+register port's budget on the ``clk_reg`` chain. The sign-off configuration
+must list it, because the specification's limits name no functional budget for
+these ports::
+
+    [[timing.port]]
+    name = ["scan_in*", "scan_out*"]
+    modes = ["func"]
+    input_ns = [0.0, 0.455]
+    output_ns = [0.0, 0.455]
+
+In the shift mode each port is timed on the clock of the logic behind it:
+``rst_reg_n``, ``reg_*``, ``scan_in[4]`` and ``scan_out[4]`` on ``clk_reg``,
+the rest on ``clk_core``. Every input, clocks included, is driven by a
+``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
+
+Exceptions
+~~~~~~~~~~
+
+Nothing else is excepted: there are no clock groups, and each exception names
+the first stage of a synchronizer or the register that samples held data.
+Every bound is 909 ps, the specification's longest ``set_max_delay``, with
+``-ignore_clock_latency``, and each comes with a ``set_false_path -hold`` on
+the same paths.
+
+=====================================================  ==============  =========================================
+to                                                     from            why
+=====================================================  ==============  =========================================
+``u_reset.u_core_sync.u_sync.sync_stage1*/D``          ``rst_core_n``  asynchronous reset, synchronized
+``u_reset.u_reg_sync.u_sync.sync_stage1*/D``           ``rst_reg_n``   asynchronous reset, synchronized
+``u_regs.u_request_sync.sync_stage1*/D``               clk_reg         request level, synchronized
+``u_reg_port.u_acknowledge_sync.sync_stage1*/D``       clk_core        acknowledge level, synchronized
+``u_regs.command_write``, ``_addr``, ``_wdata``        clk_reg         request fields, held for the handshake
+``u_reg_port.reg_rdata*/D``                            clk_core        read data, held for the handshake
+=====================================================  ==============  =========================================
+
+The request fields stay unchanged in their ``clk_reg`` flops from before the
+request level rises until the acknowledge has been seen, and the core samples
+them only after its synchronizer has seen the request, two or three core cycles
+later. The bound keeps their wires within one core cycle of the level that
+qualifies them, so they are settled well before they are sampled. The read
+data works the same way in the other direction. The same exceptions stand in
+the shift mode, where the crossings still see both clocks. There the resets
+come from their pins through the test-mode bypass, so they are ordinary inputs
+with a budget.
+
+``scan_en`` and ``test_mode`` are held by case analysis in both modes. The
+synchronizers' first stages are named after ``pau_sync``'s ``sync_stage1``
+register, which synthesis keeps. The second stage takes the name of the
+synchronizer's output ``q``.

@@ -1,0 +1,131 @@
+# pau_tile: synthesis, floorplan, power grid, scan and placement
+
+TILE_DIR := $(BUILD)/pau_tile
+TILE_FLOW := $(PROJECT_ROOT)/flow/tile
+TILE_STAMP := python3 $(PROJECT_ROOT)/flow/scripts/stamp.py
+TILE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-image check-floorplan check-floorplan-selftest
+.PHONY: FORCE
+FORCE:
+
+# libraries
+TILE_VT ?= LVT RVT SLVT
+TILE_MACROS := fakeram7_128x64 fakeregfile_32x46 fakeregfile_128x64
+tile_vt_tag = $(patsubst %VT,%,$(1))
+TILE_LEFS := $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(TILE_VT),$(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(call tile_vt_tag,$(vt))_1x_220121a.lef) \
+  $(foreach macro,$(TILE_MACROS),$(TILE_PLATFORM)/lef/$(macro).lef)
+TILE_LIBS := $(foreach vt,$(TILE_VT),$(sort $(wildcard $(TILE_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+  $(foreach macro,$(TILE_MACROS),$(TILE_PLATFORM)/lib/NLDM/$(macro).lib)
+
+# synthesis
+TILE_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(PROJECT_ROOT)/designs/pau_tile.json))
+TILE_SYNTH_HIERARCHICAL ?= 0
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# floorplan
+TILE_UTILIZATION ?= 54
+TILE_ASPECT ?= 1.5
+TILE_CORE_MARGIN ?= 1.08
+TILE_MACRO_HALO ?= 2.0
+TILE_ACC_CHANNEL ?= 21.6
+TILE_TAP_DISTANCE ?= 25
+
+# power grid
+TILE_STRAP_PITCH ?= 5.4
+TILE_STRAP_WIDTH ?= 0.12
+
+# scan
+TILE_SCAN_CHAINS ?= 4
+TILE_SYNC_FIRST_STAGE ?= *sync_stage1*
+
+# placement
+TILE_PLACE_DENSITY ?= 0.60
+TILE_MAX_LAYER ?= M5
+
+TILE_ENV := PROJECT_ROOT=$(PROJECT_ROOT) TILE_DIR=$(TILE_DIR) PLATFORM_DIR=$(TILE_PLATFORM) \
+  TILE_LEFS="$(TILE_LEFS)" TILE_LIBS="$(TILE_LIBS)" TILE_VT="$(TILE_VT)" \
+  TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_ASPECT=$(TILE_ASPECT) TILE_CORE_MARGIN=$(TILE_CORE_MARGIN) \
+  TILE_MACRO_HALO=$(TILE_MACRO_HALO) TILE_ACC_CHANNEL=$(TILE_ACC_CHANNEL) TILE_TAP_DISTANCE=$(TILE_TAP_DISTANCE) \
+  TILE_STRAP_PITCH=$(TILE_STRAP_PITCH) TILE_STRAP_WIDTH=$(TILE_STRAP_WIDTH) \
+  TILE_SCAN_CHAINS=$(TILE_SCAN_CHAINS) TILE_SYNC_FIRST_STAGE="$(TILE_SYNC_FIRST_STAGE)" \
+  TILE_PLACE_DENSITY=$(TILE_PLACE_DENSITY) TILE_MAX_LAYER=$(TILE_MAX_LAYER) \
+  OMP_NUM_THREADS=$(NUM_CORES) QT_QPA_PLATFORM=offscreen
+TILE_OPENROAD = env $(TILE_ENV) openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TILE_DIR)/$(1).log $(TILE_FLOW)/$(1).tcl
+
+$(TILE_DIR):
+	mkdir -p $@
+
+# synthesis
+tile-synth: $(TILE_DIR)/synth.v
+
+$(TILE_DIR)/synth.stamp: FORCE | $(TILE_DIR)
+	@$(TILE_STAMP) $@ --var "vt=$(TILE_VT)" --var "dont_use=$(TILE_DONT_USE)" \
+	  --var "hierarchical=$(TILE_SYNTH_HIERARCHICAL)" $(TILE_RTL) $(TILE_FLOW)/config.mk
+
+$(TILE_DIR)/synth.v: $(TILE_DIR)/synth.stamp
+	rm -rf $(TILE_DIR)/orfs
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_DIR)/orfs \
+	  CORNER=WC ASAP7_USE_VT="$(TILE_VT)" DONT_USE_CELLS="$(TILE_DONT_USE)" NUM_CORES=$(NUM_CORES) \
+	  TILE_RTL="$(TILE_RTL)" TILE_MACROS="$(TILE_MACROS)" TILE_SYNTH_HIERARCHICAL=$(TILE_SYNTH_HIERARCHICAL) synth
+	cp $(TILE_DIR)/orfs/reports/asap7/pau_tile/base/synth_stat.txt $(TILE_DIR)/synth_stat.txt
+	cp $(TILE_DIR)/orfs/results/asap7/pau_tile/base/1_2_yosys.v $@
+
+# floorplan
+tile-floorplan: $(TILE_DIR)/floorplan.odb
+
+$(TILE_DIR)/floorplan.stamp: $(TILE_DIR)/synth.v FORCE
+	@$(TILE_STAMP) $@ --var "vt=$(TILE_VT)" --var "utilization=$(TILE_UTILIZATION)" --var "aspect=$(TILE_ASPECT)" \
+	  --var "margin=$(TILE_CORE_MARGIN)" --var "halo=$(TILE_MACRO_HALO)" --var "channel=$(TILE_ACC_CHANNEL)" \
+	  --var "taps=$(TILE_TAP_DISTANCE)" \
+	  $(TILE_DIR)/synth.v $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/cells.tcl
+
+$(TILE_DIR)/floorplan.odb: $(TILE_DIR)/floorplan.stamp
+	$(call TILE_OPENROAD,floorplan)
+
+# power grid
+tile-pdn: $(TILE_DIR)/pdn.odb
+
+$(TILE_DIR)/pdn.stamp: $(TILE_DIR)/floorplan.odb FORCE
+	@$(TILE_STAMP) $@ --var "pitch=$(TILE_STRAP_PITCH)" --var "width=$(TILE_STRAP_WIDTH)" \
+	  --var "halo=$(TILE_MACRO_HALO)" $(TILE_DIR)/floorplan.odb $(TILE_FLOW)/pdn.tcl
+
+$(TILE_DIR)/pdn.odb: $(TILE_DIR)/pdn.stamp
+	$(call TILE_OPENROAD,pdn)
+
+# scan
+tile-scan: $(TILE_DIR)/scan.odb
+
+$(TILE_DIR)/scan.stamp: $(TILE_DIR)/pdn.odb FORCE
+	@$(TILE_STAMP) $@ --var "sync=$(TILE_SYNC_FIRST_STAGE)" --var "chains=$(TILE_SCAN_CHAINS)" \
+	  $(TILE_DIR)/pdn.odb $(TILE_FLOW)/scan.tcl
+
+$(TILE_DIR)/scan.odb: $(TILE_DIR)/scan.stamp
+	$(call TILE_OPENROAD,scan)
+
+# placement
+tile-place: $(TILE_DIR)/place.odb
+
+$(TILE_DIR)/place.stamp: $(TILE_DIR)/scan.odb FORCE
+	@$(TILE_STAMP) $@ --var "vt=$(TILE_VT)" --var "density=$(TILE_PLACE_DENSITY)" --var "layer=$(TILE_MAX_LAYER)" \
+	  --var "chains=$(TILE_SCAN_CHAINS)" --var "halo=$(TILE_MACRO_HALO)" \
+	  $(TILE_DIR)/scan.odb $(TILE_FLOW)/place.tcl $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/stitch.tcl $(TILE_FLOW)/cells.tcl \
+	  $(PROJECT_ROOT)/constraints/pau_tile_func.sdc
+
+$(TILE_DIR)/place.odb: $(TILE_DIR)/place.stamp
+	$(call TILE_OPENROAD,place)
+	awk '/^Total +[0-9]+ +[0-9]+ +[0-9.]+%/ {print "overflow", $$NF}' $(TILE_DIR)/place.log >> $(TILE_DIR)/place_metrics.txt
+
+tile-image: $(TILE_DIR)/place.odb
+	klayout -zz -rd input=$(TILE_DIR)/place.png -rd output=doc/images/pau_tile_place.png -rd width=400 \
+	  -r flow/scripts/shrink_png.py
+
+# floorplan and scan targets
+check-floorplan: $(TILE_DIR)/place.odb
+	python3 flow/check_floorplan.py tile $(TILE_DIR)/place.def --settings $(TILE_FLOW)/tile.mk
+
+check-floorplan-selftest:
+	python3 flow/check_floorplan.py --expect-fail tests/cases/floorplan_bad/expected.txt \
+	  tile tests/cases/floorplan_bad/tile.def --settings $(TILE_FLOW)/tile.mk
