@@ -71,8 +71,7 @@
  "flow": {
   "config": "flow/tile/config.mk",
   "sdc": [
-   "constraints/pau_tile_func.sdc",
-   "constraints/pau_tile_shift.sdc"
+   "constraints/pau_tile_func.sdc"
   ]
  },
  "goal": {
