@@ -1,0 +1,37 @@
+# Balchik-PAU build. Each level's flow lives in flow/<level>/; results go to build/.
+
+export PROJECT_ROOT := $(CURDIR)
+export BUILD := $(CURDIR)/build
+export NUM_CORES ?= 4
+SIGNOFF_CORES ?= 6
+PYTHON ?= /usr/bin/python3
+
+.PHONY: all test test-model test-function test-flow tile-early top-early clean
+
+all: tile-place top-place
+
+include flow/tile/tile.mk
+include flow/top/top.mk
+
+# The test suite that CI runs: model, sign-off of the function group at both levels,
+# and the flow through placement of the tile with the early checks.
+test:
+	$(MAKE) -j3 --output-sync=target test-model test-function test-flow
+
+test-model:
+	$(PYTHON) -m pytest -q model
+
+test-function:
+	signoff run signoff/pau_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/pau_top.function
+	signoff run signoff/pau_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/pau_tile.function
+
+test-flow: tile-early top-early check-floorplan check-floorplan-selftest
+
+tile-early: tile-place
+	signoff run signoff/pau_tile.toml --early build/pau_tile/place.odb --out build/signoff/pau_tile.early
+
+top-early: top-synth
+	signoff run signoff/pau_top.toml --early build/pau_top/synth.v --out build/signoff/pau_top.early
+
+clean:
+	rm -rf build/pau_tile build/pau_top build/signoff

@@ -1,0 +1,97 @@
+{
+ "top": "pau_top",
+ "files": [
+  "rtl/pau_pkg.sv",
+  "rtl/pau_acc.sv",
+  "rtl/pau_acc_ram.sv",
+  "rtl/pau_clock_gate.sv",
+  "rtl/pau_halo_ram.sv",
+  "rtl/pau_home_ram.sv",
+  "rtl/pau_lane.sv",
+  "rtl/pau_lane_queue.sv",
+  "rtl/pau_pair_ram.sv",
+  "rtl/pau_reset_sync.sv",
+  "rtl/pau_sync.sv",
+  "rtl/pau_tile.sv",
+  "rtl/pau_tile_pairs.sv",
+  "rtl/pau_tile_sweep.sv",
+  "rtl/pau_top.sv",
+  "rtl/pau_top_bcast.sv",
+  "rtl/pau_top_drain.sv",
+  "rtl/pau_top_fifo.sv",
+  "rtl/pau_top_force.sv",
+  "rtl/pau_top_halo.sv",
+  "rtl/pau_top_import.sv",
+  "rtl/pau_top_load.sv",
+  "rtl/pau_top_match.sv",
+  "rtl/pau_top_pair.sv",
+  "rtl/pau_top_pipe.sv",
+  "rtl/pau_top_reg_port.sv",
+  "rtl/pau_top_regs.sv",
+  "rtl/pau_top_reset.sv",
+  "rtl/pau_top_step.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 0.909,
+   "target_ns": 0.909
+  },
+  {
+   "port": "clk_reg",
+   "period_ns": 4.0,
+   "target_ns": 4.0
+  }
+ ],
+ "reset": {
+  "port": "rst_core_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rst_reg_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "pau_tb",
+  "files": [
+   "tb/pau_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/plan.rst",
+ "model": "model/pau_model.py",
+ "macros": [
+  "fakeram_256x64",
+  "fakeregfile_128x64",
+  "fakeram7_128x64",
+  "fakeregfile_32x46",
+  "pau_tile"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/top/config.mk",
+  "sdc": [
+   "constraints/pau_top_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_pass_cycles",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,306 @@
+Top-level units
+===============
+
+``pau_top`` holds everything around the four match tiles: the reset control, the
+register file, the position intake and halo store, the broadcast to the tiles, the
+pair and force ports, the import-force accumulator and the drain. Every unit runs on
+``clk_core`` except the clk_reg half of the register port. Cycle numbers below count
+``clk_core`` cycles, and cycle k ends with edge k, so a register loaded at edge k holds
+its value in cycle k + 1.
+
+Units
+-----
+
+======================  ==========================================================
+file                    contents
+======================  ==========================================================
+``pau_top``             tiles, scan chains, status return stages, wiring
+``pau_top_reset``       reset synchronizers, reset pipeline, running flag
+``pau_top_reg_port``    clk_reg side of the register handshake
+``pau_top_regs``        core side of the handshake, registers, STRAY
+``pau_top_step``        phase, settings copy, ``pos_ready``, CONFIG beats, pass
+                        counter, drain start condition
+``pau_top_load``        position input register and the two HOME delay stages
+``pau_top_halo``        the two halo SRAMs
+``pau_top_match``       SHADOW group sequencer and tile credits
+``pau_top_bcast``       broadcast beat select and its three stages
+``pau_top_pair``        one pair port: tile route, eight-entry buffer, credits
+``pau_top_force``       one force port: input register, stray check, tile
+                        route, intake FIFO, four bank queue entries
+``pau_top_import``      four banks of ``pau_acc`` with their round-robin select
+                        and the bank read path of the drain
+``pau_top_drain``       drain sequencer, acc beat assembler, output buffer
+``pau_top_fifo``        small FIFO with clock-gated entries
+``pau_top_pipe``        plain delay line
+======================  ==========================================================
+
+Tile 0 sits at the end of the short leg, far from its south pins, so
+``pau_top_pair`` and ``pau_top_force`` add two register stages each way on
+interface 0 (``EXTRA_STAGES`` = 2). The tiles' ``lane_free``, ``sweep_busy``,
+``tile_idle``, ``acc_valid`` and ``acc_data`` come back over two stages for every
+tile, so all four are seen with the same delay.
+
+Reset
+-----
+
+Each pin goes through ``pau_reset_sync`` in its own domain, for assertion as well as
+release. The synchronized core reset first clears the port enable, which forces the
+next state of every ready and valid output to 0, and only then resets the logic. A
+three-stage pipeline carries the reset to the tiles' ``rst_core_n``, and a fourth
+stage stands for the register that each tile puts on that input. The top's logic is
+held in reset while any of the first three stages is set, so even a reset that the
+synchronizer samples once covers the tiles' own reset cycle. The running flag rises
+only when all stages are clear.
+
+With e0 the first edge that samples ``rst_core_n`` low and f0 the first edge that
+samples it high:
+
+================  ===========================================================
+edge              event
+================  ===========================================================
+e0                pin sampled low by the synchronizer
+e2                ``pos_ready``, ``forceN_ready``, ``pairN_valid``,
+                  ``drain_valid`` low after this edge
+e3                first edge at which the top's logic is reset
+e4                tiles' ``rst_core_n`` low after this edge
+e6                first edge at which the tiles' logic is reset
+f0                pin sampled high
+f4                tiles' ``rst_core_n`` high after this edge
+f6                first active edge of the top's logic and of the tiles
+f7                ``forceN_ready`` high after this edge (running since f6)
+f8                first edge at which a port can accept a transfer
+================  ===========================================================
+
+The logic needs the pin to be sampled low on one edge, which a low time of two
+cycles of ``clk_core`` guarantees. A single sampled edge resets the top for four
+cycles and every tile for one, and clears the ports, the accumulators' valid bits and
+the register handshake. The interface's minimum of 8 cycles therefore leaves a margin
+of six cycles. The register port needs one sampled edge of ``clk_reg`` as well, two
+cycles of ``clk_reg``, against the interface's 8. In ``test_mode`` both resets and the
+tiles' ``rst_core_n`` come straight from the pins.
+
+A core reset alone clears the phase, the settings, the counts, the queues and the
+arming, and every accumulator entry reads zero after it. The core's acknowledge level
+falls. If the host still holds its request, the core performs it again once it runs,
+so a write can happen twice with the same data. The clk_reg side sees nothing until
+the core acknowledges.
+
+A register-port reset alone returns the clk_reg side to idle with ``reg_ack`` low.
+The captured address and data have no reset, because the core may still be reading
+them. A new request is captured only after the core's acknowledge level is seen low,
+so an abandoned request is performed at most once and never mixed with the next one.
+The core goes on with its step.
+
+Register port
+-------------
+
+The clk_reg side captures ``reg_write``, ``reg_addr`` and bits 21:0 of ``reg_wdata``
+(no register has a field above bit 21) when it raises its request level, and holds
+them for the whole handshake. The core synchronizes the level, captures the fields
+into a clock-gated register while it is running, performs the access in the next
+cycle and raises its acknowledge level. The clk_reg side copies the read data into
+``reg_rdata`` when it sees that level and raises ``reg_ack``. It lowers its level when
+the host lowers ``reg_req`` and lowers ``reg_ack`` once the core's level has fallen.
+A request that the host lowers before its acknowledge is abandoned and never
+acknowledged. A read takes about 10 cycles of ``clk_reg``.
+
+A drop on the force ports in the same cycle as a write to STRAY is recorded after the
+clear, so neither the flag nor the count loses it.
+
+Step control
+------------
+
+The settings copy is a clock-gated register bank enabled on every IDLE cycle. It
+therefore freezes at the edge that starts the step with the values of the start cycle,
+and a write in that cycle applies to the next step. The copy clamps ``N_STREAM`` to
+512 and ``N_HOME`` to the copied ``N_STREAM``. A step started by its first flit
+detects the start from ``pos_valid`` and the registered ``pos_ready`` in that cycle.
+The two CONFIG beats leave in the two cycles after the start edge, word 0 first.
+
+A step started by START with ``N_STREAM`` = 0 skips LOAD and stays in MATCH with an
+empty pass until the drain start condition holds.
+
+The pass counter counts cycles from the first cycle in which any tile's
+``sweep_busy`` is seen at the top, and records the count at every later cycle that
+sees it. The pass ends in the first cycle in which every group has been sent, every
+tile's credit has come back and no ``sweep_busy`` is seen. ``lane_free`` and
+``sweep_busy`` come back over the same two stages, and a tile raises both in the cycle
+after its swap, so a credit for the last group never arrives ahead of that group's
+sweep. PASS_CYCLES is then written with the recorded count, which is 0 for a pass
+without a sweep. It wraps at 2^32.
+
+The drain starts when the pass has ended, every ``tile_idle`` is seen high, the pair
+buffers and tile 0's pair stages are empty, no interface has a pair outstanding, the
+input registers, intake FIFOs and queue entries are empty, no bank is busy, and no
+transfer has been seen for 32 cycles. The quiet count uses the registered transfers
+(the force input register and the pair pop register). For a last transfer on the pins
+at edge e0 the count restarts at e1, reaches 32 at e33, the registered condition is
+set at e34 and the phase is DRAIN after e35. The first DRAIN beat reaches tile 0's
+input register at e39, so the tile reads entry 0 at e40 at the earliest. A return that
+crossed the pins at e0 is written into tile 0's accumulator at e6, which leaves 34
+cycles of margin on the longest force path, and the tile's own ``tile_idle`` has long
+caught up by then.
+
+Position intake and HOME beats
+------------------------------
+
+A flit accepted at edge e0 is in the input register in cycle 1, where it is written to
+both halo SRAMs at the flit's index (record 2j in A, 2j + 1 in B). Two clock-gated
+stages follow, and the HOME beat leaves from the second of them in cycle 3. That
+delay leaves cycles 1 and 2 to the CONFIG beats of a step started by this flit. Only
+records below the copied ``N_HOME`` go out as HOME beats. MATCH starts reading the
+halo store once these three stages are empty.
+
+Broadcast
+---------
+
+The beat select sits beside the halo store and picks, in order of precedence, a
+CONFIG, HOME, SHADOW or DRAIN beat. Every beat carries a valid bit per tile. CONFIG,
+HOME and SHADOW beats go to all four tiles, a DRAIN beat to one. The first two stages
+are shared, and the third is one clock-gated copy per tile, placed along that tile's
+route. Tile 3 is about 400 um from the halo store, so each of the four hops to its
+input register covers about 100 um.
+
+=====  ==========================================================
+cycle  SHADOW beat
+=====  ==========================================================
+0      halo read (both SRAMs, address from the group sequencer)
+1      halo data in the macros' output registers, beat select
+2      first stage (shared)
+3      second stage (shared)
+4      third stage (one per tile)
+5      tile's input register
+6      shadow write in the tile
+=====  ==========================================================
+
+A group of ``LANES`` records goes out as ``ceil(LANES / 2)`` beats on consecutive
+cycles. A beat that starts on an odd record r reads SRAM B at r / 2 and SRAM A at
+(r + 1) / 2 and swaps the halves, which happens for ``LANES`` = 3 and 5. The last group
+of a step can be short, and its last beat marks the upper record invalid when the
+group ends on an even count. The first beat of a group waits until all four tiles hold
+their credit. A tile that raises ``lane_free`` in cycle X has its credit back in
+cycle X + 3, when the next group's first read can happen, and that group's first beat
+reaches the tile's input register in cycle X + 8 and its last one in cycle
+X + 7 + ``ceil(LANES / 2)``.
+
+Pair ports
+----------
+
+Each pair port has an output register and a seven-entry FIFO behind it, eight
+entries in all, the tile's eight credits. ``pairN_ready`` loads the output register
+from the FIFO head, or straight from the tile when the FIFO is empty, without a
+register in between. Each pop is registered and returned to the tile as a
+``pair_credit`` pulse, and the same register counts the pair as outstanding on its
+interface and restarts the quiet count. For tile 0 the pair and the credit each pass
+two more stages, so its credit round trip is about four cycles longer than that of
+tiles 1 to 3.
+
+Force returns and the import-force accumulator
+-----------------------------------------------
+
+============  ==================================================================
+cycle         force return accepted at edge e0
+============  ==================================================================
+1             input register. Stray check: dropped unless armed and the
+              interface has a pair outstanding. Forwarded to tile N (tile 0 over
+              two more stages)
+2             tile 1 to 3 input register (tile 0 in cycle 4)
+2             intake FIFO of the interface
+3             earliest cycle in the queue entry of (interface, bank), summed
+              negated into it or replacing it
+3             earliest grant by the bank's round-robin select, ``pau_acc`` A0
+4, 5          ``pau_acc`` A1 and A2, bank write at the end of cycle 5
+============  ==================================================================
+
+A tile accumulator is written at the end of cycle 4 for tiles 1 to 3 and at the end
+of cycle 6 for tile 0.
+
+The bank is the streamed index mod 4 and the entry the index div 4. Each interface
+has one queue entry per bank, 16 in all. An entry holds the negated sum of the returns
+for one streamed atom and their count. A return whose bank entry holds the same atom is
+subtracted into it, and a return for another atom waits until the bank takes that
+entry. When the bank takes the entry in the same cycle, the return replaces it, so a
+burst for one atom never waits. A round-robin select over four requesters takes every
+valid entry within four cycles, so an entry sums at most four returns and the count
+into ``pau_acc`` is three bits wide. Each bank takes one update a cycle and a return
+waits only on the queue entry of its own bank. Returns on one interface are taken in
+their order, so a return can wait behind an earlier return of the same interface.
+
+The intake FIFO holds the returns that are in flight between the registered
+``forceN_ready`` and the queue entries. ``forceN_ready`` for cycle t + 1 is decided at
+the end of cycle t. After that decision the FIFO can still receive the return in the
+input register and the return transferred at the end of cycle t, and, if ready is
+high in cycle t + 1, one more. With the head blocked from cycle t + 1 on, the FIFO then
+holds its occupancy after edge t + 1, plus the input register, plus one. We keep ready
+high while occupancy plus input register is at most K - 1, which bounds the FIFO at K
+entries. When returns stream at one a cycle, each spends one cycle in the FIFO, so
+occupancy and input register are both 1, and K = 3 is the smallest depth that keeps
+ready high. K = 2 would halve the rate. The occupancy used for ready leaves out a head
+that only the bank's grant would let go, which is conservative and keeps the
+round-robin logic off the path to the ready register at the pins.
+
+The import storage is therefore 16 entries of 106 bits (7-bit entry, three 32-bit
+sums, 3-bit count) and four intake FIFOs of three 105-bit entries, 2,956 flip-flops,
+where 16 queues of four 103-bit entries would take 6,592.
+
+Drain
+-----
+
+The drain reads the 1,024 entries in order, one read a cycle while a slot is free.
+Home atom h is a DRAIN beat to tile h mod 4 at entry h div 4, so consecutive reads go
+to the tiles in turn and each tile gets at most one every four cycles. Streamed atom s
+is a read of bank s mod 4 at entry s div 4. The first streamed read waits until no
+home read is in flight, because the home path is longer.
+
+=====  ============================  ==================================
+cycle  home atom                     streamed atom
+=====  ============================  ==================================
+0      read issued, beat select      read issued
+1      first broadcast stage         read register, ``pau_acc`` A0
+2      second stage                  ``pau_acc`` A1
+3      third stage                   ``pau_acc`` result register
+4      tile's input register         merged bank result
+5      (tile reads the entry)        staged result
+6      (tile)                        output register, ``drain_valid``
+7..10  acc beats at the tile pins
+9..12  acc beats seen at the top
+10     fx stage of the assembler
+11     fx, fy stage
+12     fx, fy, fz stage, count beat
+13     output register,
+       ``drain_valid``
+=====  ============================  ==================================
+
+Each tile numbers its own acc beats as they arrive. Since no two reads share a cycle,
+no two tiles send the same beat number together, and a three-stage assembler builds
+one flit a cycle from whichever tile sends beat 0, 1, 2 and 3. Completed flits go to
+the output register, or to a seven-entry FIFO behind it while the output register is
+full. ``drain_ready`` loads the output register directly, in the same way as
+``pairN_ready``.
+
+A read is issued only while fewer than eight flits are counted between issue and
+departure. The count falls one cycle after a flit leaves, so a home read holds a slot
+for 14 cycles and a streamed read for 7. With ``drain_ready`` held high the home atoms
+drain at about 8 flits in 14 cycles and the streamed atoms at one a cycle, and the
+whole drain takes about 1,470 cycles. The phase returns to IDLE in the cycle after the
+last flit leaves.
+
+Clock gates
+-----------
+
+``pau_clock_gate`` replaces the load enable on the wide registers: the FIFO entries of
+the pair, intake and drain buffers, the 16 queue entries, the settings copy, the HOME
+delay stages, the broadcast data stages (the third per tile, so the four copies also
+stay distinct in synthesis), the register command capture and the merged bank result.
+A write that may not be kept (a pair or drain flit that bypasses the FIFO) still
+writes the FIFO's tail entry, so the gate's enable never depends on a ready input.
+
+Size
+----
+
+A synthesis of ``pau_top`` with the tiles and macros as black boxes, mapped to the
+ASAP7 RVT cells at SS, gives 26,200 cells, 11,334 of them flip-flops, against the
+15,000 planned (27,800 when each unit is mapped on its own). Mapped unit by unit, the
+four ``pau_acc`` banks take 6,900, the pair and force ports with their buffers 11,900,
+the drain 2,700 and the broadcast 1,100. The count is before clock tree and hold
+buffering, and it is an estimate.

@@ -1,0 +1,30 @@
+// Register delay line for long top-level routes
+module pau_top_pipe #(
+  parameter int WIDTH = 1,
+  parameter int STAGES = 2,
+  parameter bit RESET = 1'b0
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage [STAGES];
+
+  always_ff @(posedge clk) begin
+    if (RESET && rst) begin
+      for (int i = 0; i < STAGES; i++) begin
+        stage[i] <= '0;
+      end
+    end else begin
+      stage[0] <= d;
+      for (int i = 1; i < STAGES; i++) begin
+        stage[i] <= stage[i-1];
+      end
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule

@@ -1,0 +1,55 @@
+// Reset control for both clock domains. The synchronized core reset first clears the
+// port enable, which drops every ready and valid output at the next edge, and then holds
+// the top's logic in reset while it runs down the reset pipeline to the tiles. The top's
+// logic and the tiles are released on the same edge, and the ports are enabled one cycle
+// later, so no port accepts a transfer while any logic behind it is in reset.
+module pau_top_reset (
+  input  logic clk_core,
+  input  logic clk_reg,
+  input  logic rst_core_n,
+  input  logic rst_reg_n,
+  input  logic test_mode,
+  output logic core_rst,
+  output logic tile_rst_n,
+  output logic running,
+  output logic port_enable,
+  output logic reg_rst
+);
+
+  logic       core_sync;
+  logic [3:0] stage;
+  logic       logic_rst;
+
+  pau_reset_sync u_core_sync (
+    .clk       (clk_core),
+    .rst_n_pin (rst_core_n),
+    .test_mode (test_mode),
+    .rst       (core_sync)
+  );
+
+  pau_reset_sync u_reg_sync (
+    .clk       (clk_reg),
+    .rst_n_pin (rst_reg_n),
+    .test_mode (test_mode),
+    .rst       (reg_rst)
+  );
+
+  // Stages 0 to 2 lead to the tiles' reset input, and stage 3 stands for the register that
+  // each tile puts on that input. The top's logic stays in reset while any stage up to the
+  // tiles is asserted, so a reset pulse of one cycle still covers the tiles' reset.
+  always_ff @(posedge clk_core) begin
+    stage[0] <= core_sync;
+    stage[1] <= stage[0];
+    stage[2] <= stage[1];
+    stage[3] <= stage[2];
+    logic_rst <= core_sync | stage[0] | stage[1] | stage[2];
+    running <= ~(core_sync | (|stage));
+  end
+
+  assign port_enable = running & ~core_sync;
+
+  // test mode takes both resets from the pin
+  assign core_rst = test_mode ? core_sync : logic_rst;
+  assign tile_rst_n = test_mode ? rst_core_n : ~stage[2];
+
+endmodule
