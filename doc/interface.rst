@@ -108,8 +108,9 @@ scan_in             in    5      scan       chain inputs (0-3 clk_core, 4 clk_re
 scan_out            out   5      scan       chain outputs
 ==================  ====  =====  =========  ===================================
 
-Every output comes from a flip-flop. Every input goes to a flip-flop, except
-``pairN_ready``, which directly pops the output buffer of pair port N.
+Every output comes from a flip-flop. Every input goes to a flip-flop, through
+at most a few gates, except ``pairN_ready`` and ``drain_ready``, which directly
+pop the output buffer of their port.
 
 In the functional mode ``scan_en`` and ``test_mode`` are 0. In the shift mode
 both are 1 and both clocks run at 100 MHz. ``test_mode`` takes each reset
@@ -208,6 +209,9 @@ The register port is a four-phase handshake on ``clk_reg``:
 4. The block lowers ``reg_ack``. The next request may be raised on the cycle
    after ``reg_ack`` is seen low.
 
+A request that the host lowers before ``reg_ack`` rises is abandoned. It may
+still be performed once, and it is never acknowledged.
+
 A read returns the register's value at one cycle of ``clk_core`` between the
 request and the acknowledge. A write takes effect in one such cycle. The
 acknowledge follows the request after about ten cycles of ``clk_reg`` (two
@@ -225,7 +229,7 @@ record in bits 127:64 is ignored. Record ``k`` becomes streamed atom ``k``, and
 for ``k < N_HOME`` also home atom ``k``.
 
 A step started by START with ``N_STREAM`` = 0 has an empty LOAD and an empty
-pass, and goes straight to the drain.
+pass, and drains as soon as the drain's start condition holds.
 
 Pair ports
 ----------
@@ -350,7 +354,7 @@ bcast_addr      in    11     operation's address and flags
 bcast_data      in    128    operation's data
 lane_free       out   1      one-cycle pulse: the shadow registers are free
 sweep_busy      out   1      the tile swept or stalled in the cycle before
-tile_idle       out   1      nothing is held or pending in the tile
+tile_idle       out   1      no sweep, pair or accumulator update is pending
 acc_valid       out   1      drain return beat
 acc_data        out   32     drain return data
 pair_valid      out   1      a pair leaves
@@ -396,9 +400,9 @@ record is empty for that sweep. The top sends the first beat of a group only
 while it holds the tile's credit. Each tile has one credit after reset, uses
 it with the first beat, and gets it back with ``lane_free``.
 
-The tile swaps its shadow into its lanes in the first cycle of the next sweep,
-once the lanes have finished the previous one, and pulses ``lane_free`` in the
-following cycle. A tile with no home atoms swaps and pulses at once. A sweep
+The tile moves its shadow into its lanes as the next sweep's first home entry
+reaches them, once the lanes have finished the previous sweep, and pulses
+``lane_free`` two cycles after that sweep's first home-store read. A tile with no home atoms swaps and pulses at once. A sweep
 reads the tile's home entries 0 to count - 1, one a cycle, and runs directly
 after the previous one if the next group has arrived. ``sweep_busy`` is high in
 each cycle after a cycle in which the tile read its home store for a sweep or
