@@ -4,8 +4,7 @@ Balchik-PAU interface
 This is what software and the neighbouring blocks see of Balchik-PAU: the
 ports of ``pau_top``, their handshakes, the registers, and the ports of the
 hardened tile ``pau_tile``. It is meant to be complete enough to write a
-testbench from. The operation behind it is described in the plan
-(``doc/plan.rst``).
+testbench from. The operation behind it is described in *Balchik-PAU plan*.
 
 All times are in cycles of ``clk_core`` unless a port says otherwise.
 A transfer on a valid/ready port happens on a rising clock edge where both
@@ -174,6 +173,10 @@ CONTROL.ARM once the force pipelines hold no return for a pair sent before the
 reset, for example after resetting them too. From then on the block is armed
 until the next core reset. Writing ARM while armed has no effect.
 
+An ARM write that is in progress on the register port when a core reset
+happens is performed after the reset and arms the block. Software therefore
+writes ARM only after the reset has ended and the force pipelines are clear.
+
 This keeps a return for a pair that was sent before the reset from being taken
 as the return of a new pair with the same interface, since nothing in a return
 tells the two apart.
@@ -252,6 +255,11 @@ returned), is added into tile N's accumulator at its home entry and, negated,
 into the import-force accumulator at its streamed index. It counts one return
 for each entry. Otherwise it is dropped, sets STRAY bit N and counts in STRAY.
 A dropped return changes no accumulator.
+
+A pair transferred on pair port N and a return accepted on force port N in the
+same cycle are counted in that order only after the return is judged: the
+return is dropped if nothing was outstanding before the pair. A return dropped
+in the same cycle as a write to STRAY keeps its flag and its count.
 
 Returns to one entry may come on consecutive cycles, from one interface or
 several. Each is added exactly once, whatever the distance between them.

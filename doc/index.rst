@@ -1,0 +1,20 @@
+Balchik-PAU documents
+=====================
+
+=================================  ===========================================
+document                           contents
+=================================  ===========================================
+*Balchik-PAU plan*                 the specification: operation, units,
+                                   memories, resets, clocks and modes,
+                                   floorplan, power grid, sizes and margins
+*Balchik-PAU interface*            ports, handshakes, registers, record
+                                   formats and the tile's ports
+*Match tile units*                 the tile's units, pipelines and latencies
+*Top-level units*                  the top's units, pipelines and latencies
+*Balchik-PAU constraints*          clocks, port budgets and exceptions of each
+                                   level and mode
+*Balchik-PAU design review*        failing cases found in the plan, their
+                                   fixes and the runs that cover them
+*Balchik-PAU top-level test plan*  the testbench and its runs (kept with the
+                                   testbench)
+=================================  ===========================================
