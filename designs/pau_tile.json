@@ -57,7 +57,18 @@
   "seconds": 40,
   "instance": "dut.u_tile0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=dense",
+   "+test=bypass",
+   "+test=backpressure +seed=1",
+   "+test=backpressure +seed=2",
+   "+test=registers",
+   "+test=geometry",
+   "+test=counts",
+   "+test=drain_race",
+   "+test=reset_core",
+   "+test=reset_min +seed=1",
+   "+test=reset_min +seed=2"
   ]
  },
  "spec": "doc/plan.rst",
