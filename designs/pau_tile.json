@@ -55,7 +55,7 @@
    "tests/cases"
   ],
   "seconds": 40,
-  "instance": "dut.u_tile0",
+  "instance": "dut.g_tile[0].u_tile",
   "plusargs": [
    "+test=workload",
    "+test=dense",
