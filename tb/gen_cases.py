@@ -11,6 +11,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model.pau_model import (  # noqa: E402
+    DIST_BITS,
     DIST_MASK,
     FRAME,
     MAX_ATOMS,
@@ -238,6 +239,44 @@ def geometry_cases():
     assert len({nodes[0] for nodes in owners.values()}) == 8
 
 
+# far pairs, dist_sq at every bit
+
+WIDE_SIDE = 1 << 16
+
+
+def spread_records(seed, n, side):
+    """Uniform positions in a cube of `side` placed at random in the periodic frame."""
+    rng = random.Random(seed)
+    corner = [rng.randrange(FRAME) for _ in range(3)]
+    return [pack_record(*((start + rng.randrange(side)) % FRAME for start in corner), rng.randrange(16))
+            for _ in range(n)]
+
+
+def wide_cases():
+    # Separations below 2^16 reduce to 0 to 1023 without saturating, and across the whole
+    # frame most axes saturate, which puts dist_sq up to 3 * 1023^2 with bit 21 set. The
+    # third cube straddles the cutoff of 1023^2 - 1, the largest that software uses.
+    steps = (
+        ("wide_span", spread_records(71, 64, WIDE_SIDE), DIST_MASK),
+        ("wide_frame", spread_records(72, 48, FRAME), DIST_MASK),
+        ("wide_cutoff", spread_records(73, 64, 3 * WIDE_SIDE // 2), 1023 ** 2 - 1),
+    )
+    seen = {}
+    for number, (name, records, cutoff_sq) in enumerate(steps):
+        pairs, _ = write_case(name, records, len(records), len(records), cutoff_sq, seed=71 + number)
+        for tile, tile_pairs in pairs.items():
+            for s, *_, dist_sq in tile_pairs:
+                seen.setdefault((tile, s % LANES), set()).add(dist_sq)
+
+    # Every bit of dist_sq is seen set and clear in every tile, for every streamed index mod LANES.
+    for tile in range(TILES):
+        for lane in range(LANES):
+            values = seen[(tile, lane)]
+            for bit in range(DIST_BITS):
+                assert any(value >> bit & 1 for value in values), (tile, lane, bit)
+                assert any(not value >> bit & 1 for value in values), (tile, lane, bit)
+
+
 # counts at their limits
 
 COUNT_STEPS = (
@@ -277,6 +316,7 @@ def main():
     bypass_cases()
     traffic_cases()
     geometry_cases()
+    wide_cases()
     count_cases()
     drain_race_cases()
     return 0

@@ -1594,6 +1594,11 @@ module pau_tb;
     run_step("imported_pair", r);
     for (int number = 0; number < 8; number++)
       run_step($sformatf("corner_%0d", number), r);
+
+    // far pairs, dist_sq up to its top bit
+    run_step("wide_span", r);
+    run_step("wide_frame", r);
+    run_step("wide_cutoff", r);
   endtask
 
   task automatic count_step(input int n_stream, input int n_home);
