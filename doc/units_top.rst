@@ -15,7 +15,8 @@ Units
 file                    contents
 ======================  ==========================================================
 ``pau_top``             tiles, scan chains, status return stages, wiring
-``pau_top_reset``       reset synchronizers, reset pipeline, running flag
+``pau_top_reset``       reset synchronizers, reset pipeline, reset registers
+                        of the units, running flag
 ``pau_top_reg_port``    clk_reg side of the register handshake
 ``pau_top_regs``        core side of the handshake, registers, STRAY
 ``pau_top_step``        phase, settings copy, ``pos_ready``, CONFIG beats, pass
@@ -26,10 +27,12 @@ file                    contents
 ``pau_top_bcast``       broadcast beat select and its three stages
 ``pau_top_pair``        one pair port: tile route, eight-entry buffer, credits
 ``pau_top_force``       one force port: input register, stray check, tile
-                        route, intake FIFO, four bank queue entries
-``pau_top_import``      four banks of ``pau_acc`` with their round-robin select
-                        and the bank read path of the drain
+                        route, intake head register and FIFO, four bank
+                        queue entries
+``pau_top_import``      four banks of ``pau_acc`` with their registered
+                        round-robin pick and the bank read path of the drain
 ``pau_top_drain``       drain sequencer, acc beat assembler, output buffer
+                        with skid register
 ``pau_top_fifo``        small FIFO with clock-gated entries
 ``pau_top_pipe``        plain delay line
 ======================  ==========================================================
@@ -51,6 +54,13 @@ stage stands for the register that each tile puts on that input. The top's logic
 held in reset while any of the first three stages is set, so even a reset that the
 synchronizer samples once covers the tiles' own reset cycle. The running flag rises
 only when all stages are clear.
+
+The reset register of the top's logic is built seven times, once for the control units
+(registers, step, load, match, broadcast and status stages), once for the import banks,
+once for the drain and once for each pair and force port. The copies share their input,
+so they assert and release on the same edges, and each drives a short tree inside its
+own unit. They carry a keep attribute, because synthesis would otherwise merge them, as
+do the bank copies of the force intake.
 
 With e0 the first edge that samples ``rst_core_n`` low and f0 the first edge that
 samples it high:
@@ -104,8 +114,10 @@ the host lowers ``reg_req`` and lowers ``reg_ack`` once the core's level has fal
 A request that the host lowers before its acknowledge is abandoned and never
 acknowledged. A read takes about 10 cycles of ``clk_reg``.
 
-A drop on the force ports in the same cycle as a write to STRAY is recorded after the
-clear, so neither the flag nor the count loses it.
+The force ports' stray flags are registered once more in the register file before they
+are counted, so a drop reaches STRAY two cycles after its return left the input register.
+A drop counted in the same cycle as a write to STRAY is recorded after the clear, so
+neither the flag nor the count loses it.
 
 Step control
 ------------
@@ -116,6 +128,13 @@ and a write in that cycle applies to the next step. The copy clamps ``N_STREAM``
 512 and ``N_HOME`` to the copied ``N_STREAM``. A step started by its first flit
 detects the start from ``pos_valid`` and the registered ``pos_ready`` in that cycle.
 The two CONFIG beats leave in the two cycles after the start edge, word 0 first.
+
+``pos_valid`` arrives late in the cycle, so it goes through only a few gates. The next
+phase and the next ``pos_ready`` are worked out both for a cycle with a flit and for one
+without, and the flit's transfer picks one of them. The flit count is cleared on every
+IDLE cycle and only picks its increment from the transfer. The pass counter and the group
+sequencer are cleared on every IDLE cycle, which is the same as clearing them at the start
+because neither has anything to do before the CONFIG beats have left.
 
 A step started by START with ``N_STREAM`` = 0 skips LOAD and stays in MATCH with an
 empty pass until the drain start condition holds.
@@ -131,15 +150,21 @@ without a sweep. It wraps at 2^32.
 
 The drain starts when the pass has ended, every ``tile_idle`` is seen high, the pair
 buffers and tile 0's pair stages are empty, no interface has a pair outstanding, the
-input registers, intake FIFOs and queue entries are empty, no bank is busy, and no
-transfer has been seen for 32 cycles. The quiet count uses the registered transfers
-(the force input register and the pair pop register). For a last transfer on the pins
-at edge e0 the count restarts at e1, reaches 32 at e33, the registered condition is
-set at e34 and the phase is DRAIN after e35. The first DRAIN beat reaches tile 0's
-input register at e39, so the tile reads entry 0 at e40 at the earliest. A return that
-crossed the pins at e0 is written into tile 0's accumulator at e6, which leaves 34
-cycles of margin on the longest force path, and the tile's own ``tile_idle`` has long
-caught up by then.
+input registers, intake head registers, intake FIFOs and queue entries are empty, no
+bank holds a grant or is busy, and no transfer has been seen for 32 cycles. These empty
+flags come from every corner of the block. Each pair port, force port and the import
+banks register their own flag, and the step control registers the AND of all of them, so
+the start condition sees the flags two cycles old (``tile_idle`` four cycles old). That
+is safe because after the pass nothing fills up again without a transfer, a transfer
+restarts the quiet count, and every flag that takes over a pair from a tile is no older
+than the flag that gives it up. The quiet count uses the registered transfers (the force
+input register and the pair pop register). For a last transfer on the pins at edge e0
+the count restarts at e1, reaches 32 at e33, the empty flags of cycle 32 are seen in
+cycle 34, the registered condition is set at e34 and the phase is DRAIN after e35. The
+first DRAIN beat reaches tile 0's input register at e39, so the tile reads entry 0 at
+e40 at the earliest. A return that crossed the pins at e0 is written into tile 0's
+accumulator at e6, which leaves 34 cycles of margin on the longest force path, and the
+tile's own ``tile_idle`` has long caught up by then.
 
 Position intake and HOME beats
 ------------------------------
@@ -205,43 +230,76 @@ cycle         force return accepted at edge e0
               interface has a pair outstanding. Forwarded to tile N (tile 0 over
               two more stages)
 2             tile 1 to 3 input register (tile 0 in cycle 4)
-2             intake FIFO of the interface
+2             earliest cycle in the intake head register of the interface
 3             earliest cycle in the queue entry of (interface, bank), summed
-              negated into it or replacing it
-3             earliest grant by the bank's round-robin select, ``pau_acc`` A0
-4, 5          ``pau_acc`` A1 and A2, bank write at the end of cycle 5
+              into it or replacing it
+3             earliest pick by the bank's round-robin select
+4             earliest grant, ``pau_acc`` A0
+5, 6          ``pau_acc`` A1 and A2, bank write at the end of cycle 6
 ============  ==================================================================
 
 A tile accumulator is written at the end of cycle 4 for tiles 1 to 3 and at the end
 of cycle 6 for tile 0.
 
-The bank is the streamed index mod 4 and the entry the index div 4. Each interface
-has one queue entry per bank, 16 in all. An entry holds the negated sum of the returns
-for one streamed atom and their count. A return whose bank entry holds the same atom is
-subtracted into it, and a return for another atom waits until the bank takes that
-entry. When the bank takes the entry in the same cycle, the return replaces it, so a
-burst for one atom never waits. A round-robin select over four requesters takes every
-valid entry within four cycles, so an entry sums at most four returns and the count
-into ``pau_acc`` is three bits wide. Each bank takes one update a cycle and a return
-waits only on the queue entry of its own bank. Returns on one interface are taken in
-their order, so a return can wait behind an earlier return of the same interface.
+The stray check uses each port's own copy of the armed flag, registered one cycle after
+the register file's. No return can tell, because a return needs a pair from a step that
+only an armed block starts. The outstanding count works out its increment and its
+decrement in parallel, and the pop and the accepted return only pick one.
 
-The intake FIFO holds the returns that are in flight between the registered
-``forceN_ready`` and the queue entries. ``forceN_ready`` for cycle t + 1 is decided at
-the end of cycle t. After that decision the FIFO can still receive the return in the
-input register and the return transferred at the end of cycle t, and, if ready is
-high in cycle t + 1, one more. With the head blocked from cycle t + 1 on, the FIFO then
-holds its occupancy after edge t + 1, plus the input register, plus one. We keep ready
-high while occupancy plus input register is at most K - 1, which bounds the FIFO at K
-entries. When returns stream at one a cycle, each spends one cycle in the FIFO, so
-occupancy and input register are both 1, and K = 3 is the smallest depth that keeps
-ready high. K = 2 would halve the rate. The occupancy used for ready leaves out a head
-that only the bank's grant would let go, which is conservative and keeps the
-round-robin logic off the path to the ready register at the pins.
+The bank is the streamed index mod 4 and the entry the index div 4. Each interface has
+one queue entry per bank, 16 in all. An entry holds the sum of the returns for one
+streamed atom and their count. A return whose bank entry holds the same atom is added
+into it, and a return for another atom waits until the bank takes that entry. When the
+bank takes the entry in the same cycle, the return replaces it, so a burst for one atom
+never waits. Each bank takes one update a cycle and a return waits only on the queue
+entry of its own bank. Returns on one interface are taken in their order, so a return
+can wait behind an earlier return of the same interface.
 
-The import storage is therefore 16 entries of 106 bits (7-bit entry, three 32-bit
-sums, 3-bit count) and four intake FIFOs of three 105-bit entries, 2,956 flip-flops,
-where 16 queues of four 103-bit entries would take 6,592.
+The round-robin select picks among the bank's valid entries in one cycle and grants the
+pick in the next, so the bank and the force ports see the grant from a register and the
+combine logic does not wait for the select. The picked entry's atom is registered with
+the pick and goes straight to ``pau_acc``, because an entry keeps its atom until it is
+granted (a return for another atom only gets in by replacing a granted entry). The sums
+and the count, which can still grow in the pick cycle, are taken from the queue entry in
+the grant cycle. An entry that is granted is being taken in that cycle and is left out
+of the pick, so it is granted again two cycles later at the earliest. Every other valid
+entry is picked within four cycles, which makes its grant at most four cycles after it
+first became valid. An entry therefore sums at most five returns (the one that wrote it
+and four added in the cycles before its grant), and the count into ``pau_acc`` is three
+bits wide. With one interface alone on a bank, the bank takes that entry every other
+cycle with up to two returns in it, so a burst for one atom still flows at one return a
+cycle. Returns that alternate between two atoms of one bank on one interface get through
+at one every two cycles, and ``forceN_ready`` falls to hold them back.
+
+The intake holds the returns that are in flight between the registered ``forceN_ready``
+and the queue entries: a head register, which the combine logic reads directly, and a
+two-entry FIFO behind it, K = 3 entries in all. The head register holds the bank decoded
+to four bits, in four copies (one for each force component and one for the rest),
+because it selects 106 bits of queue entry. The queue entry's sum with the head is
+formed while the combine decision is still being made, and the decision only selects
+between that sum and the head's own force. A return goes straight into a free head
+register, so it spends no extra cycle there. ``forceN_ready`` for cycle t + 1 is decided
+at the end of cycle t. After that decision the intake can still receive the return in
+the input register and the return transferred at the end of cycle t, and, if ready is
+high in cycle t + 1, one more. With the head blocked from cycle t + 1 on, the intake
+then holds its occupancy after edge t + 1, plus the input register, plus one. We keep
+ready high while occupancy plus input register is at most K - 1, which bounds the intake
+at K entries. When returns stream at one a cycle, each spends one cycle in the head
+register, so occupancy and input register are both 1, and K = 3 is the smallest depth
+that keeps ready high. K = 2 would halve the rate. The occupancy used for ready leaves
+out a head that only the bank's grant would let go, which is conservative. The ready
+register works out the limit for both values of the transfer on the pins, so
+``forceN_valid`` only selects between them.
+
+The queue entries and the banks hold plain sums, and the import-force flits are negated
+in the last stage of the bank read path, in the drain. One negation there replaces one
+per interface and component on the queue path, and the drained value is the same
+modulo 2^32 (an entry that no return reached still reads zero).
+
+The import storage is therefore 16 entries of 106 bits (7-bit entry, three 32-bit sums,
+3-bit count) and four intakes of two 105-bit FIFO entries and a 119-bit head register
+(the bank decoded in four copies), 3,012 flip-flops, where 16 queues of four 103-bit
+entries would take 6,592.
 
 Drain
 -----
@@ -249,7 +307,8 @@ Drain
 The drain reads the 1,024 entries in order, one read a cycle while a slot is free.
 Home atom h is a DRAIN beat to tile h mod 4 at entry h div 4, so consecutive reads go
 to the tiles in turn and each tile gets at most one every four cycles. Streamed atom s
-is a read of bank s mod 4 at entry s div 4. The first streamed read waits until no
+is a read of bank s mod 4 at entry s div 4, and its request is registered at each bank,
+already decoded for it. The first streamed read waits until no
 home read is in flight, because the home path is longer.
 
 =====  ============================  ==================================
@@ -260,7 +319,7 @@ cycle  home atom                     streamed atom
 2      second stage                  ``pau_acc`` A1
 3      third stage                   ``pau_acc`` result register
 4      tile's input register         merged bank result
-5      (tile reads the entry)        staged result
+5      (tile reads the entry)        negated result
 6      (tile)                        output register, ``drain_valid``
 7..10  acc beats at the tile pins
 9..12  acc beats seen at the top
@@ -273,10 +332,22 @@ cycle  home atom                     streamed atom
 
 Each tile numbers its own acc beats as they arrive. Since no two reads share a cycle,
 no two tiles send the same beat number together, and a three-stage assembler builds
-one flit a cycle from whichever tile sends beat 0, 1, 2 and 3. Completed flits go to
-the output register, or to a seven-entry FIFO behind it while the output register is
-full. ``drain_ready`` loads the output register directly, in the same way as
-``pairN_ready``.
+one flit a cycle from whichever tile sends beat 0, 1, 2 and 3.
+
+Completed flits go to a six-entry FIFO, which they pass straight through while it is
+empty, and from there to a skid register and the output register, eight entries in all.
+A flit leaves the FIFO whenever the skid register is empty. It goes into the output
+register if that is empty or being sent, and into the skid register otherwise. A full
+skid register goes into the output register as soon as that is sent. ``drain_ready``
+therefore only enables the loads of the output register and clears the skid's valid bit,
+and the FIFO and the atom number never wait for it. The output register's load goes
+through a clock gate, so ``drain_ready`` drives one enable pin rather than the select of
+123 flip-flops, which its input budget of 455 ps cannot afford. The FIFO only grows
+while the skid register is full, which needs a full output register, so the eight flits
+that the slot count allows always fit. The atom number is counted as flits leave the
+FIFO and travels with the flit, and a flag that marks atom 1,023 ends the drain when
+that flit is sent. With ``drain_ready`` held high every flit goes straight to the output
+register, so the skid adds no latency.
 
 A read is issued only while fewer than eight flits are counted between issue and
 departure. The count falls one cycle after a flit leaves, so a home read holds a slot
@@ -289,18 +360,22 @@ Clock gates
 -----------
 
 ``pau_clock_gate`` replaces the load enable on the wide registers: the FIFO entries of
-the pair, intake and drain buffers, the 16 queue entries, the settings copy, the HOME
-delay stages, the broadcast data stages (the third per tile, so the four copies also
-stay distinct in synthesis), the register command capture and the merged bank result.
-A write that may not be kept (a pair or drain flit that bypasses the FIFO) still
-writes the FIFO's tail entry, so the gate's enable never depends on a ready input.
+the pair, intake and drain buffers, the intake head registers, the 16 queue entries, the
+drain's skid and output registers, the settings copy, the HOME delay stages, the
+broadcast data stages (the third per tile, so the four copies also stay distinct in
+synthesis), the register command capture and the merged bank result. A write that may
+not be kept (a pair or drain flit that bypasses the FIFO, a drain flit that goes to the
+output register) still writes the FIFO's tail entry or the skid register, so the gate's
+enable does not depend on a ready input. The drain's output register is the one
+exception. Its gate is enabled by ``drain_ready`` (see Drain), and the clock tree must
+keep that gate's clock close to the flip-flops' so the input keeps its budget.
 
 Size
 ----
 
 A synthesis of ``pau_top`` with the tiles and macros as black boxes, mapped to the
-ASAP7 RVT cells at SS, gives 26,200 cells, 11,334 of them flip-flops, against the
-15,000 planned (27,800 when each unit is mapped on its own). Mapped unit by unit, the
-four ``pau_acc`` banks take 6,900, the pair and force ports with their buffers 11,900,
-the drain 2,700 and the broadcast 1,100. The count is before clock tree and hold
-buffering, and it is an estimate.
+ASAP7 cells at SS with the area-oriented mapping of the top's flow, gives 45,600 cells.
+Of these, 42,900 are logic cells (buffers and ties left out), 11,419 are flip-flops and
+92 are clock gates, against the 15,000 cells planned. The count moves by a few thousand
+cells from one mapping to the next, so two versions are only compared in the same flow.
+It is before clock tree and hold buffering, and it is an estimate.

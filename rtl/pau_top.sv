@@ -52,10 +52,18 @@ module pau_top (
   localparam int TILES = pau_pkg::TILES;
   localparam int FAR_STAGES = 2;
   localparam int STATUS_STAGES = 2;
+  localparam logic [1:0] PHASE_IDLE = 2'd0;
   localparam logic [1:0] PHASE_DRAIN = 2'd3;
 
+  // reset copies: control, import banks, drain, then one per port
+  localparam int RESET_CONTROL = 0;
+  localparam int RESET_IMPORT = 1;
+  localparam int RESET_DRAIN = 2;
+  localparam int RESET_PORT = 3;
+  localparam int RESET_COPIES = RESET_PORT + TILES;
+
   // reset
-  logic core_rst;
+  logic [RESET_COPIES-1:0] core_rst;
   logic tile_rst_n;
   logic running;
   logic port_enable;
@@ -89,7 +97,6 @@ module pau_top (
   logic [21:0]  step_cutoff_sq;
   logic [122:0] step_bounds;
   logic [1:0]   phase;
-  logic         step_start;
   logic         config_valid;
   logic         config_word;
   logic         match_enable;
@@ -159,8 +166,7 @@ module pau_top (
   logic [3:0][3:0]       queue_grant;
   logic [3:0]         stray;
   logic [3:0]         returned;
-  logic [3:0]         force_empty;
-  logic [3:0]         outstanding_zero;
+  logic [3:0]         force_idle;
 
   // import banks and drain
   logic         bank_read;
@@ -191,7 +197,9 @@ module pau_top (
   assign force3_ready = force_ready[3];
 
   // reset control
-  pau_top_reset u_reset (
+  pau_top_reset #(
+    .COPIES (RESET_COPIES)
+  ) u_reset (
     .clk_core    (clk_core),
     .clk_reg     (clk_reg),
     .rst_core_n  (rst_core_n),
@@ -224,7 +232,7 @@ module pau_top (
 
   pau_top_regs u_regs (
     .clk               (clk_core),
-    .rst               (core_rst),
+    .rst               (core_rst[RESET_CONTROL]),
     .scan_en           (scan_en),
     .running           (running),
     .request_level     (request_level),
@@ -251,12 +259,12 @@ module pau_top (
   );
 
   // step control
-  assign drain_clear = (&tile_idle_seen) & (&pair_empty) & (&force_empty) & (&outstanding_zero) & banks_idle;
+  assign drain_clear = (&tile_idle_seen) & (&pair_empty) & (&force_idle) & banks_idle;
   assign transfer_seen = (|returned) | (|pair_sent);
 
   pau_top_step u_step (
     .clk            (clk_core),
-    .rst            (core_rst),
+    .rst            (core_rst[RESET_CONTROL]),
     .scan_en        (scan_en),
     .port_enable    (port_enable),
     .armed          (armed),
@@ -280,7 +288,6 @@ module pau_top (
     .step_cutoff_sq (step_cutoff_sq),
     .step_bounds    (step_bounds),
     .phase          (phase),
-    .step_start     (step_start),
     .config_valid   (config_valid),
     .config_word    (config_word),
     .match_enable   (match_enable),
@@ -297,7 +304,7 @@ module pau_top (
   // position intake and halo store
   pau_top_load u_load (
     .clk              (clk_core),
-    .rst              (core_rst),
+    .rst              (core_rst[RESET_CONTROL]),
     .scan_en          (scan_en),
     .pos_accept       (pos_accept),
     .pos_data         (pos_data),
@@ -328,8 +335,8 @@ module pau_top (
   // streamed groups
   pau_top_match u_match (
     .clk            (clk_core),
-    .rst            (core_rst),
-    .step_start     (step_start),
+    .rst            (core_rst[RESET_CONTROL]),
+    .step_idle      (phase == PHASE_IDLE),
     .match_enable   (match_enable),
     .step_n_stream  (step_n_stream),
     .lane_free_seen (lane_free_seen),
@@ -345,7 +352,7 @@ module pau_top (
   // broadcast
   pau_top_bcast u_bcast (
     .clk             (clk_core),
-    .rst             (core_rst),
+    .rst             (core_rst[RESET_CONTROL]),
     .scan_en         (scan_en),
     .config_valid    (config_valid),
     .config_word     (config_word),
@@ -405,7 +412,7 @@ module pau_top (
       .RESET  (1'b1)
     ) u_status_pipe (
       .clk (clk_core),
-      .rst (core_rst),
+      .rst (core_rst[RESET_CONTROL]),
       .d   ({acc_valid[t], tile_idle[t], sweep_busy[t], lane_free[t]}),
       .q   ({acc_valid_seen[t], tile_idle_seen[t], sweep_busy_seen[t], lane_free_seen[t]})
     );
@@ -416,7 +423,7 @@ module pau_top (
       .RESET  (1'b0)
     ) u_acc_pipe (
       .clk (clk_core),
-      .rst (core_rst),
+      .rst (core_rst[RESET_CONTROL]),
       .d   (acc_data[t]),
       .q   (acc_data_seen[t])
     );
@@ -430,7 +437,7 @@ module pau_top (
       .EXTRA_STAGES (EXTRA_STAGES)
     ) u_pair (
       .clk              (clk_core),
-      .rst              (core_rst),
+      .rst              (core_rst[RESET_PORT + n]),
       .scan_en          (scan_en),
       .port_enable      (port_enable),
       .tile_pair_valid  (tile_pair_valid[n]),
@@ -447,7 +454,7 @@ module pau_top (
       .EXTRA_STAGES (EXTRA_STAGES)
     ) u_force (
       .clk              (clk_core),
-      .rst              (core_rst),
+      .rst              (core_rst[RESET_PORT + n]),
       .scan_en          (scan_en),
       .port_enable      (port_enable),
       .armed            (armed),
@@ -464,15 +471,14 @@ module pau_top (
       .queue_grant      (queue_grant[n]),
       .stray            (stray[n]),
       .returned         (returned[n]),
-      .empty            (force_empty[n]),
-      .outstanding_zero (outstanding_zero[n])
+      .idle             (force_idle[n])
     );
   end
 
   // import-force accumulator
   pau_top_import u_import (
     .clk             (clk_core),
-    .rst             (core_rst),
+    .rst             (core_rst[RESET_IMPORT]),
     .scan_en         (scan_en),
     .queue_valid     (queue_valid),
     .queue_entry     (queue_entry),
@@ -489,7 +495,7 @@ module pau_top (
   // drain
   pau_top_drain u_drain (
     .clk             (clk_core),
-    .rst             (core_rst),
+    .rst             (core_rst[RESET_DRAIN]),
     .scan_en         (scan_en),
     .port_enable     (port_enable),
     .drain_begin     (drain_begin),

@@ -3,7 +3,8 @@
 // turns into one flit. Streamed atom s is read from bank s mod 4. A read is issued only
 // while the output buffer has a free slot for it, counting the reads still in flight, so
 // drain_ready may stay low for any time. The first streamed read waits until the last home
-// flit is in, so the longer home path cannot reorder the flits.
+// flit is in, so the longer home path cannot reorder the flits. The buffer ends in an output
+// register and a skid register, so drain_ready only enables their loads.
 module pau_top_drain (
   input  logic            clk,
   input  logic            rst,
@@ -28,7 +29,7 @@ module pau_top_drain (
 
   localparam int ATOMS = pau_pkg::MAX_ATOMS;
   localparam int SLOTS = 8;
-  localparam int FIFO_DEPTH = SLOTS - 1;
+  localparam int FIFO_DEPTH = SLOTS - 2;
 
   logic [10:0]  issue_count;
   logic [3:0]   slots_used;
@@ -52,15 +53,24 @@ module pau_top_drain (
 
   logic         arrival;
   logic [111:0] arrival_data;
-  logic         load;
-  logic         from_fifo;
-  logic         from_arrival;
+  logic         fifo_filled;
   logic         push;
+  logic         pop;
   logic [111:0] head_data;
   logic [$clog2(FIFO_DEPTH+1)-1:0] count;
+  logic         next_valid;
+  logic [111:0] next_data;
+  logic         advance;
+  logic [9:0]   next_atom;
+  logic         skid_valid;
+  logic         skid_clk;
+  logic [111:0] skid_data;
+  logic [9:0]   skid_atom;
+  logic         load;
+  logic         out_clk;
   logic [111:0] out_data;
   logic [9:0]   out_atom;
-  logic [9:0]   load_count;
+  logic         out_last;
   logic         sent;
   logic         sent_seen;
 
@@ -142,13 +152,12 @@ module pau_top_drain (
   assign home_flit_valid = fz_valid;
   assign home_flit_data = {word[3][15:0], fz_stage};
 
-  // output buffer
+  // FIFO, bypassed while it is empty and the skid register is free
   assign arrival = home_flit_valid | bank_flit_valid;
   assign arrival_data = home_flit_valid ? home_flit_data : bank_flit_data;
-  assign load = ~drain_valid | drain_ready;
-  assign from_fifo = load & (count != '0);
-  assign from_arrival = load & (count == '0) & arrival;
-  assign push = arrival & ~from_arrival;
+  assign fifo_filled = count != '0;
+  assign pop = fifo_filled & ~skid_valid;
+  assign push = arrival & (fifo_filled | skid_valid);
 
   pau_top_fifo #(
     .WIDTH (112),
@@ -160,38 +169,76 @@ module pau_top_drain (
     .write      (arrival),
     .push       (push),
     .write_data (arrival_data),
-    .pop        (from_fifo),
+    .pop        (pop),
     .head_data  (head_data),
     .count      (count)
   );
 
+  // The flit that leaves the FIFO in this cycle goes to the output register or, while that is
+  // full and not sent, to the skid register. The skid register is written whenever a flit
+  // leaves and kept only in the second case, so its gate does not wait for drain_ready.
+  assign next_valid = fifo_filled | arrival;
+  assign next_data = fifo_filled ? head_data : arrival_data;
+  assign advance = next_valid & ~skid_valid;
+
+  pau_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= next_data;
+    skid_atom <= next_atom;
+  end
+
+  // output register
   assign sent = drain_valid & drain_ready;
-  assign drain_done = sent & (out_atom == 10'(2 * ATOMS - 1));
+  assign load = ~drain_valid | drain_ready;
+  assign drain_done = sent & out_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      next_atom <= '0;
+      skid_valid <= 1'b0;
       drain_valid <= 1'b0;
       sent_seen <= 1'b0;
-      load_count <= '0;
     end else begin
-      drain_valid <= port_enable & (from_fifo | from_arrival | ~load);
-      sent_seen <= sent;
       if (drain_begin) begin
-        load_count <= '0;
-      end else if (from_fifo || from_arrival) begin
-        load_count <= load_count + 10'd1;
+        next_atom <= '0;
+      end else if (advance) begin
+        next_atom <= next_atom + 10'd1;
       end
+      if (skid_valid) begin
+        skid_valid <= ~load;
+      end else begin
+        skid_valid <= advance & ~load;
+      end
+      drain_valid <= port_enable & (skid_valid | advance | ~load);
+      sent_seen <= sent;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (from_fifo) begin
-      out_data <= head_data;
-    end else if (from_arrival) begin
-      out_data <= arrival_data;
-    end
-    if (from_fifo || from_arrival) begin
-      out_atom <= load_count;
+  // This is the one gate whose enable depends on a ready input. drain_ready reaches a single
+  // enable pin here instead of the select of every output bit, which its input budget
+  // cannot afford.
+  pau_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (load & (skid_valid | advance)),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (skid_valid) begin
+      out_data <= skid_data;
+      out_atom <= skid_atom;
+      out_last <= skid_atom == 10'(2 * ATOMS - 1);
+    end else begin
+      out_data <= next_data;
+      out_atom <= next_atom;
+      out_last <= next_atom == 10'(2 * ATOMS - 1);
     end
   end
 

@@ -1,9 +1,9 @@
 // Force return port of one interface. An accepted return is checked against the count of
-// outstanding pairs, forwarded to the tile, and written negated into one of four queue
-// entries, one per import bank. A queue entry adds a return for the same streamed atom into
+// outstanding pairs, forwarded to the tile, and written into one of four queue entries, one
+// per import bank. A queue entry adds a return for the same streamed atom into
 // itself, and when its bank takes it in the same cycle the new return replaces it, so a
-// burst for one atom never blocks. A three-entry intake FIFO holds the returns that are
-// still in flight when the registered ready falls.
+// burst for one atom never blocks. The intake holds the returns that are still in flight
+// when the registered ready falls, in a head register and a two-entry FIFO behind it.
 module pau_top_force #(
   parameter int EXTRA_STAGES = 0
 ) (
@@ -25,35 +25,46 @@ module pau_top_force #(
   input  logic [3:0]       queue_grant,
   output logic             stray,
   output logic             returned,
-  output logic             empty,
-  output logic             outstanding_zero
+  output logic             idle
 );
 
   localparam int INTAKE_DEPTH = 3;
+  localparam int FIFO_DEPTH = INTAKE_DEPTH - 1;
 
   logic         transfer;
   logic         in_valid;
   logic [111:0] in_data;
+  logic         armed_seen;
   logic         accept;
   logic [16:0]  outstanding;
+  logic         outstanding_zero;
   logic         route_busy;
 
-  logic [104:0] head_data;
-  logic [1:0]   intake_count;
-  logic [2:0]   intake_next;
+  logic [104:0] fifo_data;
+  logic [1:0]   fifo_count;
+  logic         fifo_filled;
+  logic         fifo_push;
+  logic         fifo_pop;
+  logic [104:0] head_next;
+  logic         head_load;
+  logic         head_clk;
   logic         head_valid;
   logic [6:0]   head_entry;
-  logic [1:0]   head_bank;
+  logic [3:0]   head_bank;
+  logic [3:0]   head_bank_copy [3];
   logic [95:0]  head_force;
+  logic [2:0]   intake_next;
+
   logic         target_valid;
   logic         target_grant;
   logic [6:0]   target_entry;
   logic [95:0]  target_sum;
   logic [2:0]   target_count;
+  logic         same_entry;
   logic         combine;
   logic         take;
   logic         take_early;
-  logic [95:0]  base_sum;
+  logic [95:0]  added_sum;
   logic [95:0]  new_sum;
   logic [2:0]   new_count;
   logic [3:0]   queue_write;
@@ -73,17 +84,24 @@ module pau_top_force #(
     in_data <= force_data;
   end
 
-  // outstanding pairs and stray returns
+  // Outstanding pairs and stray returns. ARM is used one cycle late here, which no return
+  // can notice, since a return needs a pair sent in a step that ARM had to start.
   assign outstanding_zero = outstanding == '0;
-  assign accept = in_valid & armed & ~outstanding_zero;
+  assign accept = in_valid & armed_seen & ~outstanding_zero;
   assign returned = in_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      armed_seen <= 1'b0;
       outstanding <= '0;
       stray <= 1'b0;
     end else begin
-      outstanding <= outstanding + 17'(pair_sent) - 17'(accept);
+      armed_seen <= armed;
+      if (pair_sent && !accept) begin
+        outstanding <= outstanding + 17'd1;
+      end else if (accept && !pair_sent) begin
+        outstanding <= outstanding - 17'd1;
+      end
       stray <= in_valid & ~accept;
     end
   end
@@ -120,26 +138,58 @@ module pau_top_force #(
     assign route_busy = |stage_valid;
   end
 
-  // intake FIFO: {entry, bank, fz, fy, fx}
+  // intake FIFO behind the head register: {entry, bank, fz, fy, fx}
+  assign fifo_filled = fifo_count != 2'd0;
+  assign head_load = ~head_valid | take;
+  assign fifo_pop = head_load & fifo_filled;
+  assign fifo_push = accept & ~(head_load & ~fifo_filled);
+
   pau_top_fifo #(
     .WIDTH (105),
-    .DEPTH (INTAKE_DEPTH)
+    .DEPTH (FIFO_DEPTH)
   ) u_intake (
     .clk        (clk),
     .rst        (rst),
     .scan_en    (scan_en),
     .write      (accept),
-    .push       (accept),
+    .push       (fifo_push),
     .write_data ({in_data[111:103], in_data[95:0]}),
-    .pop        (take),
-    .head_data  (head_data),
-    .count      (intake_count)
+    .pop        (fifo_pop),
+    .head_data  (fifo_data),
+    .count      (fifo_count)
   );
 
-  assign head_valid = intake_count != 2'd0;
-  assign head_entry = head_data[104:98];
-  assign head_bank = head_data[97:96];
-  assign head_force = head_data[95:0];
+  // head register, with the bank decoded
+  assign head_next = fifo_filled ? fifo_data : {in_data[111:103], in_data[95:0]};
+
+  pau_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load & (fifo_filled | accept)),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= ~head_load | fifo_filled | accept;
+    end
+  end
+
+  always_ff @(posedge head_clk) begin
+    head_entry <= head_next[104:98];
+    head_bank <= 4'b0001 << head_next[97:96];
+    head_force <= head_next[95:0];
+  end
+
+  // The bank selects 106 bits of queue entry, so each force component gets its own copy of
+  // it. Synthesis would merge the copies, so each one is kept.
+  for (genvar k = 0; k < 3; k++) begin : g_bank_copy
+    (* keep *) always_ff @(posedge head_clk) begin
+      head_bank_copy[k] <= 4'b0001 << head_next[97:96];
+    end
+  end
 
   // combine with the bank's queue entry
   always_comb begin
@@ -149,25 +199,28 @@ module pau_top_force #(
     target_sum = '0;
     target_count = '0;
     for (int b = 0; b < 4; b++) begin
-      if (head_bank == 2'(b)) begin
-        target_valid = target_valid | queue_valid[b];
-        target_grant = target_grant | queue_grant[b];
-        target_entry = target_entry | queue_entry[b];
-        target_sum = target_sum | queue_sum[b];
-        target_count = target_count | queue_count[b];
+      target_valid = target_valid | (head_bank[b] & queue_valid[b]);
+      target_grant = target_grant | (head_bank[b] & queue_grant[b]);
+      target_entry = target_entry | ({7{head_bank[b]}} & queue_entry[b]);
+      for (int k = 0; k < 3; k++) begin
+        target_sum[32*k +: 32] = target_sum[32*k +: 32] | ({32{head_bank_copy[k][b]}} & queue_sum[b][32*k +: 32]);
       end
+      target_count = target_count | ({3{head_bank[b]}} & queue_count[b]);
     end
   end
 
-  assign combine = target_valid & ~target_grant & (target_entry == head_entry);
-  assign take = head_valid & (~target_valid | target_grant | combine);
-  assign base_sum = combine ? target_sum : 96'd0;
+  assign same_entry = target_entry == head_entry;
+  assign combine = target_valid & ~target_grant & same_entry;
+  assign take = head_valid & (~target_valid | target_grant | same_entry);
   assign new_count = (combine ? target_count : 3'd0) + 3'd1;
 
-  // the queues hold negated sums
+  // The queues and the import banks hold plain sums, which the drain negates. The sum is
+  // formed before the combine decision, which only selects it at the end.
   for (genvar k = 0; k < 3; k++) begin : g_component
-    assign new_sum[32*k +: 32] = base_sum[32*k +: 32] - head_force[32*k +: 32];
+    assign added_sum[32*k +: 32] = target_sum[32*k +: 32] + head_force[32*k +: 32];
   end
+
+  assign new_sum = combine ? added_sum : head_force;
 
   // queue entries
   always_ff @(posedge clk) begin
@@ -184,7 +237,7 @@ module pau_top_force #(
     logic [95:0] sum;
     logic [2:0]  count;
 
-    assign queue_write[b] = take & (head_bank == 2'(b));
+    assign queue_write[b] = take & head_bank[b];
 
     pau_clock_gate u_queue_gate (
       .clk       (clk),
@@ -204,20 +257,29 @@ module pau_top_force #(
     assign queue_count[b] = count;
   end
 
-  // Ready stays high while the intake FIFO can take the return in the input register and
-  // one more transfer. The count leaves out a head that waits for its bank's grant, which
-  // keeps the round-robin logic off the path to the ready flop at the pins.
-  assign take_early = head_valid & (~target_valid | (target_entry == head_entry));
-  assign intake_next = 3'(intake_count) + 3'(accept) - 3'(take_early);
+  // Ready stays high while the intake can take the return in the input register and one
+  // more transfer. The occupancy leaves out a head that waits for its bank's grant, and the
+  // transfer on the pins only picks between two precomputed limits.
+  assign take_early = head_valid & (~target_valid | same_entry);
+  assign intake_next = 3'(head_valid) + 3'(fifo_count) + 3'(accept) - 3'(take_early);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       force_ready <= 1'b0;
+    end else if (transfer) begin
+      force_ready <= port_enable & (intake_next <= 3'(INTAKE_DEPTH - 2));
     end else begin
-      force_ready <= port_enable & (intake_next + 3'(transfer) <= 3'(INTAKE_DEPTH - 1));
+      force_ready <= port_enable & (intake_next <= 3'(INTAKE_DEPTH - 1));
     end
   end
 
-  assign empty = ~in_valid & ~route_busy & (intake_count == 2'd0) & ~(|queue_valid);
+  // Registered for the drain start, which gathers these flags from the whole block.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= ~in_valid & ~route_busy & ~head_valid & ~fifo_filled & ~(|queue_valid) & outstanding_zero;
+    end
+  end
 
 endmodule

@@ -1,7 +1,9 @@
 // Import-force accumulator: four banks, bank = streamed index mod 4, each a pau_acc that
-// takes one update a cycle from its four interface queues in round-robin order. In the
-// drain a bank read is staged out to the strip, and the banks' results are merged and
-// staged back to the drain buffer.
+// takes one update a cycle from its four interface queues in round-robin order. The pick is
+// registered, so an entry is granted in the cycle after it is picked, and the bank and the
+// force ports both see the grant from a flop. The banks hold the plain sums of the returns.
+// In the drain a bank read is staged out to the strip, and the banks' results are merged,
+// negated and staged back to the drain buffer.
 module pau_top_import (
   input  logic                  clk,
   input  logic                  rst,
@@ -18,9 +20,8 @@ module pau_top_import (
   output logic                  banks_idle
 );
 
-  logic         read_valid;
-  logic [8:0]   read_index;
   logic [3:0]   bank_busy;
+  logic [3:0]   bank_granted;
   logic [3:0]   result_valid;
   logic [111:0] result_data [4];
   logic [111:0] merged_data;
@@ -30,24 +31,15 @@ module pau_top_import (
   logic         merged_clk;
   logic         flit_clk;
 
-  // read request towards the banks
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_valid <= 1'b0;
-    end else begin
-      read_valid <= bank_read;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    read_index <= bank_read_index;
-  end
-
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [3:0]  request;
+    logic [3:0]  waiting;
     logic [3:0]  grant;
     logic [1:0]  last;
     logic [1:0]  chosen;
+    logic [6:0]  pick_entry;
+    logic        drain_read;
+    logic [6:0]  drain_entry;
     logic        update;
     logic [6:0]  update_entry;
     logic [95:0] update_sum;
@@ -68,25 +60,29 @@ module pau_top_import (
       assign count_of[n] = queue_count[n][b];
     end
 
-    // round robin, starting after the last interface served
+    // Round robin, starting after the last interface picked. An entry granted in this cycle
+    // is being taken, so it waits for the next pick.
+    assign waiting = request & ~grant;
+
     always_comb begin
       chosen = last;
       for (int k = 4; k >= 1; k--) begin
-        if (request[2'(last + 2'(k))]) begin
+        if (waiting[2'(last + 2'(k))]) begin
           chosen = 2'(last + 2'(k));
         end
       end
     end
 
-    assign update = |request;
-    assign grant = update ? (4'b0001 << chosen) : 4'b0000;
+    assign update = |grant;
+
+    // An entry keeps its atom from its pick to its grant, since only a grant lets a return
+    // for another atom in, so the bank takes the atom from the pick register.
+    assign update_entry = pick_entry;
 
     always_comb begin
-      update_entry = '0;
       update_sum = '0;
       update_count = '0;
       for (int n = 0; n < 4; n++) begin
-        update_entry = update_entry | (grant[n] ? entry_of[n] : 7'd0);
         update_sum = update_sum | (grant[n] ? sum_of[n] : 96'd0);
         update_count = update_count | (grant[n] ? count_of[n] : 3'd0);
       end
@@ -95,9 +91,30 @@ module pau_top_import (
     always_ff @(posedge clk) begin
       if (rst) begin
         last <= 2'd3;
-      end else if (update) begin
-        last <= chosen;
+        grant <= '0;
+      end else begin
+        if (|waiting) begin
+          last <= chosen;
+        end
+        grant <= (|waiting) ? (4'b0001 << chosen) : 4'b0000;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      pick_entry <= entry_of[chosen];
+    end
+
+    // drain read request, decoded for this bank
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        drain_read <= 1'b0;
+      end else begin
+        drain_read <= bank_read & (bank_read_index[1:0] == 2'(b));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      drain_entry <= bank_read_index[8:2];
     end
 
     pau_acc #(
@@ -112,8 +129,8 @@ module pau_top_import (
       .upd_fy      (update_sum[63:32]),
       .upd_fz      (update_sum[95:64]),
       .upd_count   (update_count),
-      .drain_valid (read_valid && read_index[1:0] == 2'(b)),
-      .drain_entry (read_index[8:2]),
+      .drain_valid (drain_read),
+      .drain_entry (drain_entry),
       .rd_valid    (result_valid[b]),
       .rd_fx       (rd_fx),
       .rd_fy       (rd_fy),
@@ -122,10 +139,19 @@ module pau_top_import (
       .busy        (bank_busy[b])
     );
 
+    assign bank_granted[b] = update;
+
     assign result_data[b] = {rd_count, rd_fz, rd_fy, rd_fx};
   end
 
-  assign banks_idle = ~(|bank_busy);
+  // registered for the drain start
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      banks_idle <= 1'b1;
+    end else begin
+      banks_idle <= ~(|bank_busy) & ~(|bank_granted);
+    end
+  end
 
   // merge the bank results, one bank at a time
   always_comb begin
@@ -164,7 +190,10 @@ module pau_top_import (
   end
 
   always_ff @(posedge flit_clk) begin
-    bank_flit_data <= merged_stage;
+    bank_flit_data[111:96] <= merged_stage[111:96];
+    bank_flit_data[95:64] <= -merged_stage[95:64];
+    bank_flit_data[63:32] <= -merged_stage[63:32];
+    bank_flit_data[31:0] <= -merged_stage[31:0];
   end
 
 endmodule

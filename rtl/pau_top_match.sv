@@ -5,7 +5,7 @@
 module pau_top_match (
   input  logic        clk,
   input  logic        rst,
-  input  logic        step_start,
+  input  logic        step_idle,
   input  logic        match_enable,
   input  logic [9:0]  step_n_stream,
   input  logic [3:0]  lane_free_seen,
@@ -58,7 +58,7 @@ module pau_top_match (
       credit <= 4'hf;
       shadow_valid <= 1'b0;
     end else begin
-      if (step_start) begin
+      if (step_idle) begin
         in_group <= 1'b0;
         next_base <= '0;
       end else if (halo_read) begin

@@ -116,6 +116,13 @@ module pau_top_pair #(
     end
   end
 
-  assign empty = ~pair_valid & ~in_valid & ~route_busy & (count == '0);
+  // Registered for the drain start, which gathers these flags from the whole block.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      empty <= 1'b1;
+    end else begin
+      empty <= ~pair_valid & ~in_valid & ~route_busy & (count == '0);
+    end
+  end
 
 endmodule

@@ -59,6 +59,7 @@ module pau_top_regs (
   logic        read;
   logic [31:0] read_value;
 
+  logic [3:0]  stray_seen;
   logic [3:0]  stray_flags;
   logic [15:0] stray_count;
   logic [2:0]  stray_new;
@@ -163,18 +164,21 @@ module pau_top_regs (
     end
   end
 
-  // Stray returns dropped in the same cycle as a write to STRAY are kept, after the clear.
+  // Stray returns come from the four force ports and are registered here before they are
+  // counted. One that is counted in the same cycle as a write to STRAY is kept, after the clear.
   assign stray_kept = (write && command_addr == ADDR_STRAY) ? (stray_flags & ~command_wdata[3:0]) : stray_flags;
   assign stray_base = (write && command_addr == ADDR_STRAY) ? 16'd0 : stray_count;
-  assign stray_new = 3'(stray[0]) + 3'(stray[1]) + 3'(stray[2]) + 3'(stray[3]);
+  assign stray_new = 3'(stray_seen[0]) + 3'(stray_seen[1]) + 3'(stray_seen[2]) + 3'(stray_seen[3]);
   assign stray_sum = 17'(stray_base) + 17'(stray_new);
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      stray_seen <= '0;
       stray_flags <= '0;
       stray_count <= '0;
     end else begin
-      stray_flags <= stray_kept | stray;
+      stray_seen <= stray;
+      stray_flags <= stray_kept | stray_seen;
       stray_count <= stray_sum[16] ? 16'hffff : stray_sum[15:0];
     end
   end

@@ -2,23 +2,27 @@
 // port enable, which drops every ready and valid output at the next edge, and then holds
 // the top's logic in reset while it runs down the reset pipeline to the tiles. The top's
 // logic and the tiles are released on the same edge, and the ports are enabled one cycle
-// later, so no port accepts a transfer while any logic behind it is in reset.
-module pau_top_reset (
+// later, so no port accepts a transfer while any logic behind it is in reset. Each unit
+// gets its own copy of the logic reset register, which keeps the reset trees short.
+module pau_top_reset #(
+  parameter int COPIES = 1
+) (
   input  logic clk_core,
   input  logic clk_reg,
   input  logic rst_core_n,
   input  logic rst_reg_n,
   input  logic test_mode,
-  output logic core_rst,
+  output logic [COPIES-1:0] core_rst,
   output logic tile_rst_n,
   output logic running,
   output logic port_enable,
   output logic reg_rst
 );
 
-  logic       core_sync;
-  logic [3:0] stage;
-  logic       logic_rst;
+  logic              core_sync;
+  logic [3:0]        stage;
+  logic              stages_set;
+  logic [COPIES-1:0] logic_rst;
 
   pau_reset_sync u_core_sync (
     .clk       (clk_core),
@@ -37,19 +41,27 @@ module pau_top_reset (
   // Stages 0 to 2 lead to the tiles' reset input, and stage 3 stands for the register that
   // each tile puts on that input. The top's logic stays in reset while any stage up to the
   // tiles is asserted, so a reset pulse of one cycle still covers the tiles' reset.
+  assign stages_set = core_sync | stage[0] | stage[1] | stage[2];
+
   always_ff @(posedge clk_core) begin
     stage[0] <= core_sync;
     stage[1] <= stage[0];
     stage[2] <= stage[1];
     stage[3] <= stage[2];
-    logic_rst <= core_sync | stage[0] | stage[1] | stage[2];
     running <= ~(core_sync | (|stage));
+  end
+
+  // Synthesis would merge the copies, which share their input, so each one is kept.
+  for (genvar k = 0; k < COPIES; k++) begin : g_copy
+    (* keep *) always_ff @(posedge clk_core) begin
+      logic_rst[k] <= stages_set;
+    end
   end
 
   assign port_enable = running & ~core_sync;
 
   // test mode takes both resets from the pin
-  assign core_rst = test_mode ? core_sync : logic_rst;
+  assign core_rst = test_mode ? {COPIES{core_sync}} : logic_rst;
   assign tile_rst_n = test_mode ? rst_core_n : ~stage[2];
 
 endmodule

@@ -29,7 +29,6 @@ module pau_top_step (
   output logic [21:0]  step_cutoff_sq,
   output logic [122:0] step_bounds,
   output logic [1:0]   phase,
-  output logic         step_start,
   output logic         config_valid,
   output logic         config_word,
   output logic         match_enable,
@@ -52,7 +51,12 @@ module pau_top_step (
   localparam int QUIET_CYCLES = 32;
 
   logic        idle;
+  logic        step_start;
   logic [1:0]  phase_next;
+  logic [1:0]  phase_stay;
+  logic [1:0]  phase_take;
+  logic        ready_stay;
+  logic        ready_take;
   logic [9:0]  n_stream_limited;
   logic [9:0]  n_home_limited;
   logic [8:0]  flits_needed;
@@ -69,6 +73,7 @@ module pau_top_step (
   logic [31:0] elapsed_next;
 
   logic [5:0]  quiet_count;
+  logic        clear_seen;
   logic        drain_allowed;
 
   // step start
@@ -97,50 +102,59 @@ module pau_top_step (
     step_bounds <= {hi_z, hi_y, hi_x, lo_z, lo_y, lo_x};
   end
 
-  // flit count
+  // Flit count. The count is cleared on every IDLE cycle, so a flit only picks the increment.
   assign flit_index = idle ? 8'd0 : flit_count[7:0];
   assign last_flit = idle ? (flits_needed == 9'd1) : (flit_count + 9'd1 == step_flits);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       flit_count <= '0;
-    end else if (step_start) begin
+    end else if (idle) begin
       flit_count <= 9'(pos_accept);
     end else if (pos_accept) begin
       flit_count <= flit_count + 9'd1;
     end
   end
 
-  // phase
-  always_comb begin
-    phase_next = phase;
+  // Phase, worked out for a cycle without and with a position flit, so pos_valid only picks
+  // one of the two results.
+  function automatic logic [1:0] phase_after(input logic flit);
+    logic [1:0] after;
+    after = phase;
     case (phase)
       PHASE_IDLE: begin
-        if (step_start) begin
-          if (flits_needed == 9'd0 || (pos_accept && last_flit)) begin
-            phase_next = PHASE_MATCH;
+        if (flit || (start_write && armed)) begin
+          if (flits_needed == 9'd0 || (flit && last_flit)) begin
+            after = PHASE_MATCH;
           end else begin
-            phase_next = PHASE_LOAD;
+            after = PHASE_LOAD;
           end
         end
       end
       PHASE_LOAD: begin
-        if (pos_accept && last_flit) begin
-          phase_next = PHASE_MATCH;
+        if (flit && last_flit) begin
+          after = PHASE_MATCH;
         end
       end
       PHASE_MATCH: begin
         if (drain_allowed) begin
-          phase_next = PHASE_DRAIN;
+          after = PHASE_DRAIN;
         end
       end
       default: begin
         if (drain_done) begin
-          phase_next = PHASE_IDLE;
+          after = PHASE_IDLE;
         end
       end
     endcase
-  end
+    return after;
+  endfunction
+
+  assign phase_stay = phase_after(1'b0);
+  assign phase_take = phase_after(1'b1);
+  assign phase_next = pos_accept ? phase_take : phase_stay;
+  assign ready_stay = (phase_stay == PHASE_LOAD) | ((phase_stay == PHASE_IDLE) & (n_stream_next != 10'd0));
+  assign ready_take = (phase_take == PHASE_LOAD) | ((phase_take == PHASE_IDLE) & (n_stream_next != 10'd0));
 
   assign drain_begin = (phase == PHASE_MATCH) & drain_allowed;
 
@@ -150,7 +164,7 @@ module pau_top_step (
       pos_ready <= 1'b0;
     end else begin
       phase <= phase_next;
-      pos_ready <= port_enable & armed & ((phase_next == PHASE_LOAD) | ((phase_next == PHASE_IDLE) & (n_stream_next != 10'd0)));
+      pos_ready <= port_enable & armed & (pos_accept ? ready_take : ready_stay);
     end
   end
 
@@ -170,7 +184,8 @@ module pau_top_step (
   end
 
   // Pass counter. The length is the elapsed count at the last cycle that saw a sweep, so
-  // the cycles after the last sweep are not counted.
+  // the cycles after the last sweep are not counted. The count is cleared in IDLE, because
+  // no sweep is seen before the CONFIG beats of the step have left.
   assign elapsed_next = pass_elapsed + 32'd1;
 
   always_ff @(posedge clk) begin
@@ -180,7 +195,7 @@ module pau_top_step (
       pass_elapsed <= '0;
       pass_length <= '0;
       pass_cycles <= '0;
-    end else if (step_start) begin
+    end else if (idle) begin
       pass_started <= 1'b0;
       pass_ended <= 1'b0;
       pass_elapsed <= '0;
@@ -200,10 +215,12 @@ module pau_top_step (
     end
   end
 
-  // quiet wait before the drain
+  // Quiet wait before the drain. The empty flags come from all over the block, so they are
+  // registered first and the drain sees them one cycle old.
   always_ff @(posedge clk) begin
     if (rst) begin
       quiet_count <= '0;
+      clear_seen <= 1'b0;
       drain_allowed <= 1'b0;
     end else begin
       if (transfer_seen) begin
@@ -211,7 +228,8 @@ module pau_top_step (
       end else if (quiet_count != 6'(QUIET_CYCLES)) begin
         quiet_count <= quiet_count + 6'd1;
       end
-      drain_allowed <= (phase == PHASE_MATCH) & pass_ended & drain_clear & (quiet_count == 6'(QUIET_CYCLES)) & ~transfer_seen;
+      clear_seen <= drain_clear;
+      drain_allowed <= (phase == PHASE_MATCH) & pass_ended & clear_seen & (quiet_count == 6'(QUIET_CYCLES)) & ~transfer_seen;
     end
   end
 
