@@ -5,3 +5,11 @@ tile-vt-lvt-rvt,pau_tile,place,-42.3,-798.3,15.2,,,22365,3937.7,54.6,0.0,flat sy
 tile-vt-hier,pau_tile,place,85.9,0.0,9.8,,,22402,3967.8,54.2,23.1,hierarchical synthesis with LVT RVT SLVT
 tile-place-1,pau_tile,place,72.0,0.0,8.4,,,22121,3924.2,54.2,13.2,complete tile RTL with two pins placed on one spot
 tile-place-2,pau_tile,place,63.4,0.0,8.6,0,,21983,3887.3,53.8,13.3,scan outputs hold a net through pin placement
+top-synth-0,pau_top,synth,,,,,,45601,6219.4,,10.0,top with the tiles as black boxes: 42914 logic cells and 11419 flops in 37 s
+top-place-0,pau_top,place,-252.5,-67063.8,11.9,,,43688,7351.9,55.2,,first top placement with the ABC speed script and a placement density of 0.55
+top-place-1,pau_top,place,-75.4,-3084.1,11.8,,,50375,7748.0,55.6,,ABC area script which maps for delay: the accumulator adders and the drain-clear gather met
+top-place-2,pau_top,place,-88.7,-13240.1,11.8,,,49031,7581.5,55.4,,later RTL at a placement density of 0.55: the force queues spread out
+top-place-3,pau_top,place,15.9,0.0,11.9,,,48337,7520.9,55.4,,same netlist as top-place-2 at a placement density of 0.70
+top-place-4,pau_top,place,2.1,0.0,11.9,,,47981,7481.1,55.3,7.0,later RTL at 0.70 with test_mode and its logic left unrepaired (slew up to 1207 ps)
+top-synth-1,pau_top,synth,,,,,,45233,6326.8,,10.1,complete top RTL: 42456 logic cells and 11824 flops in 28 s
+top-place-5,pau_top,place,-126.7,-385.9,11.9,,,46996,7530.4,55.4,7.1,complete RTL with test_mode repaired: scan_out[3:0] miss their functional budget by up to 127 ps and pair0_ready by 7 ps

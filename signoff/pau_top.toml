@@ -7,6 +7,20 @@ synth = "build/pau_top/synth.v"
 odb = "build/pau_top/final.odb"
 gds = "build/pau_top/final.gds"
 
+# Scan ports in the functional mode: the tester uses them only in the shift mode
+# (doc/constraints.rst). Chain 4 is on clk_reg.
+[[timing.port]]
+name = ["scan_in[4]", "scan_out[4]"]
+modes = ["func"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pau_top_func.sdc"]

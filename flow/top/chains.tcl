@@ -1,0 +1,171 @@
+# Top scan chains, stitched by location after global placement
+# Chains 0 to 3 shift on clk_core. Each runs from its scan_in port through a share of the top's
+# clk_core flops into chain i of the first tile, and on through the others as the RTL wires them.
+# Chain 4 runs through every clk_reg flop from scan_in[4] to scan_out[4]. SDFH has only QN,
+# so the data inverts at every flop.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {round(2.16 * $dbu)}]
+
+# clock port behind a flop's clock pin, through clock gates and buffers
+proc clock_port {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    set net [$input getNet]
+  }
+  error "chains: no clock port behind [$flop getName]"
+}
+
+# flops in bands of rows, alternating east and west, from south to north
+proc serpentine {flops band} {
+  set rows {}
+  foreach flop $flops {
+    dict lappend rows [expr {[lindex $flop 1] / $band}] $flop
+  }
+  set result {}
+  set eastward 1
+  foreach row [lsort -integer [dict keys $rows]] {
+    set sorted [lsort -integer -index 0 [dict get $rows $row]]
+    if {!$eastward} {
+      set sorted [lreverse $sorted]
+    }
+    lappend result {*}$sorted
+    set eastward [expr {!$eastward}]
+  }
+  return $result
+}
+
+# Links the flops of one chain from the net of its input to the returned net of its output.
+proc link {net order} {
+  foreach flop $order {
+    set inst [lindex $flop 2]
+    set input [$inst findITerm SI]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+      $output connect $net
+    }
+  }
+  return $net
+}
+
+# Removes an unloaded net with the buffer or tie cell that drove only it, and so on upstream.
+proc drop_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  if {$driver eq "NULL" || ![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+    return
+  }
+  set input [$driver findITerm A]
+  set upstream [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  odb::dbInst_destroy $driver
+  if {$upstream ne "NULL"} {
+    drop_unloaded $upstream
+  }
+}
+
+# net of a chain's input port
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# The tile pin that a chain's input port reaches, straight or through buffers
+proc tile_input {net pin} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "pau_tile" && [[$iterm getMTerm] getName] eq $pin} {
+      return $iterm
+    }
+    if {[string match BUF* [$master getName]] && [$iterm isInputSignal]} {
+      set found [tile_input [[[$iterm getInst] findITerm Y] getNet] $pin]
+      if {$found ne "NULL"} {
+        return $found
+      }
+    }
+  }
+  return NULL
+}
+
+set core_flops {}
+set reg_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set flop [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  switch [clock_port $inst] {
+    clk_core { lappend core_flops $flop }
+    clk_reg { lappend reg_flops $flop }
+    default { error "chains: [$inst getName] is clocked from neither clk_core nor clk_reg" }
+  }
+}
+
+# clk_core chains into the first tile
+# The RTL wires scan_in[i] to chain i of the first tile, so that tile pin moves to the end of
+# the top's share, and the buffers that placement put on the old wire go.
+set core_flops [lsort -integer -index 0 $core_flops]
+set share [expr {int(ceil([llength $core_flops] / 4.0))}]
+for {set chain 0} {$chain < 4} {incr chain} {
+  set members [lrange $core_flops [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]]
+  set net [port_net "scan_in\[$chain\]"]
+  set tile_pin [tile_input $net "scan_in\[$chain\]"]
+  if {$tile_pin eq "NULL"} {
+    error "chains: scan_in\[$chain\] does not reach a tile"
+  }
+  set old [$tile_pin getNet]
+  $tile_pin disconnect
+  if {$old ne $net} {
+    drop_unloaded $old
+  }
+  $tile_pin connect [link $net [serpentine $members $band]]
+  puts "scan chain $chain: [llength $members] top flops, then [[$tile_pin getInst] getName] and the other tiles"
+}
+
+# clk_reg chain
+# The RTL ties scan_out[4] low until the chain exists, so its tie goes.
+set scan_out [$block findBTerm "scan_out\[4\]"]
+set old [$scan_out getNet]
+if {$old ne "NULL"} {
+  $scan_out disconnect
+  drop_unloaded $old
+}
+$scan_out connect [link [port_net "scan_in\[4\]"] [serpentine $reg_flops $band]]
+puts "scan chain 4: [llength $reg_flops] clk_reg flops"

@@ -1,0 +1,174 @@
+"""Draw the placed pau_top as a small PNG: the L, the notch, tiles, macros, cells and pins.
+
+    openroad -python -no_init -exit flow/top/picture.py build/pau_top/place.odb doc/images/pau_top_place.png
+"""
+
+import re
+import struct
+import sys
+import zlib
+
+import odb
+
+SCALE = 2.0
+BORDER = 12
+
+WHITE = (255, 255, 255)
+CORE = (236, 236, 236)
+NOTCH = (150, 150, 150)
+NOTCH_HATCH = (120, 120, 120)
+CELL = (70, 110, 190)
+TILE = (245, 190, 110)
+TILE_EDGE = (160, 100, 30)
+HALO = (120, 190, 120)
+BANK = (180, 140, 210)
+MACRO_EDGE = (60, 60, 60)
+PIN_SIDE = (200, 30, 30)
+TEXT = (20, 20, 20)
+
+# 5 x 7 glyphs, one string of five columns per row
+GLYPHS = {
+    "0": ["01110", "10001", "10011", "10101", "11001", "10001", "01110"],
+    "1": ["00100", "01100", "00100", "00100", "00100", "00100", "01110"],
+    "2": ["01110", "10001", "00001", "00010", "00100", "01000", "11111"],
+    "3": ["11110", "00001", "00001", "01110", "00001", "00001", "11110"],
+    "A": ["01110", "10001", "10001", "11111", "10001", "10001", "10001"],
+    "B": ["11110", "10001", "10001", "11110", "10001", "10001", "11110"],
+    "C": ["01110", "10001", "10000", "10000", "10000", "10001", "01110"],
+    "E": ["11111", "10000", "10000", "11110", "10000", "10000", "11111"],
+    "H": ["10001", "10001", "10001", "11111", "10001", "10001", "10001"],
+    "I": ["01110", "00100", "00100", "00100", "00100", "00100", "01110"],
+    "K": ["10001", "10010", "10100", "11000", "10100", "10010", "10001"],
+    "L": ["10000", "10000", "10000", "10000", "10000", "10000", "11111"],
+    "M": ["10001", "11011", "10101", "10101", "10001", "10001", "10001"],
+    "N": ["10001", "11001", "10101", "10011", "10001", "10001", "10001"],
+    "O": ["01110", "10001", "10001", "10001", "10001", "10001", "01110"],
+    "R": ["11110", "10001", "10001", "11110", "10100", "10010", "10001"],
+    "T": ["11111", "00100", "00100", "00100", "00100", "00100", "00100"],
+    "Y": ["10001", "10001", "01010", "00100", "00100", "00100", "00100"],
+    " ": ["00000"] * 7,
+}
+
+
+class Canvas:
+    def __init__(self, width, height):
+        self.width = width
+        self.height = height
+        self.pixels = [bytearray(WHITE * width) for _ in range(height)]
+
+    def point(self, x, y, colour):
+        if 0 <= x < self.width and 0 <= y < self.height:
+            self.pixels[y][3 * x:3 * x + 3] = bytes(colour)
+
+    def box(self, x0, y0, x1, y1, colour):
+        for y in range(max(0, y0), min(self.height, y1 + 1)):
+            for x in range(max(0, x0), min(self.width, x1 + 1)):
+                self.pixels[y][3 * x:3 * x + 3] = bytes(colour)
+
+    def frame(self, x0, y0, x1, y1, colour):
+        self.box(x0, y0, x1, y0, colour)
+        self.box(x0, y1, x1, y1, colour)
+        self.box(x0, y0, x0, y1, colour)
+        self.box(x1, y0, x1, y1, colour)
+
+    def text(self, x, y, words, colour, size=2):
+        for glyph in words:
+            rows = GLYPHS[glyph]
+            for row, bits in enumerate(rows):
+                for column, bit in enumerate(bits):
+                    if bit == "1":
+                        self.box(x + column * size, y + row * size,
+                                 x + column * size + size - 1, y + row * size + size - 1, colour)
+            x += 6 * size
+
+    def save(self, path):
+        raw = b"".join(b"\x00" + bytes(row) for row in self.pixels)
+
+        def chunk(kind, data):
+            body = kind + data
+            return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+        header = struct.pack(">IIBBBBB", self.width, self.height, 8, 2, 0, 0, 0)
+        with open(path, "wb") as out:
+            out.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header)
+                      + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+
+
+def main():
+    database = odb.dbDatabase.create()
+    odb.read_db(database, sys.argv[1])
+    block = database.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    width = int(die.dx() / dbu * SCALE) + 2 * BORDER
+    height = int(die.dy() / dbu * SCALE) + 2 * BORDER
+    canvas = Canvas(width, height)
+
+    def x_of(value):
+        return BORDER + int(value / dbu * SCALE)
+
+    def y_of(value):
+        return height - 1 - BORDER - int(value / dbu * SCALE)
+
+    def fill(box, colour):
+        canvas.box(x_of(box.xMin()), y_of(box.yMax()), x_of(box.xMax()), y_of(box.yMin()), colour)
+
+    def outline(box, colour):
+        canvas.frame(x_of(box.xMin()), y_of(box.yMax()), x_of(box.xMax()), y_of(box.yMin()), colour)
+
+    def label(box, words):
+        size = 2
+        x = (x_of(box.xMin()) + x_of(box.xMax())) // 2 - len(words) * 3 * size
+        y = (y_of(box.yMin()) + y_of(box.yMax())) // 2 - 7 * size // 2
+        canvas.text(x, y, words, TEXT, size)
+
+    fill(die, CORE)
+    for blockage in block.getBlockages():
+        notch = blockage.getBBox()
+        fill(notch, NOTCH)
+        for offset in range(0, x_of(notch.xMax()) - x_of(notch.xMin()) + height, 8):
+            for step in range(0, y_of(notch.yMin()) - y_of(notch.yMax())):
+                x = x_of(notch.xMin()) + offset - step
+                if x_of(notch.xMin()) <= x <= x_of(notch.xMax()):
+                    canvas.point(x, y_of(notch.yMax()) + step, NOTCH_HATCH)
+        label(notch, "NOTCH")
+
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() == "CORE_WELLTAP":
+            continue
+        box = inst.getBBox()
+        canvas.point(x_of((box.xMin() + box.xMax()) // 2), y_of((box.yMin() + box.yMax()) // 2), CELL)
+
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock():
+            continue
+        box = inst.getBBox()
+        name = master.getName()
+        orient = inst.getOrient()
+        if name == "pau_tile":
+            fill(box, TILE)
+            outline(box, TILE_EDGE)
+            number = re.search(r"\d+", inst.getName()).group(0)
+            label(box, f"TILE{number} {orient}")
+            continue
+        fill(box, HALO if name.startswith("fakeram") else BANK)
+        outline(box, MACRO_EDGE)
+        # the macros' pins are on their west edge in R0 and on the east edge in MY
+        edge = box.xMax() if orient == "MY" else box.xMin()
+        canvas.box(x_of(edge) - 1, y_of(box.yMax()), x_of(edge) + 1, y_of(box.yMin()), PIN_SIDE)
+
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for pin in bterm.getBPins():
+            for shape in pin.getBoxes():
+                canvas.box(x_of(shape.xMin()) - 1, y_of(shape.yMax()) - 1,
+                           x_of(shape.xMax()) + 1, y_of(shape.yMin()) + 1, PIN_SIDE)
+
+    outline(die, TEXT)
+    canvas.save(sys.argv[2])
+
+
+main()

@@ -1,0 +1,120 @@
+# pau_top placement: global placement, scan chains, port buffers, repair, detailed placement
+
+source $::env(TOP_FLOW)/libs.tcl
+read_db $::env(TOP_DIR)/scan.odb
+read_sdc $::env(PROJECT_ROOT)/constraints/pau_top_func.sdc
+source $::env(TOP_FLOW)/rc.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
+
+# global placement
+remove_buffers
+global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
+write_db $::env(TOP_DIR)/global.odb
+
+# scan chains
+source $::env(TOP_FLOW)/chains.tcl
+
+# port buffers and repair
+# scan_en and test_mode are held in both modes, but their nets reach flops and tiles all over
+# the die. Port buffering and repair skip a net under case analysis, so it is lifted here to
+# give both nets their buffer trees.
+set static [get_ports {scan_en test_mode}]
+unset_case_analysis $static
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $static
+
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+set report $::env(TOP_DIR)/place_timing.rpt
+report_checks -path_delay max -group_path_count 30 -fields {fanout cap slew} -digits 1 > $report
+report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+puts [format "timing: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+  $setup_wns $setup_tns $hold_wns $hold_tns]
+
+# failing setup endpoints by block, for the RTL
+set blocks {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set endpoint [get_full_name [$path pin]]
+  set levels [lrange [split [get_full_name [[$path pin] instance]] .] 0 end-1]
+  set block [join [lrange $levels 0 1] .]
+  if {$block eq "" && [llength [get_ports -quiet $endpoint]] > 0} {
+    set block ports
+  }
+  set slack [sta::time_sta_ui [$path slack]]
+  if {![dict exists $blocks $block]} {
+    dict set blocks $block [list 0 0.0 $endpoint]
+  }
+  lassign [dict get $blocks $block] count worst worst_endpoint
+  if {$slack < $worst} {
+    set worst $slack
+    set worst_endpoint $endpoint
+  }
+  dict set blocks $block [list [incr count] $worst $worst_endpoint]
+}
+set summary [open $::env(TOP_DIR)/place_violations.txt w]
+puts $summary [format "%-40s %8s %9s  %s" block endpoints worst_ps "worst endpoint"]
+set rows [lmap {block entry} $blocks { list $block {*}$entry }]
+foreach row [lsort -real -index 2 $rows] {
+  lassign $row block count worst endpoint
+  puts $summary [format "%-40s %8d %9.1f  %s" $block $count $worst $endpoint]
+}
+close $summary
+set worst_paths $::env(TOP_DIR)/place_worst_paths.rpt
+file delete $worst_paths
+foreach row [lsort -real -index 2 $rows] {
+  set endpoint [lindex $row 3]
+  set target [expr {[lindex $row 0] eq "ports" ? [get_ports $endpoint] : [get_pins $endpoint]}]
+  report_checks -path_delay max -to $target -fields {fanout cap slew} -digits 1 >> $worst_paths
+}
+
+# area and utilization
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set slvt 0
+set cell_area 0.0
+set fixed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    set fixed_area [expr {$fixed_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+}
+set core [$block getCoreArea]
+set notch [[lindex [$block getBlockages] 0] getBBox]
+set notch_in_core [expr {double([$core xMax] - [$notch xMin]) * ([$core yMax] - [$notch yMin])}]
+set core_area [expr {(double([$core dx]) * [$core dy] - $notch_in_core) / ($dbu * $dbu)}]
+set metrics [open $::env(TOP_DIR)/place_metrics.txt w]
+puts $metrics [format "setup_wns_ps %.1f" $setup_wns]
+puts $metrics [format "setup_tns_ps %.1f" $setup_tns]
+puts $metrics [format "hold_wns_ps %.1f" $hold_wns]
+puts $metrics [format "hold_tns_ps %.1f" $hold_tns]
+puts $metrics "cells $cells"
+puts $metrics [format "cell_area_um2 %.1f" $cell_area]
+puts $metrics [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+puts $metrics [format "die_um %.3f x %.3f" [expr {[[$block getDieArea] dx] / double($dbu)}] \
+  [expr {[[$block getDieArea] dy] / double($dbu)}]]
+puts $metrics [format "utilization_pct %.1f" [expr {100 * ($cell_area + $fixed_area) / $core_area}]]
+puts $metrics [format "core_area_um2 %.1f" $core_area]
+close $metrics
+
+write_def $::env(TOP_DIR)/place.def
+write_db $::env(TOP_DIR)/place.odb

@@ -1,0 +1,171 @@
+# pau_top: tile views, synthesis, floorplan, power grid, scan and placement
+
+TOP_DIR := $(BUILD)/pau_top
+TOP_FLOW := $(PROJECT_ROOT)/flow/top
+TOP_STAMP := python3 $(PROJECT_ROOT)/flow/scripts/stamp.py
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: top-views top-synth top-floorplan top-pdn top-scan top-place top-image check-floorplan-top
+
+# libraries
+TOP_VT ?= LVT RVT SLVT
+TOP_MACROS := fakeram_256x64 fakeregfile_128x64
+TILE_MACRO_VIEWS := fakeram7_128x64 fakeregfile_32x46 fakeregfile_128x64
+top_vt_tag = $(patsubst %VT,%,$(1))
+top_std_libs = $(foreach vt,$(TOP_VT),$(sort $(wildcard $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[0-2]*.lib*)))
+TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(TOP_VT),$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(call top_vt_tag,$(vt))_1x_220121a.lef) \
+  $(foreach macro,$(TOP_MACROS),$(TOP_PLATFORM)/lef/$(macro).lef) \
+  $(TOP_DIR)/views/pau_tile.lef
+TOP_LIBS := $(call top_std_libs,SS) \
+  $(foreach macro,$(TOP_MACROS),$(TOP_PLATFORM)/lib/NLDM/$(macro).lib) \
+  $(TOP_DIR)/views/pau_tile_SS.lib
+
+# tile views
+# The tile flow writes views of the routed tile (make tile-views), which the top copies once they
+# exist. Until then the top writes estimates from the tile's placed database.
+TILE_VIEW_CORNERS := SS TT FF
+TILE_ROUTED_VIEWS := $(wildcard $(foreach corner,$(TILE_VIEW_CORNERS),$(BUILD)/pau_tile/views/pau_tile_$(corner).lib) \
+  $(BUILD)/pau_tile/views/pau_tile.lef)
+TILE_VIEW_SOURCE ?= $(BUILD)/pau_tile/place.odb
+
+# synthesis
+TOP_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TOP_ABC_AREA ?= 1
+
+# floorplan
+# The M8 strap pitch is a common multiple of the row height and of the M3 and M5 track pitches.
+# The tile origins sit on it, and so do the south strip and the notch's inside corner.
+TOP_STRAP_PITCH ?= 10.8
+TOP_SOUTH_STRIP ?= 21.6
+TOP_BANK_STRIP ?= 45.0
+TOP_TAP_DISTANCE ?= 25
+
+# scan
+# Both stages of every synchronizer stay out of the chains. Synthesis names the second stage
+# after the synchronizer's output q, so the pattern takes every flop inside a pau_sync.
+TOP_SCAN_CHAINS ?= 5
+TOP_SYNC_STAGES ?= *_sync.*
+
+# placement
+# The top's cells take a fifth of its free area. A target density of 0.70 keeps each unit's
+# cells together: at 0.55 the force queues spread out and missed setup by 89 ps.
+TOP_PLACE_DENSITY ?= 0.70
+TOP_MAX_LAYER ?= M7
+
+TOP_ENV := PROJECT_ROOT=$(PROJECT_ROOT) TOP_DIR=$(TOP_DIR) TOP_FLOW=$(TOP_FLOW) PLATFORM_DIR=$(TOP_PLATFORM) \
+  TOP_LEFS="$(TOP_LEFS)" TOP_LIBS="$(TOP_LIBS)" TOP_VT="$(TOP_VT)" \
+  TOP_STRAP_PITCH=$(TOP_STRAP_PITCH) TOP_SOUTH_STRIP=$(TOP_SOUTH_STRIP) TOP_BANK_STRIP=$(TOP_BANK_STRIP) \
+  TOP_TAP_DISTANCE=$(TOP_TAP_DISTANCE) TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) TOP_SYNC_STAGES="$(TOP_SYNC_STAGES)" \
+  TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_MAX_LAYER=$(TOP_MAX_LAYER) OMP_NUM_THREADS=$(NUM_CORES)
+TOP_OPENROAD = /usr/bin/time -f "$(1): %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt \
+  env $(TOP_ENV) openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TOP_DIR)/$(1).log $(TOP_FLOW)/$(1).tcl
+
+$(TOP_DIR) $(TOP_DIR)/views:
+	mkdir -p $@
+
+# tile views
+# The target is not tile-views, which is the tile flow's own.
+top-views: $(foreach corner,$(TILE_VIEW_CORNERS),$(TOP_DIR)/views/pau_tile_$(corner).lib) $(TOP_DIR)/views/pau_tile.lef
+
+ifeq ($(words $(TILE_ROUTED_VIEWS)),4)
+$(TOP_DIR)/views.stamp: FORCE | $(TOP_DIR)/views
+	@$(TOP_STAMP) $@ $(TILE_ROUTED_VIEWS)
+
+$(TOP_DIR)/views/pau_tile_%.lib: $(TOP_DIR)/views.stamp
+	cp $(BUILD)/pau_tile/views/pau_tile_$*.lib $@
+
+$(TOP_DIR)/views/pau_tile.lef: $(TOP_DIR)/views.stamp
+	cp $(BUILD)/pau_tile/views/pau_tile.lef $@
+else
+$(TOP_DIR)/views.stamp: FORCE | $(TOP_DIR)/views
+	@$(TOP_STAMP) $@ --var "vt=$(TOP_VT)" $(TILE_VIEW_SOURCE) $(TOP_FLOW)/views.tcl \
+	  $(PROJECT_ROOT)/constraints/pau_tile_func.sdc
+
+$(TOP_DIR)/views/pau_tile.lef: $(TOP_DIR)/views/pau_tile_SS.lib
+
+$(TOP_DIR)/views/pau_tile_%.lib: $(TOP_DIR)/views.stamp
+	/usr/bin/time -f "views $*: %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt \
+	  env $(TOP_ENV) VIEW_CORNER=$* VIEW_SOURCE=$(TILE_VIEW_SOURCE) \
+	  VIEW_LIBS="$(call top_std_libs,$*) $(foreach macro,$(TILE_MACRO_VIEWS),$(TOP_PLATFORM)/lib/NLDM/$(macro).lib)" \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TOP_DIR)/views_$*.log $(TOP_FLOW)/views.tcl
+endif
+
+# synthesis
+top-synth: $(TOP_DIR)/synth.v
+
+$(TOP_DIR)/synth.stamp: FORCE | $(TOP_DIR)
+	@$(TOP_STAMP) $@ --var "vt=$(TOP_VT)" --var "dont_use=$(TOP_DONT_USE)" --var "abc_area=$(TOP_ABC_AREA)" \
+	  $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/netlist.py $(TOP_FLOW)/count_cells.py \
+	  $(PROJECT_ROOT)/constraints/pau_top_func.sdc
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
+	rm -rf $(TOP_DIR)/orfs
+	/usr/bin/time -f "synth: %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt \
+	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_DIR)/orfs \
+	  CORNER=WC ASAP7_USE_VT="$(TOP_VT)" DONT_USE_CELLS="$(TOP_DONT_USE)" NUM_CORES=$(NUM_CORES) \
+	  TOP_RTL="$(TOP_RTL)" TOP_MACROS="$(TOP_MACROS)" TILE_MACROS="$(TILE_MACRO_VIEWS)" TOP_ABC_AREA=$(TOP_ABC_AREA) \
+	  $(TOP_DIR)/orfs/results/asap7/pau_top/base/1_2_yosys.v
+	tail -1 $(TOP_DIR)/run_times.txt
+	cp $(TOP_DIR)/orfs/reports/asap7/pau_top/base/synth_stat.txt $(TOP_DIR)/synth_stat.txt
+	python3 $(TOP_FLOW)/netlist.py $(TOP_DIR)/orfs/results/asap7/pau_top/base/1_2_yosys.v $@
+	python3 $(TOP_FLOW)/count_cells.py $@ | tee $(TOP_DIR)/synth_cells.txt
+
+# floorplan
+top-floorplan: $(TOP_DIR)/floorplan.odb
+
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(TOP_DIR)/views/pau_tile.lef $(TOP_DIR)/views/pau_tile_SS.lib FORCE
+	@$(TOP_STAMP) $@ --var "vt=$(TOP_VT)" --var "pitch=$(TOP_STRAP_PITCH)" --var "south=$(TOP_SOUTH_STRIP)" \
+	  --var "bank=$(TOP_BANK_STRIP)" --var "taps=$(TOP_TAP_DISTANCE)" \
+	  $(TOP_DIR)/synth.v $(TOP_DIR)/views/pau_tile.lef $(TOP_DIR)/views/pau_tile_SS.lib \
+	  $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/libs.tcl $(PROJECT_ROOT)/constraints/pau_top_func.sdc
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
+	$(call TOP_OPENROAD,floorplan)
+
+# power grid
+top-pdn: $(TOP_DIR)/pdn.odb
+
+$(TOP_DIR)/pdn.stamp: $(TOP_DIR)/floorplan.odb FORCE
+	@$(TOP_STAMP) $@ --var "pitch=$(TOP_STRAP_PITCH)" $(TOP_DIR)/floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/rc.tcl \
+	  $(TOP_FLOW)/libs.tcl
+
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.stamp
+	$(call TOP_OPENROAD,pdn)
+
+# scan
+# The tile's scan script swaps the flops. Its chain count is zero here, so it leaves the chain
+# outputs alone: the top's chains run through the tiles and are stitched after global placement.
+top-scan: $(TOP_DIR)/scan.odb
+
+$(TOP_DIR)/scan.stamp: $(TOP_DIR)/pdn.odb FORCE
+	@$(TOP_STAMP) $@ --var "sync=$(TOP_SYNC_STAGES)" $(TOP_DIR)/pdn.odb $(PROJECT_ROOT)/flow/tile/scan.tcl
+
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.stamp
+	/usr/bin/time -f "scan: %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt \
+	  env $(TOP_ENV) TILE_DIR=$(TOP_DIR) TILE_SYNC_FIRST_STAGE="$(TOP_SYNC_STAGES)" TILE_SCAN_CHAINS=0 \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TOP_DIR)/scan.log \
+	  $(PROJECT_ROOT)/flow/tile/scan.tcl
+
+# placement
+top-place: $(TOP_DIR)/place.odb
+
+$(TOP_DIR)/place.stamp: $(TOP_DIR)/scan.odb FORCE
+	@$(TOP_STAMP) $@ --var "density=$(TOP_PLACE_DENSITY)" --var "layer=$(TOP_MAX_LAYER)" \
+	  --var "chains=$(TOP_SCAN_CHAINS)" \
+	  $(TOP_DIR)/scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/rc.tcl \
+	  $(TOP_FLOW)/libs.tcl $(TOP_FLOW)/picture.py $(PROJECT_ROOT)/constraints/pau_top_func.sdc
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
+	$(call TOP_OPENROAD,place)
+	$(MAKE) top-image
+
+top-image:
+	mkdir -p doc/images
+	openroad -python -no_init -no_splash -exit $(TOP_FLOW)/picture.py $(TOP_DIR)/place.odb \
+	  doc/images/pau_top_place.png
+
+# floorplan targets
+check-floorplan-top: $(TOP_DIR)/place.odb
+	python3 flow/check_floorplan.py top $(TOP_DIR)/place.def --settings $(TOP_FLOW)/top.mk
