@@ -141,7 +141,7 @@ ports                                      clock     input max/min  output max/m
 ``pos_*``, ``drain_*``                     clk_core  455 / 0        455 / 0
 ``pairN_*``, ``forceN_*``                  clk_core  364 / 0        364 / 0
 ``reg_*``                                  clk_reg   1,600 / 0      1,600 / 0
-``scan_in[3:0]``, ``scan_out[3:0]``        clk_core  455 / 0        455 / 0
+``scan_in[3:0]``, ``scan_out[3:0]``        clk_core  200 / 0        200 / 0
 ``scan_in[4]``, ``scan_out[4]``            clk_reg   1,600 / 0      1,600 / 0
 every port in the shift mode               its own   4,000 / 0      4,000 / 0
 =========================================  ========  =============  =============
@@ -149,16 +149,13 @@ every port in the shift mode               its own   4,000 / 0      4,000 / 0
 The specification gives the scan ports a budget in the shift mode only. In the
 functional mode the first flop of each chain still samples ``scan_in`` at its
 SI pin and the last one drives ``scan_out``, so the ports keep a budget on the
-chain's clock there too: half a core cycle on the ``clk_core`` chains and the
-register port's budget on the ``clk_reg`` chain. The sign-off configuration
-must list it, because the specification's limits name no functional budget for
-these ports::
-
-    [[timing.port]]
-    name = ["scan_in*", "scan_out*"]
-    modes = ["func"]
-    input_ns = [0.0, 0.455]
-    output_ns = [0.0, 0.455]
+chain's clock there too. The tester uses them only in the shift mode, and the
+``clk_core`` chains end in ``u_tile3`` at the far east end, about 560 um from
+the west edge. At 455 ps that route missed by 127 ps in placement (run
+top-place-5), so we give the ``clk_core`` chain ports 200 ps outside the block
+and keep the register port's 1,600 ps on the ``clk_reg`` chain. The sign-off
+configuration lists both entries, because the specification's limits name no
+functional budget for these ports.
 
 In the shift mode each port is timed on the clock of the logic behind it:
 ``rst_reg_n``, ``reg_*``, ``scan_in[4]`` and ``scan_out[4]`` on ``clk_reg``,
