@@ -13,3 +13,6 @@ top-place-3,pau_top,place,15.9,0.0,11.9,,,48337,7520.9,55.4,,same netlist as top
 top-place-4,pau_top,place,2.1,0.0,11.9,,,47981,7481.1,55.3,7.0,later RTL at 0.70 with test_mode and its logic left unrepaired (slew up to 1207 ps)
 top-synth-1,pau_top,synth,,,,,,45233,6326.8,,10.1,complete top RTL: 42456 logic cells and 11824 flops in 28 s
 top-place-5,pau_top,place,-126.7,-385.9,11.9,,,46996,7530.4,55.4,7.1,complete RTL with test_mode repaired: scan_out[3:0] miss their functional budget by up to 127 ps and pair0_ready by 7 ps
+tile-route-0,pau_tile,route,-6.2,-17.7,8.0,0,0,27208,4510.3,60.6,11.1,SRAM clock pins straight on the nearest register leaf; slack at global route
+tile-final-0,pau_tile,final,16.5,0.0,7.4,0,0,26765,4466.1,60.1,11.0,SRAM clock buffers at the macro edge; IR drop 1.20 % at the channel's row ends
+tile-final-1,pau_tile,final,22.5,0.0,6.8,0,0,26797,4469.4,60.2,11.0,SRAM clock buffers a third of the way to their tree net; first sign-off PASS

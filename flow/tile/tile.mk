@@ -129,3 +129,118 @@ check-floorplan: $(TILE_DIR)/place.odb
 check-floorplan-selftest:
 	python3 flow/check_floorplan.py --expect-fail tests/cases/floorplan_bad/expected.txt \
 	  tile tests/cases/floorplan_bad/tile.def --settings $(TILE_FLOW)/tile.mk
+
+# pau_tile: clock tree, routing, final database and GDS, views for the top
+
+.PHONY: tile-cts tile-route tile-final tile-gds tile-views tile-macro-libs tile-route-image
+
+# fast and typical libraries
+tile_corner_libs = $(foreach vt,$(TILE_VT),$(sort $(wildcard $(TILE_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[0-2]*.lib*))) \
+  $(foreach macro,$(TILE_MACROS),$(TILE_PLATFORM)/lib/NLDM/$(macro).lib)
+TILE_FAST_LIBS := $(call tile_corner_libs,FF)
+
+# clock tree
+TILE_CLOCK_BUFFERS ?= 4 8 12
+TILE_SETUP_MARGIN ?= 10
+TILE_HOLD_MARGIN ?= 10
+
+# routing
+# The router's result can follow its thread count, so the count is pinned here and not taken
+# from NUM_CORES.
+TILE_ROUTE_ADJUSTMENT ?= 0.25
+TILE_ROUTE_THREADS ?= 6
+TILE_FILL_CELLS ?= FILLERxp5 FILLER
+
+TILE_ENV += TILE_FAST_LIBS="$(TILE_FAST_LIBS)" TILE_CLOCK_BUFFERS="$(TILE_CLOCK_BUFFERS)" \
+  TILE_SETUP_MARGIN=$(TILE_SETUP_MARGIN) TILE_HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
+  TILE_ROUTE_ADJUSTMENT=$(TILE_ROUTE_ADJUSTMENT) TILE_FILL_CELLS="$(TILE_FILL_CELLS)"
+TILE_TIMED = /usr/bin/time -f "$(1): %e s, %M kB" -a -o $(TILE_DIR)/run_times.txt $(TILE_OPENROAD)
+
+# clock tree
+tile-cts: $(TILE_DIR)/cts.odb
+
+$(TILE_DIR)/cts.stamp: $(TILE_DIR)/place.odb FORCE
+	@$(TILE_STAMP) $@ --var "vt=$(TILE_VT)" --var "buffers=$(TILE_CLOCK_BUFFERS)" \
+	  --var "setup=$(TILE_SETUP_MARGIN)" --var "hold=$(TILE_HOLD_MARGIN)" \
+	  $(TILE_DIR)/place.odb $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/corners.tcl $(TILE_FLOW)/cells.tcl \
+	  $(PROJECT_ROOT)/constraints/pau_tile_func.sdc
+
+$(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.stamp
+	$(call TILE_TIMED,cts)
+
+# routing
+tile-route: $(TILE_DIR)/route.odb
+
+$(TILE_DIR)/route.stamp: $(TILE_DIR)/cts.odb FORCE
+	@$(TILE_STAMP) $@ --var "layer=$(TILE_MAX_LAYER)" --var "adjustment=$(TILE_ROUTE_ADJUSTMENT)" \
+	  --var "setup=$(TILE_SETUP_MARGIN)" --var "hold=$(TILE_HOLD_MARGIN)" --var "threads=$(TILE_ROUTE_THREADS)" \
+	  $(TILE_DIR)/cts.odb $(TILE_FLOW)/route.tcl $(TILE_FLOW)/corners.tcl \
+	  $(PROJECT_ROOT)/constraints/pau_tile_func.sdc
+
+$(TILE_DIR)/route.odb: $(TILE_DIR)/route.stamp
+	/usr/bin/time -f "route: %e s, %M kB" -a -o $(TILE_DIR)/run_times.txt env $(TILE_ENV) \
+	  OMP_NUM_THREADS=$(TILE_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(TILE_ROUTE_THREADS) \
+	  -log $(TILE_DIR)/route.log $(TILE_FLOW)/route.tcl
+
+# fill and final database
+# tile-final also makes what sign-off reads beside the layout.
+tile-final: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds tile-macro-libs
+
+$(TILE_DIR)/final.stamp: $(TILE_DIR)/route.odb FORCE
+	@$(TILE_STAMP) $@ --var "fill=$(TILE_FILL_CELLS)" $(TILE_DIR)/route.odb $(TILE_FLOW)/final.tcl $(TILE_FLOW)/cells.tcl \
+	  $(TILE_FLOW)/corners.tcl
+
+$(TILE_DIR)/final.odb: $(TILE_DIR)/final.stamp
+	$(call TILE_TIMED,final)
+
+$(TILE_DIR)/final.def: $(TILE_DIR)/final.odb
+
+# GDS
+# The layer map's LEF paths count from the DEF's folder, so the technology file is written
+# there. The fakeram and fakeregfile macros have no layout and stay empty cells.
+TILE_GDS_FILES := $(foreach vt,$(TILE_VT),$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(call tile_vt_tag,$(vt))_220121a.gds)
+
+tile-gds: $(TILE_DIR)/final.gds
+
+$(TILE_DIR)/klayout.lyt: $(TILE_DIR)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TILE_PLATFORM)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(TILE_LEFS) --reference-dir $(TILE_DIR)
+
+$(TILE_DIR)/final.gds: $(TILE_DIR)/final.def $(TILE_DIR)/klayout.lyt
+	cd $(TILE_DIR) && GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz \
+	  -rd design_name=pau_tile -rd in_def=final.def -rd in_files="$(TILE_GDS_FILES)" -rd seal_file= \
+	  -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || (tail gds.log; false)
+
+# macro views for sign-off
+# Sign-off adds the specification's power for each macro, so its copies of the views carry
+# no internal or leakage power.
+tile-macro-libs: $(foreach macro,$(TILE_MACROS),$(TILE_DIR)/libs/$(macro).lib)
+
+$(TILE_DIR)/libs/%.lib: $(TILE_PLATFORM)/lib/NLDM/%.lib $(PROJECT_ROOT)/flow/scripts/strip_power.py
+	mkdir -p $(dir $@)
+	python3 $(PROJECT_ROOT)/flow/scripts/strip_power.py $< $@
+
+# views for the top
+# Each corner is written in a session of its own.
+TILE_VIEW_CORNERS := SS TT FF
+
+tile-views: $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_DIR)/views/pau_tile_$(corner).lib) $(TILE_DIR)/views/pau_tile.lef
+
+$(TILE_DIR)/views.stamp: $(TILE_DIR)/final.odb FORCE
+	@$(TILE_STAMP) $@ --var "vt=$(TILE_VT)" $(TILE_DIR)/final.odb $(TILE_FLOW)/views.tcl \
+	  $(PROJECT_ROOT)/constraints/pau_tile_func.sdc
+
+$(TILE_DIR)/views/pau_tile.lef: $(TILE_DIR)/views/pau_tile_SS.lib
+
+$(TILE_DIR)/views/pau_tile_%.lib: $(TILE_DIR)/views.stamp
+	mkdir -p $(TILE_DIR)/views
+	env $(TILE_ENV) VIEW_CORNER=$* VIEW_LIBS="$(call tile_corner_libs,$*)" \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TILE_DIR)/views_$*.log $(TILE_FLOW)/views.tcl
+
+# picture of the routed tile
+tile-route-image: $(TILE_DIR)/final.odb
+	env $(TILE_ENV) openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TILE_DIR)/image.log \
+	  $(TILE_FLOW)/image.tcl
+	klayout -zz -rd input=$(TILE_DIR)/final.png -rd output=doc/images/pau_tile.png -rd width=400 \
+	  -r flow/scripts/shrink_png.py
