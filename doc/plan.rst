@@ -383,8 +383,8 @@ window covers what the other terms cannot see yet, above all a return on its
 way to tile 0, the longest force path. A return on the ``force0`` pins at edge
 e0 is written into tile 0's accumulator at e6 (input register, two stages,
 tile input register, A0 to A2). The quiet count restarts after the last
-transfer, the phase is DRAIN after e35, and the first DRAIN beat cannot read
-tile 0's entry before e40, which leaves 34 cycles of margin. The RTL must keep
+transfer, the phase is DRAIN after e36, and the first DRAIN beat cannot read
+tile 0's entry before e41, which leaves 35 cycles of margin. The RTL must keep
 that margin positive.
 
 The drain emits home atoms 0 to 511 (tile ``n mod 4``, entry ``n div 4``), then

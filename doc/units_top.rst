@@ -27,8 +27,8 @@ file                    contents
 ``pau_top_bcast``       broadcast beat select and its three stages
 ``pau_top_pair``        one pair port: tile route, eight-entry buffer, credits
 ``pau_top_force``       one force port: input register, stray check, tile
-                        route, intake head register and FIFO, four bank
-                        queue entries
+                        route, intake head and target registers, intake
+                        FIFO, four bank queue entries
 ``pau_top_import``      four banks of ``pau_acc`` with their registered
                         round-robin pick and the bank read path of the drain
 ``pau_top_drain``       drain sequencer, acc beat assembler, output buffer
@@ -59,8 +59,7 @@ The reset register of the top's logic is built seven times, once for the control
 (registers, step, load, match, broadcast and status stages), once for the import banks,
 once for the drain and once for each pair and force port. The copies share their input,
 so they assert and release on the same edges, and each drives a short tree inside its
-own unit. They carry a keep attribute, because synthesis would otherwise merge them, as
-do the bank copies of the force intake.
+own unit. They carry a keep attribute, because synthesis would otherwise merge them.
 
 With e0 the first edge that samples ``rst_core_n`` low and f0 the first edge that
 samples it high:
@@ -158,13 +157,17 @@ the start condition sees the flags two cycles old (``tile_idle`` four cycles old
 is safe because after the pass nothing fills up again without a transfer, a transfer
 restarts the quiet count, and every flag that takes over a pair from a tile is no older
 than the flag that gives it up. The quiet count uses the registered transfers (the force
-input register and the pair pop register). For a last transfer on the pins at edge e0
-the count restarts at e1, reaches 32 at e33, the empty flags of cycle 32 are seen in
-cycle 34, the registered condition is set at e34 and the phase is DRAIN after e35. The
-first DRAIN beat reaches tile 0's input register at e39, so the tile reads entry 0 at
-e40 at the earliest. A return that crossed the pins at e0 is written into tile 0's
-accumulator at e6, which leaves 34 cycles of margin on the longest force path, and the
-tile's own ``tile_idle`` has long caught up by then.
+input register and the pair pop register), and the step control registers their OR once
+more, because they too come from every port. For a last transfer on the pins at edge e0
+the count restarts at e2, reaches 32 at e34, the empty flags of cycle 33 are seen in
+cycle 35, the registered condition is set at e35 and the phase is DRAIN after e36. The
+first DRAIN beat reaches tile 0's input register at e40, so the tile reads entry 0 at
+e41 at the earliest. A return that crossed the pins at e0 is written into tile 0's
+accumulator at e6, which leaves 35 cycles of margin on the longest force path, and the
+tile's own ``tile_idle`` has long caught up by then. In cycle 1 the transfer at e0 is
+not yet seen by the count, but the flags seen then are those of cycle -1, when a return
+that is not dropped still had its pair outstanding and a pair still sat in its buffer,
+so neither can start the drain.
 
 Position intake and HOME beats
 ------------------------------
@@ -273,11 +276,7 @@ at one every two cycles, and ``forceN_ready`` falls to hold them back.
 
 The intake holds the returns that are in flight between the registered ``forceN_ready``
 and the queue entries: a head register, which the combine logic reads directly, and a
-two-entry FIFO behind it, K = 3 entries in all. The head register holds the bank decoded
-to four bits, in four copies (one for each force component and one for the rest),
-because it selects 106 bits of queue entry. The queue entry's sum with the head is
-formed while the combine decision is still being made, and the decision only selects
-between that sum and the head's own force. A return goes straight into a free head
+two-entry FIFO behind it, K = 3 entries in all. A return goes straight into a free head
 register, so it spends no extra cycle there. ``forceN_ready`` for cycle t + 1 is decided
 at the end of cycle t. After that decision the intake can still receive the return in
 the input register and the return transferred at the end of cycle t, and, if ready is
@@ -291,15 +290,32 @@ out a head that only the bank's grant would let go, which is conservative. The r
 register works out the limit for both values of the transfer on the pins, so
 ``forceN_valid`` only selects between them.
 
+The queue entries sit between the four force ports and the import banks, so selecting
+one of them by bank takes long wires and a wide fanout of the bank. That select is
+therefore done in the cycle before the combine. As the head register loads a return, a
+target register beside it loads the valid bit, sum and count of the queue entry of that
+return's bank, together with a flag that the entry holds the same atom. It takes the
+entry as it will be after the edge. If the head writes that entry at the same edge, the
+target register gets the head's result directly, and if the bank takes the entry in
+that cycle without a new write, the target is not valid. Nothing else can change the
+entry until the new head has been combined, except a grant in the head's own cycle,
+which the combine logic sees from the bank's register as before. The add then works on
+the target and head registers alone, and the combine decision only selects between
+that sum and the head's own force. The select costs no cycle, because it runs while the
+return comes out of the FIFO or the input register. For example, with two returns for
+atom 8 (bank 0) in the head register in cycles 3 and 4, the first is written into the
+bank 0 entry at edge 3. The target register loads the same result at that edge, and the
+second return adds to it in cycle 4.
+
 The queue entries and the banks hold plain sums, and the import-force flits are negated
 in the last stage of the bank read path, in the drain. One negation there replaces one
 per interface and component on the queue path, and the drained value is the same
 modulo 2^32 (an entry that no return reached still reads zero).
 
 The import storage is therefore 16 entries of 106 bits (7-bit entry, three 32-bit sums,
-3-bit count) and four intakes of two 105-bit FIFO entries and a 119-bit head register
-(the bank decoded in four copies), 3,012 flip-flops, where 16 queues of four 103-bit
-entries would take 6,592.
+3-bit count) and four intakes of two 105-bit FIFO entries, a 107-bit head register (the
+bank decoded) and a 101-bit target register, 3,368 flip-flops, where 16 queues of four
+103-bit entries would take 6,592.
 
 Drain
 -----
@@ -360,22 +376,23 @@ Clock gates
 -----------
 
 ``pau_clock_gate`` replaces the load enable on the wide registers: the FIFO entries of
-the pair, intake and drain buffers, the intake head registers, the 16 queue entries, the
-drain's skid and output registers, the settings copy, the HOME delay stages, the
-broadcast data stages (the third per tile, so the four copies also stay distinct in
-synthesis), the register command capture and the merged bank result. A write that may
-not be kept (a pair or drain flit that bypasses the FIFO, a drain flit that goes to the
-output register) still writes the FIFO's tail entry or the skid register, so the gate's
-enable does not depend on a ready input. The drain's output register is the one
-exception. Its gate is enabled by ``drain_ready`` (see Drain), and the clock tree must
-keep that gate's clock close to the flip-flops' so the input keeps its budget.
+the pair, intake and drain buffers, the intake head and target registers, the 16 queue
+entries, the drain's skid and output registers, the settings copy, the HOME delay
+stages, the broadcast data stages (the third per tile, so the four copies also stay
+distinct in synthesis), the register command capture and the merged bank result. A
+write that may not be kept (a pair or drain flit that bypasses the FIFO, a drain flit
+that goes to the output register) still writes the FIFO's tail entry or the skid
+register, so the gate's enable does not depend on a ready input. The drain's output
+register is the one exception. Its gate is enabled by ``drain_ready`` (see Drain), and
+the clock tree must keep that gate's clock close to the flip-flops' so the input keeps
+its budget.
 
 Size
 ----
 
 A synthesis of ``pau_top`` with the tiles and macros as black boxes, mapped to the
-ASAP7 cells at SS with the area-oriented mapping of the top's flow, gives 45,600 cells.
-Of these, 42,900 are logic cells (buffers and ties left out), 11,419 are flip-flops and
+ASAP7 cells at SS with the area-oriented mapping of the top's flow, gives 45,200 cells.
+Of these, 42,500 are logic cells (buffers and ties left out), 11,824 are flip-flops and
 92 are clock gates, against the 15,000 cells planned. The count moves by a few thousand
 cells from one mapping to the next, so two versions are only compared in the same flow.
 It is before clock tree and hold buffering, and it is an estimate.

@@ -22,6 +22,8 @@ module pau_top_fifo #(
   logic [WIDTH-1:0]        entry [DEPTH];
   logic [POINTER_BITS-1:0] tail;
   logic [POINTER_BITS-1:0] head;
+  logic [COUNT_BITS-1:0]   count_up;
+  logic [COUNT_BITS-1:0]   count_down;
 
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -42,6 +44,10 @@ module pau_top_fifo #(
     assign entry[i] = value;
   end
 
+  // Push and pop can come late from a ready input, so they only select a precomputed count.
+  assign count_up = count + 1'b1;
+  assign count_down = count - 1'b1;
+
   // pointers
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -55,7 +61,11 @@ module pau_top_fifo #(
       if (pop) begin
         head <= (head == LAST) ? '0 : head + 1'b1;
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      if (push && !pop) begin
+        count <= count_up;
+      end else if (pop && !push) begin
+        count <= count_down;
+      end
     end
   end
 

@@ -3,7 +3,9 @@
 // per import bank. A queue entry adds a return for the same streamed atom into
 // itself, and when its bank takes it in the same cycle the new return replaces it, so a
 // burst for one atom never blocks. The intake holds the returns that are still in flight
-// when the registered ready falls, in a head register and a two-entry FIFO behind it.
+// when the registered ready falls, in a head register and a two-entry FIFO behind it. The
+// queue entry that the head combines with is copied into a target register as the head
+// loads, so the add only sees local registers.
 module pau_top_force #(
   parameter int EXTRA_STAGES = 0
 ) (
@@ -46,21 +48,29 @@ module pau_top_force #(
   logic         fifo_push;
   logic         fifo_pop;
   logic [104:0] head_next;
+  logic [3:0]   next_bank;
+  logic [6:0]   next_entry;
   logic         head_load;
   logic         head_clk;
   logic         head_valid;
   logic [6:0]   head_entry;
   logic [3:0]   head_bank;
-  logic [3:0]   head_bank_copy [3];
+  logic [1:0]   head_bank_number;
   logic [95:0]  head_force;
   logic [2:0]   intake_next;
 
+  logic [3:0]   queue_valid_next;
+  logic         forward;
+  logic         select_valid;
+  logic         select_same;
+  logic [3:0]   same_entry;
+  logic [95:0]  select_sum;
+  logic [2:0]   select_count;
   logic         target_valid;
-  logic         target_grant;
-  logic [6:0]   target_entry;
+  logic         target_same;
   logic [95:0]  target_sum;
   logic [2:0]   target_count;
-  logic         same_entry;
+  logic         target_grant;
   logic         combine;
   logic         take;
   logic         take_early;
@@ -178,40 +188,53 @@ module pau_top_force #(
   end
 
   always_ff @(posedge head_clk) begin
-    head_entry <= head_next[104:98];
-    head_bank <= 4'b0001 << head_next[97:96];
+    head_entry <= next_entry;
+    head_bank <= next_bank;
     head_force <= head_next[95:0];
   end
 
-  // The bank selects 106 bits of queue entry, so each force component gets its own copy of
-  // it. Synthesis would merge the copies, so each one is kept.
-  for (genvar k = 0; k < 3; k++) begin : g_bank_copy
-    (* keep *) always_ff @(posedge head_clk) begin
-      head_bank_copy[k] <= 4'b0001 << head_next[97:96];
+  // Target register: the queue entry of the loading return's bank as it stands after this
+  // edge. The only writer of that entry in this cycle is the head itself, whose result is
+  // forwarded. A grant in this cycle empties the entry, and one in the head's cycle is taken
+  // live below. The forward compares bank numbers and the atom is compared in every entry,
+  // so neither waits for the decoded bank, which drives the 106-bit select.
+  assign next_bank = 4'b0001 << head_next[97:96];
+  assign next_entry = head_next[104:98];
+  assign head_bank_number = {head_bank[3] | head_bank[2], head_bank[3] | head_bank[1]};
+  assign queue_valid_next = queue_write | (queue_valid & ~queue_grant);
+  assign forward = take & (head_next[97:96] == head_bank_number);
+
+  always_comb begin
+    select_valid = 1'b0;
+    select_same = 1'b0;
+    select_sum = '0;
+    select_count = '0;
+    for (int b = 0; b < 4; b++) begin
+      same_entry[b] = queue_entry[b] == next_entry;
+      select_valid = select_valid | (next_bank[b] & queue_valid_next[b]);
+      select_same = select_same | (next_bank[b] & same_entry[b]);
+      select_sum = select_sum | ({96{next_bank[b]}} & queue_sum[b]);
+      select_count = select_count | ({3{next_bank[b]}} & queue_count[b]);
+    end
+  end
+
+  always_ff @(posedge head_clk) begin
+    target_valid <= select_valid;
+    if (forward) begin
+      target_same <= head_entry == next_entry;
+      target_sum <= new_sum;
+      target_count <= new_count;
+    end else begin
+      target_same <= select_same;
+      target_sum <= select_sum;
+      target_count <= select_count;
     end
   end
 
   // combine with the bank's queue entry
-  always_comb begin
-    target_valid = 1'b0;
-    target_grant = 1'b0;
-    target_entry = '0;
-    target_sum = '0;
-    target_count = '0;
-    for (int b = 0; b < 4; b++) begin
-      target_valid = target_valid | (head_bank[b] & queue_valid[b]);
-      target_grant = target_grant | (head_bank[b] & queue_grant[b]);
-      target_entry = target_entry | ({7{head_bank[b]}} & queue_entry[b]);
-      for (int k = 0; k < 3; k++) begin
-        target_sum[32*k +: 32] = target_sum[32*k +: 32] | ({32{head_bank_copy[k][b]}} & queue_sum[b][32*k +: 32]);
-      end
-      target_count = target_count | ({3{head_bank[b]}} & queue_count[b]);
-    end
-  end
-
-  assign same_entry = target_entry == head_entry;
-  assign combine = target_valid & ~target_grant & same_entry;
-  assign take = head_valid & (~target_valid | target_grant | same_entry);
+  assign target_grant = |(head_bank & queue_grant);
+  assign combine = target_valid & ~target_grant & target_same;
+  assign take = head_valid & (~target_valid | target_grant | target_same);
   assign new_count = (combine ? target_count : 3'd0) + 3'd1;
 
   // The queues and the import banks hold plain sums, which the drain negates. The sum is
@@ -227,7 +250,7 @@ module pau_top_force #(
     if (rst) begin
       queue_valid <= '0;
     end else begin
-      queue_valid <= queue_write | (queue_valid & ~queue_grant);
+      queue_valid <= queue_valid_next;
     end
   end
 
@@ -260,7 +283,7 @@ module pau_top_force #(
   // Ready stays high while the intake can take the return in the input register and one
   // more transfer. The occupancy leaves out a head that waits for its bank's grant, and the
   // transfer on the pins only picks between two precomputed limits.
-  assign take_early = head_valid & (~target_valid | same_entry);
+  assign take_early = head_valid & (~target_valid | target_same);
   assign intake_next = 3'(head_valid) + 3'(fifo_count) + 3'(accept) - 3'(take_early);
 
   always_ff @(posedge clk) begin

@@ -73,6 +73,7 @@ module pau_top_step (
   logic [31:0] elapsed_next;
 
   logic [5:0]  quiet_count;
+  logic        transfer_recent;
   logic        clear_seen;
   logic        drain_allowed;
 
@@ -215,21 +216,24 @@ module pau_top_step (
     end
   end
 
-  // Quiet wait before the drain. The empty flags come from all over the block, so they are
-  // registered first and the drain sees them one cycle old.
+  // Quiet wait before the drain. The empty flags and the transfers come from all over the
+  // block, so both are registered first. In the cycle where a transfer is not counted yet,
+  // the flags still show the pair that it needs, outstanding or in its buffer.
   always_ff @(posedge clk) begin
     if (rst) begin
       quiet_count <= '0;
+      transfer_recent <= 1'b0;
       clear_seen <= 1'b0;
       drain_allowed <= 1'b0;
     end else begin
-      if (transfer_seen) begin
+      if (transfer_recent) begin
         quiet_count <= '0;
       end else if (quiet_count != 6'(QUIET_CYCLES)) begin
         quiet_count <= quiet_count + 6'd1;
       end
+      transfer_recent <= transfer_seen;
       clear_seen <= drain_clear;
-      drain_allowed <= (phase == PHASE_MATCH) & pass_ended & clear_seen & (quiet_count == 6'(QUIET_CYCLES)) & ~transfer_seen;
+      drain_allowed <= (phase == PHASE_MATCH) & pass_ended & clear_seen & (quiet_count == 6'(QUIET_CYCLES)) & ~transfer_recent;
     end
   end
 
