@@ -27,7 +27,7 @@ test-function:
 
 test-flow: tile-early top-early check-floorplan check-floorplan-selftest
 
-tile-early: tile-place
+tile-early: tile-place tile-macro-libs
 	signoff run signoff/pau_tile.toml --early build/pau_tile/place.odb --out build/signoff/pau_tile.early
 
 top-early: top-synth

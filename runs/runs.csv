@@ -16,3 +16,6 @@ top-place-5,pau_top,place,-126.7,-385.9,11.9,,,46996,7530.4,55.4,7.1,complete RT
 tile-route-0,pau_tile,route,-6.2,-17.7,8.0,0,0,27208,4510.3,60.6,11.1,SRAM clock pins straight on the nearest register leaf; slack at global route
 tile-final-0,pau_tile,final,16.5,0.0,7.4,0,0,26765,4466.1,60.1,11.0,SRAM clock buffers at the macro edge; IR drop 1.20 % at the channel's row ends
 tile-final-1,pau_tile,final,22.5,0.0,6.8,0,0,26797,4469.4,60.2,11.0,SRAM clock buffers a third of the way to their tree net; first sign-off PASS
+topfix-1,pau_top,place,-252.5,-67063.8,11.9,,,43688,7351.9,55.2,,pipelined force intake head and bank pick; drain skid; ABC speed script at density 0.55
+topfix2-base,pau_top,place,-25.1,-442.9,11.9,,,47478,,,,RTL of topfix at density 0.70 and the area script: 52 force queue sums left
+topfix2-4,pau_top,place,-6.0,-6.0,11.9,,,46907,,,,queue entry preselected as the intake head loads: one pos_valid input path left
