@@ -19,3 +19,6 @@ tile-final-1,pau_tile,final,22.5,0.0,6.8,0,0,26797,4469.4,60.2,11.0,SRAM clock b
 topfix-1,pau_top,place,-252.5,-67063.8,11.9,,,43688,7351.9,55.2,,pipelined force intake head and bank pick; drain skid; ABC speed script at density 0.55
 topfix2-base,pau_top,place,-25.1,-442.9,11.9,,,47478,,,,RTL of topfix at density 0.70 and the area script: 52 force queue sums left
 topfix2-4,pau_top,place,-6.0,-6.0,11.9,,,46907,,,,queue entry preselected as the intake head loads: one pos_valid input path left
+lanes-3,pau_tile,synth,,,,,,17852,3722.3,,,LANES = 3: trial synthesis for the lane count
+lanes-4,pau_tile,synth,,,,,,22515,4437.3,,,LANES = 4: trial synthesis for the lane count (chosen)
+lanes-5,pau_tile,synth,,,,,,26889,5129.9,,,LANES = 5: trial synthesis for the lane count
