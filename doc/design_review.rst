@@ -128,7 +128,8 @@ as planned.
        so a bank strip at 2.0% at TT reads about 2.5% at SS.
      - high
      - Power and IR are run at SS, fixed in the specification's limits.
-     - sign-off power and IR checks at SS on both levels (planned)
+     - sign-off power and IR at SS: the tile passes (run tile-final-1, 0.96%
+       on VDD); the top's run is planned
    * - B2
      - Sixteen queues of four 103-bit entries are 6,600 flops, and with the
        rest the top had about 10,900 flops and 788 macro inputs needing hold
@@ -137,9 +138,9 @@ as planned.
      - Queue storage sized from the returns in flight (three-entry intake
        FIFOs and one combining entry per bank). The top's size is estimated
        in the plan and corrected from the synthesis count.
-     - the first synthesis (26,200 cells, 11,334 flops, in *Top-level units*,
-       section Size), and the counts after the clock tree in ``runs/``
-       (planned)
+     - the trial synthesis in ``runs/`` (top-synth-2: 42,641 logic cells,
+       11,824 flops, far over the planned 15,000, which the plan corrects);
+       the counts after the clock tree (planned)
    * - B3
      - The tile's IR run held its M5 straps ideal. With about 26 uA/um on a
        0.12 um strap and drops 20 um apart, the strap itself drops about 0.7%,
@@ -148,14 +149,19 @@ as planned.
      - The top's M8 straps cross the tiles about every 10 um with a via stack
        at each tile M5 strap, tiles sit on that pitch, and the tile's IR run
        is fed at those points.
-     - the tile's IR run with those sources and the top's IR run (planned)
+     - the tile's IR run fed at the top's 154 VDD and 168 VSS drop points on
+       M5 reads 0.96% against its 1.0% (tile-final-1); the top's run is
+       planned
    * - B5
      - The run-time macro views kept 128.9 uW of leakage on top of the
        specified macro power, overcounting it by 5 to 16%.
      - low
      - Leakage is removed along with internal power in the run-time copies.
-     - sign-off power per instance shows exactly 1.8, 0.8 and 2.5 mW per
-       macro (planned)
+     - tile-final-1: with internal and leakage power removed from the
+       copies, sign-off's total is 13.47 mW, the cells' 7.27 mW plus exactly
+       6.2 mW for the macros (3 x 1.8 + 0.8). Its per-instance table lists
+       only each macro's output switching, so the per-macro figure is read
+       from the total. The top's run is planned
    * - R1
      - A kept pair still sits in a tile's pair queue while every interface has
        nothing outstanding. The drain starts, the pair leaves later, and its

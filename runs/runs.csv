@@ -22,3 +22,5 @@ topfix2-4,pau_top,place,-6.0,-6.0,11.9,,,46907,,,,queue entry preselected as the
 lanes-3,pau_tile,synth,,,,,,17852,3722.3,,,LANES = 3: trial synthesis for the lane count
 lanes-4,pau_tile,synth,,,,,,22515,4437.3,,,LANES = 4: trial synthesis for the lane count (chosen)
 lanes-5,pau_tile,synth,,,,,,26889,5129.9,,,LANES = 5: trial synthesis for the lane count
+top-synth-2,pau_top,synth,,,,,,45423,,,10.8,RTL of commit 8709c0a: 42641 logic cells and 11824 flops
+top-place-6,pau_top,place,-1.0,-1.0,11.9,,,46914,7515.6,55.4,7.8,RTL of commit 8709c0a with the flow's defaults: one pos_valid input path at -1 ps
