@@ -11,6 +11,8 @@ document                           contents
                                    formats and the tile's ports
 *Match tile units*                 the tile's units, pipelines and latencies
 *Top-level units*                  the top's units, pipelines and latencies
+*Balchik-PAU top-level floorplan*  the L outline, tile contexts, macros, pins,
+                                   channels and the power grid
 *Balchik-PAU constraints*          clocks, port budgets and exceptions of each
                                    level and mode
 *Balchik-PAU design review*        failing cases found in the plan, their
