@@ -35,3 +35,21 @@ top-early: top-synth
 
 clean:
 	rm -rf build/pau_tile build/pau_top build/signoff
+
+# own checks
+.PHONY: check-xprop check-xprop-selftest check-slvt check-tile-shape
+
+CHECKS_DIR := $(BUILD)/checks
+
+check-xprop:
+	$(PYTHON) flow/checks/check_xprop.py --build $(CHECKS_DIR)/xprop
+
+check-xprop-selftest:
+	$(PYTHON) flow/checks/check_xprop.py --build $(CHECKS_DIR)/xprop_selftest --expect-miss drain_valid \
+	  --design tests/xprop/undriven/pau_top.sv rtl/pau_reset_sync.sv rtl/pau_sync.sv
+
+check-slvt:
+	$(PYTHON) flow/checks/check_slvt.py
+
+check-tile-shape:
+	$(PYTHON) flow/checks/check_tile_shape.py

@@ -151,8 +151,12 @@ module pau_top_step (
     return after;
   endfunction
 
-  assign phase_stay = phase_after(1'b0);
-  assign phase_take = phase_after(1'b1);
+  // The function reads the step state as well as its argument, so it sits in an always_comb,
+  // which wakes on every signal that the function reads; a continuous assignment would not.
+  always_comb begin
+    phase_stay = phase_after(1'b0);
+    phase_take = phase_after(1'b1);
+  end
   assign phase_next = pos_accept ? phase_take : phase_stay;
   assign ready_stay = (phase_stay == PHASE_LOAD) | ((phase_stay == PHASE_IDLE) & (n_stream_next != 10'd0));
   assign ready_take = (phase_take == PHASE_LOAD) | ((phase_take == PHASE_IDLE) & (n_stream_next != 10'd0));
