@@ -53,3 +53,38 @@ check-slvt:
 
 check-tile-shape:
 	$(PYTHON) flow/checks/check_tile_shape.py
+
+# Scan shift simulation of the routed tile and of the top's latest database with the tiles
+# linked in. SCAN_TOP_DB names another top database.
+.PHONY: check-scan check-scan-tile check-scan-top check-scan-selftest
+SCAN_DIR := $(BUILD)/scan
+SCAN_TOP_DB ?= $(or $(shell ls -t $(BUILD)/pau_top/final.odb $(BUILD)/pau_top/place.odb 2>/dev/null | head -1), \
+  $(BUILD)/pau_top/place.odb)
+SCAN_CASES := tests/cases/scan_bad
+
+check-scan: check-scan-tile check-scan-top
+
+check-scan-tile:
+	$(PYTHON) flow/check_scan.py --out $(SCAN_DIR)/tile $(BUILD)/pau_tile/final.odb
+
+check-scan-top:
+	$(PYTHON) flow/check_scan.py --out $(SCAN_DIR)/top $(SCAN_TOP_DB) $(BUILD)/pau_tile/final.odb
+
+check-scan-selftest:
+	$(PYTHON) flow/check_scan.py --out $(SCAN_DIR)/selftest/intact $(SCAN_CASES)/intact.v
+	$(PYTHON) flow/check_scan.py --out $(SCAN_DIR)/selftest/cut_link --expect-fail "cannot be traced" \
+	  $(SCAN_CASES)/cut_link.v
+	$(PYTHON) flow/check_scan.py --out $(SCAN_DIR)/selftest/gated_clock --expect-fail "scan_out[0] differs" \
+	  $(SCAN_CASES)/gated_clock.v
+
+# Flat timing of the top with its four tiles, one sta session for each mode and corner.
+# Results and the summary go to build/flat.
+.PHONY: flat-timing
+flat_libs = $(call top_std_libs,$(1)) \
+  $(foreach macro,$(sort $(TOP_MACROS) $(TILE_MACROS)),$(TOP_PLATFORM)/lib/NLDM/$(macro).lib)
+FLAT_UNANNOTATED_PCT ?= 0.1
+
+flat-timing:
+	/usr/bin/time -f "flat-timing: %e s, %M kB" env PLATFORM_DIR=$(TOP_PLATFORM) \
+	  FLAT_SS_LIBS="$(call flat_libs,SS)" FLAT_FF_LIBS="$(call flat_libs,FF)" \
+	  FLAT_UNANNOTATED_PCT=$(FLAT_UNANNOTATED_PCT) sh flow/flat_timing.sh
