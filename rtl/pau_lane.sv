@@ -182,8 +182,10 @@ module pau_lane (
   );
 
   always_ff @(posedge s1_clk) begin
-    s1_reduced <= reduced;
-    s1_half <= half;
+    for (int axis = 0; axis < 3; axis++) begin
+      s1_reduced[axis] <= reduced[axis];
+      s1_half[axis] <= half[axis];
+    end
     s1_stream <= {stream_index, lane_data[63:60]};
   end
 
@@ -226,8 +228,10 @@ module pau_lane (
   );
 
   always_ff @(posedge s2_clk) begin
-    s2_outer <= outer;
-    s2_mixed <= mixed;
+    for (int axis = 0; axis < 3; axis++) begin
+      s2_outer[axis] <= outer[axis];
+      s2_mixed[axis] <= mixed[axis];
+    end
     s2_stream <= s1_stream;
   end
 
