@@ -6,17 +6,18 @@ export NUM_CORES ?= 4
 SIGNOFF_CORES ?= 6
 PYTHON ?= /usr/bin/python3
 
-.PHONY: all test test-model test-function test-flow tile-early top-early clean
+.PHONY: all test test-model test-function test-flow test-checks tile-early top-early clean
 
 all: tile-place top-place
 
 include flow/tile/tile.mk
 include flow/top/top.mk
 
-# The test suite that CI runs: model, sign-off of the function group at both levels,
+# The test suite that CI runs: model, sign-off of the function group at both levels, the
+# four-state reset simulation, the checks' own failing cases,
 # and the flow through placement of the tile with the early checks.
 test:
-	$(MAKE) -j3 --output-sync=target test-model test-function test-flow
+	$(MAKE) -j4 --output-sync=target test-model test-function test-flow test-checks
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -26,6 +27,8 @@ test-function:
 	signoff run signoff/pau_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/pau_tile.function
 
 test-flow: tile-early top-early check-floorplan check-floorplan-selftest
+
+test-checks: check-xprop check-xprop-selftest check-scan-selftest
 
 tile-early: tile-place tile-macro-libs
 	signoff run signoff/pau_tile.toml --early build/pau_tile/place.odb --out build/signoff/pau_tile.early
@@ -87,4 +90,4 @@ FLAT_UNANNOTATED_PCT ?= 0.1
 flat-timing:
 	/usr/bin/time -f "flat-timing: %e s, %M kB" env PLATFORM_DIR=$(TOP_PLATFORM) \
 	  FLAT_SS_LIBS="$(call flat_libs,SS)" FLAT_FF_LIBS="$(call flat_libs,FF)" \
-	  FLAT_UNANNOTATED_PCT=$(FLAT_UNANNOTATED_PCT) sh flow/flat_timing.sh
+	  FLAT_UNANNOTATED_PCT=$(FLAT_UNANNOTATED_PCT) FLAT_TOP_DB=$(FLAT_TOP_DB) sh flow/flat_timing.sh
