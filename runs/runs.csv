@@ -24,3 +24,7 @@ lanes-4,pau_tile,synth,,,,,,22515,4437.3,,,LANES = 4: trial synthesis for the la
 lanes-5,pau_tile,synth,,,,,,26889,5129.9,,,LANES = 5: trial synthesis for the lane count
 top-synth-2,pau_top,synth,,,,,,45423,,,10.8,RTL of commit 8709c0a: 42641 logic cells and 11824 flops
 top-place-6,pau_top,place,-1.0,-1.0,11.9,,,46914,7515.6,55.4,7.8,RTL of commit 8709c0a with the flow's defaults: one pos_valid input path at -1 ps
+top-place-7,pau_top,place,-0.3,-0.3,11.9,,,46876,7522.5,55.4,5.5,later lane RTL: the netlist that top-cts-0 starts from
+top-cts-0,pau_top,cts,-23.8,-240.6,-169.6,,,56979,8729.2,56.7,4.8,block clock pins hung on the tree by arrival and no insertion delay in the tree builder: hold repair stopped at 514 buffers
+top-route-0,pau_top,route,,,,5334,,,,,,global route stopped in its overflow passes: the strip between the tiles and the import banks overflows on M4 and M6
+tile-final-2,pau_tile,final,25.1,0.0,7.3,0,0,25870,4375.8,60.0,11.7,lane stage registers copied per axis (RTL of commit after the four-state check); second sign-off PASS
