@@ -169,3 +169,91 @@ top-image:
 # floorplan targets
 check-floorplan-top: $(TOP_DIR)/place.odb
 	python3 flow/check_floorplan.py top $(TOP_DIR)/place.def --settings $(TOP_FLOW)/top.mk
+
+# pau_top: clock trees, routing, final database and GDS with the tiles merged
+
+.PHONY: top-cts top-route top-final top-gds
+
+# fast libraries
+top_corner_libs = $(call top_std_libs,$(1)) \
+  $(foreach macro,$(TOP_MACROS),$(TOP_PLATFORM)/lib/NLDM/$(macro).lib) \
+  $(TOP_DIR)/views/pau_tile_$(1).lib
+TOP_FAST_LIBS := $(call top_corner_libs,FF)
+
+# clock tree
+TOP_CLOCK_BUFFERS ?= 4 8 12
+TOP_SETUP_MARGIN ?= 10
+TOP_HOLD_MARGIN ?= 10
+# Setup repair works on the worst share of the failing endpoints only, to bound its run time.
+TOP_REPAIR_TNS ?= 30
+
+# routing
+# The router's result can follow its thread count, so the count is pinned here and not taken
+# from NUM_CORES.
+TOP_ROUTE_ADJUSTMENT ?= 0.25
+TOP_ROUTE_THREADS ?= 8
+TOP_FILL_CELLS ?= FILLERxp5 FILLER
+
+TOP_ENV += TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" \
+  TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) \
+  TOP_ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) TOP_FILL_CELLS="$(TOP_FILL_CELLS)"
+
+# clock tree
+top-cts: $(TOP_DIR)/cts.odb
+
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb $(TOP_DIR)/views/pau_tile_FF.lib FORCE
+	@$(TOP_STAMP) $@ --var "vt=$(TOP_VT)" --var "buffers=$(TOP_CLOCK_BUFFERS)" \
+	  --var "setup=$(TOP_SETUP_MARGIN)" --var "hold=$(TOP_HOLD_MARGIN)" --var "tns=$(TOP_REPAIR_TNS)" \
+	  $(TOP_DIR)/place.odb $(TOP_DIR)/views/pau_tile_SS.lib $(TOP_DIR)/views/pau_tile_FF.lib \
+	  $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/tile/cells.tcl \
+	  $(PROJECT_ROOT)/constraints/pau_top_func.sdc
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
+	$(call TOP_OPENROAD,cts)
+
+# routing
+top-route: $(TOP_DIR)/route.odb
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb FORCE
+	@$(TOP_STAMP) $@ --var "layer=$(TOP_MAX_LAYER)" --var "adjustment=$(TOP_ROUTE_ADJUSTMENT)" \
+	  --var "setup=$(TOP_SETUP_MARGIN)" --var "hold=$(TOP_HOLD_MARGIN)" --var "tns=$(TOP_REPAIR_TNS)" \
+	  --var "threads=$(TOP_ROUTE_THREADS)" \
+	  $(TOP_DIR)/cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
+	  $(PROJECT_ROOT)/constraints/pau_top_func.sdc
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
+	/usr/bin/time -f "route: %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt env $(TOP_ENV) \
+	  OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) \
+	  -log $(TOP_DIR)/route.log $(TOP_FLOW)/route.tcl
+
+# fill and final database
+top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb FORCE
+	@$(TOP_STAMP) $@ --var "fill=$(TOP_FILL_CELLS)" $(TOP_DIR)/route.odb $(TOP_FLOW)/final.tcl \
+	  $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/tile/cells.tcl
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
+	$(call TOP_OPENROAD,final)
+
+$(TOP_DIR)/final.def: $(TOP_DIR)/final.odb
+
+# GDS
+# The tiles' layout comes from their own GDS. The layer map's LEF paths count from the DEF's
+# folder, so the technology file is written there. The fakeram and fakeregfile macros have no
+# layout and stay empty cells.
+TOP_GDS_FILES := $(foreach vt,$(TOP_VT),$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(call top_vt_tag,$(vt))_220121a.gds) \
+  $(BUILD)/pau_tile/final.gds
+
+top-gds: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/klayout.lyt: $(TOP_DIR)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(TOP_LEFS) --reference-dir $(TOP_DIR)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt $(BUILD)/pau_tile/final.gds
+	cd $(TOP_DIR) && /usr/bin/time -f "gds: %e s, %M kB" -a -o run_times.txt \
+	  env GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz \
+	  -rd design_name=pau_top -rd in_def=final.def -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= \
+	  -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || (tail gds.log; false)
