@@ -28,3 +28,5 @@ top-place-7,pau_top,place,-0.3,-0.3,11.9,,,46876,7522.5,55.4,5.5,later lane RTL:
 top-cts-0,pau_top,cts,-23.8,-240.6,-169.6,,,56979,8729.2,56.7,4.8,block clock pins hung on the tree by arrival and no insertion delay in the tree builder: hold repair stopped at 514 buffers
 top-route-0,pau_top,route,,,,5334,,,,,,global route stopped in its overflow passes: the strip between the tiles and the import banks overflows on M4 and M6
 tile-final-2,pau_tile,final,25.1,0.0,7.3,0,0,25870,4375.8,60.0,11.7,lane stage registers copied per axis (RTL of commit after the four-state check); second sign-off PASS
+top-place-8,pau_top,place,-73.5,-1684.3,12.0,,,46835,7514.1,54.9,5.5,rebuilt tile (79.92 um high): force-port target select with an undersized INVx1 on a long wire
+top-place-9,pau_top,place,-6.8,-6.8,12.0,,,46835,7514.1,54.9,5.5,setup repair on the placer's estimate after repair_design: 8 cells swapped to a faster flavour

@@ -48,3 +48,11 @@ is at placement with ideal clocks and the placer's wire estimate, and rests on
 the tile's placed views and the macros' typical-only views, so it is an
 estimate. The scan outputs' functional budget (top-place-5, -127 ps) is
 discussed in the constraints document.
+
+Rebuilding the tile lowered its outline by one row pitch, and the top's next
+placement (top-place-8) missed by 73.5 ps on 81 endpoints of ``g_port[3]``'s
+target select, where an INVx1 drove 6.2 fF at 141 ps of slew after a
+long-wire buffer (187 ps for one stage). ``repair_design`` only fixes slew
+and capacitance limits, so we added a setup repair on the placer's wire
+estimate right after it. It swapped eight cells to a faster flavour and left
+one endpoint at -6.8 ps (top-place-9), with the same cell count and area.

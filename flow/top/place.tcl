@@ -26,6 +26,10 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $static
 
+# Setup repair on the placer's wire estimate: long force-port selects across the bank strip
+# come out of global placement with undersized drivers that repair_design leaves alone.
+repair_timing -setup -setup_margin 0
+
 detailed_placement
 check_placement -verbose
 
