@@ -42,7 +42,7 @@ FF. Figures that rest on the SRAM macros' typical-only Liberty views (derated
 | no unknown control output after reset | none | none in 1,027 cycles | `make check-xprop` |
 | top clock tree | setup and hold met | setup -23.8 ps, hold -169.6 ps SS, -144.1 ps FF | top-cts-0 |
 | top routing, IR, DRC, LVS, sign-off | met | not reached: global route overflows | top-route-0 |
-| flat timing, both modes, four instances | met | fails on the placed top (setup -73.5 ps, hold -13.7 ps, inside the top); boundaries positive | `make flat-timing` |
+| flat timing, both modes, four instances | met | fails on the placed top of top-place-8 (setup -73.5 ps, hold -13.7 ps, inside the top); boundaries positive | `make flat-timing` |
 
 Figures come from the runs in `runs/` (table `runs/runs.csv`, records
 `runs/*.rst`) on the commit that states them in `runs/`; the tile's on the RTL as committed now.
