@@ -12,6 +12,7 @@ all: tile-place top-place
 
 include flow/tile/tile.mk
 include flow/top/top.mk
+include flow/top/libs.mk
 
 # The test suite that CI runs: model, sign-off of the function group at both levels, the
 # four-state reset simulation, the checks' own failing cases,
@@ -91,3 +92,52 @@ flat-timing:
 	/usr/bin/time -f "flat-timing: %e s, %M kB" env PLATFORM_DIR=$(TOP_PLATFORM) \
 	  FLAT_SS_LIBS="$(call flat_libs,SS)" FLAT_FF_LIBS="$(call flat_libs,FF)" \
 	  FLAT_UNANNOTATED_PCT=$(FLAT_UNANNOTATED_PCT) FLAT_TOP_DB=$(FLAT_TOP_DB) sh flow/flat_timing.sh
+
+# Sign-off of every level from a clean checkout: both levels to GDS, the sign-off command at each
+# level, then the project's own checks. Every step runs even after a failure, each step's result
+# goes to build/signoff/steps, and the target fails if any step did.
+.PHONY: signoff signoff-steps
+SIGNOFF_STEPS_DIR := $(BUILD)/signoff/steps
+SIGNOFF_STEPS := tile-build tile-signoff top-build top-signoff flat-timing check-xprop check-slvt \
+  check-tile-shape check-floorplan-top check-scan
+
+signoff:
+	rm -rf $(SIGNOFF_STEPS_DIR)
+	mkdir -p $(SIGNOFF_STEPS_DIR)
+	-$(MAKE) -k signoff-steps
+	$(PYTHON) flow/scripts/steps.py $(SIGNOFF_STEPS_DIR) $(SIGNOFF_STEPS)
+
+signoff-steps: $(addprefix $(SIGNOFF_STEPS_DIR)/,$(SIGNOFF_STEPS))
+
+$(SIGNOFF_STEPS_DIR)/tile-build:
+	$(call signoff_step,tile-build,$(MAKE) tile-final tile-views)
+
+$(SIGNOFF_STEPS_DIR)/tile-signoff: $(SIGNOFF_STEPS_DIR)/tile-build
+	$(call signoff_step,tile-signoff,signoff run signoff/pau_tile.toml -j $(SIGNOFF_CORES))
+
+$(SIGNOFF_STEPS_DIR)/top-build: $(SIGNOFF_STEPS_DIR)/tile-build
+	$(call signoff_step,top-build,$(MAKE) top-final top-macro-libs)
+
+$(SIGNOFF_STEPS_DIR)/top-signoff: $(SIGNOFF_STEPS_DIR)/top-build $(SIGNOFF_STEPS_DIR)/tile-signoff
+	$(call signoff_step,top-signoff,signoff run signoff/pau_top.toml -j $(SIGNOFF_CORES))
+
+$(SIGNOFF_STEPS_DIR)/flat-timing: $(SIGNOFF_STEPS_DIR)/top-signoff
+	$(call signoff_step,flat-timing,$(MAKE) flat-timing)
+
+$(SIGNOFF_STEPS_DIR)/check-xprop:
+	$(call signoff_step,check-xprop,$(MAKE) check-xprop)
+
+$(SIGNOFF_STEPS_DIR)/check-slvt: $(SIGNOFF_STEPS_DIR)/top-build
+	$(call signoff_step,check-slvt,$(MAKE) check-slvt)
+
+$(SIGNOFF_STEPS_DIR)/check-tile-shape: $(SIGNOFF_STEPS_DIR)/tile-build
+	$(call signoff_step,check-tile-shape,$(MAKE) check-tile-shape)
+
+$(SIGNOFF_STEPS_DIR)/check-floorplan-top: $(SIGNOFF_STEPS_DIR)/top-build
+	$(call signoff_step,check-floorplan-top,$(MAKE) check-floorplan-top)
+
+$(SIGNOFF_STEPS_DIR)/check-scan: $(SIGNOFF_STEPS_DIR)/top-build
+	$(call signoff_step,check-scan,$(MAKE) check-scan SCAN_TOP_DB=$(BUILD)/pau_top/final.odb)
+
+# A step records its exit status and log, and the recipe itself always succeeds.
+signoff_step = ( $(2) ) > $(SIGNOFF_STEPS_DIR)/$(1).log 2>&1; echo $$? > $@

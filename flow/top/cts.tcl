@@ -54,19 +54,20 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clocks] block clock pins taken off the tree"
 
 # clock trees
-# clk_core and clk_reg each get a tree of their own. With the tree builder's insertion delay,
-# which balances the clock gates' subtrees by chains of delay buffers, the registers came out
-# at 700 ps at SS and setup missed by 363 ps before repair. Without it they came out at 620 ps
-# and setup missed by 196 ps.
+# clk_core and clk_reg each get a tree of their own. The tree builder's insertion delay balances
+# the 92 clock gates' subtrees against the free branches. With the blocks off the tree that kept
+# 90% of the registers within 57 ps at SS (520 to 577 ps), where -no_insertion_delay spread them
+# from 478 to 690 ps.
 set flavour [string map {VT ""} [lindex $::env(TOP_VT) 0]]
 set buffers [lmap size $::env(TOP_CLOCK_BUFFERS) { format BUFx%s_ASAP7_75t_%s $size $flavour }]
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_insertion_delay \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
     -buf_list $buffers -root_buf [lindex $buffers end]
 
 # block clock pins onto the register tree
 # Each SRAM and each tile gets a buffer of its own on a tree net of its clock. The net is the one
-# whose arrival plus the buffer, plus a tile's own insertion delay, comes closest to the
-# registers' mean arrival at SS, with a small weight on distance. The tile's insertion is the
+# whose arrival plus the buffer and its wire (0.3 ps/um), plus a tile's own insertion delay, comes
+# closest to the registers' mean arrival at SS. With the wire counted only as a cost, tile 0 took
+# a net 297 um away and came out 80 ps late. The tile's insertion is the
 # latest clock path of its SS view, which is within a few ps of its registers' mean. The buffer
 # stands a third of the way from the block's pin to that net's driver, away from the row ends
 # at the macro's halo.
@@ -100,7 +101,8 @@ foreach inst [$block getInsts] {
 
 set macro_buffer [lindex $buffers end]
 set buffer_delay 70.0
-set wire_weight 0.2
+set wire_delay 0.3
+set wire_weight 0.05
 set macro_pins {}
 set means {}
 foreach entry $macro_clocks {
@@ -142,7 +144,8 @@ dict for {key iterms} $macro_pins {
         }
         set latency [sta::time_sta_ui [dict get $arrival $clock SS]]
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-        set cost [expr {abs($latency + $buffer_delay - $target) + $wire_weight * $distance}]
+        set arrival_at_pin [expr {$latency + $buffer_delay + $wire_delay * $distance}]
+        set cost [expr {abs($arrival_at_pin - $target) + $wire_weight * $distance}]
         if {$cost < $best_cost} {
             set best_cost $cost
             set best [list $tap_x $tap_y $net $latency $distance]
