@@ -196,3 +196,11 @@ with a budget.
 synchronizers' first stages are named after ``pau_sync``'s ``sync_stage1``
 register, which synthesis keeps. The second stage takes the name of the
 synchronizer's output ``q``.
+
+Clock slew
+----------
+
+Neither level's SDC sets a limit on clock-path slew (``set_max_transition
+-clock_path``). The clock tree is held to the library's own transition limits,
+which sign-off checks under electrical, so the project has no clock-slew check
+of its own.

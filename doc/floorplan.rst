@@ -3,7 +3,7 @@ Balchik-PAU top-level floorplan
 
 ``pau_top`` is an L around the node's link-interface block, which takes the
 north-east corner of the bounding box. The die is that bounding box, 523.80 x
-237.60 um, and the notch is 383.40 x 86.40 um, 27% of it. Three tiles stand
+258.12 um, and the notch is 383.40 x 85.32 um, 24% of it. Three tiles stand
 in a row along the south leg and the fourth ends the short west leg. The
 scripts find every tile, macro and pin by query (``flow/top/floorplan.tcl``),
 so the numbers below follow the tile outline that the tile flow delivers.
@@ -21,7 +21,7 @@ Outline
 -------
 
 Everything is sized from the tile and one pitch. The tile flow gives a tile
-outline of 118.80 x 81.00 um. The pitch is that of the top's M8 straps,
+outline of 118.80 x 79.92 um. The pitch is that of the top's M8 straps,
 10.8 um, which is five times 2.16 um, the smallest length that is a whole
 number of rows (0.27 um), sites (0.054 um) and M3 and M5 tracks (0.036 and
 0.048 um). Every tile origin, the south strip and the notch's inside corner sit
@@ -35,24 +35,25 @@ channel between tiles       smallest gap of at least 1.2 um      10.80
                             pitch (at most 12)
 south strip                 two pitches, for the pair buffers    21.60
                             and force registers under tiles 1-3
-bank strip                  45 um or more (bank macros of 33.6   48.60
-                            um, halos and a band of rows for
-                            the broadcast stages), up to pitch
+bank strip                  66.6 um or more (bank macros of      70.20
+                            33.6 um, halos and a band of rows
+                            for the banks' buses and the
+                            broadcast stages), up to pitch
 notch's inside corner, x    tile 0 at one pitch from the west    140.40
                             edge, its width and 2 um, up to
                             pitch
-notch's inside corner, y    south strip, tile and bank strip     151.20
+notch's inside corner, y    south strip, tile and bank strip     172.80
 die width                   corner x, three tiles, two           523.80
                             channels and 5.4 um at the east
-die height                  corner y, tile 0 and 5.4 um above    237.60
+die height                  corner y, tile 0 and 5.4 um above    258.12
 ==========================  ===================================  ========
 
 The core is the die less 1.08 um on each side. Rows that would reach the notch
 stop 1.08 um short of it, so no rail touches its edge.
 
-Without the notch the core is 90,195 um2. The tiles, macros and taps take
-about 42,400 um2 of it, and the top's own cells about 7,500 um2 after
-placement, so the cells, taps, macros and tiles cover 55% of the core. The top's
+Without the notch the core is 101,312 um2. The tiles, macros and taps take
+about 42,000 um2 of it, and the top's own cells about 7,500 um2 after
+placement, so the cells, taps, macros and tiles cover 49% of the core. The top's
 cells fill only about a sixth of the rows that are left. The placer therefore
 runs at a target density of 0.70, which keeps each unit's cells together: at
 0.55 the force queues spread out and missed setup by 89 ps (runs
@@ -73,7 +74,7 @@ Tile contexts
 =====  =================  ======  ===============================================
 tile   lower left (um)    orient  context
 =====  =================  ======  ===============================================
-0      10.8, 151.2        R0      end of the short west leg, beside the notch
+0      10.8, 172.8        R0      end of the short west leg, beside the notch
 1      140.4, 21.6        R0      at the notch's inside corner
 2      270.024, 21.6      MY      mirrored about its vertical axis
 3      399.6, 21.6        R0      east end, farthest from the halo store
@@ -101,7 +102,7 @@ macros                   master              place (um)                         
 =======================  ==================  ==================================  ======
 halo store A and B       fakeram_256x64      10.8, 10.8 and 10.8, 52.8, stacked  MY
 bank 0 to 3, ``xy``      fakeregfile_128x64  centre of bank strip quarter N,     MY
-                                             8.1 um west of it, y 116.52
+                                             8.1 um west of it, y 138.14
 bank 0 to 3, ``zc``      fakeregfile_128x64  8.1 um east of the centre           R0
 =======================  ==================  ==================================  ======
 
@@ -110,7 +111,11 @@ position pins, and its pins face east towards the position intake and the
 broadcast source. The two macros of each import bank face each other across
 16.2 um that hold the bank's accumulator pipeline. The four banks are spread
 evenly over the bank strip, 94.5 um apart, flush under the notch, which leaves
-a band of rows above the tiles for the broadcast and status stages.
+a band of rows above the tiles for the banks' buses and the broadcast and
+status stages. The macros block M1 to M4, so over their columns the strip's
+lower M2 and M4 tracks carry the roughly 1,200 nets that cross it there. With a
+strip of 48.6 um global routing overflowed beside bank 1 (4,033 after three
+passes, run ``top-place-9``); at 70.2 um only 350 were left, all on M6.
 
 Pins
 ----
@@ -141,7 +146,7 @@ Channels and regions
 --------------------
 
 The channels between tiles 1, 2 and 3 are 10.8 um wide and have rows. The
-corner region (x below 140.4, y below 151.2) holds the halo store, the position
+corner region (x below 140.4, y below 172.8) holds the halo store, the position
 intake, the drain, the register port, the resets, the step control and
 interface 0's pair and force pipelines. The bank strip holds the import banks
 and queues and the broadcast stages for tiles 1 to 3, and the south strip the

@@ -68,6 +68,7 @@ read_parasitics
 # less the tile's mean as an ideal latency. The top's registers thus sit at the tiles' mean
 # arrival, which is where the port budgets put them.
 set propagated [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
+set check_budgets [expr {$mode eq "func" && $corner eq "SS"}]
 set macro_cells {fakeram_256x64 fakeregfile_128x64 fakeram7_128x64 fakeregfile_32x46}
 if {!$propagated} {
   source /opt/signoff/sdc.tcl
@@ -222,6 +223,67 @@ foreach tile $tiles index {0 1 2 3} {
         -fields {slew cap fanout input_pin} -digits 1 >> $boundary
     }
   }
+}
+
+# budgets in use
+# The delay that the top takes of each tile's input and output budget, against the mean clock
+# arrival at that tile's registers: an input's latest arrival at the pin, and for an output the
+# period less the uncertainty and the pin's required time. These are what the tile's port budgets
+# would have to allow at this layout.
+if {$check_budgets} {
+  set period 909.0
+  set uncertainty 27.0
+  if {$propagated} {
+    source /opt/signoff/sdc.tcl
+    set latencies [dict get [::clock_arrival::latencies] clk_core]
+  }
+  set file [open $out/budgets.txt w]
+  puts $file [format "%-22s %9s %-50s %9s %s" tile "in (ps)" "worst input" "out (ps)" "worst output"]
+  foreach tile $tiles index {0 1 2 3} {
+    set tile_mean 0.0
+    if {$propagated} {
+      set sum 0.0
+      set count 0
+      dict for {pin corners} $latencies {
+        if {[string first "$tile/" [get_full_name $pin]] == 0 && [[[$pin instance] cell] name] ni $macro_cells} {
+          set sum [expr {$sum + [sta::time_sta_ui [lindex [dict values $corners] 0]]}]
+          incr count
+        }
+      }
+      set tile_mean [expr {$sum / max($count, 1)}]
+    }
+    set worst_in -inf
+    set worst_in_pin ""
+    set worst_out -inf
+    set worst_out_pin ""
+    foreach pin [get_pins -of_objects [get_cells $tile]] {
+      set name [get_full_name $pin]
+      if {[regexp {/(clk_core|scan_en|test_mode|tile_id(\[\d+\])?)$} $name]} {
+        continue
+      }
+      set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] max]
+      if {$path eq "NULL" || [$path is_null]} {
+        continue
+      }
+      set arrival [sta::time_sta_ui [$path arrival]]
+      set required [sta::time_sta_ui [$path required]]
+      if {[get_property $pin direction] eq "input"} {
+        set used [expr {$arrival - $tile_mean}]
+        if {$used > $worst_in} {
+          set worst_in $used
+          set worst_in_pin $name
+        }
+      } else {
+        set used [expr {$period - $uncertainty + $tile_mean - $required}]
+        if {$used > $worst_out} {
+          set worst_out $used
+          set worst_out_pin $name
+        }
+      }
+    }
+    puts $file [format "%-22s %9.1f %-50s %9.1f %s" $tile $worst_in $worst_in_pin $worst_out $worst_out_pin]
+  }
+  close $file
 }
 
 # summary rows

@@ -39,7 +39,11 @@ TOP_ABC_AREA ?= 1
 # The tile origins sit on it, and so do the south strip and the notch's inside corner.
 TOP_STRAP_PITCH ?= 10.8
 TOP_SOUTH_STRIP ?= 21.6
-TOP_BANK_STRIP ?= 45.0
+# The bank strip carries the force ports' sums to the banks and the banks' buses, about 1,200 nets
+# across any point of it. The bank macros block M1 to M4 over 34 um of its height, and with a
+# strip of 45 um global routing overflowed at their columns (4,033 after three passes). At
+# 66.6 um it left 350, all on M6.
+TOP_BANK_STRIP ?= 66.6
 TOP_TAP_DISTANCE ?= 25
 
 # scan
