@@ -100,7 +100,8 @@ side. Each faces the logic that uses it.
 =======================  ==================  ==================================  ======
 macros                   master              place (um)                          orient
 =======================  ==================  ==================================  ======
-halo store A and B       fakeram_256x64      10.8, 10.8 and 10.8, 52.8, stacked  MY
+halo store A and B       fakeram_256x64      10.8, 10.8 and 10.8, 53.88,         MY
+                                             stacked 1.08 um apart
 bank 0 to 3, ``xy``      fakeregfile_128x64  centre of bank strip quarter N,     MY
                                              8.1 um west of it, y 138.14
 bank 0 to 3, ``zc``      fakeregfile_128x64  8.1 um east of the centre           R0

@@ -4,7 +4,7 @@ source $::env(PROJECT_ROOT)/flow/tile/cells.tcl
 
 read_db $::env(TILE_DIR)/place.odb
 source $::env(PROJECT_ROOT)/flow/tile/corners.tcl
-read_tile_sdc
+read_flow_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
@@ -44,7 +44,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none 
 # net's driver: at the macro's edge it ended the rows there, whose rails are fed from one side
 # only, and was the worst spot of the tile's IR drop.
 set ::clock_tree_built 1
-read_tile_sdc
+read_flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set target [mean_clock_arrival clk_core SS]
@@ -130,7 +130,7 @@ dict for {name iterms} $macro_pins {
 detailed_placement
 
 # constraints again, with the port budgets on the tree as built
-read_tile_sdc
+read_flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

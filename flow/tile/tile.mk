@@ -152,8 +152,14 @@ TILE_ROUTE_THREADS ?= 6
 TILE_FILL_CELLS ?= FILLERxp5 FILLER
 
 TILE_ENV += TILE_FAST_LIBS="$(TILE_FAST_LIBS)" TILE_CLOCK_BUFFERS="$(TILE_CLOCK_BUFFERS)" \
-  TILE_SETUP_MARGIN=$(TILE_SETUP_MARGIN) TILE_HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
-  TILE_ROUTE_ADJUSTMENT=$(TILE_ROUTE_ADJUSTMENT) TILE_FILL_CELLS="$(TILE_FILL_CELLS)"
+  TILE_SETUP_MARGIN=$(TILE_SETUP_MARGIN) TILE_HOLD_MARGIN=$(TILE_HOLD_MARGIN)
+
+# The routing and final stages are shared with the top (flow/common) and read the level's
+# settings under common names.
+TILE_ENV += LEVEL_DIR=$(TILE_DIR) LEVEL_FLOW=$(TILE_FLOW) LEVEL_RC=$(TILE_PLATFORM)/setRC.tcl \
+  LEVEL_MAX_LAYER=$(TILE_MAX_LAYER) LEVEL_ROUTE_ADJUSTMENT=$(TILE_ROUTE_ADJUSTMENT) \
+  LEVEL_SETUP_MARGIN=$(TILE_SETUP_MARGIN) LEVEL_HOLD_MARGIN=$(TILE_HOLD_MARGIN) LEVEL_REPAIR_TNS=100 \
+  LEVEL_VT="$(TILE_VT)" LEVEL_FILL_CELLS="$(TILE_FILL_CELLS)" LEVEL_FINAL_SOURCE=route
 TILE_TIMED = /usr/bin/time -f "$(1): %e s, %M kB" -a -o $(TILE_DIR)/run_times.txt $(TILE_OPENROAD)
 
 # clock tree
@@ -163,6 +169,7 @@ $(TILE_DIR)/cts.stamp: $(TILE_DIR)/place.odb FORCE
 	@$(TILE_STAMP) $@ --var "vt=$(TILE_VT)" --var "buffers=$(TILE_CLOCK_BUFFERS)" \
 	  --var "setup=$(TILE_SETUP_MARGIN)" --var "hold=$(TILE_HOLD_MARGIN)" \
 	  $(TILE_DIR)/place.odb $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/corners.tcl $(TILE_FLOW)/cells.tcl \
+	  $(PROJECT_ROOT)/flow/common/timing.tcl \
 	  $(PROJECT_ROOT)/constraints/pau_tile_func.sdc
 
 $(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.stamp
@@ -174,24 +181,27 @@ tile-route: $(TILE_DIR)/route.odb
 $(TILE_DIR)/route.stamp: $(TILE_DIR)/cts.odb FORCE
 	@$(TILE_STAMP) $@ --var "layer=$(TILE_MAX_LAYER)" --var "adjustment=$(TILE_ROUTE_ADJUSTMENT)" \
 	  --var "setup=$(TILE_SETUP_MARGIN)" --var "hold=$(TILE_HOLD_MARGIN)" --var "threads=$(TILE_ROUTE_THREADS)" \
-	  $(TILE_DIR)/cts.odb $(TILE_FLOW)/route.tcl $(TILE_FLOW)/corners.tcl \
+	  $(TILE_DIR)/cts.odb $(PROJECT_ROOT)/flow/common/route.tcl $(TILE_FLOW)/corners.tcl \
+	  $(PROJECT_ROOT)/flow/common/timing.tcl \
 	  $(PROJECT_ROOT)/constraints/pau_tile_func.sdc
 
 $(TILE_DIR)/route.odb: $(TILE_DIR)/route.stamp
 	/usr/bin/time -f "route: %e s, %M kB" -a -o $(TILE_DIR)/run_times.txt env $(TILE_ENV) \
 	  OMP_NUM_THREADS=$(TILE_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(TILE_ROUTE_THREADS) \
-	  -log $(TILE_DIR)/route.log $(TILE_FLOW)/route.tcl
+	  -log $(TILE_DIR)/route.log $(PROJECT_ROOT)/flow/common/route.tcl
 
 # fill and final database
 # tile-final also makes what sign-off reads beside the layout.
 tile-final: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds tile-macro-libs
 
 $(TILE_DIR)/final.stamp: $(TILE_DIR)/route.odb FORCE
-	@$(TILE_STAMP) $@ --var "fill=$(TILE_FILL_CELLS)" $(TILE_DIR)/route.odb $(TILE_FLOW)/final.tcl $(TILE_FLOW)/cells.tcl \
-	  $(TILE_FLOW)/corners.tcl
+	@$(TILE_STAMP) $@ --var "fill=$(TILE_FILL_CELLS)" $(TILE_DIR)/route.odb $(PROJECT_ROOT)/flow/common/final.tcl \
+	  $(TILE_FLOW)/cells.tcl $(TILE_FLOW)/corners.tcl $(PROJECT_ROOT)/flow/common/timing.tcl
 
 $(TILE_DIR)/final.odb: $(TILE_DIR)/final.stamp
-	$(call TILE_TIMED,final)
+	/usr/bin/time -f "final: %e s, %M kB" -a -o $(TILE_DIR)/run_times.txt env $(TILE_ENV) \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TILE_DIR)/final.log \
+	  $(PROJECT_ROOT)/flow/common/final.tcl
 
 $(TILE_DIR)/final.def: $(TILE_DIR)/final.odb
 

@@ -13,7 +13,7 @@ foreach lib $::env(TOP_FAST_LIBS) {
 # In test mode the resets go straight from their pins to the tiles and the flops, which only
 # the shift mode times. Their ports get a hold budget here and no setup budget, and the
 # functional mode's bounds to the synchronizers stay as they are.
-proc read_top_sdc {} {
+proc read_flow_sdc {} {
     read_sdc $::env(PROJECT_ROOT)/constraints/pau_top_func.sdc
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
@@ -22,42 +22,12 @@ proc read_top_sdc {} {
     set_input_delay {*}[at_mean_arrival clk_reg] -min 0 [get_ports rst_reg_n]
 }
 
-# The SRAM inputs need about 50 ps of hold at every corner, so hold repair may use the RVT delay
-# cells, which the platform's *xp* pattern bars.
-proc repair_hold {} {
-    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
-    unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
-    set_dont_use $delay_cells
-}
-
-proc report_corners {report} {
-    report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $report
-    report_checks -path_delay min -group_path_count 10 -fields {slew} -digits 1 >> $report
-    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-    report_clock_skew -setup -digits 1 >> $report
-    report_clock_skew -hold -digits 1 >> $report
-    set figures {}
-    foreach corner {SS FF} {
-        set setup [worst_slack -corner $corner -max]
-        set setup_tns [total_negative_slack -corner $corner -max]
-        set hold [worst_slack -corner $corner -min]
-        set hold_tns [total_negative_slack -corner $corner -min]
-        dict set figures setup_wns_${corner}_ps $setup
-        dict set figures setup_tns_${corner}_ps $setup_tns
-        dict set figures hold_wns_${corner}_ps $hold
-        dict set figures hold_tns_${corner}_ps $hold_tns
-        puts [format "timing %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
-            $corner $setup $setup_tns $hold $hold_tns]
-    }
-    report_tile_clocks $report
-    return $figures
-}
+source $::env(PROJECT_ROOT)/flow/common/timing.tcl
 
 # Tile clock arrivals
 # The tiles' views give the latency from their clk_core pin to their flops. Added to the pin's
 # arrival it should land near the top's own mean arrival.
-proc report_tile_clocks {report} {
+proc report_level_clocks {report} {
     set file [open $report a]
     foreach corner {SS FF} {
         set mean [mean_clock_arrival clk_core $corner]
@@ -69,15 +39,4 @@ proc report_tile_clocks {report} {
         }
     }
     close $file
-}
-
-proc write_metrics {path figures} {
-    set metrics [open $path w]
-    dict for {name value} $figures {
-        if {[string is double -strict $value] && ![string is integer -strict $value]} {
-            set value [format %.1f $value]
-        }
-        puts $metrics "$name $value"
-    }
-    close $metrics
 }

@@ -4,7 +4,7 @@ source $::env(PROJECT_ROOT)/flow/tile/cells.tcl
 
 read_db $::env(TOP_DIR)/place.odb
 source $::env(TOP_FLOW)/corners.tcl
-read_top_sdc
+read_flow_sdc
 source $::env(TOP_FLOW)/rc.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
@@ -72,7 +72,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none 
 # stands a third of the way from the block's pin to that net's driver, away from the row ends
 # at the macro's halo.
 set ::clock_tree_built 1
-read_top_sdc
+read_flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 array unset clock_roots
@@ -105,6 +105,7 @@ set wire_delay 0.3
 set wire_weight 0.05
 set macro_pins {}
 set means {}
+set tile_hangs {}
 foreach entry $macro_clocks {
     lassign $entry iterm root
     dict lappend macro_pins [[$iterm getInst] getName]|$root $iterm
@@ -155,6 +156,9 @@ dict for {key iterms} $macro_pins {
         error "cts: no tree net of $root for $name"
     }
     lassign $best tap_x tap_y net latency distance
+    if {[[[$block findInst $name] getMaster] getName] eq "pau_tile"} {
+        dict set tile_hangs $name [list $root $clock $x $y [expr {$latency + $buffer_delay + $wire_delay * $distance}]]
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] ${name}_clock_buffer]
     set clock_net [odb::dbNet_create $block ${name}_clock]
     $clock_net setSigType CLOCK
@@ -172,8 +176,50 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+# tile clock pins again
+# The delay model above put the tiles' pins 30 to 50 ps before their target on the first
+# routed top, which left the tiles' inputs short of setup and their outputs short of hold in
+# flat timing. Each tile's error against the model now shifts its own target, and the tile's
+# buffer moves to the tap that meets it.
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk_core SS]
+dict for {name hang} $tile_hangs {
+    lassign $hang root clock x y predicted
+    set pin [[$block findInst $name] findITerm clk_core]
+    set actual [sta::time_sta_ui [dict get [::clock_arrival::at_vertex \
+        [lindex [[sta::find_pin [$pin getName]] vertices] 0] rise] $clock SS]]
+    set target [expr {$mean - $tile_insertion}]
+    set bias [expr {$actual - $predicted}]
+    set best {}
+    set best_cost inf
+    foreach tap $taps {
+        lassign $tap tap_x tap_y net tap_root arrival
+        if {$tap_root ne $root || ![dict exists $arrival $clock SS]} {
+            continue
+        }
+        set latency [sta::time_sta_ui [dict get $arrival $clock SS]]
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+        set arrival_at_pin [expr {$latency + $buffer_delay + $wire_delay * $distance + $bias}]
+        set cost [expr {abs($arrival_at_pin - $target) + $wire_weight * $distance}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $tap_x $tap_y $net $latency $distance]
+        }
+    }
+    lassign $best tap_x tap_y net latency distance
+    set buffer [$block findInst ${name}_clock_buffer]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    $buffer setLocation [expr {round($x + ($tap_x - $x) / 3.0)}] [expr {round($y + ($tap_y - $y) / 3.0)}]
+    puts [format "cts: %s at %.1f ps against a target of %.1f ps, now clocked from %s (%.1f ps), %.1f um away" \
+        $name $actual $target [$net getName] $latency $distance]
+}
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
 # constraints again, with the port budgets on the tree as built
-read_top_sdc
+read_flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -83,17 +83,19 @@ foreach tile $tiles x $tile_x y $tile_y orient $tile_orient {
 }
 
 # halo store
-# Both halo macros stand in the south-west of the corner region, stacked without a gap, with
-# their pins facing east towards the position and broadcast logic.
+# Both halo macros stand in the south-west of the corner region, stacked, with their pins facing
+# east towards the position and broadcast logic. Without a gap between them the router left a
+# spacing violation on M4 at a pin by the common edge, so they stand four rows apart.
 set halo [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
   $inst getName
 }]]
 set halo_y $pitch
+set halo_gap 1.08
 foreach macro $halo {
   place_macro -macro_name $macro -location [list $pitch $halo_y] -orientation MY
   set height [um [[[$block findInst $macro] getMaster] getHeight]]
-  set halo_y [expr {$halo_y + $height}]
+  set halo_y [expr {$halo_y + $height + $halo_gap}]
 }
 
 # import banks

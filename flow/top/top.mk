@@ -176,7 +176,7 @@ check-floorplan-top: $(TOP_DIR)/place.odb
 
 # pau_top: clock trees, routing, final database and GDS with the tiles merged
 
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-route top-eco top-final top-gds
 
 # fast libraries
 top_corner_libs = $(call top_std_libs,$(1)) \
@@ -199,8 +199,14 @@ TOP_ROUTE_THREADS ?= 8
 TOP_FILL_CELLS ?= FILLERxp5 FILLER
 
 TOP_ENV += TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" \
-  TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) \
-  TOP_ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) TOP_FILL_CELLS="$(TOP_FILL_CELLS)"
+  TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS)
+
+# The routing and final stages are shared with the tile (flow/common) and read the level's
+# settings under common names.
+TOP_ENV += LEVEL_DIR=$(TOP_DIR) LEVEL_FLOW=$(TOP_FLOW) LEVEL_RC=$(TOP_FLOW)/rc.tcl \
+  LEVEL_MAX_LAYER=$(TOP_MAX_LAYER) LEVEL_ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) \
+  LEVEL_SETUP_MARGIN=$(TOP_SETUP_MARGIN) LEVEL_HOLD_MARGIN=$(TOP_HOLD_MARGIN) LEVEL_REPAIR_TNS=$(TOP_REPAIR_TNS) \
+  LEVEL_VT="$(TOP_VT)" LEVEL_FILL_CELLS="$(TOP_FILL_CELLS)" LEVEL_FINAL_SOURCE=eco
 
 # clock tree
 top-cts: $(TOP_DIR)/cts.odb
@@ -210,6 +216,7 @@ $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb $(TOP_DIR)/views/pau_tile_FF.lib FORC
 	  --var "setup=$(TOP_SETUP_MARGIN)" --var "hold=$(TOP_HOLD_MARGIN)" --var "tns=$(TOP_REPAIR_TNS)" \
 	  $(TOP_DIR)/place.odb $(TOP_DIR)/views/pau_tile_SS.lib $(TOP_DIR)/views/pau_tile_FF.lib \
 	  $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/tile/cells.tcl \
+	  $(PROJECT_ROOT)/flow/common/timing.tcl \
 	  $(PROJECT_ROOT)/constraints/pau_top_func.sdc
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
@@ -222,23 +229,39 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb FORCE
 	@$(TOP_STAMP) $@ --var "layer=$(TOP_MAX_LAYER)" --var "adjustment=$(TOP_ROUTE_ADJUSTMENT)" \
 	  --var "setup=$(TOP_SETUP_MARGIN)" --var "hold=$(TOP_HOLD_MARGIN)" --var "tns=$(TOP_REPAIR_TNS)" \
 	  --var "threads=$(TOP_ROUTE_THREADS)" \
-	  $(TOP_DIR)/cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
+	  $(TOP_DIR)/cts.odb $(PROJECT_ROOT)/flow/common/route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
+	  $(PROJECT_ROOT)/flow/common/timing.tcl \
 	  $(PROJECT_ROOT)/constraints/pau_top_func.sdc
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	/usr/bin/time -f "route: %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt env $(TOP_ENV) \
 	  OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) \
-	  -log $(TOP_DIR)/route.log $(TOP_FLOW)/route.tcl
+	  -log $(TOP_DIR)/route.log $(PROJECT_ROOT)/flow/common/route.tcl
+
+# timing ECO on the routed database
+top-eco: $(TOP_DIR)/eco.odb
+
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
+	@$(TOP_STAMP) $@ --var "hold=$(TOP_HOLD_MARGIN)" --var "threads=$(TOP_ROUTE_THREADS)" $(TOP_DIR)/route.odb \
+	  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/common/timing.tcl \
+	  $(PROJECT_ROOT)/constraints/pau_top_func.sdc
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
+	/usr/bin/time -f "eco: %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt env $(TOP_ENV) \
+	  OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) \
+	  -log $(TOP_DIR)/eco.log $(TOP_FLOW)/eco.tcl
 
 # fill and final database
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb FORCE
-	@$(TOP_STAMP) $@ --var "fill=$(TOP_FILL_CELLS)" $(TOP_DIR)/route.odb $(TOP_FLOW)/final.tcl \
-	  $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/tile/cells.tcl
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco.odb FORCE
+	@$(TOP_STAMP) $@ --var "fill=$(TOP_FILL_CELLS)" $(TOP_DIR)/eco.odb $(PROJECT_ROOT)/flow/common/final.tcl \
+	  $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/tile/cells.tcl $(PROJECT_ROOT)/flow/common/timing.tcl
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
-	$(call TOP_OPENROAD,final)
+	/usr/bin/time -f "final: %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt env $(TOP_ENV) \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TOP_DIR)/final.log \
+	  $(PROJECT_ROOT)/flow/common/final.tcl
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/final.odb
 

@@ -1,0 +1,49 @@
+# Timing procedures shared by both levels' back-end stages
+# The level's corners.tcl reads the libraries of the SS and FF corners, defines read_flow_sdc and
+# sources this file. LEVEL_HOLD_MARGIN is the level's hold margin in ps.
+
+# The SRAM inputs need about 50 ps of hold at every corner, so hold repair may use the RVT delay
+# cells, which the platform's *xp* pattern bars.
+proc repair_hold {} {
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $::env(LEVEL_HOLD_MARGIN) -verbose
+    set_dont_use $delay_cells
+}
+
+# Worst paths, electrical violators and skew into REPORT, and the slack of each corner
+proc report_corners {report} {
+    report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $report
+    report_checks -path_delay min -group_path_count 10 -fields {slew} -digits 1 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    report_clock_skew -setup -digits 1 >> $report
+    report_clock_skew -hold -digits 1 >> $report
+    set figures {}
+    foreach corner {SS FF} {
+        set setup [worst_slack -corner $corner -max]
+        set setup_tns [total_negative_slack -corner $corner -max]
+        set hold [worst_slack -corner $corner -min]
+        set hold_tns [total_negative_slack -corner $corner -min]
+        dict set figures setup_wns_${corner}_ps $setup
+        dict set figures setup_tns_${corner}_ps $setup_tns
+        dict set figures hold_wns_${corner}_ps $hold
+        dict set figures hold_tns_${corner}_ps $hold_tns
+        puts [format "timing %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+            $corner $setup $setup_tns $hold $hold_tns]
+    }
+    if {[llength [info procs report_level_clocks]] > 0} {
+        report_level_clocks $report
+    }
+    return $figures
+}
+
+proc write_metrics {path figures} {
+    set metrics [open $path w]
+    dict for {name value} $figures {
+        if {[string is double -strict $value] && ![string is integer -strict $value]} {
+            set value [format %.1f $value]
+        }
+        puts $metrics "$name $value"
+    }
+    close $metrics
+}

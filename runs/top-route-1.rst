@@ -1,0 +1,65 @@
+top-route-1: the top routed, with an ECO for hold and slew
+==========================================================
+
+This run took the top from its netlist of top-synth-2 through every stage to a
+routed database and a GDS with the tiles merged. Three changes made it
+possible after top-cts-0 and top-route-0.
+
+Bank strip
+----------
+
+Global routing of top-place-9 overflowed between the tiles and the notch
+(4,033 after three passes, almost all between x = 250 and 300 um). About 1,200
+nets cross the bank strip there, and the bank macros block M1 to M4 over 34 um
+of its 48.6 um height, so at the macros' columns the long nets had 15 um of M2
+and M4 and the strip's M6. The strip is now 70.2 um high
+(``TOP_BANK_STRIP`` = 66.6, rounded up to the pitch), which makes the die
+523.80 x 258.12 um:
+
+==============  =================  =================
+                top-place-9        top-place-10
+==============  =================  =================
+bank strip      48.6 um            70.2 um
+overflow        4,033              350 (M6 only)
+setup WNS       -6.8 ps            +2.6 ps
+utilization     54.9%              48.8%
+==============  =================  =================
+
+The overflow figures are from three passes of the global router on the placed
+database. On the routed run the global router converged with no overflow.
+
+Clock tree
+----------
+
+With the blocks' clock pins off the tree, the tree builder's own insertion
+delay balances the 92 clock gates' subtrees well. On the same placement, 90% of
+the registers came within 99 ps at SS with it and within 212 ps with
+``-no_insertion_delay`` (the setting of top-cts-0). Hold repair then needed
+1,330 buffers (top-cts-1), against 514 before it stopped at RSZ-0064 in
+top-cts-0. Spreading the tree's buffers (``-distance_between_buffers 60``,
+``-branching_point_buffers_distance 30``) narrowed that to 81 ps but added 58 ps
+of latency, and tighter sink clusters changed little, so the stock settings
+stay.
+
+The tiles' clock pins hang on the tree by a delay model. Here they came out 30
+to 50 ps before their target at SS, which shows in flat timing below. The
+clock-tree stage now measures each tile's error after hanging it and moves the
+tile's buffer once more; that change is not in this run.
+
+Routing and ECO
+---------------
+
+Global routing ended with no overflow, and detailed routing took 38 minutes
+on eight threads and left one violation: an M4 spacing at a pin of
+``u_halo.u_halo_a`` on the edge it shares with ``u_halo.u_halo_b``. The two
+halo macros now stand 1.08 um apart; that change is not in this run either.
+
+On extracted parasitics the routed top missed setup by 14.3 ps and hold by
+27.9 ps at SS and 23.2 ps at FF, with 32 slew violations of up to 127 ps on
+long nets that the global-route estimate had hidden. The scripted ECO stage
+(``make top-eco``, ``flow/top/eco.tcl``) runs ``repair_design`` on the
+extracted parasitics, puts delay cells in front of each hold miss, holds every
+other cell in place while the new ones are legalized, and routes the block
+again. Rerouting only the changed nets did not work: the router routed every
+net a second time over the old wires and crashed on broken nets, so the stage
+removes all signal wires and routes again from the guides.
