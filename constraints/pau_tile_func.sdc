@@ -23,12 +23,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # port budgets, against the mean clock arrival at the tile's registers
+# The second set, from the first routed flat timing (doc/integration.rst, Tile port budgets).
+# The top takes up to 558 ps of the reset and 502 ps of force_valid, which the tile can still
+# meet, and at most 468 ps of any other input and 457 ps of any output.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 440 $inputs
+set_input_delay {*}$outside -max 520 $inputs
+set_input_delay {*}$outside -max 540 [get_ports force_valid]
+set_input_delay {*}$outside -max 600 [get_ports rst_core_n]
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 440 [all_outputs]
+set_output_delay {*}$outside -max 500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # tile_id is tied at the top, so it never changes while the clock runs. It has no edge

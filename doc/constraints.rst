@@ -18,7 +18,7 @@ mode and ``constraints/pau_tile_shift.sdc`` the scan shift mode.
 =====  ========  =========  ===========  ============================
 mode   clk_core  scan_en    test_mode    port budgets (max / min)
 =====  ========  =========  ===========  ============================
-func   909 ps    0          0            440 / 0 ps, every port
+func   909 ps    0          0            see below / 0 ps
 shift  10 ns     1          1            4,000 / 0 ps, every port
 =====  ========  =========  ===========  ============================
 
@@ -67,8 +67,24 @@ need well under half the cycle and are built alike, so we split the cycle
 evenly: 882 / 2 = 441 ps, rounded down to 440 ps for the outside part of every
 input and every output. Each level keeps more than 250 ps of margin, enough
 for a register that the placer pulls away from its pin, or for a longer route
-at the top. All ports get the same delays because they all have the same
+at the top. All ports got the same delays because they all have the same
 structure.
+
+That first set was revised once, from the first routed flat timing, as
+*Balchik-PAU integration notes* (Tile port budgets) records. The top turned out
+to need more than 440 ps on the reset and on ``force_valid``, which it drives
+from far registers and a long wire, and on the broadcast data. The tile's own
+paths from its ports are short, so it can give the top more on every input and
+output:
+
+===================  =========================
+port                 outside part (max), func
+===================  =========================
+``rst_core_n``       600 ps
+``force_valid``      540 ps
+other inputs         520 ps
+every output         500 ps
+===================  =========================
 
 The minimum delays are 0. The top's data must not change at a tile input
 before the mean clock arrival at the tile's registers, and the tile's outputs

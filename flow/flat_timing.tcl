@@ -237,6 +237,7 @@ if {$check_budgets} {
     source /opt/signoff/sdc.tcl
     set latencies [dict get [::clock_arrival::latencies] clk_core]
   }
+  set groups {}
   set file [open $out/budgets.txt w]
   puts $file [format "%-22s %9s %-50s %9s %s" tile "in (ps)" "worst input" "out (ps)" "worst output"]
   foreach tile $tiles index {0 1 2 3} {
@@ -258,30 +259,55 @@ if {$check_budgets} {
     set worst_out_pin ""
     foreach pin [get_pins -of_objects [get_cells $tile]] {
       set name [get_full_name $pin]
-      if {[regexp {/(clk_core|scan_en|test_mode|tile_id(\[\d+\])?)$} $name]} {
+      if {[regexp {/(clk_core|scan_en|test_mode|tile_id(\[\d+\])?|scan_(in|out)\[\d+\])$} $name]} {
         continue
       }
-      set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] max]
-      if {$path eq "NULL" || [$path is_null]} {
-        continue
-      }
-      set arrival [sta::time_sta_ui [$path arrival]]
-      set required [sta::time_sta_ui [$path required]]
-      if {[get_property $pin direction] eq "input"} {
-        set used [expr {$arrival - $tile_mean}]
-        if {$used > $worst_in} {
-          set worst_in $used
-          set worst_in_pin $name
+      # A tile port is a hierarchical pin with no timing vertex, so the leaf pins on its net
+      # inside the tile stand for it: the loads of an input, the driver of an output.
+      set direction [get_property $pin direction]
+      foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+        if {[$leaf is_hierarchical] || [get_property $leaf direction] ne $direction} {
+          continue
         }
-      } else {
+        set path [sta::vertex_worst_arrival_path [lindex [$leaf vertices] 0] max]
+        if {$path eq "NULL" || $path eq ""} {
+          continue
+        }
+        set arrival [sta::time_sta_ui [$path arrival]]
+        set group [regsub {\[\d+\]$} [lindex [split $name /] end] {}]
+        if {$direction eq "input"} {
+          set used [expr {$arrival - $tile_mean}]
+          if {$used > $worst_in} {
+            set worst_in $used
+            set worst_in_pin $name
+          }
+          if {![dict exists $groups $group] || $used > [dict get $groups $group]} {
+            dict set groups $group $used
+          }
+          continue
+        }
+        # Only the output's paths to the core clock's registers count: the register port's
+        # crossings to clk_reg are bounded by set_max_delay.
+        set ends [find_timing_paths -through $leaf -to [get_clocks clk_core] -path_delay max -group_path_count 1]
+        if {[llength $ends] == 0} {
+          continue
+        }
+        set required [expr {$arrival + [sta::time_sta_ui [[lindex $ends 0] slack]]}]
         set used [expr {$period - $uncertainty + $tile_mean - $required}]
         if {$used > $worst_out} {
           set worst_out $used
           set worst_out_pin $name
         }
+        if {![dict exists $groups $group] || $used > [dict get $groups $group]} {
+          dict set groups $group $used
+        }
       }
     }
     puts $file [format "%-22s %9.1f %-50s %9.1f %s" $tile $worst_in $worst_in_pin $worst_out $worst_out_pin]
+  }
+  puts $file "\nport              worst of the four tiles (ps)"
+  dict for {group used} $groups {
+    puts $file [format "%-17s %6.1f" $group $used]
   }
   close $file
 }

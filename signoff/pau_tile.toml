@@ -12,8 +12,18 @@ def = "build/pau_tile/final.def"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.44]
-output_ns = [0.0, 0.44]
+input_ns = [0.0, 0.52]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "force_valid"
+modes = ["func"]
+input_ns = [0.0, 0.54]
+
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [0.0, 0.60]
 
 [[timing.port]]
 name = "*"
