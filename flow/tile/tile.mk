@@ -251,6 +251,6 @@ $(TILE_DIR)/views/pau_tile_%.lib: $(TILE_DIR)/views.stamp
 # picture of the routed tile
 tile-route-image: $(TILE_DIR)/final.odb
 	env $(TILE_ENV) openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TILE_DIR)/image.log \
-	  $(TILE_FLOW)/image.tcl
+	  $(PROJECT_ROOT)/flow/common/image.tcl
 	klayout -zz -rd input=$(TILE_DIR)/final.png -rd output=doc/images/pau_tile.png -rd width=400 \
 	  -r flow/scripts/shrink_png.py

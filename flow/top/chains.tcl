@@ -1,6 +1,6 @@
 # Top scan chains, stitched by location after global placement
-# Chains 0 to 3 shift on clk_core. Each runs from its scan_in port through a share of the top's
-# clk_core flops into chain i of the first tile, and on through the others as the RTL wires them.
+# Chains 0 to 3 shift on clk_core. Each runs from its scan_in port through chain i of every tile,
+# as the RTL wires them, and then through a share of the top's clk_core flops to its scan_out port.
 # Chain 4 runs through every clk_reg flop from scan_in[4] to scan_out[4]. SDFH has only QN,
 # so the data inverts at every flop.
 
@@ -106,18 +106,18 @@ proc port_net {name} {
   return $net
 }
 
-# The tile pin that a chain's input port reaches, straight or through buffers
-proc tile_input {net pin} {
+# The tile pin that drives a chain's output port, straight or through buffers
+proc tile_output {net pin} {
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master getName] eq "pau_tile" && [[$iterm getMTerm] getName] eq $pin} {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "pau_tile" && [[$iterm getMTerm] getName] eq $pin} {
       return $iterm
     }
-    if {[string match BUF* [$master getName]] && [$iterm isInputSignal]} {
-      set found [tile_input [[[$iterm getInst] findITerm Y] getNet] $pin]
-      if {$found ne "NULL"} {
-        return $found
-      }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [tile_output [[$inst findITerm A] getNet] $pin]
     }
   }
   return NULL
@@ -138,25 +138,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clk_core chains into the first tile
-# The RTL wires scan_in[i] to chain i of the first tile, so that tile pin moves to the end of
-# the top's share, and the buffers that placement put on the old wire go.
+# clk_core chains out of the last tile
+# The RTL wires chain i of the last tile to scan_out[i]. The top's share goes between them, so
+# that every tile pin keeps the net that synthesis gave it and equivalence can compare the tiles'
+# inputs. The buffers that placement put on the old wire go.
 set core_flops [lsort -integer -index 0 $core_flops]
 set share [expr {int(ceil([llength $core_flops] / 4.0))}]
 for {set chain 0} {$chain < 4} {incr chain} {
   set members [lrange $core_flops [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]]
-  set net [port_net "scan_in\[$chain\]"]
-  set tile_pin [tile_input $net "scan_in\[$chain\]"]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old [$port getNet]
+  set tile_pin [expr {$old eq "NULL" ? "NULL" : [tile_output $old "scan_out\[$chain\]"]}]
   if {$tile_pin eq "NULL"} {
-    error "chains: scan_in\[$chain\] does not reach a tile"
+    error "chains: scan_out\[$chain\] is not driven by a tile"
   }
-  set old [$tile_pin getNet]
-  $tile_pin disconnect
-  if {$old ne $net} {
+  set last [link [$tile_pin getNet] [serpentine $members $band]]
+  $port disconnect
+  if {$old ne [$tile_pin getNet]} {
     drop_unloaded $old
   }
-  $tile_pin connect [link $net [serpentine $members $band]]
-  puts "scan chain $chain: [llength $members] top flops, then [[$tile_pin getInst] getName] and the other tiles"
+  $port connect $last
+  puts "scan chain $chain: the tiles up to [[$tile_pin getInst] getName], then [llength $members] top flops"
 }
 
 # clk_reg chain

@@ -176,7 +176,7 @@ check-floorplan-top: $(TOP_DIR)/place.odb
 
 # pau_top: clock trees, routing, final database and GDS with the tiles merged
 
-.PHONY: top-cts top-route top-eco top-final top-gds
+.PHONY: top-cts top-route top-eco top-final top-gds top-route-image
 
 # fast libraries
 top_corner_libs = $(call top_std_libs,$(1)) \
@@ -284,3 +284,10 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt $(BUILD)/pau_t
 	  -rd design_name=pau_top -rd in_def=final.def -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= \
 	  -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || (tail gds.log; false)
+
+# picture of the routed top
+top-route-image: $(TOP_DIR)/final.odb
+	env $(TOP_ENV) openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TOP_DIR)/image.log \
+	  $(PROJECT_ROOT)/flow/common/image.tcl
+	klayout -zz -rd input=$(TOP_DIR)/final.png -rd output=doc/images/pau_top.png -rd width=800 \
+	  -r flow/scripts/shrink_png.py
