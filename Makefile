@@ -14,7 +14,7 @@ include flow/tile/tile.mk
 include flow/top/top.mk
 include flow/top/libs.mk
 
-# The test suite that CI runs: model, sign-off of the function group at both levels, the
+# The test suite that CI runs: model, sign-off of the function group with coverage at both levels, the
 # four-state reset simulation, the checks' own failing cases,
 # and the flow through placement of the tile with the early checks.
 test:
@@ -24,8 +24,10 @@ test-model:
 	$(PYTHON) -m pytest -q model
 
 test-function:
-	signoff run signoff/pau_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/pau_top.function
-	signoff run signoff/pau_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/pau_tile.function
+	signoff run signoff/pau_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
+	  --out build/signoff/pau_top.function
+	signoff run signoff/pau_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
+	  --out build/signoff/pau_tile.function
 
 test-flow: tile-early top-early check-floorplan check-floorplan-selftest
 
@@ -116,7 +118,7 @@ $(SIGNOFF_STEPS_DIR)/tile-signoff: $(SIGNOFF_STEPS_DIR)/tile-build
 	$(call signoff_step,tile-signoff,signoff run signoff/pau_tile.toml -j $(SIGNOFF_CORES))
 
 $(SIGNOFF_STEPS_DIR)/top-build: $(SIGNOFF_STEPS_DIR)/tile-build
-	$(call signoff_step,top-build,$(MAKE) top-final top-macro-libs)
+	$(call signoff_step,top-build,$(MAKE) top-final top-views top-macro-libs)
 
 $(SIGNOFF_STEPS_DIR)/top-signoff: $(SIGNOFF_STEPS_DIR)/top-build $(SIGNOFF_STEPS_DIR)/tile-signoff
 	$(call signoff_step,top-signoff,signoff run signoff/pau_top.toml -j $(SIGNOFF_CORES))

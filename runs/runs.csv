@@ -32,3 +32,5 @@ top-place-8,pau_top,place,-73.5,-1684.3,12.0,,,46835,7514.1,54.9,5.5,rebuilt til
 top-place-9,pau_top,place,-6.8,-6.8,12.0,,,46835,7514.1,54.9,5.5,setup repair on the placer's estimate after repair_design: 8 cells swapped to a faster flavour
 top-place-10,pau_top,place,2.6,0.0,11.8,,,46674,7527.4,48.8,5.5,bank strip 66.6 um (die 258.12 um high): global route overflow after three passes 350 (M6 only) against 4033 at top-place-9
 top-cts-1,pau_top,cts,-23.3,-79.4,-22.2,,,57129,8773.7,,4.6,tree builder with its insertion delay on top-place-10: 1330 hold buffers; 10 position inputs miss FF hold by up to 22 ps
+top-route-1,pau_top,final,-72.2,-687.6,-0.8,0,1,58012,8865.5,50.1,4.6,routed with the bank strip of top-place-10 and the tree of top-cts-1; ECO on extracted parasitics (73 delay cells and repair_design) then a full reroute; first whole sign-off of the top
+tile-final-2b,pau_tile,final,25.1,0.0,7.3,0,0,25870,4375.8,60.0,11.7,tile-final-2's layout signed off again against the revised port budgets (600/540/520 ps in, 500 ps out): SIGNOFF PASS

@@ -63,3 +63,46 @@ other cell in place while the new ones are legalized, and routes the block
 again. Rerouting only the changed nets did not work: the router routed every
 net a second time over the old wires and crashed on broken nets, so the stage
 removes all signal wires and routes again from the guides.
+
+====================  ============  ============  ==========================
+stage                 setup SS      hold SS / FF  source
+====================  ============  ============  ==========================
+placement             +2.6          +11.8         placer's estimate
+clock tree            -23.3         +13.9 / -22.2 placer's estimate
+global route          -19.9         +12.3 / -44.9 global-route parasitics
+detailed route        -14.3         -27.9 / -23.2 extracted
+after the ECO         -72.2         +12.3 / -0.8  extracted
+====================  ============  ============  ==========================
+
+The ECO's delay cells fixed hold everywhere but cost setup on ten position
+inputs (``pos_data`` into ``u_load.halo_write_data``): their capture clock had
+come from a leaf buffer that the tree builder placed far from its branch, 160 ps
+late at FF, and the complete reroute gave that leaf an ordinary route, so the
+clock came back 40 ps earlier and the delay cells now cost setup. The next run
+starts from a tree whose tile hangs are corrected; on the same placement that
+brought the four tiles' clock pins to within 23 ps of their target (317 to
+340 ps against 335 ps, from 285 to 305 ps).
+
+The ECO and final stages of this run were started by hand with the flow's own
+scripts, because the stamps of the earlier stages had moved on with the
+changes above. ``make top-final`` runs them in order from a clean build.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the final top, with the tile of tile-final-2, in ps:
+
+=====  ======  =====  ======  ======  ======================================
+mode   corner  check  WNS     TNS     where
+=====  ======  =====  ======  ======  ======================================
+func   SS      setup  -35.8   -297.7  position inputs after the ECO's cells
+func   SS      hold   -14.9   -14.9   ``force0_valid`` into the force port
+func   FF      hold   -11.7   -268.1  ``pair0_ready`` into the pair FIFO
+shift  SS      hold   -89.8   -103.2  ``rst_core_n`` into its synchronizer
+shift  FF      hold   -50.1   -62.1   ``rst_core_n`` into its synchronizer
+=====  ======  =====  ======  ======  ======================================
+
+Setup in the shift mode and at FF passes with margin. At the tiles' boundaries
+only the reset into tiles 2 and 3 misses (-8.5 and -20.1 ps at SS): the top's
+reset wire reaches them with a slew over 500 ps. The budget revision that
+followed this run is in *Balchik-PAU integration notes* (Tile port budgets).

@@ -109,6 +109,9 @@ if {$rerouted > 0 && [file exists $::env(TOP_DIR)/eco_drc.rpt]} {
 }
 puts "eco: $markers router violations"
 
+# The database is written before extraction, which drops the router's patches: written after
+# it, the first run's GDS lacked 12 M2 shapes and broke V1 enclosure some 38,000 times.
+write_db $::env(TOP_DIR)/eco.odb
 extract_corners eco_after
 set figures [report_corners $::env(TOP_DIR)/eco_after.rpt]
 dict set figures delay_cells $inserted
@@ -117,4 +120,3 @@ dict for {name value} $before {
     dict set figures before_$name $value
 }
 write_metrics $::env(TOP_DIR)/eco_metrics.txt $figures
-write_db $::env(TOP_DIR)/eco.odb
