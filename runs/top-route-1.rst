@@ -106,3 +106,40 @@ Setup in the shift mode and at FF passes with margin. At the tiles' boundaries
 only the reset into tiles 2 and 3 misses (-8.5 and -20.1 ps at SS): the top's
 reset wire reaches them with a slew over 500 ps. The budget revision that
 followed this run is in *Balchik-PAU integration notes* (Tile port budgets).
+
+Sign-off
+--------
+
+``signoff run signoff/pau_top.toml`` on the final top, 55 minutes on eight
+threads:
+
+.. code-block:: text
+
+   SIGNOFF FAIL pau_top (not signed off): 10 passed; failed: gatesim, crossings,
+   placement, macros, grid, antenna, power, corners, parasitics, levels; open:
+   equiv, rtl, structure, routing, ir, drc, lvs, slack, clocks, electrical, record
+
+The ten failures are all of one kind: each check passed, and failed only
+because ``signoff/pending`` still held its row from before the top was routed.
+Those rows are gone. The open checks and their causes are in
+``signoff/pending``. The most telling lines:
+
+.. code-block:: text
+
+   setup/func/SS: -0.088467 ns, pos_data[4] to u_load.halo_write_data[4]$_DFF_P_/D;
+     23 of 25464 endpoints miss
+   hold/shift/SS: -0.080765 ns, rst_core_n to u_reset.u_core_sync.u_sync.sync_stage1$_DFF_P_/D
+   port_skew/func/SS/clk_core: 0.069374 ns (at most 0.04545); 182 of 952 port registers over
+   drop/VSS: 2.7494 % (at most 2), 17.3 mV at g_tile[0].u_tile (70.2, 212.761)
+   note: no wire has a patch: extract_parasitics drops them, so write the
+     database and the DEF before it
+
+The last note is the cause of most of the DRC, routing and LVS findings: the
+ECO stage wrote its database after its closing extraction. It now writes first.
+The top's power is 95.7 mW at SS, an estimate that counts each tile at its own
+run's 13.29 mW and each macro at the specification's figure.
+
+The project's own checks on this run all pass: ``make check-scan`` (the tile's
+four chains and the top's five, 52,898 shift cycles through the routed top),
+``check-slvt`` (4.6% at the top), ``check-floorplan-top``, ``check-tile-shape``
+and ``check-xprop``.
