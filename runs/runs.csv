@@ -34,3 +34,6 @@ top-place-10,pau_top,place,2.6,0.0,11.8,,,46674,7527.4,48.8,5.5,bank strip 66.6 
 top-cts-1,pau_top,cts,-23.3,-79.4,-22.2,,,57129,8773.7,,4.6,tree builder with its insertion delay on top-place-10: 1330 hold buffers; 10 position inputs miss FF hold by up to 22 ps
 top-route-1,pau_top,final,-72.2,-687.6,-0.8,0,1,58012,8865.5,50.1,4.6,routed with the bank strip of top-place-10 and the tree of top-cts-1; ECO on extracted parasitics (73 delay cells and repair_design) then a full reroute; first whole sign-off of the top
 tile-final-2b,pau_tile,final,25.1,0.0,7.3,0,0,25870,4375.8,60.0,11.7,tile-final-2's layout signed off again against the revised port budgets (600/540/520 ps in, 500 ps out): SIGNOFF PASS
+top-place-11,pau_top,place,43.1,0.0,11.8,,,46613,7525.2,48.8,5.5,halo macros 1.08 um apart and the chains' top share after the last tile (flow of commit fbe4b74)
+top-cts-2,pau_top,cts,-24.4,-772.6,-42.1,,,57385,,,,tile clock hangs corrected once from their error: tile pins 330 to 350 ps against a target of 343 ps at SS
+top-route-2,pau_top,route,-32.2,-351.9,-65.7,0,0,,,,,no router violation with the halo macros apart; timing on global-route parasitics; its ECO was still running when this landing was made

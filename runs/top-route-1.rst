@@ -143,3 +143,13 @@ The project's own checks on this run all pass: ``make check-scan`` (the tile's
 four chains and the top's five, 52,898 shift cycles through the routed top),
 ``check-slvt`` (4.6% at the top), ``check-floorplan-top``, ``check-tile-shape``
 and ``check-xprop``.
+
+A second run
+------------
+
+A second run of the whole top flow, with the halo gap, the corrected tile
+hangs and the new chain order, reached detailed routing before this record was
+written (``top-place-11``, ``top-cts-2``, ``top-route-2`` in ``runs.csv``). The
+router left no violation, so the halo gap cures the spacing violation, and the
+four tiles' clock pins came out 330 to 350 ps at SS against a target of 343 ps.
+Its ECO, final database and sign-off had not run.
