@@ -144,6 +144,18 @@ four chains and the top's five, 52,898 shift cycles through the routed top),
 ``check-slvt`` (4.6% at the top), ``check-floorplan-top``, ``check-tile-shape``
 and ``check-xprop``.
 
+A second sign-off run on the same layout, with the pending list cleaned, the
+structure allowances and the merged registers listed, and ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL pau_top (not signed off): 20 passed; failed: record; open: equiv,
+   rtl, routing, ir, drc, lvs, slack, clocks, electrical
+
+``record`` failed only on its own pending row, since the run wrote the top's 21
+figures to ``runs/signoff.csv``; that row is gone, so every remaining miss is on
+the list.
+
 A second run
 ------------
 

@@ -37,12 +37,12 @@ the next run.
 | tile power at SS (estimate) | | 13.29 mW, 6.2 mW of it the macros' specified figures | tile-final-2 |
 | tile SLVT share | <= 32% of cells | 11.7% | tile-final-2, `make check-slvt` |
 | tile utilization, aspect | 54%, near 3:2 | 54.0% placed, 60.0% routed; 1.48 | tile-final-2, `make check-tile-shape` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 10 checks pass, 11 open on listed misses, 10 failed only on pending rows written before the run, since removed | `signoff run signoff/pau_top.toml`, top-route-1 |
+| top sign-off | SIGNOFF PASS | second whole run: 20 checks pass, 9 open on listed misses (equiv, rtl, routing, ir, drc, lvs, slack, clocks, electrical); its one failure, record, was a stale pending row (the figures were recorded), so the verdict with the list as it now stands is OPEN | `signoff run signoff/pau_top.toml --record`, top-route-1 |
 | top static IR drop | 2.0% (top's share of 3%) | 2.53% VDD, 2.75% VSS, fed at 27 bumps a net | top-route-1, sign-off |
 | top power at SS (estimate) | | 95.7 mW, four tiles at 13.29 mW each | top-route-1, sign-off |
 | top setup, func | >= 0 | -88.5 ps SS (23 endpoints, position inputs) | top-route-1, sign-off |
 | top hold | >= 0 | func -0.8 ps FF (3 endpoints); shift -80.8 ps SS (reset pin) | top-route-1, sign-off |
-| top routing | clean | 0 global overflow; 1 router violation (M4 spacing at a halo macro) | top-route-1 |
+| top routing | clean | 0 global overflow; 1 router violation (M4 spacing at a halo macro), none in the second run's routing (top-route-2) | top-route-1, top-route-2 |
 | top cells (own logic) | 15,000 planned | 42,641 logic cells at synthesis, 58,012 cells routed | top-synth-2, top-route-1 |
 | top SLVT share | <= 32% of cells | 4.6% | top-route-1 |
 | flat timing, both modes, four instances | met | func setup -35.8 ps SS, hold -14.9 ps SS and -11.7 ps FF; shift hold -89.8 ps SS | `make flat-timing`, top-route-1 |
@@ -75,8 +75,8 @@ shift mode, 20 slew violations, the top's clock skew at its port registers and
 clock slew behind the force ports' clock gates, its IR drop (2.75% against
 2.0%), DRC, routing and LVS shapes lost with the router's patches, the grid's
 M5-to-M8 via stacks, the router violation at the halo macros, the tile scan
-inputs that the top's chains rewire (equivalence), the registers that synthesis
-merges (RTL check), and flat timing. Several fixes are in the flow but have not
+inputs that the top's chains rewire (equivalence and RTL check), and flat
+timing. Several fixes are in the flow but have not
 run yet (`runs/top-route-1.rst`). `make signoff` has not yet run from a clean checkout: it takes
 about four hours (the tile and the top to GDS, then both sign-off runs). The
 design is not signed off.
