@@ -97,7 +97,9 @@ flat-timing:
 
 # Sign-off of every level from a clean checkout: both levels to GDS, the sign-off command at each
 # level, then the project's own checks. Every step runs even after a failure, each step's result
-# goes to build/signoff/steps, and the target fails if any step did.
+# goes to build/signoff/steps, and the target fails if any step did. Two steps run at a time, so
+# the tile's sign-off (6 threads) runs beside the top's build (8 threads in routing), and each
+# build runs its own stages one at a time.
 .PHONY: signoff signoff-steps
 SIGNOFF_STEPS_DIR := $(BUILD)/signoff/steps
 SIGNOFF_STEPS := tile-build tile-signoff top-build top-signoff flat-timing check-xprop check-slvt \
@@ -106,40 +108,40 @@ SIGNOFF_STEPS := tile-build tile-signoff top-build top-signoff flat-timing check
 signoff:
 	rm -rf $(SIGNOFF_STEPS_DIR)
 	mkdir -p $(SIGNOFF_STEPS_DIR)
-	-$(MAKE) -k signoff-steps
+	-$(MAKE) -k -j2 signoff-steps
 	$(PYTHON) flow/scripts/steps.py $(SIGNOFF_STEPS_DIR) $(SIGNOFF_STEPS)
 
 signoff-steps: $(addprefix $(SIGNOFF_STEPS_DIR)/,$(SIGNOFF_STEPS))
 
 $(SIGNOFF_STEPS_DIR)/tile-build:
-	$(call signoff_step,tile-build,$(MAKE) tile-final tile-views)
+	$(call signoff_step,tile-build,$(MAKE) -j1 tile-final tile-views)
 
 $(SIGNOFF_STEPS_DIR)/tile-signoff: $(SIGNOFF_STEPS_DIR)/tile-build
 	$(call signoff_step,tile-signoff,signoff run signoff/pau_tile.toml -j $(SIGNOFF_CORES))
 
 $(SIGNOFF_STEPS_DIR)/top-build: $(SIGNOFF_STEPS_DIR)/tile-build
-	$(call signoff_step,top-build,$(MAKE) top-final top-views top-macro-libs)
+	$(call signoff_step,top-build,$(MAKE) -j1 top-final top-views top-macro-libs)
 
 $(SIGNOFF_STEPS_DIR)/top-signoff: $(SIGNOFF_STEPS_DIR)/top-build $(SIGNOFF_STEPS_DIR)/tile-signoff
 	$(call signoff_step,top-signoff,signoff run signoff/pau_top.toml -j $(SIGNOFF_CORES))
 
 $(SIGNOFF_STEPS_DIR)/flat-timing: $(SIGNOFF_STEPS_DIR)/top-signoff
-	$(call signoff_step,flat-timing,$(MAKE) flat-timing)
+	$(call signoff_step,flat-timing,$(MAKE) -j1 flat-timing)
 
 $(SIGNOFF_STEPS_DIR)/check-xprop:
-	$(call signoff_step,check-xprop,$(MAKE) check-xprop)
+	$(call signoff_step,check-xprop,$(MAKE) -j1 check-xprop)
 
 $(SIGNOFF_STEPS_DIR)/check-slvt: $(SIGNOFF_STEPS_DIR)/top-build
-	$(call signoff_step,check-slvt,$(MAKE) check-slvt)
+	$(call signoff_step,check-slvt,$(MAKE) -j1 check-slvt)
 
 $(SIGNOFF_STEPS_DIR)/check-tile-shape: $(SIGNOFF_STEPS_DIR)/tile-build
-	$(call signoff_step,check-tile-shape,$(MAKE) check-tile-shape)
+	$(call signoff_step,check-tile-shape,$(MAKE) -j1 check-tile-shape)
 
 $(SIGNOFF_STEPS_DIR)/check-floorplan-top: $(SIGNOFF_STEPS_DIR)/top-build
-	$(call signoff_step,check-floorplan-top,$(MAKE) check-floorplan-top)
+	$(call signoff_step,check-floorplan-top,$(MAKE) -j1 check-floorplan-top)
 
 $(SIGNOFF_STEPS_DIR)/check-scan: $(SIGNOFF_STEPS_DIR)/top-build
-	$(call signoff_step,check-scan,$(MAKE) check-scan SCAN_TOP_DB=$(BUILD)/pau_top/final.odb)
+	$(call signoff_step,check-scan,$(MAKE) -j1 check-scan SCAN_TOP_DB=$(BUILD)/pau_top/final.odb)
 
 # A step records its exit status and log, and the recipe itself always succeeds.
 signoff_step = ( $(2) ) > $(SIGNOFF_STEPS_DIR)/$(1).log 2>&1; echo $$? > $@

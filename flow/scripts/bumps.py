@@ -15,7 +15,7 @@ lies inside the die, clear of the notch, and over a strap of its own net along i
 import re
 import sys
 
-PITCH_STRAPS = 2      # bump pitch in M9 strap periods of one net (2 x 21.6 um)
+PITCH_STRAPS = 4      # bump pitch in M9 strap periods of one net (4 x 10.8 um)
 PAD = 16.0            # pad width and height, um
 EDGE = 1.0            # least distance from a pad to the die's edge and to the notch, um
 POINTS = 5            # feed points along the strap under each pad, POINT_STEP apart
@@ -59,8 +59,8 @@ def main():
     period = round(vdd[1] - vdd[0], 4)
     pitch = PITCH_STRAPS * period
 
-    # column candidates: midway between each VSS strap and the nearest VDD strap
-    middles = sorted({round((s + min(vdd, key=lambda d: abs(d - s))) / 2, 4) for s in vss})
+    # column candidates: midway between each VSS strap and the next VDD strap east of it
+    middles = sorted({round((s + min(d for d in vdd if d > s)) / 2, 4) for s in vss if s < vdd[-1]})
     half = PAD / 2
     inside = [x for x in middles if die[0] + EDGE + half <= x <= die[2] - EDGE - half]
     # of the candidates on the bump pitch, take the phase that leaves the more even margins

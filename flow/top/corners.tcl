@@ -20,6 +20,12 @@ proc read_flow_sdc {} {
     set_false_path -from [get_ports {scan_en test_mode}]
     set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports rst_core_n]
     set_input_delay {*}[at_mean_arrival clk_reg] -min 0 [get_ports rst_reg_n]
+    # The shift mode times each reset into its synchronizer's first stage like any other input,
+    # so repair sees its hold too: the first routed top missed it there by 81 ps.
+    unset_path_exceptions -hold -from [get_ports rst_core_n] \
+        -to [get_pins u_reset.u_core_sync.u_sync.sync_stage1*/D]
+    unset_path_exceptions -hold -from [get_ports rst_reg_n] \
+        -to [get_pins u_reset.u_reg_sync.u_sync.sync_stage1*/D]
 }
 
 source $::env(PROJECT_ROOT)/flow/common/timing.tcl

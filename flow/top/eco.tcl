@@ -24,21 +24,23 @@ set before [report_corners $::env(TOP_DIR)/eco_before.rpt]
 # electrical repair on extracted parasitics
 # Global-route parasitics left slew misses of up to 130 ps on long nets, such as the reset to
 # the far tiles and the force ports' intake. repair_design buffers and resizes; a resized cell
-# may move below, like the new ones.
+# may move below, like the new ones. The margins cover the reroute that follows, after which
+# the first routed top still had 20 pins up to 46 ps over the limit.
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # Hold repair stops (RSZ-0064) on a few register inputs whose clock comes from a leaf that the
-# tree builder placed far from its branch, 160 ps after the mean at FF. Each gets delay cells
-# in front of its D pin, one for every 30 ps of the miss plus the margin at the worse corner (a
-# cell gives about 30 ps at FF and 60 at SS). Their setup slack at SS is large, since the late
-# clock helps it.
+# tree builder placed far from its branch, or whose port budget leaves a narrow window. Each gets
+# delay cells in front of its D pin, one for every 35 ps of the miss plus the margin at FF, as
+# many as its setup slack at SS allows. A cell gives 35 to 50 ps at FF but about 120 ps at SS:
+# sized at 30 ps a cell against 60 at SS, the second routed top paid 156 ps of setup for them.
 set delay_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0]
-set per_cell 30.0
+set hold_per_cell 35.0
+set setup_per_cell 120.0
 set inserted 0
 # The paths are read before any other query or edit, either of which frees them.
 set misses {}
@@ -50,10 +52,14 @@ foreach miss $misses {
     set name [get_full_name $pin]
     set setup [sta::time_sta_ui [get_property $pin slack_max]]
     set miss [expr {$::env(TOP_HOLD_MARGIN) - $slack}]
-    set cells [expr {int(ceil($miss / $per_cell))}]
-    if {$setup < 3 * $miss} {
-        puts [format "eco: %s misses hold by %.1f ps but has only %.1f ps of setup, left alone" $name $miss $setup]
-        continue
+    set cells [expr {int(ceil($miss / $hold_per_cell))}]
+    # An input without a setup check reads an infinite slack.
+    set room [expr {min($setup, 1e6) - $::env(TOP_SETUP_MARGIN)}]
+    set affordable [expr {max(int(floor($room / $setup_per_cell)), 0)}]
+    if {$affordable < $cells} {
+        puts [format "eco: %s misses hold by %.1f ps with %.1f ps of setup: %d of %d delay cells" \
+            $name $miss $setup $affordable $cells]
+        set cells $affordable
     }
     for {set count 0} {$count < $cells} {incr count} {
         insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold_$inserted \

@@ -20,18 +20,21 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch $pitch -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch $pitch -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch [expr {2 * $pitch}] -offset 4.0
+# M9 runs at M8's pitch, near its 2 um width limit. With one strap a net every 21.6 um the
+# first routed top dropped 2.75% from its bumps.
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 3.6 -pitch $pitch -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# The default via arrays on V6 and V8 break the deck's cut spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The default via arrays on V6 and V8 break the deck's cut spacing. Six rows keep the stack's
+# M6 pads below M6's 640 nm width limit: with the M8 strap's full 1.6 um they broke it.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # tiles
 # Every crossing of a tile's M5 strap with an M8 strap gets a via stack.
 define_pdn_grid -name tiles -macro -cells pau_tile -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 # memories
 # The macros' supply rails run on M4, crossed by M5 straps of their own.
@@ -39,7 +42,7 @@ define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeregfile_128x64}
   -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 pdngen
 

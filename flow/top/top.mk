@@ -242,7 +242,8 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 top-eco: $(TOP_DIR)/eco.odb
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
-	@$(TOP_STAMP) $@ --var "hold=$(TOP_HOLD_MARGIN)" --var "threads=$(TOP_ROUTE_THREADS)" $(TOP_DIR)/route.odb \
+	@$(TOP_STAMP) $@ --var "setup=$(TOP_SETUP_MARGIN)" --var "hold=$(TOP_HOLD_MARGIN)" --var "threads=$(TOP_ROUTE_THREADS)" \
+	  $(TOP_DIR)/route.odb \
 	  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/common/timing.tcl \
 	  $(PROJECT_ROOT)/constraints/pau_top_func.sdc
 
