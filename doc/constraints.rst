@@ -206,7 +206,9 @@ qualifies them, so they are settled well before they are sampled. The read
 data works the same way in the other direction. The same exceptions stand in
 the shift mode, where the crossings still see both clocks. There the resets
 come from their pins through the test-mode bypass, so they are ordinary inputs
-with a budget.
+with a budget. The top's flow therefore lifts the hold exception on both resets
+while it repairs, so that their paths into the first stages get the hold delay
+that the shift mode needs.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes. The
 synchronizers' first stages are named after ``pau_sync``'s ``sync_stage1``

@@ -37,3 +37,9 @@ tile-final-2b,pau_tile,final,25.1,0.0,7.3,0,0,25870,4375.8,60.0,11.7,tile-final-
 top-place-11,pau_top,place,43.1,0.0,11.8,,,46613,7525.2,48.8,5.5,halo macros 1.08 um apart and the chains' top share after the last tile (flow of commit fbe4b74)
 top-cts-2,pau_top,cts,-24.4,-772.6,-42.1,,,57385,,,,tile clock hangs corrected once from their error: tile pins 330 to 350 ps against a target of 343 ps at SS
 top-route-2,pau_top,route,-32.2,-351.9,-65.7,0,0,,,,,no router violation with the halo macros apart; timing on global-route parasitics; its ECO was still running when this landing was made
+top-eco-2,pau_top,eco,-156.4,-1593.3,-1.8,,0,58544,8925.5,50.2,4.9,ECO of commit fbe4b74 on top-route-2 (120 delay cells at 30 ps each and setup room of three times the miss): the position inputs took two cells (about 230 ps at SS) for misses near 35 ps
+top-cts-3,pau_top,cts,-1.8,-3.0,-47.3,,,57315,8803.5,,4.9,clock wires over 60 um buffered after the tree: the position inputs' capture leaf came 320 ps after the mean (hold -85.9 ps SS) so the change was withdrawn; the reset into its synchronizer now repaired (+60.9 ps SS and +14.5 ps FF)
+top-eco-3,pau_top,eco,-60.4,-1288.0,-2.5,,0,,,,,ECO of commit 9362390 on the routed database of top-route-2: 124 delay cells sized at 35 ps FF and 120 ps SS each within the setup room; setup -60.4 ps SS against -156.4 ps from the earlier ECO on the same database; 23 min on 8 threads
+top-cts-4,pau_top,cts,-12.3,-58.8,-48.4,,,57187,8755.5,,4.6,tree builder with sink clusters of at most 30 um on the placement of top-cts-3: worst register clock slew 146.0 ps at SS against 142.3 ps with the flow's tree (52 and 55 pins over 85 ps); no gain and not kept
+release-1-tile,pau_tile,final,16.8,0.0,5.0,0,0,25957,4384.4,,11.6,make signoff from a clean checkout of commit 9362390: tile rebuilt by the shared back-end scripts; SIGNOFF PASS (28 checks); IR 0.64%; 13.27 mW
+release-1-top,pau_top,final,-187.8,,0.9,0,0,59109,8981.6,38.1,4.6,make signoff from a clean checkout of commit 9362390: equivalence; RTL; routing; DRC and LVS now pass; open on setup; port skew and clock slew; IR 3.21%; one slew pin; 44 ECO delay cells

@@ -22,32 +22,29 @@ and `doc/index.rst` lists the rest.
 Figures at SS 0.63 V 100 C with 5% OCV and 27 ps setup uncertainty, hold also at
 FF. Figures that rest on the SRAM macros' typical-only Liberty views (derated
 10%) are estimates, and so are the power and IR figures, which count each macro
-at the specification's figure. Tile figures come from `tile-final-2`, signed off
-again against the revised port budgets; top figures from `top-route-1`, the
-first routed top, and its sign-off run. Both runs are on the RTL frozen at
-commit `8229c22`; the flow and configuration behind them are those of commit
-`fbe4b74`, except where `runs/top-route-1.rst` says that a change was made for
-the next run.
+at the specification's figure. Unless a row says otherwise, figures come from
+`release-1`, one `make signoff` from a clean checkout of commit `9362390`
+(record `runs/release-1.rst`), on the RTL frozen at commit `8229c22`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (28 checks, 6 not applicable), with the revised budgets | `signoff run signoff/pau_tile.toml`, tile-final-2 |
-| tile setup / hold, func | >= 0 | +25.1 ps SS / +7.3 ps FF | tile-final-2 |
-| tile static IR drop | 1.0% (tile's share of 3%) | 0.82% (VDD), fed at the top's drop points | tile-final-2 |
-| tile power at SS (estimate) | | 13.29 mW, 6.2 mW of it the macros' specified figures | tile-final-2 |
-| tile SLVT share | <= 32% of cells | 11.7% | tile-final-2, `make check-slvt` |
+| tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (28 checks, 6 not applicable) | release-1 |
+| tile setup / hold, func | >= 0 | +16.8 ps SS / +5.0 ps FF | release-1 |
+| tile static IR drop | 1.0% (tile's share of 3%) | 0.64%, fed at the top's drop points | release-1 |
+| tile power at SS (estimate) | | 13.27 mW | release-1 |
+| tile SLVT share | <= 32% of cells | 11.6% | release-1, `make check-slvt` |
 | tile utilization, aspect | 54%, near 3:2 | 54.0% placed, 60.0% routed; 1.48 | tile-final-2, `make check-tile-shape` |
-| top sign-off | SIGNOFF PASS | second whole run: 20 checks pass, 9 open on listed misses (equiv, rtl, routing, ir, drc, lvs, slack, clocks, electrical); its one failure, record, was a stale pending row (the figures were recorded), so the verdict with the list as it now stands is OPEN | `signoff run signoff/pau_top.toml --record`, top-route-1 |
-| top static IR drop | 2.0% (top's share of 3%) | 2.53% VDD, 2.75% VSS, fed at 27 bumps a net | top-route-1, sign-off |
-| top power at SS (estimate) | | 95.7 mW, four tiles at 13.29 mW each | top-route-1, sign-off |
-| top setup, func | >= 0 | -88.5 ps SS (23 endpoints, position inputs) | top-route-1, sign-off |
-| top hold | >= 0 | func -0.8 ps FF (3 endpoints); shift -80.8 ps SS (reset pin) | top-route-1, sign-off |
-| top routing | clean | 0 global overflow; 1 router violation (M4 spacing at a halo macro), none in the second run's routing (top-route-2) | top-route-1, top-route-2 |
-| top cells (own logic) | 15,000 planned | 42,641 logic cells at synthesis, 58,012 cells routed | top-synth-2, top-route-1 |
-| top SLVT share | <= 32% of cells | 4.6% | top-route-1 |
-| flat timing, both modes, four instances | met | func setup -35.8 ps SS, hold -14.9 ps SS and -11.7 ps FF; shift hold -89.8 ps SS | `make flat-timing`, top-route-1 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; equiv, rtl, routing, drc and lvs pass too but failed on their stale pending rows (now removed); open: ir, slack, clocks, electrical; record failed because the figures moved from those recorded | release-1 |
+| top static IR drop | 2.0% (top's share of 3%) | 3.21% VDD, 2.70% VSS, fed at 27 bumps a net | release-1 |
+| top power at SS (estimate) | | 95.7 mW | release-1 |
+| top setup, func | >= 0 | -187.8 ps SS (124 endpoints, port inputs) | release-1 |
+| top hold | >= 0 | +0.9 ps (both modes, FF) | release-1 |
+| top routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | release-1 |
+| top cells (own logic) | 15,000 planned | 42,641 logic cells at synthesis (top-synth-2), 59,109 cells routed | release-1 |
+| top SLVT share | <= 32% of cells | 4.6% | release-1 |
+| flat timing, both modes, four instances | met | func setup -160.3 ps SS, hold -8.9 ps FF; shift met (+0.9 ps FF) | release-1, `make flat-timing` |
 | tile port budgets | revised once | 440 ps everywhere, then 600 / 540 / 520 ps in, 500 ps out | `doc/integration.rst` |
-| coverage (top bench) | 90% lines and branches | 100% lines, 98.9% branches | sign-off of top-route-1 |
+| coverage (top bench) | 90% lines and branches | 100% lines, 98.9% branches | release-1 |
 | mutants | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20; tile 29 of 30 and 17 of 20 | sign-off runs |
 | pass length, 512/512 atoms, LANES = 4 | <= 16,384 cycles | 16,384 (step 16,492) | workload run of the bench |
 | channels between tiles | <= 12 um | 10.8 um | `make check-floorplan-top` |
@@ -62,24 +59,23 @@ RTL freeze is declared at commit `8229c22` (`doc/integration.rst`); from now on
 an RTL change needs a reason from a report, a review or a failing test, and CI
 runs coverage at both levels.
 
+`make signoff` has run end to end from a clean checkout (`release-1`, commit
+`9362390`, three hours): both levels to GDS, `signoff` at each level, flat
+timing and the project's own checks. Its step summary is
+`runs/release-1/steps.txt`.
+
 Closed: the tile, signed off whole with every check passing, also against the
 revised port budgets. The specification, reference model, RTL and testbench of
-both levels, with coverage and mutants passing at both. The top through every
-stage to a routed database and a GDS with the tiles merged (top-route-1), and
-its first whole sign-off run. Flat timing across both levels in both modes, on
-the routed top, and the one revision of the tile's port budgets.
+both levels, with coverage and mutants passing at both. The top's equivalence,
+RTL check, routing, DRC and LVS, and its hold in both modes. Flat timing in
+both modes, and the one revision of the tile's port budgets.
 
-Open, each in `signoff/pending` with its figure and cause: the top's setup on
-ten position inputs after the ECO's delay cells, the reset pin's hold in the
-shift mode, 20 slew violations, the top's clock skew at its port registers and
-clock slew behind the force ports' clock gates, its IR drop (2.75% against
-2.0%), DRC, routing and LVS shapes lost with the router's patches, the grid's
-M5-to-M8 via stacks, the router violation at the halo macros, the tile scan
-inputs that the top's chains rewire (equivalence and RTL check), and flat
-timing. Several fixes are in the flow but have not
-run yet (`runs/top-route-1.rst`). `make signoff` has not yet run from a clean checkout: it takes
-about four hours (the tile and the top to GDS, then both sign-off runs). The
-design is not signed off.
+Open, each in `signoff/pending` with its figure and cause: the top's setup at
+its port inputs, its clock skew at the port registers and clock slew, its IR
+drop (3.21% against 2.0%), one slew pin, the record of its sign-off figures,
+flat timing (setup into tiles 2 and 3, FF hold), and the scan part of
+`make check-floorplan-top`, which lags the flow's chain order. The design is
+not signed off.
 
 ## Build and test
 
