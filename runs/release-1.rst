@@ -53,6 +53,7 @@ the grid below M9 or in the spacing of the bumps, which was not traced.
 ``check-floorplan-top`` failed on its scan part, which still expects each
 chain to leave the tiles into the top's flops. ``check-scan`` flushed all five
 chains of the same layout. Flat timing misses setup at the inputs of tiles 2
-and 3 and hold at FF by 8.9 ps. Each miss is in ``signoff/pending``. No
-layout picture was made of this run; ``doc/images/pau_top.png`` is still that
-of top-route-1.
+and 3 and hold at FF by 8.9 ps. Each miss is in ``signoff/pending``. The
+routed picture ``doc/images/pau_top.png`` is of this run, made afterwards by
+``make top-route-image`` on its final database (the target lacked the
+offscreen display setting, now added).

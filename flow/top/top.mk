@@ -288,7 +288,8 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt $(BUILD)/pau_t
 
 # picture of the routed top
 top-route-image: $(TOP_DIR)/final.odb
-	env $(TOP_ENV) openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TOP_DIR)/image.log \
+	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  -log $(TOP_DIR)/image.log \
 	  $(PROJECT_ROOT)/flow/common/image.tcl
 	klayout -zz -rd input=$(TOP_DIR)/final.png -rd output=doc/images/pau_top.png -rd width=800 \
 	  -r flow/scripts/shrink_png.py

@@ -11,7 +11,7 @@ an L-shaped outline around the node's link-interface block.
 
 ![pau_top routed](doc/images/pau_top.png)
 
-The routed top is above, with the tiles in pink and the notch in grey; the
+The routed top of run `release-1` is above, with the tiles in pink and the notch in grey; the
 routed tile is in `doc/images/pau_tile.png`. The specification is
 `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the
 integrator's notes (bumps, port budgets, RTL freeze) in `doc/integration.rst`,
