@@ -57,3 +57,9 @@ and 3 and hold at FF by 8.9 ps. Each miss is in ``signoff/pending``. The
 routed picture ``doc/images/pau_top.png`` is of this run, made afterwards by
 ``make top-route-image`` on its final database (the target lacked the
 offscreen display setting, now added).
+
+With the pending list of commit ``a231ab4``, a second run of ``signoff`` on the
+same layout (``--only equiv,rtl,routing,drc,lvs,record``) passed equiv, rtl,
+lvs and routing with no row to excuse them. Its DRC step was still running
+when this record was written; in the release run itself DRC found no
+violation and failed only on its stale row.
