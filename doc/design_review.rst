@@ -139,8 +139,8 @@ as planned.
        FIFOs and one combining entry per bank). The top's size is estimated
        in the plan and corrected from the synthesis count.
      - the trial synthesis in ``runs/`` (top-synth-2: 42,641 logic cells,
-       11,824 flops, far over the planned 15,000, which the plan corrects);
-       the counts after the clock tree (planned)
+       11,824 flops); the plan's size is corrected to 43,000 cells with a
+       limit of 86,000; ``signoff-1`` routed 59,109 cells
    * - B3
      - The tile's IR run held its M5 straps ideal. With about 26 uA/um on a
        0.12 um strap and drops 20 um apart, the strap itself drops about 0.7%,
@@ -150,8 +150,8 @@ as planned.
        at each tile M5 strap, tiles sit on that pitch, and the tile's IR run
        is fed at those points.
      - the tile's IR run fed at the top's 154 VDD and 168 VSS drop points on
-       M5 reads 0.96% against its 1.0% (tile-final-1); the top's run is
-       planned
+       M5 reads 0.96% against its 1.0% (tile-final-1), and 0.64% against the
+       revised 0.8% in ``signoff-1``; the top's run reads 3.21% (open)
    * - B5
      - The run-time macro views kept 128.9 uW of leakage on top of the
        specified macro power, overcounting it by 5 to 16%.

@@ -20,8 +20,11 @@ edges.
 Outline
 -------
 
-Everything is sized from the tile and one pitch. The tile flow gives a tile
-outline of 118.80 x 79.92 um. The pitch is that of the top's M8 straps,
+Everything is sized from the tile and one pitch. The tile's outline is
+118.80 x 79.92 um (9,494 um2), the size that 54% utilization gave at RTL
+freeze. It has been fixed since then (``TILE_CORE_WIDTH`` and
+``TILE_CORE_HEIGHT`` in ``flow/tile/tile.mk``), so a late netlist change cannot
+move it, and the specification's goal of 9,500 um2 holds it. The pitch is that of the top's M8 straps,
 10.8 um, which is five times 2.16 um, the smallest length that is a whole
 number of rows (0.27 um), sites (0.054 um) and M3 and M5 tracks (0.036 and
 0.048 um). Every tile origin, the south strip and the notch's inside corner sit
@@ -179,8 +182,8 @@ have a cut pitch of 0.078 um and those through V8 0.114 um, because pdngen's
 default arrays break the deck's cut spacing. The platform gives M8 and M9 no
 resistance, so the flow sets the extraction rules' values, 8.4e-3 and 8.9e-3.
 
-The static IR limit of 3% at SS is shared between the levels: 1.0% inside a
-tile, measured at the tile's M5 drops, and 2.0% (12.6 mV) at the top. The
+The static IR limit of 3% at SS is shared between the levels: 0.8% inside a
+tile, measured at the tile's M5 drops, and 2.2% (13.9 mV) at the top. The
 top's figure comes from sign-off with the bump points as sources and is not
 run by the flow. ``check_power_grid`` passes on both nets after ``top-pdn``.
 

@@ -41,5 +41,5 @@ top-eco-2,pau_top,eco,-156.4,-1593.3,-1.8,,0,58544,8925.5,50.2,4.9,ECO of commit
 top-cts-3,pau_top,cts,-1.8,-3.0,-47.3,,,57315,8803.5,,4.9,clock wires over 60 um buffered after the tree: the position inputs' capture leaf came 320 ps after the mean (hold -85.9 ps SS) so the change was withdrawn; the reset into its synchronizer now repaired (+60.9 ps SS and +14.5 ps FF)
 top-eco-3,pau_top,eco,-60.4,-1288.0,-2.5,,0,,,,,ECO of commit 9362390 on the routed database of top-route-2: 124 delay cells sized at 35 ps FF and 120 ps SS each within the setup room; setup -60.4 ps SS against -156.4 ps from the earlier ECO on the same database; 23 min on 8 threads
 top-cts-4,pau_top,cts,-12.3,-58.8,-48.4,,,57187,8755.5,,4.6,tree builder with sink clusters of at most 30 um on the placement of top-cts-3: worst register clock slew 146.0 ps at SS against 142.3 ps with the flow's tree (52 and 55 pins over 85 ps); no gain and not kept
-release-1-tile,pau_tile,final,16.8,0.0,5.0,0,0,25957,4384.4,,11.6,make signoff from a clean checkout of commit 9362390: tile rebuilt by the shared back-end scripts; SIGNOFF PASS (28 checks); IR 0.64%; 13.27 mW
-release-1-top,pau_top,final,-187.8,,0.9,0,0,59109,8981.6,38.1,4.6,make signoff from a clean checkout of commit 9362390: equivalence; RTL; routing; DRC and LVS now pass; open on setup; port skew and clock slew; IR 3.21%; one slew pin; 44 ECO delay cells
+signoff-1-tile,pau_tile,final,16.8,0.0,5.0,0,0,25957,4384.4,,11.6,make signoff from a clean checkout of commit 9362390: tile rebuilt by the shared back-end scripts; SIGNOFF PASS (28 checks); IR 0.64%; 13.27 mW
+signoff-1-top,pau_top,final,-187.8,,0.9,0,0,59109,8981.6,38.1,4.6,make signoff from a clean checkout of commit 9362390: equivalence; RTL; routing; DRC and LVS now pass; open on setup; port skew and clock slew; IR 3.21%; one slew pin; 44 ECO delay cells

@@ -20,7 +20,7 @@ top_layer = "M5"
 top_supply_layer = "M5"
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.8
 
 [power]
 corner = "SS"
@@ -29,3 +29,7 @@ corner = "SS"
 fakeram7_128x64 = 1.8
 fakeregfile_128x64 = 1.8
 fakeregfile_32x46 = 0.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 9500

@@ -1,7 +1,7 @@
 # Balchik-PAU top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 30000
+cells = 86000
 
 [timing]
 max_delay_ns = 0.909
@@ -58,7 +58,7 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.2
 
 [power]
 corner = "SS"

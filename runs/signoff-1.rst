@@ -1,13 +1,13 @@
-release-1: make signoff from a clean checkout
+signoff-1: make signoff from a clean checkout
 =============================================
 
 ``make signoff`` ran from a clean clone of commit ``9362390`` with an empty
 build folder, from 10:12 to 13:17 on this machine (three hours, two steps at a
 time). It rebuilt the tile and the top to GDS, ran ``signoff`` at both levels
-and ran the project's own checks. The step summary is ``release-1/steps.txt``,
-the two verdict lists ``release-1/pau_tile_signoff.txt`` and
-``release-1/pau_top_signoff.txt``, and the flat timing table
-``release-1/flat_timing.txt``.
+and ran the project's own checks. The step summary is ``signoff-1/steps.txt``,
+the two verdict lists ``signoff-1/pau_tile_signoff.txt`` and
+``signoff-1/pau_top_signoff.txt``, and the flat timing table
+``signoff-1/flat_timing.txt``.
 
 The tile came out as before and is signed off (SIGNOFF PASS, 28 checks):
 
@@ -24,7 +24,7 @@ is met in both modes, the reset pin included.
     SIGNOFF FAIL pau_top (not signed off): 20 passed; failed: equiv, rtl, routing, drc, lvs, record; open: ir, slack, clocks, electrical
 
 ==========================  ==================  ==================
-figure                      top-route-1         release-1
+figure                      top-route-1         signoff-1
 ==========================  ==================  ==================
 setup, func, SS             -88.5 ps            -187.8 ps
 hold, worst mode and corner -80.8 ps (shift)    +0.9 ps
@@ -61,5 +61,5 @@ offscreen display setting, now added).
 With the pending list of commit ``a231ab4``, a second run of ``signoff`` on the
 same layout (``--only equiv,rtl,routing,drc,lvs,record``) passed equiv, rtl,
 lvs and routing with no row to excuse them. Its DRC step was still running
-when this record was written; in the release run itself DRC found no
+when this record was written; in signoff-1 itself DRC found no
 violation and failed only on its stale row.
