@@ -29,7 +29,7 @@ test-function:
 	signoff run signoff/pau_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	  --out build/signoff/pau_tile.function
 
-test-flow: tile-early top-early check-floorplan check-floorplan-selftest
+test-flow: tile-early top-early check-floorplan check-floorplan-selftest check-floorplan-top-selftest
 
 test-checks: check-xprop check-xprop-selftest check-scan-selftest
 

@@ -272,6 +272,8 @@ def trace_chain(layout, library, start):
 
 # pau_tile targets
 TILE = {
+    "core_um": (116.64, 77.76),
+    "die_area_um2": 9500.0,
     "utilization_pct": 54.0,
     "utilization_tolerance_pct": 4.0,
     "aspect": 1.5,
@@ -292,7 +294,7 @@ def check_tile(layout, library, settings):
     misses = []
 
     # flow settings
-    wanted = {"TILE_UTILIZATION": TILE["utilization_pct"], "TILE_ASPECT": TILE["aspect"],
+    wanted = {"TILE_CORE_WIDTH": TILE["core_um"][0], "TILE_CORE_HEIGHT": TILE["core_um"][1],
               "TILE_SCAN_CHAINS": TILE["chains"]}
     for name, value in wanted.items():
         if name not in settings or not math.isclose(float(settings[name]), value):
@@ -304,6 +306,11 @@ def check_tile(layout, library, settings):
         misses.append(f"settings: TILE_MACRO_HALO is {halo} um, at least {TILE['halo_um']} um is needed")
 
     # outline and utilization
+    die = layout.die
+    die_area = area(die)
+    if die_area > TILE["die_area_um2"]:
+        misses.append(f"outline: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um is {die_area:,.0f} um2, "
+                      f"the goal is at most {TILE['die_area_um2']:,.0f} um2")
     core = layout.core()
     width, height = core[2] - core[0], core[3] - core[1]
     aspect = width / height
@@ -390,8 +397,8 @@ def check_tile(layout, library, settings):
     if scan_flops - chained:
         misses.append(f"scan: {len(scan_flops - chained)} scan flops on no chain, such as {sorted(scan_flops - chained)[0]}")
 
-    print(f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}, utilization {utilization:.1f}%, "
-          f"{len(macros)} macros, {len(scan_flops)} scan flops")
+    print(f"die {die_area:,.0f} um2, core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}, "
+          f"utilization {utilization:.1f}%, {len(macros)} macros, {len(scan_flops)} scan flops")
     return misses
 
 
@@ -402,9 +409,9 @@ TOP = {
     "macros": {"fakeram_256x64": 2, "fakeregfile_128x64": 8, "pau_tile": 4},
     "macro_orients": {"N", "FN"},
     "tile_orients": ["N", "N", "FN", "N"],
-    "west": ["pos_*", "drain_*", "reg_*", "clk_core", "clk_reg", "rst_core_n", "rst_reg_n", "scan_en",
+    "west": ["pos_*", "drain_*", "reg_*", "clk_reg", "rst_core_n", "rst_reg_n", "scan_en",
              "test_mode", "scan_in*", "scan_out*"],
-    "south": ["pair*", "force*"],
+    "south": ["pair*", "force*", "clk_core"],
     "top_layer": "M7",
     "supply_layer": "M9",
     "notch_layers": ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"],
@@ -419,8 +426,6 @@ def inside(point, box, margin=0.01):
 
 def check_top(layout, library, settings):
     misses = []
-    build = Path(os.environ.get("BUILD", "build"))
-    library.read((build / "pau_top" / "views" / "pau_tile.lef").read_text())
 
     # flow settings
     if settings.get("TOP_MAX_LAYER") != TOP["top_layer"]:
@@ -542,7 +547,7 @@ def check_top(layout, library, settings):
     if above:
         misses.append(f"layers: supply wires on {' '.join(above)}, the grid ends on {TOP['supply_layer']}")
 
-    # scan chains: chains 0 to 3 through the top's flops and then tiles 0 to 3, chain 4 alone
+    # scan chains: chains 0 to 3 through tiles 0 to 3 and then the top's flops, chain 4 alone
     misses.extend(check_top_chains(layout, library, settings, tiles))
 
     core = layout.core()
@@ -558,7 +563,9 @@ def check_top_chains(layout, library, settings, tiles):
     loads = {}
     net_of = {}
     for net, connections in layout.nets.items():
-        for connection in connections:
+        for instance, pin in connections:
+            # Pin and port names are looked up unescaped. Instances keep the spelling of COMPONENTS.
+            connection = (instance, pin.replace("\\", ""))
             net_of[connection] = net
             loads.setdefault(net, []).append(connection)
 
@@ -571,8 +578,12 @@ def check_top_chains(layout, library, settings, tiles):
         """Scan inputs, tile chain inputs and output ports on a net, through buffers."""
         found = []
         pending = [net]
+        seen = set()
         while pending:
             current = pending.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
             for instance, pin in loads.get(current, []):
                 if instance == "PIN":
                     if pin.startswith("scan_out"):
@@ -586,6 +597,18 @@ def check_top_chains(layout, library, settings, tiles):
                 elif re.match(r"BUF|HB", master):
                     pending.append(net_of.get((instance, "Y")))
         return found
+
+    def source(net):
+        """The instance that drives a net, behind buffers."""
+        for _ in range(50):
+            drivers = [instance for instance, pin in loads.get(net, [])
+                       if instance != "PIN" and direction(instance, pin) == "OUTPUT"]
+            if len(drivers) != 1:
+                return None
+            if not re.match(r"BUF|HB", layout.components[drivers[0]]["master"]):
+                return drivers[0]
+            net = net_of.get((drivers[0], "A"))
+        return None
 
     def clock_port(instance):
         net = net_of.get((instance, "CLK"))
@@ -601,58 +624,77 @@ def check_top_chains(layout, library, settings, tiles):
             net = net_of.get((driver, "CLK")) or net_of.get((driver, "A"))
         return None
 
-    chained = set()
+    sync = settings.get("TOP_SYNC_STAGES", "*_sync.*")
+    synchronizers = {name for name in layout.components if fnmatchcase(name.replace("\\", ""), sync)}
+
+    # Each chain runs from scan_in[i] through chain i of tiles 0 to 3, as the RTL wires them,
+    # and then through the top's flops to scan_out[i]. Chain 4 has no tiles.
+    chain_of = {}
     for chain in range(TOP["chains"]):
         net = net_of.get(("PIN", f"scan_in[{chain}]"))
-        flops = []
+        last = f"scan_in[{chain}]"
         tiles_passed = []
+        flops = []
         end = None
         while net is not None:
             found = stops(net)
             if len(found) != 1:
-                misses.append(f"scan: chain {chain} has {len(found)} scan loads after {flops[-1] if flops else 'its input'}")
+                misses.append(f"scan: chain {chain} has {len(found)} scan loads after {last}")
                 break
             instance, pin = found[0]
             if instance == "PIN":
                 end = pin
                 break
             if layout.components[instance]["master"] == "pau_tile":
+                if flops:
+                    misses.append(f"scan: chain {chain} enters {instance} after the top's flops")
+                    break
                 if pin != f"scan_in[{chain}]":
                     misses.append(f"scan: chain {chain} enters {instance} at {pin}")
                     break
+                if instance in tiles_passed:
+                    misses.append(f"scan: chain {chain} loops back to {instance}")
+                    break
                 tiles_passed.append(instance)
+                last = instance
                 net = net_of.get((instance, f"scan_out[{chain}]"))
                 continue
-            if tiles_passed:
-                misses.append(f"scan: chain {chain} returns to the top's flops after the tiles")
-                break
             if instance in flops:
                 misses.append(f"scan: chain {chain} loops back to {instance}")
                 break
+            if instance in chain_of:
+                misses.append(f"scan: chain {chain} runs into chain {chain_of[instance]} at {instance}")
+                break
             flops.append(instance)
+            chain_of[instance] = chain
+            last = instance
             net = net_of.get((instance, "QN"))
         else:
-            misses.append(f"scan: chain {chain} ends unconnected")
+            misses.append(f"scan: chain {chain} ends unconnected after {last}")
+
         expected_tiles = [tiles[number] for number in range(4)] if chain < 4 else []
         if end == f"scan_out[{chain}]" and tiles_passed != expected_tiles:
             misses.append(f"scan: chain {chain} passes tiles {tiles_passed}, expected {expected_tiles}")
         elif end is not None and end != f"scan_out[{chain}]":
             misses.append(f"scan: chain {chain} ends at {end}")
+        driver = source(net_of.get(("PIN", f"scan_out[{chain}]")))
+        if driver in synchronizers:
+            misses.append(f"scan: chain {chain} ends on synchronizer stage {driver}")
         wanted = "clk_core" if chain < 4 else "clk_reg"
         foreign = [flop for flop in flops if clock_port(flop) != wanted]
         if foreign:
             misses.append(f"scan: chain {chain} holds {len(foreign)} flops not clocked by {wanted}, such as {foreign[0]}")
-        if flops:
-            print(f"scan chain {chain}: {len(flops)} top flops, {len(tiles_passed)} tiles")
-        chained.update(flops)
-    scan_flops = {name for name, component in layout.components.items() if component["master"].startswith("SDFH")}
-    if scan_flops - chained:
-        misses.append(f"scan: {len(scan_flops - chained)} scan flops on no chain, such as {sorted(scan_flops - chained)[0]}")
-    sync = settings.get("TOP_SYNC_STAGES", "*_sync.*")
-    synchronizers = [name for name in layout.components if fnmatchcase(name.replace("\\", ""), sync)]
+        print(f"scan chain {chain}: {len(tiles_passed)} tiles, then {len(flops)} top flops")
+
+    # every scan flop on a chain, synchronizer stages on none
+    scan_flops = {name for name, component in layout.components.items()
+                  if component["master"].startswith("SDFH") and name not in synchronizers}
+    unchained = sorted(scan_flops - set(chain_of))
+    if unchained:
+        misses.append(f"scan: {len(unchained)} scan flops on no chain, such as {unchained[0]}")
     if not synchronizers:
         misses.append(f"scan: no synchronizer stage matches {sync}")
-    for name in synchronizers:
+    for name in sorted(synchronizers):
         if layout.components[name]["master"].startswith("SDF"):
             misses.append(f"scan: synchronizer stage {name} is a scan flop")
     return misses
@@ -668,9 +710,14 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--expect-fail", metavar="FILE",
                         help="a bad input: pass only if every line of FILE appears among the misses")
+    parser.add_argument("--tile-lef", metavar="FILE",
+                        help="abstract of pau_tile for the top (default: $BUILD/pau_top/views/pau_tile.lef)")
     args = parser.parse_args()
 
     library = Library(sorted((PLATFORM / "lef").glob("*.lef")))
+    if args.level == "top":
+        build = Path(os.environ.get("BUILD", "build"))
+        library.read(Path(args.tile_lef or build / "pau_top" / "views" / "pau_tile.lef").read_text())
     layout = Layout(args.def_file, library)
     misses = LEVELS[args.level](layout, library, read_settings(args.settings))
     for miss in misses:

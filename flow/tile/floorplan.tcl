@@ -32,33 +32,21 @@ set cell_area [dict get $synthesized cell_area]
 set macro_area [dict get $synthesized macro_area]
 
 # outline
+# The outline is fixed since RTL freeze, at the size that 54% utilization gave then, so a late
+# netlist change cannot move it. Both sides are on a 1.08 um grid (20 sites, 4 rows).
 set flavour [string map {VT ""} [lindex $::env(TILE_VT) 0]]
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_$flavour]
-set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / ($dbu * $dbu)}]
 set row_height 0.27
-set utilization [expr {$::env(TILE_UTILIZATION) / 100.0}]
-set aspect $::env(TILE_ASPECT)
 set tap_distance $::env(TILE_TAP_DISTANCE)
-set fixed_area [expr {$cell_area + $scan_growth + $macro_area}]
-set core_area [expr {$fixed_area / $utilization}]
-for {set pass 0} {$pass < 2} {incr pass} {
-    set height [expr {sqrt($core_area / $aspect)}]
-    set taps [expr {$height / $row_height * (2 + $core_area / $height / $tap_distance)}]
-    set core_area [expr {($fixed_area + $taps * $tap_area) / $utilization}]
-}
-
-# Both sides go on a 1.08 um grid (20 sites, 4 rows).
-set step 1.08
-set core_height [expr {$step * round(sqrt($core_area / $aspect) / $step)}]
-set core_width [expr {$step * round($core_area / $core_height / $step)}]
+set core_width $::env(TILE_CORE_WIDTH)
+set core_height $::env(TILE_CORE_HEIGHT)
 set margin $::env(TILE_CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "area: cells %.1f, scan growth %.1f, macros %.1f, taps about %.1f um2" \
-    $cell_area $scan_growth $macro_area [expr {$taps * $tap_area}]]
-puts [format "core %.2f x %.2f um (aspect %.3f), die %.2f x %.2f um, utilization %.1f%%" \
-    $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height \
-    [expr {100 * ($fixed_area + $taps * $tap_area) / ($core_width * $core_height)}]]
+puts [format "area: cells %.1f, scan growth %.1f, macros %.1f um2" $cell_area $scan_growth $macro_area]
+puts [format "core %.2f x %.2f um, die %.2f x %.2f um, utilization before taps %.1f%%" \
+    $core_width $core_height $die_width $die_height \
+    [expr {100 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

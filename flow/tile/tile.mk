@@ -26,8 +26,9 @@ TILE_SYNTH_HIERARCHICAL ?= 0
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # floorplan
-TILE_UTILIZATION ?= 54
-TILE_ASPECT ?= 1.5
+# The core is fixed at the size that 54% utilization and an aspect of 1.5 gave at RTL freeze.
+TILE_CORE_WIDTH ?= 116.64
+TILE_CORE_HEIGHT ?= 77.76
 TILE_CORE_MARGIN ?= 1.08
 TILE_MACRO_HALO ?= 2.0
 TILE_ACC_CHANNEL ?= 21.6
@@ -47,7 +48,7 @@ TILE_MAX_LAYER ?= M5
 
 TILE_ENV := PROJECT_ROOT=$(PROJECT_ROOT) TILE_DIR=$(TILE_DIR) PLATFORM_DIR=$(TILE_PLATFORM) \
   TILE_LEFS="$(TILE_LEFS)" TILE_LIBS="$(TILE_LIBS)" TILE_VT="$(TILE_VT)" \
-  TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_ASPECT=$(TILE_ASPECT) TILE_CORE_MARGIN=$(TILE_CORE_MARGIN) \
+  TILE_CORE_WIDTH=$(TILE_CORE_WIDTH) TILE_CORE_HEIGHT=$(TILE_CORE_HEIGHT) TILE_CORE_MARGIN=$(TILE_CORE_MARGIN) \
   TILE_MACRO_HALO=$(TILE_MACRO_HALO) TILE_ACC_CHANNEL=$(TILE_ACC_CHANNEL) TILE_TAP_DISTANCE=$(TILE_TAP_DISTANCE) \
   TILE_STRAP_PITCH=$(TILE_STRAP_PITCH) TILE_STRAP_WIDTH=$(TILE_STRAP_WIDTH) \
   TILE_SCAN_CHAINS=$(TILE_SCAN_CHAINS) TILE_SYNC_FIRST_STAGE="$(TILE_SYNC_FIRST_STAGE)" \
@@ -77,7 +78,7 @@ $(TILE_DIR)/synth.v: $(TILE_DIR)/synth.stamp
 tile-floorplan: $(TILE_DIR)/floorplan.odb
 
 $(TILE_DIR)/floorplan.stamp: $(TILE_DIR)/synth.v FORCE
-	@$(TILE_STAMP) $@ --var "vt=$(TILE_VT)" --var "utilization=$(TILE_UTILIZATION)" --var "aspect=$(TILE_ASPECT)" \
+	@$(TILE_STAMP) $@ --var "vt=$(TILE_VT)" --var "core=$(TILE_CORE_WIDTH)x$(TILE_CORE_HEIGHT)" \
 	  --var "margin=$(TILE_CORE_MARGIN)" --var "halo=$(TILE_MACRO_HALO)" --var "channel=$(TILE_ACC_CHANNEL)" \
 	  --var "taps=$(TILE_TAP_DISTANCE)" \
 	  $(TILE_DIR)/synth.v $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/cells.tcl
@@ -126,9 +127,16 @@ tile-image: $(TILE_DIR)/place.odb
 check-floorplan: $(TILE_DIR)/place.odb
 	python3 flow/check_floorplan.py tile $(TILE_DIR)/place.def --settings $(TILE_FLOW)/tile.mk
 
+# The oversized copy has a taller die and settings with a wider core.
 check-floorplan-selftest:
 	python3 flow/check_floorplan.py --expect-fail tests/cases/floorplan_bad/expected.txt \
 	  tile tests/cases/floorplan_bad/tile.def --settings $(TILE_FLOW)/tile.mk
+	mkdir -p $(BUILD)/floorplan_selftest
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 42120 240000 ) ;/' tests/cases/floorplan_bad/tile.def \
+	  > $(BUILD)/floorplan_selftest/tile_oversized.def
+	sed 's/^TILE_CORE_WIDTH ?=.*/TILE_CORE_WIDTH ?= 118.80/' $(TILE_FLOW)/tile.mk > $(BUILD)/floorplan_selftest/tile_oversized.mk
+	python3 flow/check_floorplan.py --expect-fail tests/cases/floorplan_bad/oversized.txt \
+	  tile $(BUILD)/floorplan_selftest/tile_oversized.def --settings $(BUILD)/floorplan_selftest/tile_oversized.mk
 
 # pau_tile: clock tree, routing, final database and GDS, views for the top
 

@@ -5,7 +5,8 @@ TOP_FLOW := $(PROJECT_ROOT)/flow/top
 TOP_STAMP := python3 $(PROJECT_ROOT)/flow/scripts/stamp.py
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-scan top-place top-image check-floorplan-top
+.PHONY: top-views top-synth top-floorplan top-pdn top-scan top-place top-image check-floorplan-top \
+  check-floorplan-top-selftest
 
 # libraries
 TOP_VT ?= LVT RVT SLVT
@@ -173,6 +174,23 @@ top-image:
 # floorplan targets
 check-floorplan-top: $(TOP_DIR)/place.odb
 	python3 flow/check_floorplan.py top $(TOP_DIR)/place.def --settings $(TOP_FLOW)/top.mk
+
+# The small case must pass. Its bad copies are made here with sed: one cuts tile 3's chain 1
+# output from the first top flop, the other drives scan_out[4] from a synchronizer's first stage.
+TOP_FLOORPLAN_CASE := tests/cases/floorplan_top
+TOP_FLOORPLAN_SELFTEST := $(BUILD)/floorplan_selftest
+TOP_FLOORPLAN_CHECK = python3 flow/check_floorplan.py $(1) top $(2) \
+  --tile-lef $(TOP_FLOORPLAN_CASE)/pau_tile.lef --settings $(TOP_FLOW)/top.mk
+
+check-floorplan-top-selftest:
+	$(call TOP_FLOORPLAN_CHECK,,$(TOP_FLOORPLAN_CASE)/top.def)
+	mkdir -p $(TOP_FLOORPLAN_SELFTEST)
+	sed '/^    - net21 /s/ ( [^ ]* SI )//' $(TOP_FLOORPLAN_CASE)/top.def > $(TOP_FLOORPLAN_SELFTEST)/top_broken_link.def
+	$(call TOP_FLOORPLAN_CHECK,--expect-fail $(TOP_FLOORPLAN_CASE)/broken_link.txt,$(TOP_FLOORPLAN_SELFTEST)/top_broken_link.def)
+	sed -e '/^    - scan_out\[4\] /s/( PIN scan_out\[4\] ) //' \
+	  -e '/^    - u_reset\.u_reg_sync\.u_sync\.sync_stage1 /s/ + USE/ ( PIN scan_out[4] ) + USE/' \
+	  $(TOP_FLOORPLAN_CASE)/top.def > $(TOP_FLOORPLAN_SELFTEST)/top_sync_end.def
+	$(call TOP_FLOORPLAN_CHECK,--expect-fail $(TOP_FLOORPLAN_CASE)/sync_end.txt,$(TOP_FLOORPLAN_SELFTEST)/top_sync_end.def)
 
 # pau_top: clock trees, routing, final database and GDS with the tiles merged
 
