@@ -5,6 +5,8 @@ The plan was checked against concrete failing cases before design work
 started, and a second time after the first fixes. The first check covered
 normal operation (O), limits, errors and mode changes (L) and the budgets (B).
 The second covered the drain, the settings, the resets and the pair port (R).
+A third covered the revised clock distribution at the top (C), with only the
+specification and that section of the plan.
 Each row gives the failing case, its severity, the fix now in *Balchik-PAU
 plan* or *Balchik-PAU interface*, and the run that covers it. Testbench runs
 are named by their ``+test=`` plusarg. Runs that do not exist yet are marked
@@ -213,3 +215,69 @@ as planned.
        START and drops all returns until CONTROL.ARM is written.
      - ``+test=reset_core`` (old returns before and after ARM) and
        ``+test=registers`` (START and flits before ARM)
+   * - C1
+     - The drain gate's clock pin brought to the target leaves its 122 port
+       registers about 70 ps later (gate and subtree), 61 ps from the mean
+       against a window of 45.5 ps.
+     - high
+     - A gated group is measured and trimmed at the registers behind its
+       gates, not at the gates' pins.
+     - ``make top-cts-check`` after the tree (port registers by group at
+       SS, TT and FF)
+   * - C2
+     - With the tiles setting the latency, every top group needed 190 to
+       370 ps of delay of its own, which OCV charges on both ends of every
+       path between groups (37 ps of setup at SS, 21.5 ps of hold at FF).
+     - high
+     - The trunk splits at the root into the tiles' branch and the
+       registers' branch, which starts with one shared delay chain; the
+       taps get only trims.
+     - ``cts.log`` (shared chain and trims) and the worst paths in
+       ``make top-cts-check``
+   * - C3
+     - Matching at SS alone leaves far groups, whose delay is more wire, up
+       to about 20 ps late at FF, and the tile pins' targets differ by
+       corner.
+     - medium
+     - The spread is checked at SS, TT and FF against the same 35 ps, and
+       each tile pin against the mean less its own corner's insertion.
+     - ``make top-cts-check`` (one session a corner)
+   * - C4
+     - A slew limit stated at TT alone, and only for register pins.
+     - medium
+     - Sign-off's own limit is 60 ps at TT on register clock pins; the tree
+       is built against the libraries' limits at SS and FF and the worst pin
+       at TT is reported before routing.
+     - ``make top-cts-check`` at TT; sign-off ``clocks``
+   * - C5
+     - A target recomputed each pass with steps of about 22 ps can chase
+       itself: a group 11 ps short ends 11 ps off either way and raises the
+       target for all.
+     - medium
+     - The target is fixed once after the shared chain, trims round to the
+       nearest step and stop after three passes.
+     - ``cts.log``, trim rounds
+   * - C6
+     - A scan chain crossing from ``clk_reg`` to ``clk_core`` flops would
+       need 230 ps of hold on the link.
+     - medium
+     - None needed: the chains stay within one clock (four ``clk_core``
+       chains and one ``clk_reg`` chain), which the plan now says.
+     - ``make check-floorplan-top`` (chain 4 holds only ``clk_reg`` flops)
+   * - C7
+     - Tile 0's pin is 404 um from the clock pin, not 394, and the tiles'
+       paths set the latency, which the reasons for the pin's place left
+       out.
+     - low
+     - Figures corrected; the plan states that the tiles set ``T``.
+     - this plan
+   * - C8
+     - The plan did not give ``T`` at each corner, the trunk's wire model
+       before routing or where tile 1's trims stand, and named a region
+       above tile 0 that is only 5 um tall.
+     - low
+     - The regions are the corner quarters, the west leg around tile 0, the
+       bank strip quarters and the south strip under each tile; trims stand
+       by their tap. ``T`` at each corner is reported by the clock check and
+       given in the integration notes.
+     - ``make top-cts-check``; *Balchik-PAU integration notes*, Clocks

@@ -265,14 +265,22 @@ Pair ports
 ~~~~~~~~~~
 
 Each pair port has an eight-entry buffer of flops at its south pins, an
-output register with seven entries behind it. ``pairN_valid`` and
-``pairN_data`` come from the output register, and ``pairN_ready`` pops it
-directly, with no register in between. Each pop sends one ``pair_credit``
-pulse back to the tile. The tile holds at most eight credits against the
-buffer's eight entries, which keeps the buffer from overflowing and transfers
-each pair once whatever the pattern of ready. The top also counts outstanding
-pairs for each interface. A transfer on ``pairN`` adds one, and an accepted
-return that is not dropped takes one away.
+output register with seven entries behind it. The route between a tile and its
+buffer has registers in both directions, two each way for tile 0 and one each
+way for tiles 1 to 3. Tiles 1 to 3 sit right over their buffers, and their
+register is there for timing. It keeps the tile's output wire out of the
+buffer's load decision, which then starts from the port's own registers.
+
+``pairN_valid`` and ``pairN_data`` come from the output register, and
+``pairN_ready`` pops it directly, with no register in between. Ready arrives
+late in the cycle, so the next state of the output register, the buffer's
+pointers and count and the pop register is worked out from registers twice,
+once for ready high and once for ready low, and ready only selects between the
+two. Each pop sends one ``pair_credit`` pulse back to the tile. The tile holds
+at most eight credits against the buffer's eight entries, which keeps the
+buffer from overflowing and transfers each pair once whatever the pattern of
+ready. The top also counts outstanding pairs for each interface. A transfer on
+``pairN`` adds one, and an accepted return that is not dropped takes one away.
 
 Force ports and stray returns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -441,6 +449,12 @@ everything behind it.
   (2), about 6 in all. At that length the handshake is idle before the release,
   provided the core is running.
 
+The last stage of the pipeline to the tiles is built once for each tile and
+placed beside it, and the top keeps one more copy for its own logic. One
+register in the corner region cannot drive the four tiles' reset pins, spread
+over more than 400 um of wire, within a cycle. All copies load from the same
+stage, so the depth to every tile stays the same.
+
 Registers
 ---------
 
@@ -509,6 +523,75 @@ of the top's flops and chain ``i`` of each tile, and one ``clk_reg`` chain
 the test enable tied to ``scan_en``, which opens all gates during shift.
 ``test_mode`` bypasses the reset synchronizers and gives the tester control of
 reset.
+
+Clock distribution at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` at the top clocks about 11,800 flops, 92 clock gates, ten macros
+and the four tiles' clock pins. The port budgets count from the mean clock
+arrival at the port registers, and sign-off holds every port register within
+45.5 ps of that mean at SS, TT and FF, and every register clock pin under
+60 ps of slew at TT. The tile's own tree adds its insertion delay behind its
+pin (262 ps at SS, 192 at TT and 152 at FF from the tile's views), so a
+tile's pin must be clocked that much before the mean.
+
+The distribution is built in three layers.
+
+1. Port registers at their pins. The 953 ``clk_core`` registers that
+   capture an input or launch an output (143 on ``pos_*``, 126 on
+   ``drain_*``, 171 on each interface's ``pairN_*`` and ``forceN_*``), the
+   drain output gate in front of 122 of them, and the 73 ``clk_reg`` port
+   registers are placed next to their pins before global placement and
+   stay fixed. Each interface's registers then lie within about 100 um of
+   edge, and the west groups within about 60 um each.
+2. Taps. The sinks are split into groups, each with a tap buffer placed at
+   the group's centre: one group for each port register cluster (west
+   inputs, the drain gate, interfaces 0 to 3), one for each tile pin, one
+   for each macro, and one free and one gated group for each region of the
+   rest (the corner region in quarters, the west leg beside tile 0, the
+   bank strip in quarters and the south strip under each of tiles 1 to 3).
+   A gated group's sinks are the clock gates' clock pins, and its arrival
+   is measured at the registers behind them. The tree builder then builds
+   only the leaf trees under each tap and under each clock gate, none across
+   taps.
+3. Trunk. A tree of pre-placed buffers joins the clock pin to the taps. It
+   splits at the root into the tiles' branch and the registers' branch.
+   Within each branch the taps are split in two at the median of their
+   wider spread, and again, each branch point standing at its half's
+   centre and long legs repeated every 90 um at most. Trunk nets carry a
+   double-width, double-spacing rule.
+
+The tiles set the latency. Tile 0's pin is about 404 um of Manhattan distance
+from the clock pin, five trunk stages or about 210 ps at SS, and the tile's
+insertion of 262 ps puts its registers at about 470 ps. The top's own groups
+arrive between about 150 and 300 ps without added delay. The registers' branch
+therefore starts with a chain of delay buffers that all its groups share,
+about 170 ps at SS, so that the added delay is common to both ends of every
+path between groups and costs no OCV. Small trims in front of each tap then
+bring every group's mean arrival, and each tile pin's arrival plus the tile's
+insertion, to one target ``T``. ``T`` is fixed from the first measurement after
+the shared chain, as the latest group, since delay can only be added, and the
+trims repeat at most three times. A trim step is one small buffer, about 20 ps
+at SS, so each group lands within about 10 ps of ``T``.
+
+The clock pin ``clk_core`` sits on the south edge under tile 1, at about
+x = 221 um. From there tile 0's pin is about 404 um away and tile 3's about
+335 um, and the east end of the bank strip about 400 um. From the west edge,
+where the other west pins are, the east end of the bank strip would be about
+560 um away, two more stages on the trunk's longest path.
+
+``clk_reg`` keeps a tree of its own from the tree builder: 73 port
+registers and the register port's logic, all in the corner region. Scan
+chains stay within one clock, so shift has no path between the two trees.
+
+A layout is taken to routing only when, after the tree, the port registers'
+spread is within about 35 ps at SS, TT and FF (10 ps left for routing), the
+worst register clock-pin slew at TT is under about 55 ps, and each tile pin
+is within 10 ps of its target at SS. The matching is done at SS. The trunk's
+legs carry more wire than the trims, and wire delay does not scale with the
+corner, so at FF the far groups come out up to about 20 ps later than the
+near ones. That is inside the window but is checked at FF too, together with
+the tile pins against their FF insertion (152 ps).
 
 Floorplan
 ---------
@@ -636,8 +719,13 @@ reaches 1.0 and the pair port would set the pass length.
 ``4 + p + c`` cycles after it was used, where ``p`` and ``c`` are the top's
 registers from the tile to the buffer and back. Eight credits sustain one pair
 a cycle while that loop is at most 8 cycles, so ``p + c <= 4``. Tiles 1 to 3
-sit right over their buffers (``p = c = 0``, 4 cycles), and tile 0's two
-registers each way make exactly 8.
+have one register each way (``p = c = 1``, 6 cycles, two to spare), and tile
+0's two registers each way make exactly 8. For tile 1, a credit used in cycle
+``X`` sends a pair that is on the tile's pins in ``X + 1``, in the route
+register in ``X + 2`` and, with the buffer empty and ready high, in the output
+register in ``X + 3``. Its pop is registered in ``X + 4``, passes the credit
+register in ``X + 5`` and is in the tile's credit input register in ``X + 6``,
+when the tile can use it again.
 
 **Broadcast round trip.** The sender reads the first beat of a group in cycle
 ``X`` and the last in ``X + B - 1``, with ``B = ceil(LANES / 2)``. A beat is on

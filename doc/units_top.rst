@@ -39,7 +39,8 @@ file                    contents
 
 Tile 0 sits at the end of the short leg, far from its south pins, so
 ``pau_top_pair`` and ``pau_top_force`` add two register stages each way on
-interface 0 (``EXTRA_STAGES`` = 2). The tiles' ``lane_free``, ``sweep_busy``,
+interface 0 (``EXTRA_STAGES`` = 2). ``pau_top_pair`` also adds one each way on
+interfaces 1 to 3, and ``pau_top_force`` none. The tiles' ``lane_free``, ``sweep_busy``,
 ``tile_idle``, ``acc_valid`` and ``acc_data`` come back over two stages for every
 tile, so all four are seen with the same delay.
 
@@ -55,11 +56,20 @@ held in reset while any of the first three stages is set, so even a reset that t
 synchronizer samples once covers the tiles' own reset cycle. The running flag rises
 only when all stages are clear.
 
+The first two stages are shared. The third is built five times from the second, once
+for the top's hold term and running flag and once for each tile
+(``u_reset.tile_stage[0]`` to ``[3]``), so that each tile's copy can be placed next to
+that tile. In run signoff-1 a single register in the corner region drove all four tiles
+over more than 400 um of wire and missed setup into tiles 2 and 3. All five copies load
+the same value on the same edge, and the tiles still leave reset with the top's logic.
+
 The reset register of the top's logic is built seven times, once for the control units
 (registers, step, load, match, broadcast and status stages), once for the import banks,
 once for the drain and once for each pair and force port. The copies share their input,
 so they assert and release on the same edges, and each drives a short tree inside its
 own unit. They carry a keep attribute, because synthesis would otherwise merge them.
+The reset stages and the tiles' copies are kept for the same reason, since the top's
+third stage would otherwise be merged into one tile's copy.
 
 With e0 the first edge that samples ``rst_core_n`` low and f0 the first edge that
 samples it high:
@@ -148,7 +158,7 @@ sweep. PASS_CYCLES is then written with the recorded count, which is 0 for a pas
 without a sweep. It wraps at 2^32.
 
 The drain starts when the pass has ended, every ``tile_idle`` is seen high, the pair
-buffers and tile 0's pair stages are empty, no interface has a pair outstanding, the
+buffers and the pair stages are empty, no interface has a pair outstanding, the
 input registers, intake head registers, intake FIFOs and queue entries are empty, no
 bank holds a grant or is busy, and no transfer has been seen for 32 cycles. These empty
 flags come from every corner of the block. Each pair port, force port and the import
@@ -215,13 +225,38 @@ Pair ports
 ----------
 
 Each pair port has an output register and a seven-entry FIFO behind it, eight
-entries in all, the tile's eight credits. ``pairN_ready`` loads the output register
-from the FIFO head, or straight from the tile when the FIFO is empty, without a
-register in between. Each pop is registered and returned to the tile as a
-``pair_credit`` pulse, and the same register counts the pair as outstanding on its
-interface and restarts the quiet count. For tile 0 the pair and the credit each pass
-two more stages, so its credit round trip is about four cycles longer than that of
-tiles 1 to 3.
+entries in all, the tile's eight credits. The pair comes from the tile over one
+register on interfaces 1 to 3 and two on interface 0, and the credit goes back over
+as many. ``pairN_ready`` loads the output register from the FIFO head, or straight
+from the route when the FIFO is empty, without a register in between. Each pop is
+registered and returned to the tile as a ``pair_credit`` pulse, and the same register
+counts the pair as outstanding on its interface and restarts the quiet count.
+
+``pairN_ready`` comes late in the cycle and reaches 46 data bits, the FIFO's pointers
+and count, the valid bit and the pop register. Each of these has its next value
+prepared from registers for both values of ready, and ready selects one of the two
+just ahead of the register. The reset is folded into both values, so ready stays the
+last select. The port keeps its own FIFO pointers rather than using ``pau_top_fifo``,
+which decodes its pointers and count from push and pop and would put ready in front of
+that decode.
+
+=======================  ================================  ===========================
+case                     output register loads             FIFO
+=======================  ================================  ===========================
+ready high               FIFO head, else the route's pair  pops if it holds a pair, and
+                                                           keeps the route's pair only
+                                                           then
+ready low, output valid  nothing                           keeps the route's pair
+ready low, output empty  as with ready high                as with ready high
+=======================  ================================  ===========================
+
+When neither the FIFO nor the route has a pair, valid falls and the data bits keep
+their value. A pair on the route is written into the FIFO entry at the tail in every case, through
+that entry's clock gate, and the tail moves only when the pair is kept. The gates
+therefore never wait for ready.
+
+With these stages, eight credits still keep one pair a cycle flowing on every
+interface (*Balchik-PAU plan*, section Sizes and margins, pair credit loop).
 
 Force returns and the import-force accumulator
 -----------------------------------------------

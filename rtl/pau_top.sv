@@ -1,7 +1,8 @@
 // Balchik-PAU top level: four match tiles around the halo store, the broadcast to the
 // tiles, the pair and force ports, the import-force accumulator, the drain, the registers
 // and the reset control. Tile 0 sits at the end of the short leg, so its pair and force
-// routes carry two more pipeline stages than those of tiles 1 to 3.
+// routes carry two pipeline stages each way. The pair routes of tiles 1 to 3 carry one,
+// which keeps their pair buffers fed from registers, and their force routes none.
 module pau_top (
   input  logic         clk_core,
   input  logic         clk_reg,
@@ -51,6 +52,7 @@ module pau_top (
 
   localparam int TILES = pau_pkg::TILES;
   localparam int FAR_STAGES = 2;
+  localparam int NEAR_PAIR_STAGES = 1;
   localparam int STATUS_STAGES = 2;
   localparam logic [1:0] PHASE_IDLE = 2'd0;
   localparam logic [1:0] PHASE_DRAIN = 2'd3;
@@ -64,7 +66,7 @@ module pau_top (
 
   // reset
   logic [RESET_COPIES-1:0] core_rst;
-  logic tile_rst_n;
+  logic [3:0] tile_rst_n;
   logic running;
   logic port_enable;
   logic reg_rst;
@@ -198,7 +200,8 @@ module pau_top (
 
   // reset control
   pau_top_reset #(
-    .COPIES (RESET_COPIES)
+    .COPIES (RESET_COPIES),
+    .TILES  (TILES)
   ) u_reset (
     .clk_core    (clk_core),
     .clk_reg     (clk_reg),
@@ -382,7 +385,7 @@ module pau_top (
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     pau_tile u_tile (
       .clk_core    (clk_core),
-      .rst_core_n  (tile_rst_n),
+      .rst_core_n  (tile_rst_n[t]),
       .tile_id     (2'(t)),
       .bcast_valid (bcast_valid[t]),
       .bcast_op    (bcast_op[t]),
@@ -431,10 +434,11 @@ module pau_top (
 
   // pair and force ports
   for (genvar n = 0; n < TILES; n++) begin : g_port
-    localparam int EXTRA_STAGES = (n == 0) ? FAR_STAGES : 0;
+    localparam int PAIR_STAGES = (n == 0) ? FAR_STAGES : NEAR_PAIR_STAGES;
+    localparam int FORCE_STAGES = (n == 0) ? FAR_STAGES : 0;
 
     pau_top_pair #(
-      .EXTRA_STAGES (EXTRA_STAGES)
+      .EXTRA_STAGES (PAIR_STAGES)
     ) u_pair (
       .clk              (clk_core),
       .rst              (core_rst[RESET_PORT + n]),
@@ -451,7 +455,7 @@ module pau_top (
     );
 
     pau_top_force #(
-      .EXTRA_STAGES (EXTRA_STAGES)
+      .EXTRA_STAGES (FORCE_STAGES)
     ) u_force (
       .clk              (clk_core),
       .rst              (core_rst[RESET_PORT + n]),

@@ -3,9 +3,11 @@
 // the top's logic in reset while it runs down the reset pipeline to the tiles. The top's
 // logic and the tiles are released on the same edge, and the ports are enabled one cycle
 // later, so no port accepts a transfer while any logic behind it is in reset. Each unit
-// gets its own copy of the logic reset register, which keeps the reset trees short.
+// gets its own copy of the logic reset register and each tile its own copy of the last
+// pipeline stage, which keeps the reset trees short.
 module pau_top_reset #(
-  parameter int COPIES = 1
+  parameter int COPIES = 1,
+  parameter int TILES = 4
 ) (
   input  logic clk_core,
   input  logic clk_reg,
@@ -13,7 +15,7 @@ module pau_top_reset #(
   input  logic rst_reg_n,
   input  logic test_mode,
   output logic [COPIES-1:0] core_rst,
-  output logic tile_rst_n,
+  output logic [TILES-1:0]  tile_rst_n,
   output logic running,
   output logic port_enable,
   output logic reg_rst
@@ -23,6 +25,7 @@ module pau_top_reset #(
   logic [3:0]        stage;
   logic              stages_set;
   logic [COPIES-1:0] logic_rst;
+  logic [TILES-1:0]  tile_stage;
 
   pau_reset_sync u_core_sync (
     .clk       (clk_core),
@@ -39,11 +42,14 @@ module pau_top_reset #(
   );
 
   // Stages 0 to 2 lead to the tiles' reset input, and stage 3 stands for the register that
-  // each tile puts on that input. The top's logic stays in reset while any stage up to the
-  // tiles is asserted, so a reset pulse of one cycle still covers the tiles' reset.
+  // each tile puts on that input. Stage 2 here is the top's own copy of the tiles' last
+  // stage. The top's logic stays in reset while any stage up to the tiles is asserted, so a
+  // reset pulse of one cycle still covers the tiles' reset.
   assign stages_set = core_sync | stage[0] | stage[1] | stage[2];
 
-  always_ff @(posedge clk_core) begin
+  // Synthesis would merge stage 2 into one of the tiles' copies and pull the top's reset out
+  // to that tile, so the stages are kept.
+  (* keep *) always_ff @(posedge clk_core) begin
     stage[0] <= core_sync;
     stage[1] <= stage[0];
     stage[2] <= stage[1];
@@ -58,10 +64,18 @@ module pau_top_reset #(
     end
   end
 
+  // The tiles' last stage is built and kept once per tile, so the flow can place each copy
+  // next to its tile.
+  for (genvar t = 0; t < TILES; t++) begin : g_tile
+    (* keep *) always_ff @(posedge clk_core) begin
+      tile_stage[t] <= stage[1];
+    end
+  end
+
   assign port_enable = running & ~core_sync;
 
   // test mode takes both resets from the pin
   assign core_rst = test_mode ? {COPIES{core_sync}} : logic_rst;
-  assign tile_rst_n = test_mode ? rst_core_n : ~stage[2];
+  assign tile_rst_n = test_mode ? {TILES{rst_core_n}} : ~tile_stage;
 
 endmodule
