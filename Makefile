@@ -13,6 +13,7 @@ all: tile-place top-place
 include flow/tile/tile.mk
 include flow/top/top.mk
 include flow/top/libs.mk
+include flow/handoff/handoff.mk
 
 # The test suite that CI runs: model, sign-off of the function group with coverage at both levels, the
 # four-state reset simulation, the checks' own failing cases,
@@ -103,7 +104,7 @@ flat-timing:
 .PHONY: signoff signoff-steps
 SIGNOFF_STEPS_DIR := $(BUILD)/signoff/steps
 SIGNOFF_STEPS := tile-build tile-signoff top-build top-signoff flat-timing check-xprop check-slvt \
-  check-tile-shape check-floorplan-top check-scan
+  check-tile-shape check-floorplan-top check-scan handoff
 
 signoff:
 	rm -rf $(SIGNOFF_STEPS_DIR)
@@ -142,6 +143,9 @@ $(SIGNOFF_STEPS_DIR)/check-floorplan-top: $(SIGNOFF_STEPS_DIR)/top-build
 
 $(SIGNOFF_STEPS_DIR)/check-scan: $(SIGNOFF_STEPS_DIR)/top-build
 	$(call signoff_step,check-scan,$(MAKE) -j1 check-scan SCAN_TOP_DB=$(BUILD)/pau_top/final.odb)
+
+$(SIGNOFF_STEPS_DIR)/handoff: $(SIGNOFF_STEPS_DIR)/top-build
+	$(call signoff_step,handoff,$(MAKE) -j1 handoff-views)
 
 # A step records its exit status and log, and the recipe itself always succeeds.
 signoff_step = ( $(2) ) > $(SIGNOFF_STEPS_DIR)/$(1).log 2>&1; echo $$? > $@

@@ -70,22 +70,6 @@ for a register that the placer pulls away from its pin, or for a longer route
 at the top. All ports got the same delays because they all have the same
 structure.
 
-That first set was revised once, from the first routed flat timing, as
-*Balchik-PAU integration notes* (Tile port budgets) records. The top turned out
-to need more than 440 ps on the reset and on ``force_valid``, which it drives
-from far registers and a long wire, and on the broadcast data. The tile's own
-paths from its ports are short, so it can give the top more on every input and
-output:
-
-===================  =========================
-port                 outside part (max), func
-===================  =========================
-``rst_core_n``       600 ps
-``force_valid``      540 ps
-other inputs         520 ps
-every output         500 ps
-===================  =========================
-
 The minimum delays are 0. The top's data must not change at a tile input
 before the mean clock arrival at the tile's registers, and the tile's outputs
 may change as early as that arrival. Each level then repairs hold on its own
@@ -124,8 +108,93 @@ registers to outputs   253 ps               189 ps
 =====================  ===================  ==========
 
 The output side is dominated by the register's clock to output (106 ps into
-its fanout), which the flow can still size up after placement. The budgets are
-revised once, from the first routed flat timing of all four instances.
+its fanout), which the flow can still size up after placement.
+
+Revision
+~~~~~~~~
+
+The budgets were revised once, from the first routed flat timing of both
+levels. The top turned out to need more than 440 ps on the reset and on
+``force_valid``, which it drives from far registers over a long wire, and on
+the broadcast data. The tile's own paths from its ports are short, so it can
+give the top more on every input and output. *Balchik-PAU integration notes*
+(Tile port budgets) derives the second set from what the top takes and what
+the tile allows at each port.
+
+=================  ===============  ================
+port               first set (max)  second set (max)
+=================  ===============  ================
+``rst_core_n``     440 ps           600 ps
+``force_valid``    440 ps           540 ps
+other inputs       440 ps           520 ps
+every output       440 ps           500 ps
+=================  ===============  ================
+
+Both sets apply to the functional mode and keep the minimum at 0. The tile's
+layout of ``tile-final-2`` met the second set without a rebuild (SIGNOFF PASS,
+func setup +25.1 ps, run ``tile-final-2b``).
+
+The flat slack at the tiles' boundaries, worst over all four tiles, in ps at
+SS (hold also at FF), came out as below. Both columns are ``make flat-timing``
+on run ``top-route-1`` with the tile of ``tile-final-2``. "Before" is the
+routed top ahead of its ECO, "after" the final top after its ECO stage, with
+the tile signed off against the second set.
+
+=====================  ============  ============
+boundary               before        after
+=====================  ============  ============
+inputs, setup          -23.6         -20.1
+inputs, hold           155.1         155.7
+outputs, setup         80.4          80.3
+outputs, hold (SS)     20.4          26.5
+outputs, hold (FF)     0.2           2.6
+=====================  ============  ============
+
+The budgets enter neither the top's flow nor the flat run, so the revision
+moves no slack by itself, and the small changes come from the top's ECO. The
+two input misses, at tiles 2 and 3, are the reset. The top's reset wire
+reaches them with a slew of over 500 ps, which slows the tile's first cell far
+beyond what its own sign-off assumes (a ``BUFx4`` driving the pin). That is
+for the top to mend, by buffering its reset fanout to the tiles, not for the
+budgets. The setup miss across the whole flat design in that run is -35.8 ps,
+on the position inputs after the ECO's delay cells, and is the top's own.
+
+Four contexts
+~~~~~~~~~~~~~
+
+One set of constraints serves all four instances of the tile, since every
+tile port goes straight to or from an edge register and nothing inside the
+tile depends on where it stands. The contexts differ in the top's wires and
+clock arrivals around each tile. The latest flat run is that of
+``signoff-1``, with the tile rebuilt and signed off against the second set in
+the same run. Its slack at each tile's boundary is below, in ps, as setup and
+hold at SS and hold at FF, each for the tile's inputs and outputs.
+
+====  ============================  =======  =======  =======  =======  =======  =======
+tile  context                       setup    setup    hold     hold     hold FF  hold FF
+                                    in       out      in       out      in       out
+====  ============================  =======  =======  =======  =======  =======  =======
+0     end of the west leg, R0       158.4    280.8    147.8    44.6     81.5     4.2
+1     notch's inside corner, R0     175.1    96.5     171.2    80.3     64.1     20.9
+2     between tiles 1 and 3, MY     -101.2   235.6    137.4    36.9     62.7     8.6
+3     east end, R0                  -145.7   -67.1    192.2    39.2     67.2     8.7
+====  ============================  =======  =======  =======  =======  =======  =======
+
+In the shift mode every boundary meets setup by more than 4.2 ns and hold by
+at least 4.2 ps (tile 0's outputs at FF).
+
+The misses at the inputs of tiles 2 and 3 are the reset again, from the single
+register ``u_reset.stage[2]`` that drives all four tiles' reset pins in that
+layout. Tile 3's output miss runs from its ``pair_valid`` register into the top's
+pair port output register (``pair_data[28]``). Measured the same way as for
+the revision, the top took up to 626.0 ps of ``rst_core_n`` (tile 3),
+557.7 ps of ``force_valid`` and 750.6 ps of ``pair_valid`` (tile 3), more than
+the second set gives. The flat hold miss at FF (-8.9 ps) is ``pair3_ready``
+into the same output register, a path of the top's own. The RTL since
+``signoff-1`` builds the last reset stage once for each tile and puts one
+register between each of tiles 1 to 3 and its pair buffer (*Balchik-PAU
+plan*, Resets and Pair ports). No flat timing of that RTL is recorded yet, and
+the budgets have not been revised again.
 
 pau_top
 -------
@@ -134,22 +203,24 @@ The top level has two clocks, ``clk_core`` for everything but the register
 port and ``clk_reg`` for the register port's own side. They come from separate
 pins and have no fixed phase. ``constraints/pau_top_func.sdc`` holds the
 functional mode and ``constraints/pau_top_shift.sdc`` the scan shift mode. The
-four tiles are timed through the Liberty models of the placed tile, so the top's
+four tiles are timed through the Liberty models of the routed tile, so the top's
 slack covers only the top's own paths up to the tile pins.
 
-=====  ==========  ========  =========  ===========
-mode   clk_core    clk_reg   scan_en    test_mode
-=====  ==========  ========  =========  ===========
-func   909 ps      4,000 ps  0          0
-shift  10,000 ps   10,000 ps 1          1
-=====  ==========  ========  =========  ===========
+=====  ==========  ==========  =========  ===========
+mode   clk_core    clk_reg     scan_en    test_mode
+=====  ==========  ==========  =========  ===========
+func   909 ps      4,000 ps    0          0
+shift  10,000 ps   10,000 ps   1          1
+=====  ==========  ==========  =========  ===========
 
 Port budgets
 ~~~~~~~~~~~~
 
 The budgets are the specification's. As at the tile, every delay counts from
 the mean clock arrival at the top's own registers (``at_mean_arrival``), which
-is the ideal edge until the clock tree is built.
+is the ideal edge until the clock tree is built. *Balchik-PAU integration
+notes* (Clocks) gives the latency from the clock pins that this implies for the
+chip.
 
 =========================================  ========  =============  =============
 ports                                      clock     input max/min  output max/min
@@ -203,12 +274,13 @@ request level rises until the acknowledge has been seen, and the core samples
 them only after its synchronizer has seen the request, two or three core cycles
 later. The bound keeps their wires within one core cycle of the level that
 qualifies them, so they are settled well before they are sampled. The read
-data works the same way in the other direction. The same exceptions stand in
-the shift mode, where the crossings still see both clocks. There the resets
-come from their pins through the test-mode bypass, so they are ordinary inputs
-with a budget. The top's flow therefore lifts the hold exception on both resets
-while it repairs, so that their paths into the first stages get the hold delay
-that the shift mode needs.
+data works the same way in the other direction. The four exceptions of the
+register port stand in the shift mode too, where the crossings still see both
+clocks. The two reset exceptions are functional only. In the shift mode the
+resets come from their pins through the test-mode bypass, so they are ordinary
+inputs with a budget on their own clocks. The top's flow therefore lifts the
+hold exception on both resets while it repairs, so that their paths into the
+first stages get the hold delay that the shift mode needs.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes. The
 synchronizers' first stages are named after ``pau_sync``'s ``sync_stage1``
@@ -219,6 +291,6 @@ Clock slew
 ----------
 
 Neither level's SDC sets a limit on clock-path slew (``set_max_transition
--clock_path``). The clock tree is held to the library's own transition limits,
-which sign-off checks under electrical, so the project has no clock-slew check
-of its own.
+-clock_path``). Sign-off checks the clock tree against the library's own
+transition limits under electrical, and every register clock pin against 60 ps
+at TT under clocks, so the project has no clock-slew check of its own.

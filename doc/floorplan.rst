@@ -127,16 +127,22 @@ Pins
 ======  ==================================================  =====  ======
 edge    ports                                               bits   layer
 ======  ==================================================  =====  ======
-west    ``pos_*``, ``clk_core``, ``rst_core_n``,            359    M4
-        ``scan_en``, ``test_mode``, ``scan_*``,
-        ``drain_*``, ``clk_reg``, ``rst_reg_n``, ``reg_*``
-south   ``pairN_*`` and ``forceN_*``, N = 0 to 3            648    M5
+west    ``pos_*``, ``rst_core_n``, ``scan_en``,             358    M4
+        ``test_mode``, ``scan_*``, ``drain_*``,
+        ``clk_reg``, ``rst_reg_n``, ``reg_*``
+south   ``pairN_*`` and ``forceN_*``, N = 0 to 3,           649    M5
+        ``clk_core``
 ======  ==================================================  =====  ======
 
 West pins go from south to north in the order of the table, evenly over the
-corner region's part of the edge (y 2.08 to 150.2 um), one every 0.384 um (8
+corner region's part of the edge (y 2.09 to 156.3 um), one every 0.432 um (9
 M4 tracks). The position input is thus next to the halo store, and the
 register port is at the north end.
+
+``clk_core`` enters on the south edge under tile 1, at the free M5 track
+nearest x = 221 um, where the clock trunk's longest paths are balanced
+(*Balchik-PAU plan*, Clock distribution at the top). It stood on the west edge
+until ``signoff-1``.
 
 Each south pin sits under the tile pin that it serves: ``pairN_data[k]`` under
 tile N's ``pair_data[k]``, ``pairN_ready`` under ``pair_credit``,
@@ -167,16 +173,22 @@ layer  use                                   width (um)  pitch      direction
 =====  ====================================  ==========  =========  =============
 M1     rails of the top's rows               0.018       0.54       horizontal
 M2     rails, on M1                          0.018       0.54       horizontal
-M5     straps over the top's rows and        0.12        10.8       vertical
+M5     straps over the top's rows and        0.12        5.4        vertical
        macros (2.16 over the macros)
-M8     straps over the whole L               1.6         10.8       horizontal
-M9     straps over the whole L, pins         1.6         21.6       vertical
+M8     straps over the whole L               1.6         5.4        horizontal
+M9     straps over the whole L, pins         1.8         10.8       vertical
 =====  ====================================  ==========  =========  =============
 
 The pitch is that of each net, and VDD and VSS alternate in each layer. M8
 crosses every tile M5 strap of its own net with a via stack (V5 to V7), and
 since the tile origins are on the M8 pitch each tile gets its drops at the same
-points, every 10.8 um along each M5 strap. The macros' M4 supply bars connect
+points, every 5.4 um along each M5 strap. M5 and M8 ran at 10.8 um in
+``signoff-1``, which dropped 3.21% on VDD and 2.70% on VSS. The trace of that
+run (``runs/top-ir-1.rst``) put the VDD drop in the rails between the two
+macros of a bank, fed from one M5 strap 8.6 um away, and the VSS drop in the
+tiles' own M5, whose current the analysis gathers at the strap's midpoint,
+5.4 um from the nearest VSS M8 strap. At 5.4 um the M8 straps sit 1.35 um to
+either side of that midpoint. The macros' M4 supply bars connect
 to their own M5 straps, and those to M8. The via arrays through V6 and V7
 have a cut pitch of 0.078 um and those through V8 0.114 um, because pdngen's
 default arrays break the deck's cut spacing. The platform gives M8 and M9 no

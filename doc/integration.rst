@@ -1,20 +1,168 @@
 Balchik-PAU integration notes
 =============================
 
-These notes are for the integrator who places ``pau_top`` in the node's chip
-beside the link-interface block. They state what the block expects from its
-surroundings and what its sign-off assumed about them, so that the chip can
-provide the same. The die, the notch and the power grid are those of
-*Balchik-PAU top-level floorplan*; figures here are read from the placed
-layout (``build/pau_top/place.def``), whose die is 523.80 x 258.12 um with the
-notch from (140.40, 172.80) um to the north-east corner.
+``pau_top`` is the node's pair assignment unit, an L-shaped hard block that
+sits around the link-interface block. It holds four placements of the hardened
+match tile ``pau_tile`` and 26 SRAM macros (10 at the top, 4 in each tile), and
+runs at 1.1 GHz in ASAP7. These notes are for the integrator who places it in
+the chip. They state what the block expects from its surroundings and what its
+sign-off assumed about them, so that the chip can provide the same. Figures
+come from the layout of run ``signoff-1`` unless another run is named. The
+block is not signed off, as the last section explains.
+
+Outline and notch
+-----------------
+
+The die is 523.80 x 258.12 um, with its origin at the south-west corner. The
+notch runs from (140.40, 172.80) um to the north-east corner, 383.40 x 85.32 um,
+and belongs to the link-interface block. It is a keep-out on every layer. The
+top has no cell, row, wire, supply strap or pin in it, and its obstructions
+cover exactly its area on M1 to M9. *Balchik-PAU top-level floorplan* derives
+the sizes.
+
+The abstract ``pau_top.lef`` is a rectangle of the die's size. LEF can only
+describe a block that is not a rectangle with an overlap layer, and the kit's
+technology LEF has none. The L is therefore given by obstructions. The L's
+area is obstructed on every layer the layout uses (M1 to M9), and the notch
+has an obstruction of its own on M1 to M9 that marks the keep-out. The chip
+routes nothing over the block. Note that a placement check which works from
+the abstract sees the link-interface block overlap ``pau_top``'s rectangle in
+the notch, and that overlap has to be waived there.
+
+Pins
+----
+
+Signal pins sit on two edges only. The north and east edges lie wholly or
+partly on the notch, and neither they nor the notch's edges carry a pin. The
+table gives the current floorplan, as placed in run ``top-clock-2``.
+
+======  ==========================================================  ====  =====
+edge    ports                                                       bits  layer
+======  ==========================================================  ====  =====
+west    ``pos_*``, ``drain_*``, ``reg_*``, ``clk_reg``,             358   M4
+        ``rst_core_n``, ``rst_reg_n``, ``scan_en``, ``test_mode``,
+        ``scan_in``, ``scan_out``
+south   ``pairN_*`` and ``forceN_*`` for N = 0 to 3, under tile N   648   M5
+south   ``clk_core``, under tile 1 at x = 221.0 um                  1     M5
+north   none
+east    none
+notch   none
+======  ==========================================================  ====  =====
+
+The west pins run from south to north in this order: the position input, the
+core reset and the test and chain ports, the drain, then ``clk_reg``,
+``rst_reg_n`` and the register port. They are spaced 0.432 um apart from
+y = 2.09 um to y = 156.32 um. Each south pin sits under the tile pin that it
+serves, so interface N's pins follow tile N and the mirror of tile 2. Tile 0's
+interface lies on the corner region's part of the south edge, within tile 0's
+x range. The south pins span x = 22.33 to 509.15 um.
+
+``clk_core`` moved after ``signoff-1``. In that run it was a west pin on M4 at
+y = 58.25 um, beside ``rst_core_n``, with 359 pins on the west edge. It now
+enters on the south edge under tile 1 (placement of run ``top-clock-2``). From
+there the clock trunk's two longest legs, to tile 0's pin and to the east end
+of the bank strip, are about equally long (about 404 and 400 um). From the
+west edge the bank strip's east end would be about 560 um away, two more trunk
+stages on the longest path, as *Balchik-PAU plan* (Clock distribution at the
+top) explains. The hand-off views of ``signoff-1`` still show the west pin.
+
+``scan_en`` and ``test_mode`` must be held at 0 in functional operation. The
+block's constraints treat both as static in each mode.
+
+The supply pins are the M9 straps described under `Power bumps`_, 48 shapes
+for each net in the abstract of ``signoff-1``, and the bumps land on them
+directly.
+
+Clocks
+------
+
+==========  ================  =====  =======================  ====================
+clock       functional        shift  uncertainty, setup/hold  use
+==========  ================  =====  =======================  ====================
+clk_core    909 ps (1.1 GHz)  10 ns  27 / 8 ps                everything except
+                                                              the register port
+clk_reg     4 ns (250 MHz)    10 ns  27 / 8 ps                the register port's
+                                                              own side
+==========  ================  =====  =======================  ====================
+
+The two clocks are asynchronous and need no phase relation. The only paths
+between them are the register port's synchronized handshake with its held data
+and the reset synchronizers, and the block bounds them itself (*Balchik-PAU
+constraints*, Exceptions).
+
+Every port budget of the block counts from the mean clock arrival at the top's
+own registers, not from the clock pin. After the clock tree of run
+``top-clock-2``, before routing, that mean lies this far behind the
+``clk_core`` pin:
+
+======  ==================================  ===============================
+corner  top's mean register arrival (ps)    tile's own insertion delay (ps)
+======  ==================================  ===============================
+SS      655.6                               262.0
+TT      485.1                               192.4
+FF      387.0                               152.4
+======  ==================================  ===============================
+
+The tree clocks each tile's ``clk_core`` pin ahead of the mean by the tile's
+own insertion delay, taken from the tile's Liberty views, so the tiles'
+registers land on the same mean as the top's. For the chip this means that a
+register driving a ``clk_core`` input of the block, or sampling one of its
+outputs, must be clocked at the chip's own arrival at the block's ``clk_core``
+pin plus the latency in the table. The port's budget (455 ps on ``pos_*`` and
+``drain_*``, for example) then counts from that edge. A chip register clocked
+earlier gains the difference on an input's setup and loses it on an input's
+hold and an output's setup, and one clocked later the reverse.
+
+``clk_reg`` has a small tree of its own from the tree builder, over the
+register port's 73 port registers and its logic in the corner region. No run
+record gives its latency yet. The same rule holds for the ``reg_*`` ports
+against that latency.
+
+The Liberty views carry each run's own latency inside their arcs, because an
+input's setup and an output's clock to output are counted from the clock pin.
+The views of ``signoff-1`` therefore hold that run's routed tree, while the
+figures above are of the newer tree before routing.
+
+Resets
+------
+
+Both resets are asynchronous, active low, and may be asserted at any time, in
+either order or together. Each is synchronized by two flops in its own domain,
+for assertion as well as release, so every ready, valid and acknowledge output
+changes only on its own clock.
+
+==============  ========  ========================  ==============================
+reset           clock     minimum low time          what it clears
+==============  ========  ========================  ==============================
+``rst_core_n``  clk_core  8 cycles (7.3 ns)         the whole core and the tiles:
+                                                    phase, settings, accumulators,
+                                                    queues, counts, arming
+``rst_reg_n``   clk_reg   8 cycles (32 ns)          the register port's handshake
+==============  ========  ========================  ==============================
+
+The core reset's 8 cycles come from its path. The tiles' logic is first reset
+at the seventh edge that samples the pin low (synchronizer, three pipeline
+stages and the tile's own reset register), and one more cycle covers an
+uncertain capture of the pin's fall.
+``pos_ready``, ``forceN_ready``, ``pairN_valid`` and ``drain_valid`` fall two
+cycles after the pin is seen low and stay low after the release until every
+tile has left reset. The block is then running but not armed. Software writes
+CONTROL.ARM only after the reset, once the force pipelines hold no return for a
+pair sent before it. *Balchik-PAU interface* (Resets) gives the behaviour in
+full.
+
+With ``test_mode`` at 1 the synchronizers are bypassed and the pins drive the
+resets directly, so the tester controls reset. In the functional mode the path
+from each pin to its synchronizer's first stage is bounded at 909 ps and has no
+hold check. In the shift mode each reset is an ordinary input of its own clock
+with the shift mode's 4,000 ps budget.
 
 Power bumps
 -----------
 
 The top is fed from power bumps over its M9 grid. The M9 straps run north to
 south, 1.8 um wide, each net every 10.8 um: VSS at x = 5.08 + 10.8 k um and
-VDD 5.4 um east of it. West of the notch they run the core's full height; east
+VDD 5.4 um east of it. West of the notch they run the core's full height. East
 of it they stop 1 um short of the notch, at y = 171.8 um.
 
 ============================  ==================================================
@@ -34,12 +182,12 @@ feed points                   5 per bump, 135 per net, on M9
 ============================  ==================================================
 
 The pitch is four strap periods, the whole number of periods nearest to the
-usual 50 um, so every pad lies the same way over the grid: it covers one VSS
+usual 50 um, so every pad lies the same way over the grid. It covers one VSS
 strap 2.7 um west of its centre and one VDD strap 2.7 um east of it, and is
-joined only to the strap of its own net. No bump lies in the notch, which
-belongs to the link-interface block. The pads keep 13.06 um from the die's south
-and north edges and 14.14 um from the notch's south edge, and the nearest pad
-edge is 21.38 um from the west edge and 11.22 um from the east edge.
+joined only to the strap of its own net. No bump lies in the notch. The pads
+keep 13.06 um from the die's south and north edges and 14.14 um from the
+notch's south edge, and the nearest pad edge is 21.38 um from the west edge
+and 11.22 um from the east edge.
 
 Each bump feeds the grid at five points on the M9 strap of its own net under
 its pad, at the pad's centre and 3.6 and 7.2 um north and south of it, so
@@ -57,21 +205,136 @@ After a change of the outline or the grid, rerun it and replace those lines:
 
     python3 flow/scripts/bumps.py build/pau_top/place.def
 
-The static IR limit is 3% of 0.63 V (18.9 mV) per rail at SS, shared between
-the levels. The top's share is 2.2% (13.9 mV), measured by sign-off at the top
-from these bump points. The tile's 0.8% (5.0 mV) is measured in the tile's own
-sign-off at its own drop points, the crossings of its M5 straps with the top's
-M8 straps (``signoff/pau_tile.toml``). The chip's package and bump resistance
-come on top of both and are the integrator's. The split was 1.0% and 2.0% until
-the first full sign-off run (``signoff-1``), which measured 0.64% in the tile and
-3.21% at the top, and was then set to 0.8% and 2.2%.
+IR drop
+~~~~~~~
 
-The first routed top (run ``top-route-1``) drops 2.53% on VDD and 2.75% on VSS
-from these points, with one M9 strap a net every 21.6 um. With the M9 straps
-doubled, the run of ``make signoff`` (``signoff-1``) drops 3.21% on VDD, at
-the clock buffer of a bank macro in the bank strip, and 2.70% on VSS over
-tile 0. Both are over the top's share, so the plan is still open: the drop
-lies in the grid below M9 or in the bumps' spacing, and has not been traced.
+The static IR limit is 3% of 0.63 V (18.9 mV) per rail at SS, split between
+the levels. The chip's package and bump resistance come on top of it and are
+the integrator's. The tile's share is measured in its own sign-off at its own
+drop points, the crossings of its M5 straps with the top's M8 straps
+(``signoff/pau_tile.toml``), and the top's share in the top's sign-off from the
+bump points above.
+
+=====  ===============  =====================  ===================================
+level  share            signoff-1              worst point
+=====  ===============  =====================  ===================================
+tile   0.8% (5.0 mV)    0.64%
+top    2.2% (13.9 mV)   3.21% VDD, 2.70% VSS   VDD at the clock buffer of bank 1's
+                                               ``u_ram_xy`` (276.6, 161.2 um), VSS
+                                               over tile 0 (70.2, 212.8 um)
+=====  ===============  =====================  ===================================
+
+These figures are estimates, because each macro's power is the specification's
+figure and the SRAM views are abstract models. The split was 1.0% and 2.0%
+until ``signoff-1`` and was then set to 0.8% and 2.2%. The first routed top
+(``top-route-1``), with one M9 strap a net every 21.6 um, dropped 2.53% on VDD
+and 2.75% on VSS. Doubling the M9 straps for ``signoff-1`` did not lower the
+drop. Run ``top-ir-1`` traced it afterwards to the M1 and M2 rails between the
+two macros of bank 1 (VDD) and to the tiles' own M5 straps (VSS), and reworked
+the top's M5 and M8 straps to a 5.4 um pitch. The bumps and the M9 straps are
+unchanged. That run estimates 1.64% on VDD and 1.67% on VSS for the new grid,
+calibrated against ``signoff-1``, but the sign-off IR check has not been run on
+it, so as far as sign-off goes the top's share is still exceeded.
+
+Hand-off views
+--------------
+
+The chip receives both levels as views of their final databases. ``make
+handoff`` builds the tile and the top to their final databases and then runs
+``make handoff-views``, which only reads those databases and writes the views
+into ``build/handoff``, one folder for each level. The folder is made afresh on
+every run. Its ``MANIFEST.txt`` gives each file's size and sha256, the database
+it came from and the commit of the checkout (with ``-dirty`` when the tree had
+changes), followed by the results of the read-back checks.
+
+=============  ==============================  ==============================  =================================
+view           ``pau_tile/``                   ``pau_top/``                    use
+=============  ==============================  ==============================  =================================
+layout         ``pau_tile.gds``                ``pau_top.gds``, with the four  merged into the chip's stream
+                                               tiles merged in
+abstract       ``pau_tile.lef``                ``pau_top.lef``                 placement and routing of the chip
+timing model   ``pau_tile_SS.lib``,            ``pau_top_SS.lib``,             the chip's timing with the block
+               ``_TT.lib``, ``_FF.lib``        ``_TT.lib``, ``_FF.lib``        as one cell
+netlist        ``pau_tile.v``                  ``pau_top.v``                   flat analysis of the chip
+parasitics     ``pau_tile.spef``               ``pau_top.spef``                flat analysis, all three corners
+constraints    ``pau_tile_func.sdc``,          ``pau_top_func.sdc``,           the block's own modes in a flat
+               ``pau_tile_shift.sdc``          ``pau_top_shift.sdc``           analysis
+=============  ==============================  ==============================  =================================
+
+Each timing model is written by a separate OpenROAD run for its corner,
+from the routed database and its SPEF, with the level's functional SDC read
+from a copy without ``set_driving_cell``, because the model writer would count
+the clock port's driving cell into every arc. The models hold no OCV derate
+and no clock uncertainty, so the chip's timing adds its own, as for any other
+block. They model the functional mode only and carry no power. Each output has
+one clock-to-output table, which follows the late arrival. The early arrival
+in the layout is earlier than the model says, so a hold check in the chip
+against the models is optimistic by that much:
+
+=====  ================  ==============================================
+level  optimism          worst
+=====  ================  ==============================================
+top    4.2 to 22.2 ps    22.2 ps at SS on ``drain_data[96]``
+tile   6.8 to 15.0 ps    15.0 ps at SS on ``acc_data[3]``
+=====  ================  ==============================================
+
+A receiving register in the chip must keep that much hold margin. These
+figures come from the read-back of the ``signoff-1`` databases, and every path
+through the SRAM macros rests on their abstract models, so they are estimates.
+
+The netlists and SPEF files serve a flat analysis of the chip with the block
+inside it. ``pau_top.v`` instantiates ``pau_tile`` four times, so the tile's
+netlist and SPEF come along with it. ASAP7 in this flow has one set of
+extraction rules, so each level has one SPEF, which serves SS, TT and FF. The
+netlists carry no supply connections.
+
+The SDC files are each level's constraints of each mode, read on the final
+database after its SPEF, as sign-off reads them, and written out whole. The
+port budgets appear there as plain ``set_input_delay`` and
+``set_output_delay`` commands with a ``-reference_pin`` at the register nearest
+the mean clock arrival, so no procedure of the project is needed to read them.
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+Every run checks the views against the layout before it writes the manifest.
+
+==============  ===============================================================
+view            compared
+==============  ===============================================================
+LEF             every signal pin with its layer and position, the supply pins
+                over the grid's straps, obstructions over the core and over
+                every wire on each layer the layout uses, and for the top the
+                notch on M1 to M9
+SDC             read with its level's netlist in OpenSTA, with no missing
+                object
+Liberty         timed in a bench of one instance and compared with the
+                layout's own timing at the worst port of each kind and clock
+                (input setup, input hold, late clock to output) at SS, TT and
+                FF, to within 2 ps (``HANDOFF_ARC_TOLERANCE``)
+==============  ===============================================================
+
+In the read-back of the ``signoff-1`` databases the largest difference was
+0.7 ps at the top over 36 arcs and 0.5 ps at the tile over 18. The resets and
+``tile_id`` were not picked, since their exceptions time them otherwise.
+``make handoff-selftest`` feeds the checks a tile LEF without one pin, a top
+LEF without the notch on M7 and the tile's FF model in place of its SS model,
+and passes only when each of them is rejected.
+
+Several things are not compared. The GDS files are copies of the flow's
+streams and are not read back, and the SRAM cells in them are empty because
+the macros are the platform's abstract models. The netlists are checked only
+through their port lists and the SDC read-back, and each SPEF only through the
+layout side of the timing check. The models are compared at the picked ports
+only, and the early clock to output is shown but not held to the tolerance.
+The top's views and its layout's own timing both see the tiles through the
+tile's Liberty views, so the top's read-back cannot find an error in those,
+which only the tile's own read-back covers. The LEF files carry no antenna
+data.
+
+The views checked so far were written by ``make handoff-views`` on the final
+databases of ``signoff-1``. No run of ``make handoff`` from a clean build is
+recorded yet.
 
 Tile port budgets
 -----------------
@@ -110,42 +373,69 @@ synchronizer in the corner region and reaches tile 3 over 400 um of wire, and
 ``force_valid`` is decoded from a force port's outstanding counts. The tile's
 ports are all registered or lead to short paths, so it can allow more on every
 port. The second set gives the top its measured need plus about 40 ps, and
-leaves the tile 16 ps on ``force_valid``, its tightest port. The tile's
-layout meets the second set as it stands: its whole sign-off against it gave
-SIGNOFF PASS (``signoff run signoff/pau_tile.toml``, func setup +25.1 ps), so
-the tile was not rebuilt.
+leaves the tile 16 ps on ``force_valid``, its tightest port. The tile's layout
+met the second set as it stood. Its whole sign-off against it gave SIGNOFF
+PASS with func setup +25.1 ps (run ``tile-final-2b``), so the tile was not
+rebuilt. The flat slack at the tiles' boundaries before and after the
+revision, and in each of the four contexts in ``signoff-1``, is in
+*Balchik-PAU constraints* (Revision and Four contexts).
 
-Flat slack at the tiles' boundaries, worst over all four tiles, in ps at SS
-(hold also at FF), before and after the revision. "Before" is the flat run on
-the routed top ahead of its ECO, "after" the flat run on the final top of the
-same run, after the ECO stage and with the tile signed off against the second
-set:
+Open items
+----------
 
-=====================  ============  ============
-boundary               before        after
-=====================  ============  ============
-inputs, setup          -23.6         -20.1
-inputs, hold           155.1         155.7
-outputs, setup         80.4          80.3
-outputs, hold (SS)     20.4          26.5
-outputs, hold (FF)     0.2           2.6
-=====================  ============  ============
+The design is not signed off. The tile passes its whole sign-off in
+``signoff-1`` (28 checks). The top fails it, and these items of
+``signoff/pending`` remain open, all with figures from ``signoff-1``.
 
-The budgets do not enter the top's own flow, so the revision moves no slack by
-itself. The two input misses, at tiles 2 and 3, are the reset: the top's reset
-wire reaches them with a slew of over 500 ps, which slows the tile's first
-cell far beyond what its own sign-off assumes (a ``BUFx4`` driving the pin).
-That is for the top to mend, by buffering its reset fanout to the tiles, not
-for the budgets. The setup miss across the whole flat design is -35.8 ps, on
-the position inputs after the ECO's delay cells, and is the top's own.
+=======================  =====================================================
+item                     open figure
+=======================  =====================================================
+top setup                -187.8 ps at SS on 124 endpoints, worst from
+                         ``pair3_ready`` into ``g_port[3].u_pair.pair_data[28]``.
+                         The port registers' clocks arrive up to 120 ps after
+                         the mean that the input budgets count from, and the
+                         delay cells for their FF hold take more of the
+                         window. Hold is met in both modes (+0.9 ps).
+top slew                 one pin over the 320 ps limit at SS (324.3 ps)
+top IR drop              3.21% on VDD and 2.70% on VSS against the top's
+                         share (see IR drop for the trace and the new grid)
+top clocks               745 of 956 port registers more than 45.5 ps from the
+                         mean arrival at SS (worst 120.4 ps), 387 at TT and
+                         244 at FF, and 29 register clock pins over the 60 ps
+                         slew limit at TT (worst 85.5 ps)
+flat timing              func setup -160.3 ps at SS, with the inputs of tiles 2
+                         and 3 short by 101.2 and 145.7 ps and tile 3's outputs
+                         by 67.1 ps, and func hold -8.9 ps at FF. The shift mode
+                         meets hold (+10.5 ps at SS, +0.9 ps at FF).
+top record               the top's figures in ``runs/signoff.csv`` are still
+                         those of ``top-route-1`` (setup -88.5 ps, hold
+                         -80.8 ps), because ``signoff-1`` was not repeated with
+                         ``--record``
+floorplan check          ``make check-floorplan-top`` fails its scan part, which
+                         still expects each chain to leave the tiles into the
+                         top's flops. ``make check-scan`` flushes all five
+                         chains of the same layout.
+=======================  =====================================================
+
+The pending row for the IR drop still names the earlier top share of 2.0%, and
+the share is now 2.2%. The top's equivalence, RTL, routing, DRC and LVS checks
+failed in ``signoff-1`` only on stale rows of the pending list. A second run on
+the same layout passed equivalence, RTL, routing and LVS, and ``signoff-1``
+itself found no DRC violation.
+
+Since ``signoff-1`` the top's RTL, its ``clk_core`` pin and its power grid
+have changed, and no routed or signed-off layout with them is recorded yet. The views of
+``signoff-1`` describe the block as it was then.
 
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ``8229c22`` (*Lane: copy the per-axis stage
-registers element by element*), the last change under ``rtl/``. The first
-routed runs of both levels asked for no further RTL change: their misses are
-in the layout and in the clock trees, not in the logic depth. From the freeze
-on, an RTL change needs a reason from a report, a review or a failing test,
-named in its commit. CI runs the coverage check at both levels from the freeze
-on, beside the testbench and the mutants.
+The RTL was frozen as of commit ``8229c22`` (*Lane: copy the per-axis stage
+registers element by element*). From then on an RTL change needs a reason from
+a report, a review or a failing test, named in its commit. CI runs the coverage
+check at both levels, beside the testbench and the mutants. One change has
+been made since, in commit ``027f12e``, with reasons from the flat timing and
+the sign-off of ``signoff-1``. The last stage of the reset pipeline is built
+once for each tile and placed beside it, ``pairN_ready`` only selects between
+next states prepared from registers, and tiles 1 to 3 reach their pair buffers
+over one register each way.

@@ -646,9 +646,10 @@ over the tile on M6 and M7.
 =====  ======================================================  ====  ===========
 edge   pins                                                    bits  layers
 =====  ======================================================  ====  ===========
-west   ``pos_*``, ``drain_*``, ``reg_*``, clocks, resets,      359   M4, M6
-       ``scan_*``, ``test_mode``
-south  ``pairN_*`` and ``forceN_*`` for N = 0 to 3             648   M5, M7
+west   ``pos_*``, ``drain_*``, ``reg_*``, ``clk_reg``,          358   M4
+       resets, ``scan_*``, ``test_mode``
+south  ``pairN_*`` and ``forceN_*`` for N = 0 to 3,            649   M5
+       ``clk_core``
 =====  ======================================================  ====  ===========
 
 The south pins of interface N sit under tile N. They are placed by query of
@@ -679,10 +680,11 @@ two levels add, and the limit is shared: 0.8% (5.0 mV) inside a tile and 2.2%
 the first full sign-off run (``signoff-1``), in which the tile dropped 0.64% and
 the top 3.21%.
 
-Over the tiles the top's M8 VDD and VSS straps each repeat about every 10 um,
-with a via stack at each crossing of a tile M5 strap of the same net. The
-tiles are placed with their origins on that pitch (``y`` = 12 and 132 above),
-and all four see the same drop points. The tile's IR run is fed at those points
+Over the tiles the top's M8 VDD and VSS straps each repeat every 5.4 um (10.8
+um until ``signoff-1``), with a via stack at each crossing of a tile M5 strap of
+the same net. The tiles are placed with their origins on that pitch, and all
+four see the same drop points, which ``flow/scripts/tile_sources.py`` reads
+from the placed top. The tile's IR run is fed at those points
 (``power.sources`` on M5), and its 0.8% therefore includes the drop along its
 M5 straps between drops. A strap fed at both ends of a span ``L`` drops
 ``j r L^2 / 8``. For a 0.12 um M5 strap (about 3.9 ohm/um, from the kit's

@@ -43,3 +43,7 @@ top-eco-3,pau_top,eco,-60.4,-1288.0,-2.5,,0,,,,,ECO of commit 9362390 on the rou
 top-cts-4,pau_top,cts,-12.3,-58.8,-48.4,,,57187,8755.5,,4.6,tree builder with sink clusters of at most 30 um on the placement of top-cts-3: worst register clock slew 146.0 ps at SS against 142.3 ps with the flow's tree (52 and 55 pins over 85 ps); no gain and not kept
 signoff-1-tile,pau_tile,final,16.8,0.0,5.0,0,0,25957,4384.4,,11.6,make signoff from a clean checkout of commit 9362390: tile rebuilt by the shared back-end scripts; SIGNOFF PASS (28 checks); IR 0.64%; 13.27 mW
 signoff-1-top,pau_top,final,-187.8,,0.9,0,0,59109,8981.6,38.1,4.6,make signoff from a clean checkout of commit 9362390: equivalence; RTL; routing; DRC and LVS now pass; open on setup; port skew and clock slew; IR 3.21%; one slew pin; 44 ECO delay cells
+top-ir-1,pau_top,place,,,,0,,,,,,the top's IR drop traced from signoff-1's own current files (VDD in the rows between bank 1's macros; VSS in the tiles' M5); M5 and M8 at 5.4 um; own estimate on the placed design 1.64% VDD and 1.67% VSS (calibrated; 2.52% and 2.06% raw); routing capacity -1.4%
+top-clock-1,pau_top,cts,-0.9,-1.6,-10.3,,,56825,8841.8,,4.8,first placed trunk and taps with port registers at their pins; port spread 27.2 ps SS (0 outside 45.5); 56 clock pins over 60 ps at TT (worst 99 ps); tile pins -6 to +17 ps
+top-clock-2,pau_top,cts,-4.4,,-5.3,,,,,,,leaf buffers every 50 um and long leaves split; port spread 34.7 ps SS; 36 clock pins over 60 ps at TT; tile pins +1 to +5 ps
+top-clock-3,pau_top,cts,0.3,0.0,-25.8,,,56959,8842.5,,4.8,with the new grid and leaf buffers moved to their registers; port spread 34.9 ps SS / 26.4 TT / 22.3 FF (0 outside 45.5); 0 clock pins over 60 ps (worst 43.9 ps at TT); tile pins +1 to +6 ps

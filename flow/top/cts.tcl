@@ -1,4 +1,8 @@
-# pau_top clock tree: trees for clk_core and clk_reg, timing repair at SS and FF, detailed placement
+# pau_top clock distribution: taps, trunk, leaf trees and tap delays, then timing repair
+# clk_core follows the plan's clock distribution (doc/plan.rst): every sink belongs to a group
+# with a tap buffer at its centre, a trunk of placed buffers joins the clock pin to the taps, the
+# tree builder makes only the trees below the taps and the clock gates, and delay buffers in
+# front of the taps bring every group to one arrival at SS.
 
 source $::env(PROJECT_ROOT)/flow/tile/cells.tcl
 
@@ -6,6 +10,7 @@ read_db $::env(TOP_DIR)/place.odb
 source $::env(TOP_FLOW)/corners.tcl
 read_flow_sdc
 source $::env(TOP_FLOW)/rc.tcl
+source $::env(TOP_FLOW)/ports.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
@@ -13,210 +18,470 @@ set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAY
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells_before [dict get [report_cells] cells]
-
-# Net at the head of a clock's buffer chain: the port's net, or a clock gate's output
-proc clock_root {net} {
-    global clock_roots
-    if {[info exists clock_roots($net)]} {
-        return $clock_roots($net)
-    }
-    set root $net
-    if {[llength [$net getBTerms]] == 0} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-                if {[string match BUF* [[$driver getMaster] getName]]} {
-                    set root [clock_root [[$driver findITerm A] getNet]]
-                }
-            }
-        }
-    }
-    set clock_roots($net) $root
-    return $root
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
 }
 
-# macro and tile clock pins off the tree
-# The tree builder would put the SRAMs, the tiles and the clock gates on one macro tree, and then
-# delay the register tree to match the tiles' insertion: the registers came out between 330 and
-# 870 ps at SS. Every block's clock pin is taken off now and hung on the register tree below.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {clk rclk wclk clk_core} && [$iterm getNet] ne "NULL"} {
-            lappend macro_clocks [list $iterm [[clock_root [$iterm getNet]] getName]]
-            $iterm disconnect
-        }
-    }
-}
-puts "cts: [llength $macro_clocks] block clock pins taken off the tree"
-
-# clock trees
-# clk_core and clk_reg each get a tree of their own. The tree builder's insertion delay balances
-# the 92 clock gates' subtrees against the free branches. With the blocks off the tree that kept
-# 90% of the registers within 57 ps at SS (520 to 577 ps), where -no_insertion_delay spread them
-# from 478 to 690 ps.
 set flavour [string map {VT ""} [lindex $::env(TOP_VT) 0]]
 set buffers [lmap size $::env(TOP_CLOCK_BUFFERS) { format BUFx%s_ASAP7_75t_%s $size $flavour }]
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
-    -buf_list $buffers -root_buf [lindex $buffers end]
+set trunk_master [[ord::get_db] findMaster [lindex $buffers end]]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$flavour]
+set trunk_stage [expr {$::env(TOP_TRUNK_STAGE) * $dbu}]
 
-# block clock pins onto the register tree
-# Each SRAM and each tile gets a buffer of its own on a tree net of its clock. The net is the one
-# whose arrival plus the buffer and its wire (0.3 ps/um), plus a tile's own insertion delay, comes
-# closest to the registers' mean arrival at SS. With the wire counted only as a cost, tile 0 took
-# a net 297 um away and came out 80 ps late. The tile's insertion is the
-# latest clock path of its SS view, which is within a few ps of its registers' mean. The buffer
-# stands a third of the way from the block's pin to that net's driver, away from the row ends
-# at the macro's halo.
-set ::clock_tree_built 1
-read_flow_sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-array unset clock_roots
-worst_slack -max
+# floorplan regions
+set die [$block getDieArea]
+set notch [[lindex [$block getBlockages] 0] getBBox]
+set tiles [lsort -dictionary [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "pau_tile"} continue
+    $inst getName
+}]]
+set tile0 [[$block findInst [lindex $tiles 0]] getBBox]
+set tile1 [[$block findInst [lindex $tiles 1]] getBBox]
+set corner_x [$notch xMin]
+set corner_mid_x [expr {$corner_x / 2}]
+set corner_mid_y [expr {[$tile0 yMin] / 2}]
+set leg_mid_y [expr {([$tile1 yMin] + [$tile1 yMax]) / 2}]
+set bank_step [expr {([$die xMax] - $corner_x) / 4}]
 
-set view [open $::env(TOP_DIR)/views/pau_tile_SS.lib]
-regexp {max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> tile_insertion
-close $view
-puts [format "cts: tile insertion delay %.1f ps at SS" $tile_insertion]
-
-set taps {}
-foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf|delaybuf|wire)} [$inst getName]]} {
-        continue
+proc region_of {x y} {
+    global corner_x corner_mid_x corner_mid_y tile0 leg_mid_y bank_step tiles block
+    if {$x < $corner_x} {
+        if {$y >= [$tile0 yMin]} {
+            return west_leg
+        }
+        return corner_[expr {$x >= $corner_mid_x}][expr {$y >= $corner_mid_y}]
     }
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-        continue
+    if {$y >= $leg_mid_y} {
+        return bank_[expr {min(3, int(($x - $corner_x) / $bank_step))}]
     }
-    set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin [$output getName]] vertices] 0] rise]
-    if {[dict size $arrival] > 0} {
-        lappend taps [list {*}[$inst getLocation] $net [[clock_root $net] getName] $arrival]
-    }
-}
-
-set macro_buffer [lindex $buffers end]
-set buffer_delay 70.0
-set wire_delay 0.3
-set wire_weight 0.05
-set macro_pins {}
-set means {}
-set tile_hangs {}
-foreach entry $macro_clocks {
-    lassign $entry iterm root
-    dict lappend macro_pins [[$iterm getInst] getName]|$root $iterm
-}
-dict for {key iterms} $macro_pins {
-    lassign [split $key |] name root
-    set clock ""
-    foreach tap $taps {
-        if {[lindex $tap 3] eq $root && [dict size [lindex $tap 4]] > 0} {
-            set clock [lindex [dict keys [lindex $tap 4]] 0]
-            break
+    set nearest 1
+    set best inf
+    foreach number {1 2 3} {
+        set box [[$block findInst [lindex $tiles $number]] getBBox]
+        set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $number
         }
     }
-    if {$clock eq ""} {
-        error "cts: no clock tree below $root for $name"
+    return south_$nearest
+}
+
+# clock sinks
+# Before the tree every sink hangs on the port's net. Each goes to a group: the port registers
+# by their port group, the clock gates in front of port registers with them, each tile and each
+# macro alone, and the rest by region, with the clock gates of a region in a group of their own.
+set root_net [[$block findBTerm clk_core] getNet]
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        error "cts: clk_core is driven by [[$iterm getInst] getName] before the tree"
     }
-    if {![dict exists $means $clock]} {
-        dict set means $clock [mean_clock_arrival $clock SS]
+}
+set port_registers [port_registers]
+set groups {}
+set group_flops {}
+proc flops_behind {gate} {
+    set flops {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend flops [[$iterm getInst] getName]
+        }
     }
-    set target [dict get $means $clock]
-    if {[[[$block findInst $name] getMaster] getName] eq "pau_tile"} {
-        set target [expr {$target - $tile_insertion}]
+    return $flops
+}
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    if {[$master getName] eq "pau_tile"} {
+        set group tile_[lsearch -exact $tiles $name]
+    } elseif {[$master isBlock]} {
+        set group macro_[regsub -all {[^A-Za-z0-9]+} $name _]
+    } elseif {[string match ICG* [$master getName]]} {
+        set behind [flops_behind $inst]
+        set ports {}
+        foreach flop $behind {
+            if {[dict exists $port_registers $flop]} {
+                dict incr ports [port_group [lindex [dict get $port_registers $flop] 1]]
+            }
+        }
+        if {[dict size $ports] == 1 && 2 * [lindex [dict values $ports] 0] > [llength $behind]} {
+            set group port_[dict keys $ports]_gated
+        } else {
+            set group [region_of $x $y]_gated
+        }
+        dict lappend group_flops $group {*}$behind
+    } elseif {[dict exists $port_registers $name]} {
+        set group port_[port_group [lindex [dict get $port_registers $name] 1]]
+        dict lappend group_flops $group $name
+    } else {
+        set group [region_of $x $y]
+        dict lappend group_flops $group $name
     }
-    set x 0
-    set y 0
+    dict lappend groups $group $iterm
+}
+
+# taps
+# A tap buffer stands at the centre of its group's sinks. The blocks' taps stand by their pins.
+set free [free_rows]
+set taps {}
+dict for {group iterms} $groups {
+    set x 0.0
+    set y 0.0
     foreach iterm $iterms {
         set box [$iterm getBBox]
         set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $iterms]}]
         set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $iterms]}]
     }
-    set best {}
-    set best_cost inf
-    foreach tap $taps {
-        lassign $tap tap_x tap_y net tap_root arrival
-        if {$tap_root ne $root || ![dict exists $arrival $clock SS]} {
-            continue
-        }
-        set latency [sta::time_sta_ui [dict get $arrival $clock SS]]
-        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-        set arrival_at_pin [expr {$latency + $buffer_delay + $wire_delay * $distance}]
-        set cost [expr {abs($arrival_at_pin - $target) + $wire_weight * $distance}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best [list $tap_x $tap_y $net $latency $distance]
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no tree net of $root for $name"
-    }
-    lassign $best tap_x tap_y net latency distance
-    if {[[[$block findInst $name] getMaster] getName] eq "pau_tile"} {
-        dict set tile_hangs $name [list $root $clock $x $y [expr {$latency + $buffer_delay + $wire_delay * $distance}]]
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] ${name}_clock_buffer]
-    set clock_net [odb::dbNet_create $block ${name}_clock]
-    $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $clock_net
+    set buffer [odb::dbInst_create $block $trunk_master clock_tap_$group]
+    set net [odb::dbNet_create $block clock_tap_${group}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
     foreach iterm $iterms {
-        $iterm connect $clock_net
+        $iterm disconnect
+        $iterm connect $net
     }
-    $buffer setLocation [expr {round($x + ($tap_x - $x) / 3.0)}] [expr {round($y + ($tap_y - $y) / 3.0)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s clocked from %s (%.1f ps at SS, target %.1f ps), %.1f um away" $name [$net getName] \
-        $latency $target $distance]
+    place_near $buffer [expr {round($x)}] [expr {round($y)}] [expr {60 * $dbu}] free
+    dict set taps $group [list $buffer $net [llength $iterms]]
+    puts [format "cts: tap %-28s %5d sinks at %6.1f %6.1f" $group [llength $iterms] [um $x] [um $y]]
 }
+
+# trunk
+# The taps are split in two at the median of their wider spread, again and again, with a
+# branch buffer at each half's centre. A leg longer than TOP_TRUNK_STAGE gets repeaters.
+set trunk_nets {}
+set trunk_count 0
+proc trunk_buffer {x y input_net} {
+    global block trunk_master trunk_count trunk_nets free dbu
+    set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$trunk_count]
+    set net [odb::dbNet_create $block clock_trunk_${trunk_count}_net]
+    incr trunk_count
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $net
+    place_near $buffer [expr {round($x)}] [expr {round($y)}] [expr {60 * $dbu}] free
+    lappend trunk_nets $net
+    return $net
+}
+
+# Repeaters along the path from (X0, Y0) to (X1, Y1), first along x, then along y; returns the
+# net that reaches (X1, Y1)
+proc trunk_leg {net x0 y0 x1 y1} {
+    global trunk_stage
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set stages [expr {int(ceil($length / double($trunk_stage)))}]
+    for {set stage 1} {$stage < $stages} {incr stage} {
+        set along [expr {$length * $stage / double($stages)}]
+        if {$along <= abs($x1 - $x0)} {
+            set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+            set y $y0
+        } else {
+            set x $x1
+            set rest [expr {$along - abs($x1 - $x0)}]
+            set y [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]
+        }
+        set net [trunk_buffer $x $y $net]
+    }
+    return $net
+}
+
+proc tap_location {group} {
+    lassign [dict get $::taps $group] buffer
+    return [$buffer getLocation]
+}
+
+proc build_trunk {net x y groups} {
+    if {[llength $groups] == 1} {
+        set group [lindex $groups 0]
+        lassign [tap_location $group] tap_x tap_y
+        set net [trunk_leg $net $x $y $tap_x $tap_y]
+        [[lindex [dict get $::taps $group] 0] findITerm A] connect $net
+        return
+    }
+    set points [lmap group $groups { list $group {*}[tap_location $group] }]
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    foreach part [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]] {
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap point $part { lindex $point 1 }]] / [llength $part]}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap point $part { lindex $point 2 }]] / [llength $part]}]
+        set leg [trunk_leg $net $x $y $centre_x $centre_y]
+        set branch [trunk_buffer $centre_x $centre_y $leg]
+        build_trunk $branch $centre_x $centre_y [lmap point $part { lindex $point 0 }]
+    }
+}
+
+set pin_box [[$block findBTerm clk_core] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {max([[$block getCoreArea] yMin], ([$pin_box yMin] + [$pin_box yMax]) / 2)}]
+# The tiles need their clock about their own insertion delay before the top's registers, so
+# the trunk splits at the root. The tiles' branch leaves first, and the registers' branch starts
+# with a delay chain that all its groups share, which keeps that delay out of the paths between
+# groups.
+set root [trunk_buffer $pin_x $pin_y $root_net]
+set tile_groups [lsearch -all -inline [dict keys $taps] tile_*]
+set other_groups [lsearch -all -inline -not [dict keys $taps] tile_*]
+build_trunk $root $pin_x $pin_y $tile_groups
+set register_root [trunk_buffer $pin_x $pin_y $root]
+set register_buffer [$block findInst clock_trunk_[expr {$trunk_count - 1}]]
+build_trunk $register_root $pin_x $pin_y $other_groups
+puts "cts: trunk of $trunk_count buffers"
+
+# Trunk nets are routed at twice the width and spacing.
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# leaf trees
+# The tree builder works only on the nets listed: each tap's net with more than one sink, the
+# clock gates' outputs and the whole clk_reg tree.
+set leaf_nets {}
+dict for {group tap} $taps {
+    lassign $tap buffer net count
+    if {$count > 1} {
+        lappend leaf_nets [$net getName]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+lappend leaf_nets clk_reg
 estimate_parasitics -placement
-repair_clock_nets
+# Leaves that reach across a tile keep their slew with a buffer every 50 um: without it, eight
+# leaf nets of the gated FIFOs and bank stages reached 99 ps at TT against the 60 ps limit.
+clock_tree_synthesis -clk_nets [join $leaf_nets " "] -sink_clustering_enable -apply_ndr none -dont_use_dummy_load \
+    -buf_list $buffers -root_buf [lindex $buffers end] -distance_between_buffers 50
+
+# long leaves
+# The tree builder clusters registers across a tile or a macro, where no buffer can stand, and
+# a leaf that spanned tile 2 reached 99 ps of slew at TT against the 60 ps limit. A leaf whose
+# registers spread over more than TOP_LEAF_SPAN um gets a second driver, a copy of its buffer on
+# the same input, for the registers beyond the widest gap, and a leaf buffer more than half that
+# from its registers moves to them.
+set leaf_span [expr {$::env(TOP_LEAF_SPAN) * $dbu}]
+set split_count 0
+set moved_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    if {$driver eq "" || [llength $sinks] < 2 || [string match clock_* [$driver getName]] || \
+        ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $leaf_span} {
+        # A buffer that the legalizer put beyond a tile from all its registers moves to them.
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        lassign [$driver getLocation] driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) > $leaf_span / 2} {
+            place_near $driver $x $y [expr {60 * $dbu}] free
+            incr moved_count
+        }
+        continue
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set gap_at 1
+    set widest -1
+    for {set k 1} {$k < [llength $sorted]} {incr k} {
+        set gap [expr {[lindex $sorted $k $axis] - [lindex $sorted $k-1 $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set gap_at $k
+        }
+    }
+    set driver_at [lindex [$driver getLocation] [expr {$axis - 1}]]
+    if {abs($driver_at - [lindex $sorted 0 $axis]) < abs($driver_at - [lindex $sorted end $axis])} {
+        set far [lrange $sorted $gap_at end]
+    } else {
+        set far [lrange $sorted 0 $gap_at-1]
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] clock_leaf_$split_count]
+    set output [odb::dbNet_create $block clock_leaf_${split_count}_net]
+    incr split_count
+    $output setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $output
+    foreach sink $far {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $far { lindex $sink 1 }]] / [llength $far]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $far { lindex $sink 2 }]] / [llength $far]}]
+    place_near $copy $x $y [expr {60 * $dbu}] free
+}
+puts "cts: $split_count long leaves split, $moved_count leaf buffers moved to their registers"
+
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+
+# tap delays
+# Each group's mean arrival at SS is brought to one target by delay buffers: first a chain that
+# the registers' branch shares, then trims in front of each tap. A tile's arrival counts its own
+# insertion delay. Delay can only be added, so the target is the latest group.
+set view [open $::env(TOP_DIR)/views/pau_tile_SS.lib]
+regexp {max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> tile_insertion
+close $view
+puts [format "cts: tile insertion delay %.1f ps at SS" $tile_insertion]
+
+proc arrival {pin_name corner} {
+    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin_name] vertices] 0] rise]
+    dict for {clock corners} $times {
+        if {[dict exists $corners $corner]} {
+            return [sta::time_sta_ui [dict get $corners $corner]]
+        }
+    }
+    return ""
+}
+
+# {group arrival}: a tile's arrival plus its insertion, otherwise the mean over the group's flops
+# and macros
+proc group_arrivals {corner} {
+    global taps group_flops groups block tile_insertion
+    sta::worst_slack_cmd max
+    set arrivals {}
+    dict for {group tap} $taps {
+        if {[string match tile_* $group]} {
+            set iterm [lindex [dict get $groups $group] 0]
+            dict set arrivals $group [expr {[arrival [$iterm getName] $corner] + $tile_insertion}]
+        } elseif {[string match macro_* $group]} {
+            set iterm [lindex [dict get $groups $group] 0]
+            dict set arrivals $group [arrival [$iterm getName] $corner]
+        } else {
+            set total 0.0
+            set count 0
+            foreach flop [dict get $group_flops $group] {
+                set time [arrival [[[$block findInst $flop] findITerm CLK] getName] $corner]
+                if {$time eq ""} {
+                    lappend ::unclocked $flop
+                    continue
+                }
+                set total [expr {$total + $time}]
+                incr count
+            }
+            dict set arrivals $group [expr {$total / max(1, $count)}]
+        }
+    }
+    return $arrivals
+}
+
+# Delay buffers in a chain in front of the tap of GROUP, or with a negative COUNT, the chain's
+# buffers next to the tap taken out again
+set delay_count 0
+set delay_chains {}
+proc add_delay {group input count x y} {
+    global block delay_master delay_count dbu free delay_chains
+    if {$count < 0} {
+        for {set k 0} {$k < -$count && [dict exists $delay_chains $group] && \
+            [llength [dict get $delay_chains $group]] > 0} {incr k} {
+            set chain [dict get $delay_chains $group]
+            set delay [$block findInst [lindex $chain end]]
+            set net [[$delay findITerm A] getNet]
+            set output [[$delay findITerm Y] getNet]
+            $input disconnect
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $output
+            $input connect $net
+            dict set delay_chains $group [lrange $chain 0 end-1]
+        }
+        return
+    }
+    set net [$input getNet]
+    for {set k 0} {$k < $count} {incr k} {
+        set delay [odb::dbInst_create $block $delay_master clock_delay_$delay_count]
+        set output [odb::dbNet_create $block clock_delay_${delay_count}_net]
+        incr delay_count
+        $output setSigType CLOCK
+        [$delay findITerm A] connect $net
+        [$delay findITerm Y] connect $output
+        place_near $delay $x $y [expr {60 * $dbu}] free
+        dict lappend delay_chains $group [$delay getName]
+        set net $output
+    }
+    $input disconnect
+    $input connect $net
+}
+
+# shared delay of the registers' branch
+estimate_parasitics -placement
+set unclocked {}
+set arrivals [group_arrivals SS]
+if {[llength $unclocked] > 0} {
+    error "cts: [llength $unclocked] flops without a clock arrival, such as [lrange $unclocked 0 4]"
+}
+set tiles_latest [tcl::mathfunc::max {*}[lmap group $tile_groups { dict get $arrivals $group }]]
+set others_latest [tcl::mathfunc::max {*}[lmap group $other_groups { dict get $arrivals $group }]]
+set shared [expr {int(($tiles_latest - $others_latest) / $::env(TOP_TAP_DELAY))}]
+puts [format "cts: tiles at %.1f ps with their insertion, latest group of the top %.1f ps, %d shared delay buffers" \
+    $tiles_latest $others_latest [expr {max(0, $shared)}]]
+if {$shared > 0} {
+    lassign [$register_buffer getLocation] x y
+    add_delay shared [$register_buffer findITerm A] $shared $x $y
+}
+
+# tap trims
+# The target is fixed from the first measurement after the shared delay, so the trims converge.
+estimate_parasitics -placement
+set arrivals [group_arrivals SS]
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+for {set round 1} {$round <= 3} {incr round} {
+    set added 0
+    dict for {group time} $arrivals {
+        set deficit [expr {$target - $time}]
+        set count [expr {round($deficit / $::env(TOP_TAP_DELAY))}]
+        puts [format "cts: round %d %-28s %6.1f ps, %5.1f ps short, %d delay buffers" $round $group $time \
+            $deficit $count]
+        if {$count != 0} {
+            lassign [dict get $taps $group] buffer
+            lassign [$buffer getLocation] x y
+            add_delay $group [$buffer findITerm A] $count $x $y
+            incr added [expr {abs($count)}]
+        }
+    }
+    puts [format "cts: round %d target %.1f ps at SS, %d delay buffers added or taken out" $round $target $added]
+    if {$added == 0} {
+        break
+    }
+    estimate_parasitics -placement
+    set arrivals [group_arrivals SS]
+}
 detailed_placement
 
-# tile clock pins again
-# The delay model above put the tiles' pins 30 to 50 ps before their target on the first
-# routed top, which left the tiles' inputs short of setup and their outputs short of hold in
-# flat timing. Each tile's error against the model now shifts its own target, and the tile's
-# buffer moves to the tap that meets it.
+# arrivals by group at both corners
 estimate_parasitics -placement
-set mean [mean_clock_arrival clk_core SS]
-dict for {name hang} $tile_hangs {
-    lassign $hang root clock x y predicted
-    set pin [[$block findInst $name] findITerm clk_core]
-    set actual [sta::time_sta_ui [dict get [::clock_arrival::at_vertex \
-        [lindex [[sta::find_pin [$pin getName]] vertices] 0] rise] $clock SS]]
-    set target [expr {$mean - $tile_insertion}]
-    set bias [expr {$actual - $predicted}]
-    set best {}
-    set best_cost inf
-    foreach tap $taps {
-        lassign $tap tap_x tap_y net tap_root arrival
-        if {$tap_root ne $root || ![dict exists $arrival $clock SS]} {
-            continue
-        }
-        set latency [sta::time_sta_ui [dict get $arrival $clock SS]]
-        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-        set arrival_at_pin [expr {$latency + $buffer_delay + $wire_delay * $distance + $bias}]
-        set cost [expr {abs($arrival_at_pin - $target) + $wire_weight * $distance}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best [list $tap_x $tap_y $net $latency $distance]
-        }
-    }
-    lassign $best tap_x tap_y net latency distance
-    set buffer [$block findInst ${name}_clock_buffer]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
-    $buffer setLocation [expr {round($x + ($tap_x - $x) / 3.0)}] [expr {round($y + ($tap_y - $y) / 3.0)}]
-    puts [format "cts: %s at %.1f ps against a target of %.1f ps, now clocked from %s (%.1f ps), %.1f um away" \
-        $name $actual $target [$net getName] $latency $distance]
+set report [open $::env(TOP_DIR)/cts_groups.rpt w]
+set fast [group_arrivals FF]
+set slow [group_arrivals SS]
+puts $report [format "%-28s %6s %9s %9s" group sinks SS_ps FF_ps]
+dict for {group tap} $taps {
+    puts $report [format "%-28s %6d %9.1f %9.1f" $group [lindex $tap 2] [dict get $slow $group] \
+        [dict get $fast $group]]
 }
-estimate_parasitics -placement
-repair_clock_nets
-detailed_placement
+close $report
 
 # constraints again, with the port budgets on the tree as built
 read_flow_sdc
@@ -232,9 +497,14 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+write_db $::env(TOP_DIR)/cts.odb
+
 # reports
 estimate_parasitics -placement
-set figures [report_corners $::env(TOP_DIR)/cts_timing.rpt]
+if {[catch {report_corners $::env(TOP_DIR)/cts_timing.rpt} figures options]} {
+    puts [dict get $options -errorinfo]
+    error $figures
+}
 set cells [report_cells]
 dict set figures cells [dict get $cells cells]
 dict set figures cell_area_um2 [dict get $cells cell_area]
@@ -242,11 +512,9 @@ dict set figures slvt_pct [dict get $cells slvt_pct]
 dict set figures cells_added [expr {[dict get $cells cells] - $cells_before}]
 set clock_buffers 0
 foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]]} {
+    if {[regexp {^(clkbuf|clock_)} [$inst getName]]} {
         incr clock_buffers
     }
 }
 dict set figures clock_buffers $clock_buffers
 write_metrics $::env(TOP_DIR)/cts_metrics.txt $figures
-
-write_db $::env(TOP_DIR)/cts.odb

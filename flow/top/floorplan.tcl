@@ -120,9 +120,9 @@ foreach {west east} $banks bank {0 1 2 3} {
 
 # west pins
 # Ports take M4 tracks on the west edge of the corner region, from south to north: position
-# input, core clock, reset and test, drain, then the register port on clk_reg.
+# input, reset and test, drain, then the register port on clk_reg.
 set west_order {
-  pos_valid pos_ready pos_data* clk_core rst_core_n scan_en test_mode scan_in* scan_out*
+  pos_valid pos_ready pos_data* rst_core_n scan_en test_mode scan_in* scan_out*
   drain_valid drain_ready drain_data* clk_reg rst_reg_n reg_req reg_ack reg_write reg_addr*
   reg_wdata* reg_rdata*
 }
@@ -174,6 +174,13 @@ foreach tile $tiles number {0 1 2 3} {
       -pin_size [list 0.024 $pin_length]
   }
 }
+
+# core clock
+# clk_core enters on the south edge under tile 1, where the clock trunk's longest paths, to
+# tile 0's pin and to the east end of the bank strip, are about equal (doc/plan.rst).
+set clock_x [free_track $::env(TOP_CLOCK_PIN_X)]
+place_pin -pin_name clk_core -layer M5 -location [list $clock_x [expr {$pin_length / 2}]] \
+  -pin_size [list 0.024 $pin_length]
 
 # taps
 # Rows beside the tiles and macros keep a halo of 2 um.

@@ -12,15 +12,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# M8 keeps the pitch that the tile origins sit on, so each tile gets the same drops. The routing
-# obstructions over the notch keep every strap out of it.
+# M5 and M8 run at half the pitch that the tile origins sit on, so every tile still gets the same
+# drops. With M5 at 10.8 um the rows between the two macros of a bank were fed from one strap
+# 8.6 um away, and the rails alone dropped 10 mV there. The sign-off analysis puts each tile
+# strap's current at the strap's midpoint, 39.96 um above the tile's origin, so M8 sets a VSS
+# strap 1.35 um below that line and a VDD strap 1.35 um above it: with VSS 5.4 um away the
+# tile's own M5 dropped 10.8 mV. The routing obstructions over the notch keep every strap out of it.
 set pitch $::env(TOP_STRAP_PITCH)
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch $pitch -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch $pitch -offset 1.0
-# M9 runs at M8's pitch, near its 2 um width limit. With one strap a net every 21.6 um the
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch [expr {$pitch / 2}] -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch [expr {$pitch / 2}] -offset 5.13
+# M9 runs at 10.8 um, near its 2 um width limit. With one strap a net every 21.6 um the
 # first routed top dropped 2.75% from its bumps.
 add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 3.6 -pitch $pitch -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -1,6 +1,8 @@
 """Draw the placed pau_top as a small PNG: the L, the notch, tiles, macros, cells and pins.
+With "clock" after the paths, draw the clock trunk and its taps over the floorplan instead of the cells.
 
     openroad -python -no_init -exit flow/top/picture.py build/pau_top/place.odb doc/images/pau_top_place.png
+    openroad -python -no_init -exit flow/top/picture.py build/pau_top/cts.odb doc/images/pau_top_clock.png clock
 """
 
 import re
@@ -25,6 +27,9 @@ BANK = (180, 140, 210)
 MACRO_EDGE = (60, 60, 60)
 PIN_SIDE = (200, 30, 30)
 TEXT = (20, 20, 20)
+TRUNK = (200, 30, 30)
+TAP = (20, 140, 40)
+DELAY = (230, 140, 0)
 
 # 5 x 7 glyphs, one string of five columns per row
 GLYPHS = {
@@ -133,9 +138,10 @@ def main():
                     canvas.point(x, y_of(notch.yMax()) + step, NOTCH_HATCH)
         label(notch, "NOTCH")
 
+    clock = len(sys.argv) > 3 and sys.argv[3] == "clock"
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or master.getType() == "CORE_WELLTAP":
+        if clock or master.isBlock() or master.getType() == "CORE_WELLTAP":
             continue
         box = inst.getBBox()
         canvas.point(x_of((box.xMin() + box.xMax()) // 2), y_of((box.yMin() + box.yMax()) // 2), CELL)
@@ -167,8 +173,38 @@ def main():
                 canvas.box(x_of(shape.xMin()) - 1, y_of(shape.yMax()) - 1,
                            x_of(shape.xMax()) + 1, y_of(shape.yMin()) + 1, PIN_SIDE)
 
+    if clock:
+        draw_clock(block, canvas, x_of, y_of)
     outline(die, TEXT)
     canvas.save(sys.argv[2])
+
+
+def centre(box):
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def draw_clock(block, canvas, x_of, y_of):
+    """Trunk nets as L-shaped lines from driver to loads, trunk buffers red, taps green."""
+    kinds = (("clock_trunk_", TRUNK), ("clock_delay_", DELAY), ("clock_tap_", TAP))
+    for inst in block.getInsts():
+        colour = next((colour for prefix, colour in kinds if inst.getName().startswith(prefix)), None)
+        if colour is None:
+            continue
+        start = centre(inst.getBBox())
+        if not inst.getName().startswith("clock_tap_"):
+            for iterm in inst.getITerms():
+                if not iterm.isOutputSignal() or iterm.getNet() is None:
+                    continue
+                for load in iterm.getNet().getITerms():
+                    if load.isInputSignal():
+                        end = centre(load.getInst().getBBox())
+                        x0, x1 = sorted((x_of(start[0]), x_of(end[0])))
+                        canvas.box(x0, y_of(start[1]), x1, y_of(start[1]), colour)
+                        y0, y1 = sorted((y_of(start[1]), y_of(end[1])))
+                        canvas.box(x_of(end[0]), y0, x_of(end[0]), y1, colour)
+        size = 4 if colour == TAP else 2
+        canvas.box(x_of(start[0]) - size, y_of(start[1]) - size, x_of(start[0]) + size,
+                   y_of(start[1]) + size, colour)
 
 
 main()

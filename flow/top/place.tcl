@@ -7,9 +7,77 @@ source $::env(TOP_FLOW)/rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
 
-# global placement
 remove_buffers
+
+# port registers at their pins
+# An input's budget leaves no room for wire between the pin and its register, and the clock
+# plan counts on the port registers standing in a few compact groups. Each register that
+# captures an input or launches an output is placed next to its pin and kept there, and so is
+# a clock gate in front of such registers.
+source $::env(TOP_FLOW)/ports.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set free [free_rows]
+set port_registers [port_registers]
+set targets {}
+dict for {name entry} $port_registers {
+    lassign $entry kind port
+    if {$kind ne "flop"} {
+        continue
+    }
+    set box [[$block findBTerm $port] getBBox]
+    set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+    lappend targets [list $name $x $y]
+}
+set farthest 0.0
+foreach target [lsort -integer -index 1 [lsort -integer -index 2 $targets]] {
+    lassign $target name x y
+    set distance [place_near [$block findInst $name] $x $y [expr {40 * $dbu}] free]
+    set farthest [expr {max($farthest, $distance / double($dbu))}]
+}
+puts [format "place: %d port registers at their pins, the farthest %.1f um away" [llength $targets] $farthest]
+
+set gates {}
+foreach target $targets {
+    set net [[[$block findInst [lindex $target 0]] findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            dict lappend gates [[$iterm getInst] getName] [[$block findInst [lindex $target 0]] getLocation]
+        }
+    }
+}
+dict for {name locations} $gates {
+    set x [expr {[tcl::mathop::+ {*}[lmap location $locations { lindex $location 0 }]] / [llength $locations]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap location $locations { lindex $location 1 }]] / [llength $locations]}]
+    place_near [$block findInst $name] $x $y [expr {40 * $dbu}] free
+    puts "place: clock gate $name at the centre of its [llength $locations] port registers"
+}
+
+# reset copies by their tiles
+# Each tile's reset comes from a copy of the last reset stage of its own, which stands by the
+# tile's reset pin so that the long wire is on the path into the copy, not into the tile.
+set reset_copies {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_reset\.tile_stage\\\[(\d)\\\]} [$inst getName] -> number]} {
+        continue
+    }
+    set tile [$block findInst "g_tile\\\[$number\\\].u_tile"]
+    set box [[$tile findITerm rst_core_n] getBBox]
+    place_near $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        [expr {40 * $dbu}] free
+    lappend reset_copies [$inst getName]
+}
+puts "place: [llength $reset_copies] reset copies by their tiles"
+
+# global placement
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
+
+# Repair resizes some port registers, so they are legalized with the rest from here on.
+foreach name [concat [dict keys $port_registers] [dict keys $gates] $reset_copies] {
+    [$block findInst $name] setPlacementStatus PLACED
+}
 write_db $::env(TOP_DIR)/global.odb
 
 # scan chains

@@ -46,6 +46,7 @@ TOP_SOUTH_STRIP ?= 21.6
 # 66.6 um it left 350, all on M6.
 TOP_BANK_STRIP ?= 66.6
 TOP_TAP_DISTANCE ?= 25
+TOP_CLOCK_PIN_X ?= 221
 
 # scan
 # Both stages of every synchronizer stay out of the chains. Synthesis names the second stage
@@ -62,7 +63,7 @@ TOP_MAX_LAYER ?= M7
 TOP_ENV := PROJECT_ROOT=$(PROJECT_ROOT) TOP_DIR=$(TOP_DIR) TOP_FLOW=$(TOP_FLOW) PLATFORM_DIR=$(TOP_PLATFORM) \
   TOP_LEFS="$(TOP_LEFS)" TOP_LIBS="$(TOP_LIBS)" TOP_VT="$(TOP_VT)" \
   TOP_STRAP_PITCH=$(TOP_STRAP_PITCH) TOP_SOUTH_STRIP=$(TOP_SOUTH_STRIP) TOP_BANK_STRIP=$(TOP_BANK_STRIP) \
-  TOP_TAP_DISTANCE=$(TOP_TAP_DISTANCE) TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) TOP_SYNC_STAGES="$(TOP_SYNC_STAGES)" \
+  TOP_TAP_DISTANCE=$(TOP_TAP_DISTANCE) TOP_CLOCK_PIN_X=$(TOP_CLOCK_PIN_X) TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) TOP_SYNC_STAGES="$(TOP_SYNC_STAGES)" \
   TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_MAX_LAYER=$(TOP_MAX_LAYER) OMP_NUM_THREADS=$(NUM_CORES)
 TOP_OPENROAD = /usr/bin/time -f "$(1): %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt \
   env $(TOP_ENV) openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TOP_DIR)/$(1).log $(TOP_FLOW)/$(1).tcl
@@ -122,7 +123,7 @@ top-floorplan: $(TOP_DIR)/floorplan.odb
 
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(TOP_DIR)/views/pau_tile.lef $(TOP_DIR)/views/pau_tile_SS.lib FORCE
 	@$(TOP_STAMP) $@ --var "vt=$(TOP_VT)" --var "pitch=$(TOP_STRAP_PITCH)" --var "south=$(TOP_SOUTH_STRIP)" \
-	  --var "bank=$(TOP_BANK_STRIP)" --var "taps=$(TOP_TAP_DISTANCE)" \
+	  --var "bank=$(TOP_BANK_STRIP)" --var "taps=$(TOP_TAP_DISTANCE)" --var "clock=$(TOP_CLOCK_PIN_X)" \
 	  $(TOP_DIR)/synth.v $(TOP_DIR)/views/pau_tile.lef $(TOP_DIR)/views/pau_tile_SS.lib \
 	  $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/libs.tcl $(PROJECT_ROOT)/constraints/pau_top_func.sdc
 
@@ -159,7 +160,7 @@ top-place: $(TOP_DIR)/place.odb
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/scan.odb FORCE
 	@$(TOP_STAMP) $@ --var "density=$(TOP_PLACE_DENSITY)" --var "layer=$(TOP_MAX_LAYER)" \
 	  --var "chains=$(TOP_SCAN_CHAINS)" \
-	  $(TOP_DIR)/scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/rc.tcl \
+	  $(TOP_DIR)/scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/ports.tcl $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/rc.tcl \
 	  $(TOP_FLOW)/libs.tcl $(TOP_FLOW)/picture.py $(PROJECT_ROOT)/constraints/pau_top_func.sdc
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
@@ -170,6 +171,15 @@ top-image:
 	mkdir -p doc/images
 	openroad -python -no_init -no_splash -exit $(TOP_FLOW)/picture.py $(TOP_DIR)/place.odb \
 	  doc/images/pau_top_place.png
+
+# Static IR estimate of the placed top from its bump points, to judge a grid before routing.
+# Sign-off's own figure comes from the routed top.
+.PHONY: top-ir-estimate
+top-ir-estimate: $(TOP_DIR)/place.odb
+	mkdir -p $(TOP_DIR)/ir_estimate
+	env $(TOP_ENV) IR_DB=$(TOP_DIR)/place.odb IR_OUT=$(TOP_DIR)/ir_estimate \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TOP_DIR)/ir_estimate/estimate.log \
+	  $(TOP_FLOW)/ir_estimate.tcl
 
 # floorplan targets
 check-floorplan-top: $(TOP_DIR)/place.odb
@@ -204,6 +214,12 @@ TOP_FAST_LIBS := $(call top_corner_libs,FF)
 
 # clock tree
 TOP_CLOCK_BUFFERS ?= 4 8 12
+# A trunk leg gets a repeater every TOP_TRUNK_STAGE um, and a tap's delay buffer gives about
+# TOP_TAP_DELAY ps at SS.
+TOP_TRUNK_STAGE ?= 90
+TOP_TAP_DELAY ?= 25
+# A clock leaf whose registers spread over more than TOP_LEAF_SPAN um (width plus height) is split.
+TOP_LEAF_SPAN ?= 70
 TOP_SETUP_MARGIN ?= 10
 TOP_HOLD_MARGIN ?= 10
 # Setup repair works on the worst share of the failing endpoints only, to bound its run time.
@@ -217,6 +233,7 @@ TOP_ROUTE_THREADS ?= 8
 TOP_FILL_CELLS ?= FILLERxp5 FILLER
 
 TOP_ENV += TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" \
+  TOP_TRUNK_STAGE=$(TOP_TRUNK_STAGE) TOP_TAP_DELAY=$(TOP_TAP_DELAY) TOP_LEAF_SPAN=$(TOP_LEAF_SPAN) \
   TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS)
 
 # The routing and final stages are shared with the tile (flow/common) and read the level's
@@ -231,14 +248,25 @@ top-cts: $(TOP_DIR)/cts.odb
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb $(TOP_DIR)/views/pau_tile_FF.lib FORCE
 	@$(TOP_STAMP) $@ --var "vt=$(TOP_VT)" --var "buffers=$(TOP_CLOCK_BUFFERS)" \
+	  --var "trunk=$(TOP_TRUNK_STAGE)" --var "tap_delay=$(TOP_TAP_DELAY)" --var "leaf=$(TOP_LEAF_SPAN)" \
 	  --var "setup=$(TOP_SETUP_MARGIN)" --var "hold=$(TOP_HOLD_MARGIN)" --var "tns=$(TOP_REPAIR_TNS)" \
 	  $(TOP_DIR)/place.odb $(TOP_DIR)/views/pau_tile_SS.lib $(TOP_DIR)/views/pau_tile_FF.lib \
-	  $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/tile/cells.tcl \
+	  $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/ports.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/tile/cells.tcl \
 	  $(PROJECT_ROOT)/flow/common/timing.tcl \
 	  $(PROJECT_ROOT)/constraints/pau_top_func.sdc
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(call TOP_OPENROAD,cts)
+
+# clock distribution at each corner, one session a corner, judged before routing
+.PHONY: top-cts-check
+top-cts-check: $(foreach corner,SS TT FF,$(TOP_DIR)/cts_clock_$(corner).rpt)
+
+$(TOP_DIR)/cts_clock_%.rpt: $(TOP_DIR)/cts.odb $(TOP_FLOW)/clock_check.tcl
+	env $(TOP_ENV) CLOCK_CORNER=$* CLOCK_DB=$(TOP_DIR)/cts.odb CLOCK_LIBS="$(call top_corner_libs,$*)" \
+	  CLOCK_TILE_VIEW=$(TOP_DIR)/views/pau_tile_$*.lib CLOCK_REPORT=$@ \
+	  openroad -no_init -no_splash -exit -threads 2 -log $(TOP_DIR)/cts_clock_$*.log $(TOP_FLOW)/clock_check.tcl
+	sed -n 1,16p $@
 
 # routing
 top-route: $(TOP_DIR)/route.odb

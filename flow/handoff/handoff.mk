@@ -1,0 +1,110 @@
+# Hand-off views of both levels for chip integration, in build/handoff
+
+.PHONY: handoff handoff-views handoff-files handoff-check handoff-selftest
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_FLOW := $(PROJECT_ROOT)/flow/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
+HANDOFF_THREADS ?= 2
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+HANDOFF_ENV := PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(TOP_PLATFORM) TOP_DIR=$(TOP_DIR) \
+  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) OMP_NUM_THREADS=$(HANDOFF_THREADS)
+HANDOFF_OPENROAD = /usr/bin/time -f "$(1): %e s, %M kB" -a -o $(HANDOFF_WORK)/run_times.txt \
+  env $(HANDOFF_ENV) $(2) openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) \
+  -log $(HANDOFF_WORK)/$(1).log $(HANDOFF_FLOW)/$(3).tcl
+
+# Everything from a clean checkout. The top reads the tile's routed views only if they exist when
+# its make starts, so each level is built by a make of its own, as make signoff does.
+handoff:
+	$(MAKE) -j1 tile-final tile-views
+	$(MAKE) -j1 top-final top-views
+	$(MAKE) handoff-views
+
+# Views of the final databases as they stand. Nothing here writes outside build/handoff, and the
+# folder is made afresh each time.
+handoff-views:
+	rm -rf $(HANDOFF_DIR)/pau_tile $(HANDOFF_DIR)/pau_top $(HANDOFF_WORK) $(HANDOFF_CHECKS) $(HANDOFF_DIR)/MANIFEST.txt
+	mkdir -p $(HANDOFF_DIR)/pau_tile $(HANDOFF_DIR)/pau_top $(HANDOFF_WORK) $(HANDOFF_CHECKS)
+	$(MAKE) -j1 handoff-files
+	$(MAKE) -j1 handoff-check
+
+# copies of the final databases' own views, after the views that are written here
+handoff-files: $(HANDOFF_DIR)/pau_top/pau_top.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pau_top/pau_top_$(corner).lib) \
+  $(foreach level,pau_tile pau_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc))
+	cp $(TILE_DIR)/final.gds $(HANDOFF_DIR)/pau_tile/pau_tile.gds
+	cp $(TILE_DIR)/views/pau_tile.lef $(HANDOFF_DIR)/pau_tile/pau_tile.lef
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(TILE_DIR)/views/pau_tile_$(corner).lib) $(HANDOFF_DIR)/pau_tile/
+	cp $(TILE_DIR)/final.v $(HANDOFF_DIR)/pau_tile/pau_tile.v
+	cp $(TILE_DIR)/final.spef $(HANDOFF_DIR)/pau_tile/pau_tile.spef
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/pau_top/pau_top.gds
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/pau_top/pau_top.v
+	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/pau_top/pau_top.spef
+
+# top abstract and timing models, each corner in a session of its own
+$(HANDOFF_DIR)/pau_top/pau_top.lef:
+	$(call HANDOFF_OPENROAD,abstract,,abstract)
+
+$(HANDOFF_DIR)/pau_top/pau_top_%.lib:
+	$(call HANDOFF_OPENROAD,model_$*,HANDOFF_CORNER=$* HANDOFF_LIBS="$(call top_corner_libs,$*)",model)
+
+# constraints of both modes
+$(HANDOFF_DIR)/pau_tile/pau_tile_%.sdc:
+	$(call HANDOFF_OPENROAD,pau_tile_$*,HANDOFF_LEVEL=pau_tile HANDOFF_MODE=$* HANDOFF_LEVEL_DIR=$(TILE_DIR) \
+	  HANDOFF_LIBS="$(call tile_corner_libs,SS)",constraints)
+
+$(HANDOFF_DIR)/pau_top/pau_top_%.sdc:
+	$(call HANDOFF_OPENROAD,pau_top_$*,HANDOFF_LEVEL=pau_top HANDOFF_MODE=$* HANDOFF_LEVEL_DIR=$(TOP_DIR) \
+	  HANDOFF_LIBS="$(call top_corner_libs,SS)",constraints)
+
+# read-back checks and manifest
+# Each LEF against its database, then each level's Liberty views against its layout's timing. The
+# tile's views were written by the tile flow with its own copy of the SDC, the top's by model.tcl.
+# Largest difference in ps that the read-back allows between an arc of a Liberty view and the
+# layout's own timing of the same paths, which only the view's load tables should separate.
+HANDOFF_ARC_TOLERANCE ?= 2
+HANDOFF_TILE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call tile_corner_libs,$(corner))")
+HANDOFF_TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call top_corner_libs,$(corner))")
+HANDOFF_ABSTRACT = openroad -python -no_init -no_splash -exit $(HANDOFF_FLOW)/check_abstract.py
+HANDOFF_TIMING = env PLATFORM_DIR=$(TOP_PLATFORM) $(1) python3 $(HANDOFF_FLOW)/check_timing.py \
+  --tolerance $(HANDOFF_ARC_TOLERANCE) --threads $(HANDOFF_THREADS)
+
+handoff-check:
+	mkdir -p $(HANDOFF_CHECKS)
+	$(HANDOFF_ABSTRACT) --odb $(TILE_DIR)/final.odb --lef $(HANDOFF_DIR)/pau_tile/pau_tile.lef --supply-layer M5 \
+	  --report $(HANDOFF_CHECKS)/abstract_pau_tile.txt
+	$(HANDOFF_ABSTRACT) --odb $(TOP_DIR)/final.odb --lef $(HANDOFF_DIR)/pau_top/pau_top.lef --supply-layer M9 \
+	  --report $(HANDOFF_CHECKS)/abstract_pau_top.txt
+	$(call HANDOFF_TIMING,$(HANDOFF_TILE_LIBS)) --level pau_tile --views $(HANDOFF_DIR)/pau_tile \
+	  --corners "$(HANDOFF_CORNERS)" --layout $(TILE_DIR)/final.odb --parasitics $(TILE_DIR)/final.spef \
+	  --model-sdc '$(TILE_DIR)/views/pau_tile_views_{corner}.sdc' \
+	  --work $(HANDOFF_WORK)/timing_pau_tile --report $(HANDOFF_CHECKS)/timing_pau_tile.txt
+	$(call HANDOFF_TIMING,$(HANDOFF_TOP_LIBS)) --level pau_top --views $(HANDOFF_DIR)/pau_top \
+	  --corners "$(HANDOFF_CORNERS)" --layout $(TOP_DIR)/final.odb --parasitics $(TOP_DIR)/final.spef \
+	  --model-sdc '$(HANDOFF_WORK)/pau_top_model_{corner}.sdc' \
+	  --work $(HANDOFF_WORK)/timing_pau_top --report $(HANDOFF_CHECKS)/timing_pau_top.txt
+	python3 $(HANDOFF_FLOW)/manifest.py --build $(BUILD) --handoff $(HANDOFF_DIR)
+
+# The read-back checks on bad views, each of which they must reject: the tile's LEF without one
+# pin, the top's LEF without the notch on M7, and the tile's FF model in place of its SS one.
+HANDOFF_SELFTEST := $(HANDOFF_DIR)/selftest
+
+handoff-selftest:
+	rm -rf $(HANDOFF_SELFTEST)
+	mkdir -p $(HANDOFF_SELFTEST)
+	awk '/^  PIN pair_valid$$/ {skip = 1} !skip {print} /^  END pair_valid$$/ {skip = 0}' \
+	  $(HANDOFF_DIR)/pau_tile/pau_tile.lef > $(HANDOFF_SELFTEST)/pau_tile_no_pin.lef
+	$(HANDOFF_ABSTRACT) --odb $(TILE_DIR)/final.odb --lef $(HANDOFF_SELFTEST)/pau_tile_no_pin.lef --supply-layer M5 \
+	  --report $(HANDOFF_SELFTEST)/abstract_no_pin.txt --expect-fail "missing from the LEF: pair_valid"
+	awk '/# notch/ {notch = 1} notch && /LAYER M7 ;/ {drop = 2} drop && drop-- {next} {print}' \
+	  $(HANDOFF_DIR)/pau_top/pau_top.lef > $(HANDOFF_SELFTEST)/pau_top_no_notch.lef
+	$(HANDOFF_ABSTRACT) --odb $(TOP_DIR)/final.odb --lef $(HANDOFF_SELFTEST)/pau_top_no_notch.lef --supply-layer M9 \
+	  --report $(HANDOFF_SELFTEST)/abstract_no_notch.txt --expect-fail "open on M7 in the LEF"
+	$(call HANDOFF_TIMING,$(HANDOFF_TILE_LIBS)) --level pau_tile --views $(HANDOFF_DIR)/pau_tile --corners SS \
+	  --liberty $(HANDOFF_DIR)/pau_tile/pau_tile_FF.lib \
+	  --layout $(TILE_DIR)/final.odb --parasitics $(TILE_DIR)/final.spef \
+	  --model-sdc '$(TILE_DIR)/views/pau_tile_views_{corner}.sdc' \
+	  --work $(HANDOFF_SELFTEST)/timing --report $(HANDOFF_SELFTEST)/timing_wrong_corner.txt --expect-fail "differs by"
