@@ -10,6 +10,7 @@ PYTHON ?= /usr/bin/python3
 
 all: tile-place top-place
 
+include flow/common/level.mk
 include flow/tile/tile.mk
 include flow/top/top.mk
 include flow/top/libs.mk

@@ -23,7 +23,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # port budgets, against the mean clock arrival at the tile's registers
-# The second set, from the first routed flat timing (doc/integration.rst, Tile port budgets).
+# The second set, from the first routed flat timing (Balchik-PAU integration notes, Tile port budgets).
 # The top takes up to 558 ps of the reset and 502 ps of force_valid, which the tile can still
 # meet, and at most 468 ps of any other input and 457 ps of any output.
 source /opt/signoff/sdc.tcl

@@ -12,7 +12,9 @@ import sys
 from fnmatch import fnmatchcase
 from pathlib import Path
 
-PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+# The kit comes from the flow installation that FLOW_HOME names. Without it no LEF is found,
+# and every check that reads the platform fails.
+PLATFORM = Path(os.environ.get("FLOW_HOME", "")) / "platforms" / "asap7"
 
 # DEF orientation: maps a point of the master (x, y) in a w x h box to the placed box
 ORIENT = {
@@ -290,6 +292,22 @@ TILE = {
 }
 
 
+def placed_pins(layout, edges, rules, misses):
+    """Each placed signal pin with its edge. A pin that is not placed, or not on an edge whose
+    patterns in RULES match it, adds a miss."""
+    for name, pin in sorted(layout.pins.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["at"] is None:
+            misses.append(f"pins: {name} is not placed")
+            continue
+        side = pin_side(layout, name)
+        expected = [edge for edge in edges if any(fnmatchcase(name, pattern) for pattern in rules[edge])]
+        if side not in expected:
+            misses.append(f"pins: {name} is on the {side} edge, it belongs on the {' or '.join(expected) or 'no'} edge")
+        yield name, pin, side
+
+
 def check_tile(layout, library, settings):
     misses = []
 
@@ -350,16 +368,7 @@ def check_tile(layout, library, settings):
                           f"they must face inward onto at least {TILE['pin_run_um']} um")
 
     # pins
-    for name, pin in sorted(layout.pins.items()):
-        if pin["use"] in ("POWER", "GROUND"):
-            continue
-        if pin["at"] is None:
-            misses.append(f"pins: {name} is not placed")
-            continue
-        side = pin_side(layout, name)
-        expected = [edge for edge in ("north", "south") if any(fnmatchcase(name, pattern) for pattern in TILE[edge])]
-        if side not in expected:
-            misses.append(f"pins: {name} is on the {side} edge, it belongs on the {' or '.join(expected) or 'no'} edge")
+    for name, pin, side in placed_pins(layout, ("north", "south"), TILE, misses):
         if not pin["layers"] <= TILE["pin_layers"]:
             misses.append(f"pins: {name} is on {' '.join(sorted(pin['layers']))}, pins go on M4 or M5")
 
@@ -520,16 +529,7 @@ def check_top(layout, library, settings):
 
     # pins: edges, tiles' x ranges, layers
     top = library.layers.index(TOP["top_layer"])
-    for name, pin in sorted(layout.pins.items()):
-        if pin["use"] in ("POWER", "GROUND"):
-            continue
-        if pin["at"] is None:
-            misses.append(f"pins: {name} is not placed")
-            continue
-        side = pin_side(layout, name)
-        expected = [edge for edge in ("west", "south") if any(fnmatchcase(name, pattern) for pattern in TOP[edge])]
-        if side not in expected:
-            misses.append(f"pins: {name} is on the {side} edge, it belongs on the {' or '.join(expected) or 'no'} edge")
+    for name, pin, side in placed_pins(layout, ("west", "south"), TOP, misses):
         interface = re.match(r"(?:pair|force)(\d)_", name)
         if interface and side == "south":
             box = boxes[int(interface.group(1))]
@@ -714,7 +714,10 @@ def main():
                         help="abstract of pau_tile for the top (default: $BUILD/pau_top/views/pau_tile.lef)")
     args = parser.parse_args()
 
-    library = Library(sorted((PLATFORM / "lef").glob("*.lef")))
+    lefs = sorted((PLATFORM / "lef").glob("*.lef"))
+    if not lefs:
+        sys.exit(f"floorplan check FAIL: no LEF files in {PLATFORM / 'lef'} (is FLOW_HOME set?)")
+    library = Library(lefs)
     if args.level == "top":
         build = Path(os.environ.get("BUILD", "build"))
         library.read(Path(args.tile_lef or build / "pau_top" / "views" / "pau_tile.lef").read_text())

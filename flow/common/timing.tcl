@@ -1,6 +1,26 @@
 # Timing procedures shared by both levels' back-end stages
-# The level's corners.tcl reads the libraries of the SS and FF corners, defines read_flow_sdc and
-# sources this file. LEVEL_HOLD_MARGIN is the level's hold margin in ps.
+
+# slow and fast libraries
+# Each level's corners.tcl calls this and defines its own read_flow_sdc.
+proc read_corners {slow_libs fast_libs} {
+    source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+    define_corners SS FF
+    foreach lib $slow_libs {
+        read_liberty -corner SS $lib
+    }
+    foreach lib $fast_libs {
+        read_liberty -corner FF $lib
+    }
+}
+
+# The flow times scan_en and test_mode free, so that one repair also fixes hold on the shift
+# mode's chain paths. Both inputs are static in each mode, so their own paths are false here.
+proc read_sdc_with_free_test_inputs {sdc} {
+    read_sdc $sdc
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    set_false_path -from [get_ports {scan_en test_mode}]
+}
 
 # The SRAM inputs need about 50 ps of hold at every corner, so hold repair may use the RVT delay
 # cells, which the platform's *xp* pattern bars.

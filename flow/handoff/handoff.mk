@@ -44,7 +44,7 @@ handoff-files: $(HANDOFF_DIR)/pau_top/pau_top.lef \
 	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/pau_top/pau_top.v
 	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/pau_top/pau_top.spef
 
-# top abstract and timing models, each corner in a session of its own
+# top abstract and timing models, each corner in a run of its own
 $(HANDOFF_DIR)/pau_top/pau_top.lef:
 	$(call HANDOFF_OPENROAD,abstract,,abstract)
 

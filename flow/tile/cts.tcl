@@ -1,18 +1,6 @@
 # pau_tile clock tree: tree for clk_core, timing repair at SS and FF, detailed placement
 
-source $::env(PROJECT_ROOT)/flow/tile/cells.tcl
-
-read_db $::env(TILE_DIR)/place.odb
-source $::env(PROJECT_ROOT)/flow/tile/corners.tcl
-read_flow_sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
-set_routing_layers -signal M2-$::env(TILE_MAX_LAYER) -clock M4-$::env(TILE_MAX_LAYER)
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set cells_before [dict get [report_cells] cells]
+source $::env(PROJECT_ROOT)/flow/common/cts.tcl
 
 # macro clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
@@ -43,12 +31,8 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none 
 # the registers' mean arrival at SS. The buffer stands a third of the way from the macro to that
 # net's driver: at the macro's edge it ended the rows there, whose rails are fed from one side
 # only, and was the worst spot of the tile's IR drop.
-set ::clock_tree_built 1
-read_flow_sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set target [mean_clock_arrival clk_core SS]
 
+# A net is ungated if the clock port drives it, directly or through buffers.
 proc ungated {net} {
     global ungated_nets
     if {[info exists ungated_nets($net)]} {
@@ -71,6 +55,13 @@ proc ungated {net} {
     return $result
 }
 
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set target [mean_clock_arrival clk_core SS]
+
+# ungated tree nets with their SS arrival
 set taps {}
 foreach inst [$block getInsts] {
     if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
@@ -86,6 +77,7 @@ foreach inst [$block getInsts] {
     lappend taps [list {*}[$inst getLocation] $net $latency]
 }
 
+# Each macro takes the tap with the least cost, the arrival error plus 0.2 ps for each um of wire.
 set macro_buffer [lindex $buffers end]
 set buffer_delay 70.0
 set wire_weight 0.2
@@ -95,13 +87,7 @@ foreach entry $macro_clocks {
     dict lappend macro_pins [[$iterm getInst] getName] $iterm
 }
 dict for {name iterms} $macro_pins {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        set box [$iterm getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $iterms]}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $iterms]}]
-    }
+    lassign [pins_centre $iterms] x y
     set best {}
     set best_cost inf
     foreach tap $taps {
@@ -124,8 +110,9 @@ dict for {name iterms} $macro_pins {
     }
     $buffer setLocation [expr {round($x + ($tap_x - $x) / 3.0)}] [expr {round($y + ($tap_y - $y) / 3.0)}]
     $buffer setPlacementStatus PLACED
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
     puts [format "cts: %s clocked from %s (%.1f ps at SS, mean %.1f ps), %.1f um away" $name [$net getName] \
-        $latency $target [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]]
+        $latency $target $distance]
 }
 detailed_placement
 
@@ -136,29 +123,12 @@ estimate_parasitics -placement
 
 # timing repair
 # Hold gets a margin for the top, where flat timing reads hold inside a block a few ps worse.
-report_corners $::env(TILE_DIR)/cts_pre_repair.rpt
-repair_design
-repair_timing -setup -setup_margin $::env(TILE_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_hold
-detailed_placement
-check_placement -verbose
-global_connect
+repair_clocked_design
 
 # reports
 estimate_parasitics -placement
 set figures [report_corners $::env(TILE_DIR)/cts_timing.rpt]
-set cells [report_cells]
-dict set figures cells [dict get $cells cells]
-dict set figures cell_area_um2 [dict get $cells cell_area]
-dict set figures slvt_pct [dict get $cells slvt_pct]
-dict set figures cells_added [expr {[dict get $cells cells] - $cells_before}]
-set clock_buffers 0
-foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]]} {
-        incr clock_buffers
-    }
-}
-dict set figures clock_buffers $clock_buffers
+set figures [clock_stage_figures $figures {^clkbuf}]
 write_metrics $::env(TILE_DIR)/cts_metrics.txt $figures
 
 write_db $::env(TILE_DIR)/cts.odb

@@ -113,7 +113,7 @@ $(TILE_DIR)/place.stamp: $(TILE_DIR)/scan.odb FORCE
 	@$(TILE_STAMP) $@ --var "vt=$(TILE_VT)" --var "density=$(TILE_PLACE_DENSITY)" --var "layer=$(TILE_MAX_LAYER)" \
 	  --var "chains=$(TILE_SCAN_CHAINS)" --var "halo=$(TILE_MACRO_HALO)" \
 	  $(TILE_DIR)/scan.odb $(TILE_FLOW)/place.tcl $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/stitch.tcl $(TILE_FLOW)/cells.tcl \
-	  $(PROJECT_ROOT)/constraints/pau_tile_func.sdc
+	  $(PROJECT_ROOT)/flow/common/stitch.tcl $(PROJECT_ROOT)/constraints/pau_tile_func.sdc
 
 $(TILE_DIR)/place.odb: $(TILE_DIR)/place.stamp
 	$(call TILE_OPENROAD,place)
@@ -177,7 +177,7 @@ $(TILE_DIR)/cts.stamp: $(TILE_DIR)/place.odb FORCE
 	@$(TILE_STAMP) $@ --var "vt=$(TILE_VT)" --var "buffers=$(TILE_CLOCK_BUFFERS)" \
 	  --var "setup=$(TILE_SETUP_MARGIN)" --var "hold=$(TILE_HOLD_MARGIN)" \
 	  $(TILE_DIR)/place.odb $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/corners.tcl $(TILE_FLOW)/cells.tcl \
-	  $(PROJECT_ROOT)/flow/common/timing.tcl \
+	  $(PROJECT_ROOT)/flow/common/cts.tcl $(PROJECT_ROOT)/flow/common/timing.tcl \
 	  $(PROJECT_ROOT)/constraints/pau_tile_func.sdc
 
 $(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.stamp
@@ -194,9 +194,7 @@ $(TILE_DIR)/route.stamp: $(TILE_DIR)/cts.odb FORCE
 	  $(PROJECT_ROOT)/constraints/pau_tile_func.sdc
 
 $(TILE_DIR)/route.odb: $(TILE_DIR)/route.stamp
-	/usr/bin/time -f "route: %e s, %M kB" -a -o $(TILE_DIR)/run_times.txt env $(TILE_ENV) \
-	  OMP_NUM_THREADS=$(TILE_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(TILE_ROUTE_THREADS) \
-	  -log $(TILE_DIR)/route.log $(PROJECT_ROOT)/flow/common/route.tcl
+	$(call level_route,$(TILE_DIR),$(TILE_ENV),$(TILE_ROUTE_THREADS))
 
 # fill and final database
 # tile-final also makes what sign-off reads beside the layout.
@@ -207,28 +205,20 @@ $(TILE_DIR)/final.stamp: $(TILE_DIR)/route.odb FORCE
 	  $(TILE_FLOW)/cells.tcl $(TILE_FLOW)/corners.tcl $(PROJECT_ROOT)/flow/common/timing.tcl
 
 $(TILE_DIR)/final.odb: $(TILE_DIR)/final.stamp
-	/usr/bin/time -f "final: %e s, %M kB" -a -o $(TILE_DIR)/run_times.txt env $(TILE_ENV) \
-	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TILE_DIR)/final.log \
-	  $(PROJECT_ROOT)/flow/common/final.tcl
+	$(call level_final,$(TILE_DIR),$(TILE_ENV))
 
 $(TILE_DIR)/final.def: $(TILE_DIR)/final.odb
 
 # GDS
-# The layer map's LEF paths count from the DEF's folder, so the technology file is written
-# there. The fakeram and fakeregfile macros have no layout and stay empty cells.
 TILE_GDS_FILES := $(foreach vt,$(TILE_VT),$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(call tile_vt_tag,$(vt))_220121a.gds)
 
 tile-gds: $(TILE_DIR)/final.gds
 
 $(TILE_DIR)/klayout.lyt: $(TILE_DIR)/final.def
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TILE_PLATFORM)/KLayout/asap7.lyt \
-	  --output $@ --lef-files $(TILE_LEFS) --reference-dir $(TILE_DIR)
+	$(call level_klayout_tech,$(TILE_DIR),$(TILE_PLATFORM),$(TILE_LEFS))
 
 $(TILE_DIR)/final.gds: $(TILE_DIR)/final.def $(TILE_DIR)/klayout.lyt
-	cd $(TILE_DIR) && GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz \
-	  -rd design_name=pau_tile -rd in_def=final.def -rd in_files="$(TILE_GDS_FILES)" -rd seal_file= \
-	  -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || (tail gds.log; false)
+	cd $(TILE_DIR) && $(call level_gds,pau_tile,$(TILE_GDS_FILES))
 
 # macro views for sign-off
 # Sign-off adds the specification's power for each macro, so its copies of the views carry
@@ -240,14 +230,14 @@ $(TILE_DIR)/libs/%.lib: $(TILE_PLATFORM)/lib/NLDM/%.lib $(PROJECT_ROOT)/flow/scr
 	python3 $(PROJECT_ROOT)/flow/scripts/strip_power.py $< $@
 
 # views for the top
-# Each corner is written in a session of its own.
+# Each corner is written by an OpenROAD run of its own.
 TILE_VIEW_CORNERS := SS TT FF
 
 tile-views: $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_DIR)/views/pau_tile_$(corner).lib) $(TILE_DIR)/views/pau_tile.lef
 
 $(TILE_DIR)/views.stamp: $(TILE_DIR)/final.odb FORCE
 	@$(TILE_STAMP) $@ --var "vt=$(TILE_VT)" $(TILE_DIR)/final.odb $(TILE_FLOW)/views.tcl \
-	  $(PROJECT_ROOT)/constraints/pau_tile_func.sdc
+	  $(PROJECT_ROOT)/flow/common/views.tcl $(PROJECT_ROOT)/constraints/pau_tile_func.sdc
 
 $(TILE_DIR)/views/pau_tile.lef: $(TILE_DIR)/views/pau_tile_SS.lib
 

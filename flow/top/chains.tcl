@@ -1,8 +1,5 @@
 # Top scan chains, stitched by location after global placement
-# Chains 0 to 3 shift on clk_core. Each runs from its scan_in port through chain i of every tile,
-# as the RTL wires them, and then through a share of the top's clk_core flops to its scan_out port.
-# Chain 4 runs through every clk_reg flop from scan_in[4] to scan_out[4]. SDFH has only QN,
-# so the data inverts at every flop.
+source $::env(PROJECT_ROOT)/flow/common/stitch.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -31,44 +28,6 @@ proc clock_port {flop} {
     set net [$input getNet]
   }
   error "chains: no clock port behind [$flop getName]"
-}
-
-# flops in bands of rows, alternating east and west, from south to north
-proc serpentine {flops band} {
-  set rows {}
-  foreach flop $flops {
-    dict lappend rows [expr {[lindex $flop 1] / $band}] $flop
-  }
-  set result {}
-  set eastward 1
-  foreach row [lsort -integer [dict keys $rows]] {
-    set sorted [lsort -integer -index 0 [dict get $rows $row]]
-    if {!$eastward} {
-      set sorted [lreverse $sorted]
-    }
-    lappend result {*}$sorted
-    set eastward [expr {!$eastward}]
-  }
-  return $result
-}
-
-# Links the flops of one chain from the net of its input to the returned net of its output.
-proc link {net order} {
-  foreach flop $order {
-    set inst [lindex $flop 2]
-    set input [$inst findITerm SI]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $net
-    set output [$inst findITerm QN]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
-      $output connect $net
-    }
-  }
-  return $net
 }
 
 # Removes an unloaded net with the buffer or tie cell that drove only it, and so on upstream.
@@ -123,14 +82,11 @@ proc tile_output {net pin} {
   return NULL
 }
 
+# flops by clock
 set core_flops {}
 set reg_flops {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set flop [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+foreach flop [scan_flops] {
+  set inst [lindex $flop 2]
   switch [clock_port $inst] {
     clk_core { lappend core_flops $flop }
     clk_reg { lappend reg_flops $flop }
@@ -139,9 +95,11 @@ foreach inst [$block getInsts] {
 }
 
 # clk_core chains out of the last tile
-# The RTL wires chain i of the last tile to scan_out[i]. The top's share goes between them, so
-# that every tile pin keeps the net that synthesis gave it and equivalence can compare the tiles'
-# inputs. The buffers that placement put on the old wire go.
+# Chains 0 to 3 run from their scan_in port through chain i of every tile and then through a
+# quarter of the top's clk_core flops. The RTL wires chain i of the last tile to scan_out[i],
+# and the top's share goes between them, so that every tile pin keeps the net that synthesis
+# gave it and equivalence can compare the tiles' inputs. The buffers that placement put on the
+# old wire go.
 set core_flops [lsort -integer -index 0 $core_flops]
 set share [expr {int(ceil([llength $core_flops] / 4.0))}]
 for {set chain 0} {$chain < 4} {incr chain} {
@@ -152,7 +110,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
   if {$tile_pin eq "NULL"} {
     error "chains: scan_out\[$chain\] is not driven by a tile"
   }
-  set last [link [$tile_pin getNet] [serpentine $members $band]]
+  set last [link_chain [$tile_pin getNet] [serpentine $members $band]]
   $port disconnect
   if {$old ne [$tile_pin getNet]} {
     drop_unloaded $old
@@ -162,12 +120,13 @@ for {set chain 0} {$chain < 4} {incr chain} {
 }
 
 # clk_reg chain
-# The RTL ties scan_out[4] low until the chain exists, so its tie goes.
+# Chain 4 runs through every clk_reg flop from scan_in[4] to scan_out[4]. The RTL ties
+# scan_out[4] low until the chain exists, so its tie goes.
 set scan_out [$block findBTerm "scan_out\[4\]"]
 set old [$scan_out getNet]
 if {$old ne "NULL"} {
   $scan_out disconnect
   drop_unloaded $old
 }
-$scan_out connect [link [port_net "scan_in\[4\]"] [serpentine $reg_flops $band]]
+$scan_out connect [link_chain [port_net "scan_in\[4\]"] [serpentine $reg_flops $band]]
 puts "scan chain 4: [llength $reg_flops] clk_reg flops"

@@ -1,7 +1,7 @@
-# pau_top clock distribution at one corner: port registers against the mean, register clock
-# slew, tile pins against their target, and the worst paths
-# One corner a session, as sign-off reads it.
+# pau_top clock distribution at one corner, judged before routing
 
+# One corner a run, as sign-off reads it. The report holds the port registers against the mean,
+# the register clock slew, the tile pins against their target and the worst paths.
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env(CLOCK_LIBS) {
     read_liberty $lib

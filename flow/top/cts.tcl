@@ -1,25 +1,28 @@
 # pau_top clock distribution: taps, trunk, leaf trees and tap delays, then timing repair
-# clk_core follows the plan's clock distribution (doc/plan.rst): every sink belongs to a group
-# with a tap buffer at its centre, a trunk of placed buffers joins the clock pin to the taps, the
-# tree builder makes only the trees below the taps and the clock gates, and delay buffers in
-# front of the taps bring every group to one arrival at SS.
 
-source $::env(PROJECT_ROOT)/flow/tile/cells.tcl
-
-read_db $::env(TOP_DIR)/place.odb
-source $::env(TOP_FLOW)/corners.tcl
-read_flow_sdc
-source $::env(TOP_FLOW)/rc.tcl
+source $::env(PROJECT_ROOT)/flow/common/cts.tcl
 source $::env(TOP_FLOW)/ports.tcl
-set_wire_rc -clock -layer M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
-set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set cells_before [dict get [report_cells] cells]
+# units and means
 proc um {value} {
     return [expr {$value / double($::dbu)}]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# clock buffers
+# A buffer of MASTER named NAME on the net INPUT, placed near (X, Y); returns its output net
+proc clock_buffer {master name input x y} {
+    global block dbu free
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    place_near $buffer $x $y [expr {60 * $dbu}] free
+    return $net
 }
 
 set flavour [string map {VT ""} [lindex $::env(TOP_VT) 0]]
@@ -29,20 +32,6 @@ set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$flavour]
 set trunk_stage [expr {$::env(TOP_TRUNK_STAGE) * $dbu}]
 
 # floorplan regions
-set die [$block getDieArea]
-set notch [[lindex [$block getBlockages] 0] getBBox]
-set tiles [lsort -dictionary [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "pau_tile"} continue
-    $inst getName
-}]]
-set tile0 [[$block findInst [lindex $tiles 0]] getBBox]
-set tile1 [[$block findInst [lindex $tiles 1]] getBBox]
-set corner_x [$notch xMin]
-set corner_mid_x [expr {$corner_x / 2}]
-set corner_mid_y [expr {[$tile0 yMin] / 2}]
-set leg_mid_y [expr {([$tile1 yMin] + [$tile1 yMax]) / 2}]
-set bank_step [expr {([$die xMax] - $corner_x) / 4}]
-
 proc region_of {x y} {
     global corner_x corner_mid_x corner_mid_y tile0 leg_mid_y bank_step tiles block
     if {$x < $corner_x} {
@@ -67,19 +56,27 @@ proc region_of {x y} {
     return south_$nearest
 }
 
+set die [$block getDieArea]
+set notch [[lindex [$block getBlockages] 0] getBBox]
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "pau_tile"} {
+        lappend tiles [$inst getName]
+    }
+}
+set tiles [lsort -dictionary $tiles]
+set tile0 [[$block findInst [lindex $tiles 0]] getBBox]
+set tile1 [[$block findInst [lindex $tiles 1]] getBBox]
+set corner_x [$notch xMin]
+set corner_mid_x [expr {$corner_x / 2}]
+set corner_mid_y [expr {[$tile0 yMin] / 2}]
+set leg_mid_y [expr {([$tile1 yMin] + [$tile1 yMax]) / 2}]
+set bank_step [expr {([$die xMax] - $corner_x) / 4}]
+
 # clock sinks
 # Before the tree every sink hangs on the port's net. Each goes to a group: the port registers
 # by their port group, the clock gates in front of port registers with them, each tile and each
 # macro alone, and the rest by region, with the clock gates of a region in a group of their own.
-set root_net [[$block findBTerm clk_core] getNet]
-foreach iterm [$root_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-        error "cts: clk_core is driven by [[$iterm getInst] getName] before the tree"
-    }
-}
-set port_registers [port_registers]
-set groups {}
-set group_flops {}
 proc flops_behind {gate} {
     set flops {}
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -89,6 +86,16 @@ proc flops_behind {gate} {
     }
     return $flops
 }
+
+set root_net [[$block findBTerm clk_core] getNet]
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        error "cts: clk_core is driven by [[$iterm getInst] getName] before the tree"
+    }
+}
+set port_registers [port_registers]
+set groups {}
+set group_flops {}
 foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
     set name [$inst getName]
@@ -127,13 +134,7 @@ foreach iterm [$root_net getITerms] {
 set free [free_rows]
 set taps {}
 dict for {group iterms} $groups {
-    set x 0.0
-    set y 0.0
-    foreach iterm $iterms {
-        set box [$iterm getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $iterms]}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $iterms]}]
-    }
+    lassign [pins_centre $iterms] x y
     set buffer [odb::dbInst_create $block $trunk_master clock_tap_$group]
     set net [odb::dbNet_create $block clock_tap_${group}_net]
     $net setSigType CLOCK
@@ -150,23 +151,16 @@ dict for {group iterms} $groups {
 # trunk
 # The taps are split in two at the median of their wider spread, again and again, with a
 # branch buffer at each half's centre. A leg longer than TOP_TRUNK_STAGE gets repeaters.
-set trunk_nets {}
-set trunk_count 0
 proc trunk_buffer {x y input_net} {
-    global block trunk_master trunk_count trunk_nets free dbu
-    set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$trunk_count]
-    set net [odb::dbNet_create $block clock_trunk_${trunk_count}_net]
+    global trunk_master trunk_count trunk_nets
+    set net [clock_buffer $trunk_master clock_trunk_$trunk_count $input_net [expr {round($x)}] [expr {round($y)}]]
     incr trunk_count
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $input_net
-    [$buffer findITerm Y] connect $net
-    place_near $buffer [expr {round($x)}] [expr {round($y)}] [expr {60 * $dbu}] free
     lappend trunk_nets $net
     return $net
 }
 
-# Repeaters along the path from (X0, Y0) to (X1, Y1), first along x, then along y; returns the
-# net that reaches (X1, Y1)
+# Repeaters along the path from (X0, Y0) to (X1, Y1), first along x, then along y. The result
+# is the net that reaches (X1, Y1).
 proc trunk_leg {net x0 y0 x1 y1} {
     global trunk_stage
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -202,22 +196,26 @@ proc build_trunk {net x y groups} {
     set points [lmap group $groups { list $group {*}[tap_location $group] }]
     set xs [lmap point $points { lindex $point 1 }]
     set ys [lmap point $points { lindex $point 2 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $axis $points]
     set half [expr {[llength $sorted] / 2}]
     foreach part [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]] {
-        set centre_x [expr {[tcl::mathop::+ {*}[lmap point $part { lindex $point 1 }]] / [llength $part]}]
-        set centre_y [expr {[tcl::mathop::+ {*}[lmap point $part { lindex $point 2 }]] / [llength $part]}]
+        set centre_x [mean [lmap point $part { lindex $point 1 }]]
+        set centre_y [mean [lmap point $part { lindex $point 2 }]]
         set leg [trunk_leg $net $x $y $centre_x $centre_y]
         set branch [trunk_buffer $centre_x $centre_y $leg]
         build_trunk $branch $centre_x $centre_y [lmap point $part { lindex $point 0 }]
     }
 }
 
+set trunk_nets {}
+set trunk_count 0
 set pin_box [[$block findBTerm clk_core] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {max([[$block getCoreArea] yMin], ([$pin_box yMin] + [$pin_box yMax]) / 2)}]
+
 # The tiles need their clock about their own insertion delay before the top's registers, so
 # the trunk splits at the root. The tiles' branch leaves first, and the registers' branch starts
 # with a delay chain that all its groups share, which keeps that delay out of the paths between
@@ -290,10 +288,11 @@ foreach net [$block getNets] {
     set ys [lmap sink $sinks { lindex $sink 2 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+
+    # A buffer that the legalizer put beyond a tile from all its registers moves to them.
     if {$width + $height <= $leaf_span} {
-        # A buffer that the legalizer put beyond a tile from all its registers moves to them.
-        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set x [mean $xs]
+        set y [mean $ys]
         lassign [$driver getLocation] driver_x driver_y
         if {abs($driver_x - $x) + abs($driver_y - $y) > $leaf_span / 2} {
             place_near $driver $x $y [expr {60 * $dbu}] free
@@ -301,6 +300,8 @@ foreach net [$block getNets] {
         }
         continue
     }
+
+    # The registers beyond the widest gap, seen from the driver, move to the copy.
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $axis $sinks]
     set gap_at 1
@@ -318,20 +319,15 @@ foreach net [$block getNets] {
     } else {
         set far [lrange $sorted 0 $gap_at-1]
     }
-    set copy [odb::dbInst_create $block [$driver getMaster] clock_leaf_$split_count]
-    set output [odb::dbNet_create $block clock_leaf_${split_count}_net]
+    set x [mean [lmap sink $far { lindex $sink 1 }]]
+    set y [mean [lmap sink $far { lindex $sink 2 }]]
+    set output [clock_buffer [$driver getMaster] clock_leaf_$split_count [[$driver findITerm A] getNet] $x $y]
     incr split_count
-    $output setSigType CLOCK
-    [$copy findITerm A] connect [[$driver findITerm A] getNet]
-    [$copy findITerm Y] connect $output
     foreach sink $far {
         set iterm [lindex $sink 0]
         $iterm disconnect
         $iterm connect $output
     }
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $far { lindex $sink 1 }]] / [llength $far]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $far { lindex $sink 2 }]] / [llength $far]}]
-    place_near $copy $x $y [expr {60 * $dbu}] free
 }
 puts "cts: $split_count long leaves split, $moved_count leaf buffers moved to their registers"
 
@@ -343,11 +339,6 @@ set_propagated_clock [all_clocks]
 # Each group's mean arrival at SS is brought to one target by delay buffers: first a chain that
 # the registers' branch shares, then trims in front of each tap. A tile's arrival counts its own
 # insertion delay. Delay can only be added, so the target is the latest group.
-set view [open $::env(TOP_DIR)/views/pau_tile_SS.lib]
-regexp {max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> tile_insertion
-close $view
-puts [format "cts: tile insertion delay %.1f ps at SS" $tile_insertion]
-
 proc arrival {pin_name corner} {
     set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin_name] vertices] 0] rise]
     dict for {clock corners} $times {
@@ -391,10 +382,8 @@ proc group_arrivals {corner} {
 
 # Delay buffers in a chain in front of the tap of GROUP, or with a negative COUNT, the chain's
 # buffers next to the tap taken out again
-set delay_count 0
-set delay_chains {}
 proc add_delay {group input count x y} {
-    global block delay_master delay_count dbu free delay_chains
+    global block delay_master delay_count delay_chains
     if {$count < 0} {
         for {set k 0} {$k < -$count && [dict exists $delay_chains $group] && \
             [llength [dict get $delay_chains $group]] > 0} {incr k} {
@@ -412,19 +401,21 @@ proc add_delay {group input count x y} {
     }
     set net [$input getNet]
     for {set k 0} {$k < $count} {incr k} {
-        set delay [odb::dbInst_create $block $delay_master clock_delay_$delay_count]
-        set output [odb::dbNet_create $block clock_delay_${delay_count}_net]
+        set name clock_delay_$delay_count
         incr delay_count
-        $output setSigType CLOCK
-        [$delay findITerm A] connect $net
-        [$delay findITerm Y] connect $output
-        place_near $delay $x $y [expr {60 * $dbu}] free
-        dict lappend delay_chains $group [$delay getName]
-        set net $output
+        set net [clock_buffer $delay_master $name $net $x $y]
+        dict lappend delay_chains $group $name
     }
     $input disconnect
     $input connect $net
 }
+
+set delay_count 0
+set delay_chains {}
+set view [open $::env(TOP_DIR)/views/pau_tile_SS.lib]
+regexp {max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> tile_insertion
+close $view
+puts [format "cts: tile insertion delay %.1f ps at SS" $tile_insertion]
 
 # shared delay of the registers' branch
 estimate_parasitics -placement
@@ -489,13 +480,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # timing repair
-report_corners $::env(TOP_DIR)/cts_pre_repair.rpt
-repair_design
-repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns $::env(TOP_REPAIR_TNS) -verbose
-repair_hold
-detailed_placement
-check_placement -verbose
-global_connect
+repair_clocked_design
 
 write_db $::env(TOP_DIR)/cts.odb
 
@@ -505,16 +490,5 @@ if {[catch {report_corners $::env(TOP_DIR)/cts_timing.rpt} figures options]} {
     puts [dict get $options -errorinfo]
     error $figures
 }
-set cells [report_cells]
-dict set figures cells [dict get $cells cells]
-dict set figures cell_area_um2 [dict get $cells cell_area]
-dict set figures slvt_pct [dict get $cells slvt_pct]
-dict set figures cells_added [expr {[dict get $cells cells] - $cells_before}]
-set clock_buffers 0
-foreach inst [$block getInsts] {
-    if {[regexp {^(clkbuf|clock_)} [$inst getName]]} {
-        incr clock_buffers
-    }
-}
-dict set figures clock_buffers $clock_buffers
+set figures [clock_stage_figures $figures {^(clkbuf|clock_)}]
 write_metrics $::env(TOP_DIR)/cts_metrics.txt $figures

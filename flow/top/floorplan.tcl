@@ -12,17 +12,34 @@ read_sdc $::env(PROJECT_ROOT)/constraints/pau_top_func.sdc
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
-proc um {value} { return [expr {$value / double([$::tech getDbUnitsPerMicron])}] }
-proc snap_up {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] }
+
+# units and grid
+proc um {value} {
+  return [expr {$value / double([$::tech getDbUnitsPerMicron])}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# instance names of a master, in dictionary order
+proc instances_of {master_name} {
+  set names [lmap inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    $inst getName
+  }]
+  return [lsort -dictionary $names]
+}
 
 # tiles and pitch
 # Every tile origin sits on the pitch of the top's M8 straps, so each tile sees the same drops.
 set pitch $::env(TOP_STRAP_PITCH)
-set tiles [lsort -dictionary [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "pau_tile"} continue
-  $inst getName
-}]]
-if {[llength $tiles] != 4} { error "expected four pau_tile instances, found [llength $tiles]" }
+set tiles [instances_of pau_tile]
+if {[llength $tiles] != 4} {
+  error "expected four pau_tile instances, found [llength $tiles]"
+}
 set tile_master [[$block findInst [lindex $tiles 0]] getMaster]
 set tile_width [um [$tile_master getWidth]]
 set tile_height [um [$tile_master getHeight]]
@@ -36,7 +53,9 @@ set bank_strip $::env(TOP_BANK_STRIP)
 set north_gap 5.4
 set east_gap 5.4
 set channel [expr {[snap_up [expr {$tile_width + 1.2}] $pitch] - $tile_width}]
-if {$channel > 12.0} { error "channel of $channel um between tiles is over 12 um" }
+if {$channel > 12.0} {
+  error "channel of $channel um between tiles is over 12 um"
+}
 set tile0_x $pitch
 set notch_x [snap_up [expr {$tile0_x + $tile_width + 2.0}] $pitch]
 set notch_y [snap_up [expr {$south_strip + $tile_height + $bank_strip}] $pitch]
@@ -63,7 +82,9 @@ set row_end [expr {round(($notch_x - $margin) * $dbu)}]
 set row_top [expr {round(($notch_y - $margin) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $row_top} continue
+  if {[$box yMax] <= $row_top} {
+    continue
+  }
   set site [$row getSite]
   set sites [expr {($row_end - [$box xMin]) / [$site getWidth]}]
   set origin [$row getOrigin]
@@ -86,10 +107,7 @@ foreach tile $tiles x $tile_x y $tile_y orient $tile_orient {
 # Both halo macros stand in the south-west of the corner region, stacked, with their pins facing
 # east towards the position and broadcast logic. Without a gap between them the router left a
 # spacing violation on M4 at a pin by the common edge, so they stand four rows apart.
-set halo [lsort -dictionary [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-  $inst getName
-}]]
+set halo [instances_of fakeram_256x64]
 set halo_y $pitch
 set halo_gap 1.08
 foreach macro $halo {
@@ -101,10 +119,7 @@ foreach macro $halo {
 # import banks
 # Each bank's two macros face each other across the bank's logic, under the notch's south edge.
 # The four banks are spread evenly along the strip above tiles 1 to 3.
-set banks [lsort -dictionary [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
-  $inst getName
-}]]
+set banks [instances_of fakeregfile_128x64]
 set bank_master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width [um [$bank_master getWidth]]
 set bank_y [expr {$notch_y - [um [$bank_master getHeight]] - $margin}]
@@ -128,10 +143,13 @@ set west_order {
 }
 set west_pins {}
 foreach pattern $west_order {
-  lappend west_pins {*}[lsort -dictionary [lmap bterm [$block getBTerms] {
-    if {![string match $pattern [$bterm getName]]} continue
+  set names [lmap bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
     $bterm getName
-  }]]
+  }]
+  lappend west_pins {*}[lsort -dictionary $names]
 }
 set track 0.048
 set pin_length 0.384
@@ -166,7 +184,9 @@ foreach tile $tiles number {0 1 2 3} {
   set inst [$block findInst $tile]
   set names [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName }]]
   foreach name $names {
-    if {![regexp "^(pair|force)${number}_(valid|ready|data)(\\\[\\d+\\\])?$" $name -> kind field bit]} continue
+    if {![regexp "^(pair|force)${number}_(valid|ready|data)(\\\[\\d+\\\])?$" $name -> kind field bit]} {
+      continue
+    }
     set pin [dict get $tile_pin_of ${kind}_$field]$bit
     set box [[$inst findITerm $pin] getBBox]
     set x [free_track [um [expr {([$box xMin] + [$box xMax]) / 2}]]]
@@ -177,7 +197,7 @@ foreach tile $tiles number {0 1 2 3} {
 
 # core clock
 # clk_core enters on the south edge under tile 1, where the clock trunk's longest paths, to
-# tile 0's pin and to the east end of the bank strip, are about equal (doc/plan.rst).
+# tile 0's pin and to the east end of the bank strip, are about equal (Balchik-PAU plan, Clock distribution at the top).
 set clock_x [free_track $::env(TOP_CLOCK_PIN_X)]
 place_pin -pin_name clk_core -layer M5 -location [list $clock_x [expr {$pin_length / 2}]] \
   -pin_size [list 0.024 $pin_length]

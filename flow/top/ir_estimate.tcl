@@ -16,7 +16,11 @@ report_power
 # Tiles count at their own run's power at SS (13.29 mW in tile-final-2) and the top's macros at the
 # specification's figures (power.macro_mw of signoff/pau_top.limits.toml), because their Liberty
 # views carry little or no power.
-set tile_watts [expr {[expr {[info exists ::env(IR_TILE_MW)] ? $::env(IR_TILE_MW) : 13.29}] * 1e-3}]
+set tile_mw 13.29
+if {[info exists ::env(IR_TILE_MW)]} {
+  set tile_mw $::env(IR_TILE_MW)
+}
+set tile_watts [expr {$tile_mw * 1e-3}]
 set limits [read [open $::env(PROJECT_ROOT)/signoff/pau_top.limits.toml]]
 if {![regexp {\[power\.macro_mw\]\n([^\[]*)} $limits -> table]} {
   error "ir_estimate: no \[power.macro_mw\] in signoff/pau_top.limits.toml"

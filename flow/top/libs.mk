@@ -1,10 +1,11 @@
 # pau_top: the top's macro views for sign-off
-# Sign-off counts each macro at the specification's figure (power.macro_mw), so power and IR read
-# copies of the macros' Liberty views without internal or leakage power. The copies are made by the
-# tile's script, flow/scripts/strip_power.py, as tile-macro-libs does for the tile's macros.
-# Included by the Makefile after flow/top/top.mk, whose TOP_DIR, TOP_PLATFORM and TOP_MACROS it uses.
 
 .PHONY: top-macro-libs
+
+# Sign-off counts each macro at the specification's figure (power.macro_mw), so power and IR read
+# copies of the macros' Liberty views without internal or leakage power. They are made as
+# tile-macro-libs makes the tile's. This file uses top.mk's TOP_DIR, TOP_PLATFORM and TOP_MACROS,
+# so the Makefile includes it after top.mk.
 
 top-macro-libs: $(foreach macro,$(TOP_MACROS),$(TOP_DIR)/libs/$(macro).lib)
 

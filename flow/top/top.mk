@@ -87,7 +87,7 @@ $(TOP_DIR)/views/pau_tile.lef: $(TOP_DIR)/views.stamp
 else
 $(TOP_DIR)/views.stamp: FORCE | $(TOP_DIR)/views
 	@$(TOP_STAMP) $@ --var "vt=$(TOP_VT)" $(TILE_VIEW_SOURCE) $(TOP_FLOW)/views.tcl \
-	  $(PROJECT_ROOT)/constraints/pau_tile_func.sdc
+	  $(PROJECT_ROOT)/flow/common/views.tcl $(PROJECT_ROOT)/constraints/pau_tile_func.sdc
 
 $(TOP_DIR)/views/pau_tile.lef: $(TOP_DIR)/views/pau_tile_SS.lib
 
@@ -161,7 +161,8 @@ $(TOP_DIR)/place.stamp: $(TOP_DIR)/scan.odb FORCE
 	@$(TOP_STAMP) $@ --var "density=$(TOP_PLACE_DENSITY)" --var "layer=$(TOP_MAX_LAYER)" \
 	  --var "chains=$(TOP_SCAN_CHAINS)" \
 	  $(TOP_DIR)/scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/ports.tcl $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/rc.tcl \
-	  $(TOP_FLOW)/libs.tcl $(TOP_FLOW)/picture.py $(PROJECT_ROOT)/constraints/pau_top_func.sdc
+	  $(TOP_FLOW)/libs.tcl $(TOP_FLOW)/picture.py $(PROJECT_ROOT)/flow/common/stitch.tcl \
+	  $(PROJECT_ROOT)/constraints/pau_top_func.sdc
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 	$(call TOP_OPENROAD,place)
@@ -252,13 +253,13 @@ $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb $(TOP_DIR)/views/pau_tile_FF.lib FORC
 	  --var "setup=$(TOP_SETUP_MARGIN)" --var "hold=$(TOP_HOLD_MARGIN)" --var "tns=$(TOP_REPAIR_TNS)" \
 	  $(TOP_DIR)/place.odb $(TOP_DIR)/views/pau_tile_SS.lib $(TOP_DIR)/views/pau_tile_FF.lib \
 	  $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/ports.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/tile/cells.tcl \
-	  $(PROJECT_ROOT)/flow/common/timing.tcl \
+	  $(PROJECT_ROOT)/flow/common/cts.tcl $(PROJECT_ROOT)/flow/common/timing.tcl \
 	  $(PROJECT_ROOT)/constraints/pau_top_func.sdc
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(call TOP_OPENROAD,cts)
 
-# clock distribution at each corner, one session a corner, judged before routing
+# clock distribution at each corner, one run a corner, judged before routing
 .PHONY: top-cts-check
 top-cts-check: $(foreach corner,SS TT FF,$(TOP_DIR)/cts_clock_$(corner).rpt)
 
@@ -280,9 +281,7 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb FORCE
 	  $(PROJECT_ROOT)/constraints/pau_top_func.sdc
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
-	/usr/bin/time -f "route: %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt env $(TOP_ENV) \
-	  OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) \
-	  -log $(TOP_DIR)/route.log $(PROJECT_ROOT)/flow/common/route.tcl
+	$(call level_route,$(TOP_DIR),$(TOP_ENV),$(TOP_ROUTE_THREADS))
 
 # timing ECO on the routed database
 top-eco: $(TOP_DIR)/eco.odb
@@ -306,31 +305,23 @@ $(TOP_DIR)/final.stamp: $(TOP_DIR)/eco.odb FORCE
 	  $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/tile/cells.tcl $(PROJECT_ROOT)/flow/common/timing.tcl
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
-	/usr/bin/time -f "final: %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt env $(TOP_ENV) \
-	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TOP_DIR)/final.log \
-	  $(PROJECT_ROOT)/flow/common/final.tcl
+	$(call level_final,$(TOP_DIR),$(TOP_ENV))
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/final.odb
 
 # GDS
-# The tiles' layout comes from their own GDS. The layer map's LEF paths count from the DEF's
-# folder, so the technology file is written there. The fakeram and fakeregfile macros have no
-# layout and stay empty cells.
+# The tiles' layout comes from their own GDS.
 TOP_GDS_FILES := $(foreach vt,$(TOP_VT),$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(call top_vt_tag,$(vt))_220121a.gds) \
   $(BUILD)/pau_tile/final.gds
 
 top-gds: $(TOP_DIR)/final.gds
 
 $(TOP_DIR)/klayout.lyt: $(TOP_DIR)/final.def
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
-	  --output $@ --lef-files $(TOP_LEFS) --reference-dir $(TOP_DIR)
+	$(call level_klayout_tech,$(TOP_DIR),$(TOP_PLATFORM),$(TOP_LEFS))
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt $(BUILD)/pau_tile/final.gds
 	cd $(TOP_DIR) && /usr/bin/time -f "gds: %e s, %M kB" -a -o run_times.txt \
-	  env GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz \
-	  -rd design_name=pau_top -rd in_def=final.def -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= \
-	  -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || (tail gds.log; false)
+	  env $(call level_gds,pau_top,$(TOP_GDS_FILES))
 
 # picture of the routed top
 top-route-image: $(TOP_DIR)/final.odb
