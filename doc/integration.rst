@@ -34,7 +34,7 @@ Pins
 
 Signal pins sit on two edges only. The north and east edges lie wholly or
 partly on the notch, and neither they nor the notch's edges carry a pin. The
-table gives the current floorplan, as placed in run ``top-clock-2``.
+table gives the current floorplan, as placed in run ``top-clock-3``.
 
 ======  ==========================================================  ====  =====
 edge    ports                                                       bits  layer
@@ -59,7 +59,7 @@ x range. The south pins span x = 22.33 to 509.15 um.
 
 ``clk_core`` moved after ``signoff-1``. In that run it was a west pin on M4 at
 y = 58.25 um, beside ``rst_core_n``, with 359 pins on the west edge. It now
-enters on the south edge under tile 1 (placement of run ``top-clock-2``). From
+enters on the south edge under tile 1 (placement of run ``top-clock-3``). From
 there the clock trunk's two longest legs, to tile 0's pin and to the east end
 of the bank strip, are about equally long (about 404 and 400 um). From the
 west edge the bank strip's east end would be about 560 um away, two more trunk
@@ -92,15 +92,15 @@ constraints*, Exceptions).
 
 Every port budget of the block counts from the mean clock arrival at the top's
 own registers, not from the clock pin. After the clock tree of run
-``top-clock-2``, before routing, that mean lies this far behind the
+``top-clock-3``, before routing, that mean lies this far behind the
 ``clk_core`` pin:
 
 ======  ==================================  ===============================
 corner  top's mean register arrival (ps)    tile's own insertion delay (ps)
 ======  ==================================  ===============================
-SS      655.6                               262.0
-TT      485.1                               192.4
-FF      387.0                               152.4
+SS      671.0                               262.0
+TT      494.3                               192.4
+FF      392.6                               152.4
 ======  ==================================  ===============================
 
 The tree clocks each tile's ``clk_core`` pin ahead of the mean by the tile's

@@ -21,7 +21,7 @@ def tile_box(def_text, lef_text):
 
 
 def tile_straps(lef_text, net):
-    """x of the centre of each upright M5 rectangle of the tile's supply pin"""
+    """(x of the centre, y low, y high) of each upright M5 rectangle of the tile's supply pin"""
     pin = re.search(rf"PIN {net}\b(.*?)END {net}", lef_text, re.S)
     if not pin:
         sys.exit(f"tile_sources: no pin {net} in the tile's LEF")
@@ -31,7 +31,7 @@ def tile_straps(lef_text, net):
             continue
         for x0, y0, x1, y1 in re.findall(r"RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)", body):
             if float(y1) - float(y0) > float(x1) - float(x0):
-                xs.append(round((float(x0) + float(x1)) / 2, 3))
+                xs.append((round((float(x0) + float(x1)) / 2, 3), float(y0), float(y1)))
     if not xs:
         sys.exit(f"tile_sources: no M5 straps in the tile's {net} pin")
     return sorted(set(xs))
@@ -70,8 +70,10 @@ def main():
         rows = top_straps(def_text, net, units, (x, y, width, height))
         columns = tile_straps(lef_text, net)
         print(f"sources.{net} = [")
-        for column in columns:
-            print("  " + ", ".join(f'["M5", {column:g}, {row:g}]' for row in rows) + ",")
+        # A stripe whose centre lies beyond the end of a tile strap feeds it at no point.
+        for column, low, high in columns:
+            points = [f'["M5", {column:g}, {row:g}]' for row in rows if low <= row <= high]
+            print("  " + ", ".join(points) + ",")
         print("]")
 
 
