@@ -383,49 +383,33 @@ revision, and in each of the four contexts in ``signoff-1``, is in
 Open items
 ----------
 
-The design is not signed off. The tile passes its whole sign-off in
-``signoff-1`` (28 checks). The top fails it, and these items of
-``signoff/pending`` remain open, all with figures from ``signoff-1``.
+The design is not signed off. The tile passes its whole sign-off on the layout
+of ``signoff-2`` (29 checks, with the 0.8% IR share and the area goal). The
+top's last sign-off is that of ``signoff-1``, which failed. Since then its RTL,
+its clock distribution, its ``clk_core`` pin and its grid have changed, and
+``signoff-2`` stopped in the top's detailed routing, so no routed or signed-off
+top with them exists yet. The views of ``signoff-1`` describe the block as it
+was then. These items of ``signoff/pending`` remain open.
 
 =======================  =====================================================
-item                     open figure
+item                     last signed-off figure, and the estimate since
 =======================  =====================================================
-top setup                -187.8 ps at SS on 124 endpoints, worst from
-                         ``pair3_ready`` into ``g_port[3].u_pair.pair_data[28]``.
-                         The port registers' clocks arrive up to 120 ps after
-                         the mean that the input budgets count from, and the
-                         delay cells for their FF hold take more of the
-                         window. Hold is met in both modes (+0.9 ps).
-top slew                 one pin over the 320 ps limit at SS (324.3 ps)
-top IR drop              3.21% on VDD and 2.70% on VSS against the top's
-                         share (see IR drop for the trace and the new grid)
-top clocks               745 of 956 port registers more than 45.5 ps from the
-                         mean arrival at SS (worst 120.4 ps), 387 at TT and
-                         244 at FF, and 29 register clock pins over the 60 ps
-                         slew limit at TT (worst 85.5 ps)
-flat timing              func setup -160.3 ps at SS, with the inputs of tiles 2
-                         and 3 short by 101.2 and 145.7 ps and tile 3's outputs
-                         by 67.1 ps, and func hold -8.9 ps at FF. The shift mode
-                         meets hold (+10.5 ps at SS, +0.9 ps at FF).
-top record               the top's figures in ``runs/signoff.csv`` are still
-                         those of ``top-route-1`` (setup -88.5 ps, hold
-                         -80.8 ps), because ``signoff-1`` was not repeated with
-                         ``--record``
-floorplan check          ``make check-floorplan-top`` fails its scan part, which
-                         still expects each chain to leave the tiles into the
-                         top's flops. ``make check-scan`` flushes all five
-                         chains of the same layout.
+top setup                -187.8 ps at SS on 124 port inputs (``signoff-1``);
+                         +1.8 ps at global route (``signoff-2``, estimate)
+top clocks               745 of 956 port registers outside 45.5 ps and 29
+                         clock pins over 60 ps (``signoff-1``); none outside
+                         and none over after the new tree (``top-clock-3``)
+top IR drop              3.21% VDD, 2.70% VSS (``signoff-1``); 1.64% and
+                         1.67% by the own estimate with the new grid
+                         (``top-ir-1``)
+top slew                 one pin at 324.3 ps against 320 ps (``signoff-1``)
+flat timing              func setup -160.3 ps SS, hold -8.9 ps FF
+                         (``signoff-1``); the causes are fixed in the RTL and
+                         the clock, not yet measured
+top record               ``runs/signoff.csv`` holds ``top-route-1``'s figures
+top routing              ``signoff-2``'s detailed routing held about 150
+                         violations over ten passes
 =======================  =====================================================
-
-The pending row for the IR drop still names the earlier top share of 2.0%, and
-the share is now 2.2%. The top's equivalence, RTL, routing, DRC and LVS checks
-failed in ``signoff-1`` only on stale rows of the pending list. A second run on
-the same layout passed equivalence, RTL, routing and LVS, and ``signoff-1``
-itself found no DRC violation.
-
-Since ``signoff-1`` the top's RTL, its ``clk_core`` pin and its power grid
-have changed, and no routed or signed-off layout with them is recorded yet. The views of
-``signoff-1`` describe the block as it was then.
 
 RTL freeze
 ----------
