@@ -239,6 +239,36 @@ def geometry_cases():
     assert len({nodes[0] for nodes in owners.values()}) == 8
 
 
+def upper_face_case():
+    # Every upper bound ends in binary 100, so the compare with HI turns on the low three bits of
+    # the midpoint. The four home atoms share one position 600 units below the upper faces, and
+    # each group of LANES imported atoms puts the doubled midpoint at one value from 2 * HI - 8
+    # to 2 * HI + 7 on one axis, once in every lane.
+    lo = (0x40000,) * 3
+    hi = (0x7FFFC, 0x80004, 0xAAAAC)
+    home = tuple(bound - 600 for bound in hi)
+    offsets = range(-8, 8)
+    rng = random.Random(43)
+    records = [pack_record(*home, rng.randrange(16)) for _ in range(TILES)]
+    placed = []
+    for axis in range(3):
+        for offset in offsets:
+            position = list(home)
+            position[axis] = 2 * hi[axis] + offset - home[axis]
+            for _ in range(LANES):
+                placed.append((len(records), axis, offset))
+                records.append(pack_record(*position, rng.randrange(16)))
+    cutoff_sq = (2048 >> 6) ** 2
+    pairs, _ = write_case("upper_face", records, len(records), TILES, cutoff_sq, lo, hi, 43)
+
+    # Each tile keeps exactly the pairs whose midpoint lies below HI, in every lane.
+    for tile in range(TILES):
+        kept_streams = {s for s, *_ in pairs[tile]}
+        for s, axis, offset in placed:
+            assert (s in kept_streams) == (offset < 0), (tile, s, axis, offset)
+    assert len({(axis, offset, s % LANES) for s, axis, offset in placed}) == 3 * len(offsets) * LANES
+
+
 # far pairs, dist_sq at every bit
 
 WIDE_SIDE = 1 << 16
@@ -316,6 +346,7 @@ def main():
     bypass_cases()
     traffic_cases()
     geometry_cases()
+    upper_face_case()
     wide_cases()
     count_cases()
     drain_race_cases()

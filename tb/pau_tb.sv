@@ -1595,6 +1595,9 @@ module pau_tb;
     for (int number = 0; number < 8; number++)
       run_step($sformatf("corner_%0d", number), r);
 
+    // midpoints a few units either side of HI
+    run_step("upper_face", r);
+
     // far pairs, dist_sq up to its top bit
     run_step("wide_span", r);
     run_step("wide_frame", r);

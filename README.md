@@ -58,7 +58,7 @@ flow's own estimates.
 | top SLVT share | <= 32% of cells | 4.8% after the tree | signoff-2 tree |
 | flat timing, both modes, four instances | met | func setup -160.3 ps SS, hold -8.9 ps FF; shift met | signoff-1, `make flat-timing` |
 | coverage (top bench) | 90% lines and branches | 100% lines, 98.9% branches | signoff-1 |
-| mutants | 26 of 30, 14 of 20 | top and tile pass; one tile survivor (`pau_lane.sv:212`) has no test yet (`signoff/pending`) | signoff-2 tile, function group at `027f12e` |
+| mutants | 26 of 30, 14 of 20 | top passes; tile 29 of 30 and 17 of 20, the four survivors shown in the test plan to change no output | top: function group at `027f12e`; tile: `signoff run --only mutants` with the `upper_face` case |
 | pass length, 512/512 atoms, LANES = 4 | <= 16,384 cycles | 16,384 (step 16,493) | bench at `027f12e` |
 | channels between tiles | <= 12 um | 10.8 um | `make check-floorplan-top` |
 | no unknown control output after reset | none | none in 1,027 cycles | signoff-2, `make check-xprop` |
