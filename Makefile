@@ -103,6 +103,8 @@ flat-timing:
 # the tile's sign-off (6 threads) runs beside the top's build (8 threads in routing), and each
 # build runs its own stages one at a time.
 .PHONY: signoff signoff-steps
+# SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS_DIR := $(BUILD)/signoff/steps
 SIGNOFF_STEPS := tile-build tile-signoff top-build top-signoff flat-timing check-xprop check-slvt \
   check-tile-shape check-floorplan-top check-scan handoff
@@ -119,13 +121,13 @@ $(SIGNOFF_STEPS_DIR)/tile-build:
 	$(call signoff_step,tile-build,$(MAKE) -j1 tile-final tile-views)
 
 $(SIGNOFF_STEPS_DIR)/tile-signoff: $(SIGNOFF_STEPS_DIR)/tile-build
-	$(call signoff_step,tile-signoff,signoff run signoff/pau_tile.toml -j $(SIGNOFF_CORES))
+	$(call signoff_step,tile-signoff,signoff run signoff/pau_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS))
 
 $(SIGNOFF_STEPS_DIR)/top-build: $(SIGNOFF_STEPS_DIR)/tile-build
 	$(call signoff_step,top-build,$(MAKE) -j1 top-final top-views top-macro-libs)
 
 $(SIGNOFF_STEPS_DIR)/top-signoff: $(SIGNOFF_STEPS_DIR)/top-build $(SIGNOFF_STEPS_DIR)/tile-signoff
-	$(call signoff_step,top-signoff,signoff run signoff/pau_top.toml -j $(SIGNOFF_CORES))
+	$(call signoff_step,top-signoff,signoff run signoff/pau_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS))
 
 $(SIGNOFF_STEPS_DIR)/flat-timing: $(SIGNOFF_STEPS_DIR)/top-signoff
 	$(call signoff_step,flat-timing,$(MAKE) -j1 flat-timing)
