@@ -229,8 +229,10 @@ set register_buffer [$block findInst clock_trunk_[expr {$trunk_count - 1}]]
 build_trunk $register_root $pin_x $pin_y $other_groups
 puts "cts: trunk of $trunk_count buffers"
 
-# Trunk nets are routed at twice the width and spacing.
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# Trunk nets are routed at twice the spacing and the layer's own width. At twice the width
+# (signoff-2), the wide wires met default-width vias and pins in L-shapes, which M2 to M7
+# forbid (rect-only): about 120 such markers on M3 to M6 stayed after 38 passes of the router.
+create_ndr -name clock_trunk -spacing {*2}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
