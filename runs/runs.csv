@@ -49,3 +49,4 @@ top-clock-2,pau_top,cts,-4.4,,-5.3,,,,,,,leaf buffers every 50 um and long leave
 top-clock-3,pau_top,cts,0.3,0.0,-25.8,,,56959,8842.5,,4.8,with the new grid and leaf buffers moved to their registers; port spread 34.9 ps SS / 26.4 TT / 22.3 FF (0 outside 45.5); 0 clock pins over 60 ps (worst 43.9 ps at TT); tile pins +1 to +6 ps
 signoff-2-tile,pau_tile,final,16.8,0.0,5.0,0,0,25957,4384.4,,11.6,make signoff from a clean checkout of commit cef0613: same layout as signoff-1; its sign-off failed ir on two drop points beyond the tile straps' ends; run again at bb93012: SIGNOFF PASS (29 checks); IR 0.34% VDD and 0.49% VSS
 signoff-2-top,pau_top,route,1.8,0.0,1.1,0,,56959,8842.5,,4.8,make signoff from a clean checkout of commit cef0613: the clock tree as top-clock-3; global route without overflow and repaired to +1.8 ps SS and +1.1 ps FF hold; detailed routing at about 150 violations after 13 passes when the session's landing time came; ECO and sign-off not run
+top-route-2,pau_top,route,2.4,0.0,7.6,0,0,,,,,the tree of top-clock-3 with the trunk rule at the layer width and twice the spacing: detailed routing reached 0 violations after 5 passes (signoff-2: 120 rect-only markers after 38); timing at global route after repair (estimate)
