@@ -39,5 +39,29 @@ flow's estimate). Detailed routing took 1 h 39 min, of which the first two
 passes took 75 min, with a peak of 29 GB. The first two passes took as long in
 signoff-2, so the slow start does not come from the rule.
 
-The run stopped at the routed database; its timing after extraction is read
-at the ECO stage, which this run did not reach.
+Sign-off before the ECO
+-----------------------
+
+The routed database went through the final stage without the ECO, and
+``signoff run signoff/pau_top.toml --only
+parasitics,corners,slack,clocks,electrical,ir,power`` judged it (4 cores, 58
+minutes, from a clone of commit ``d0fcfab`` whose build folder was this run's):
+
+===========================  ==================  ============================
+item                         limit               top-route-2, before the ECO
+===========================  ==================  ============================
+setup, func, SS              >= 0                +5.8 ps
+hold, func, FF               >= 0                -7.6 ps, 37 endpoints
+port registers, SS / TT /    within 45.5 ps      31.5 / 23.3 / 20.8 ps, none
+FF                                               outside
+register clock slew          <= 60 ps            49.6 ps
+static IR drop               <= 2.2%             1.17% VDD, 1.10% VSS
+slew, SS / FF                <= 320 ps           33 pins over (446.9 ps) / 12
+                                                 (326.2 ps)
+===========================  ==================  ============================
+
+The clock distribution and the new grid pass sign-off on a routed top, so
+their pending rows are removed. The hold misses are at the bank stages
+(``u_import.g_bank[3].u_bank.a3_fy[27]`` to ``a2_fy[27]``) and the force
+intake, and the slew misses on long nets. Both are what the ECO stage is there
+for, and the top's sign-off after it is that of the release run.
