@@ -7,8 +7,9 @@ match tile ``pau_tile`` and 26 SRAM macros (10 at the top, 4 in each tile), and
 runs at 1.1 GHz in ASAP7. These notes are for the integrator who places it in
 the chip. They state what the block expects from its surroundings and what its
 sign-off assumed about them, so that the chip can provide the same. Figures
-come from the layout of run ``signoff-1`` unless another run is named. The
-block is not signed off, as the last section explains.
+come from the layout of run ``signoff-1`` unless another run is named; the
+last section gives the state of ``release-1.0``. The block is not signed off,
+as that section explains.
 
 Outline and notch
 -----------------
@@ -233,8 +234,9 @@ drop. Run ``top-ir-1`` traced it afterwards to the M1 and M2 rails between the
 two macros of bank 1 (VDD) and to the tiles' own M5 straps (VSS), and reworked
 the top's M5 and M8 straps to a 5.4 um pitch. The bumps and the M9 straps are
 unchanged. That run estimates 1.64% on VDD and 1.67% on VSS for the new grid,
-calibrated against ``signoff-1``, but the sign-off IR check has not been run on
-it, so as far as sign-off goes the top's share is still exceeded.
+calibrated against ``signoff-1``. Sign-off measured 1.17% on VDD and 1.10% on
+VSS on the routed top of ``top-route-2`` (map in ``doc/images/pau_top_ir.png``),
+within the top's share.
 
 Hand-off views
 --------------
@@ -383,32 +385,27 @@ revision, and in each of the four contexts in ``signoff-1``, is in
 Open items
 ----------
 
-The design is not signed off. The tile passes its whole sign-off on the layout
-of ``signoff-2`` (29 checks, with the 0.8% IR share and the area goal). The
-top's last sign-off is that of ``signoff-1``, which failed. Since then its RTL,
-its clock distribution, its ``clk_core`` pin and its grid have changed, and
-``signoff-2`` stopped in the top's detailed routing, so no routed or signed-off
-top with them exists yet. The views of ``signoff-1`` describe the block as it
-was then. These items of ``signoff/pending`` remain open.
+The design is not signed off. The tile passes its whole sign-off in
+``release-1.0`` (28 checks, with the 0.8% IR share and the area goal). The
+top of ``release-1.0`` is the first routed top with the new clock distribution,
+``clk_core`` pin and grid; its hand-off views are those of that run. Its
+clock distribution (port registers within 31.5 ps at SS, clock slew 49.6 ps)
+and its IR drop (1.17% VDD, 1.10% VSS) passed sign-off on the same layout
+before its ECO (``top-route-2``). These items of ``signoff/pending`` remain
+open.
 
 =======================  =====================================================
-item                     last signed-off figure, and the estimate since
+item                     figure in ``release-1.0`` and its cause
 =======================  =====================================================
-top setup                -187.8 ps at SS on 124 port inputs (``signoff-1``);
-                         +1.8 ps at global route (``signoff-2``, estimate)
-top clocks               745 of 956 port registers outside 45.5 ps and 29
-                         clock pins over 60 ps (``signoff-1``); none outside
-                         and none over after the new tree (``top-clock-3``)
-top IR drop              3.21% VDD, 2.70% VSS (``signoff-1``); 1.64% and
-                         1.67% by the own estimate with the new grid
-                         (``top-ir-1``)
-top slew                 one pin at 324.3 ps against 320 ps (``signoff-1``)
-flat timing              func setup -160.3 ps SS, hold -8.9 ps FF
-                         (``signoff-1``); the causes are fixed in the RTL and
-                         the clock, not yet measured
-top record               ``runs/signoff.csv`` holds ``top-route-1``'s figures
-top routing              ``signoff-2``'s detailed routing held about 150
-                         violations over ten passes
+top hold                 -15.4 ps at SS, -10.6 ps at FF on the top's own bank
+                         paths (``u_import.g_bank[0]``), whose capture clock
+                         is 190 ps late at SS; the ECO does not measure again
+                         after its reroute. Setup is met at every corner
+top slew                 8 pins over 320 ps at SS (372.4 ps), at the
+                         inverters that drive tile 3's broadcast pins over
+                         about 450 um
+flat timing              func setup -47.7 ps at SS into tile 3's broadcast
+                         inputs, same cause; hold as the top's own
 =======================  =====================================================
 
 RTL freeze

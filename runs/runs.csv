@@ -50,3 +50,5 @@ top-clock-3,pau_top,cts,0.3,0.0,-25.8,,,56959,8842.5,,4.8,with the new grid and 
 signoff-2-tile,pau_tile,final,16.8,0.0,5.0,0,0,25957,4384.4,,11.6,make signoff from a clean checkout of commit cef0613: same layout as signoff-1; its sign-off failed ir on two drop points beyond the tile straps' ends; run again at bb93012: SIGNOFF PASS (29 checks); IR 0.34% VDD and 0.49% VSS
 signoff-2-top,pau_top,route,1.8,0.0,1.1,0,,56959,8842.5,,4.8,make signoff from a clean checkout of commit cef0613: the clock tree as top-clock-3; global route without overflow and repaired to +1.8 ps SS and +1.1 ps FF hold; detailed routing at about 150 violations after 13 passes when the session's landing time came; ECO and sign-off not run
 top-route-2,pau_top,route,2.4,0.0,7.6,0,0,,,,,the tree of top-clock-3 with the trunk rule at the layer width and twice the spacing: detailed routing reached 0 violations after 5 passes (signoff-2: 120 rect-only markers after 38); timing at global route after repair (estimate)
+release-1.0-tile,pau_tile,final,16.8,0.0,5.0,0,0,25957,4384.4,60.1,11.6,"make signoff from a clean checkout of e2b0aa5: SIGNOFF PASS (28 checks, 6 not applicable), IR 0.34% VDD and 0.49% VSS, figures recorded in signoff.csv"
+release-1.0-top,pau_top,final,-16.8,-33.3,-10.6,0,0,57716,8921.6,50.2,4.9,"make signoff from a clean checkout of e2b0aa5 (ec61a06 for the sign-off): routed clean and ECO routed clean; flow figures after the ECO in this row; sign-off stopped at the landing time with setup met, hold -15.4 ps SS and -10.6 ps FF, 8 slew pins; flat setup -47.7 ps into tile 3"

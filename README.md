@@ -11,57 +11,57 @@ an L-shaped outline around the node's link-interface block.
 
 ![pau_top routed](doc/images/pau_top.png)
 
-The routed top above is that of run `signoff-1` (commit `9362390`), with the
-tiles in pink and the notch in grey; the routed tile is in
-`doc/images/pau_tile.png`. The top has been rebuilt since: its clock now
-enters on the south edge and runs through a placed trunk
-(`doc/images/pau_top_clock.png`), and its grid is denser, but no later top has
-been routed to the end yet. The specification is `doc/plan.rst`, the ports and
-registers are in `doc/interface.rst`, the integrator's notes (outline, pins,
-clocks, resets, bumps, hand-off views, what is open) in `doc/integration.rst`,
-and `doc/index.rst` lists the rest.
+The routed top above is that of run `release-1.0` (commit `ec61a06`), with
+the tiles in pink and the notch in grey; the routed tile is in
+`doc/images/pau_tile.png`, the clock trunk in `doc/images/pau_top_clock.png`
+and the top's static IR drop in `doc/images/pau_top_ir.png`. The
+specification is `doc/plan.rst`, the ports and registers are in
+`doc/interface.rst`, the integrator's notes (outline, pins, clocks, resets,
+bumps, hand-off views, what is open) in `doc/integration.rst`, and
+`doc/index.rst` lists the rest.
 
 The installed command `signoff` judges the design at each level. Only its
 `SIGNOFF PASS` counts as signed off. **The design is not signed off**: the tile
-passes, the top does not yet.
+passes, and the top misses hold by up to 15.4 ps on its own paths and the slew
+limit on 8 pins, and flat timing misses setup into tile 3.
 
 ## Targets and results
 
 Figures at SS 0.63 V 100 C with 5% OCV and 27 ps setup uncertainty, hold also at
 FF. Figures that rest on the SRAM macros' typical-only Liberty views (derated
 10%) are estimates, and so are the power and IR figures, which count each macro
-at the specification's figure. The latest full run is `signoff-2`, one `make
-signoff` from a clean checkout of commit `cef0613` (record
-`runs/signoff-2.rst`). It rebuilt and signed off the tile, and stopped in the
-top's detailed routing when the session's time ran out, so the top's sign-off
-figures are still those of `signoff-1` (commit `9362390`, record
-`runs/signoff-1.rst`); the top's figures of `signoff-2` before routing are the
-flow's own estimates.
+at the specification's figure. Unless another run is named, every figure is
+from `release-1.0`, one `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout (commit `e2b0aa5`, fast-forwarded to `ec61a06` for the top's
+sign-off, a change of the pending list only; record `runs/release-1.0.rst`).
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (29 checks, 5 not applicable) | signoff-2 tile layout, sign-off at `bb93012` |
-| tile setup / hold, func | >= 0 | +16.8 ps SS / +5.0 ps FF | signoff-2, `cef0613` |
-| tile static IR drop | 0.8% (tile's share of 3%) | 0.34% VDD, 0.49% VSS, fed every 5.4 um at the top's drops | signoff-2 tile, `bb93012` |
-| tile power at SS (estimate) | | 13.27 mW | signoff-2, `cef0613` |
-| tile die area | <= 9,500 um2 | 9,494.5 um2 (118.80 x 79.92 um, fixed since RTL freeze) | signoff-2, `cef0613` |
-| tile utilization, aspect | 54%, near 3:2 | 60.1% routed; 1.500 | signoff-2, `make check-tile-shape` |
-| tile SLVT share | <= 32% of cells | 11.6% | signoff-1, `make check-slvt` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks passed; open: ir, slack, clocks, electrical, record | signoff-1, `9362390` |
-| top setup / hold, func | >= 0 | -187.8 ps SS / +0.9 ps FF (signed off); +1.8 ps / +1.1 ps at global route (estimate) | signoff-1; signoff-2 route stage |
-| top port registers against the mean clock | within 45.5 ps | 745 of 956 outside (signed off); 0 outside, spread 34.9 / 26.4 / 22.3 ps at SS / TT / FF after the tree (estimate) | signoff-1; top-clock-3 = signoff-2 tree |
-| top register clock slew at TT | <= 60 ps | 85.5 ps (signed off); 43.9 ps after the tree (estimate) | signoff-1; top-clock-3 |
-| top static IR drop | 2.2% (top's share of 3%) | 3.21% VDD, 2.70% VSS (signed off); 1.64% and 1.67% by the own estimate with the new grid | signoff-1; top-ir-1 |
-| top power at SS (estimate) | | 95.7 mW | signoff-1 |
-| top routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | signoff-1 |
-| top cells | <= 86,000 (twice the planned 43,000) | 56,959 after the tree; 59,109 routed in signoff-1 | signoff-2 tree; signoff-1 |
-| top SLVT share | <= 32% of cells | 4.8% after the tree | signoff-2 tree |
-| flat timing, both modes, four instances | met | func setup -160.3 ps SS, hold -8.9 ps FF; shift met | signoff-1, `make flat-timing` |
-| coverage (top bench) | 90% lines and branches | 100% lines, 98.9% branches | signoff-1 |
-| mutants | 26 of 30, 14 of 20 | top passes; tile 29 of 30 and 17 of 20, the four survivors shown in the test plan to change no output | top: function group at `027f12e`; tile: `signoff run --only mutants` with the `upper_face` case |
-| pass length, 512/512 atoms, LANES = 4 | <= 16,384 cycles | 16,384 (step 16,493) | bench at `027f12e` |
-| channels between tiles | <= 12 um | 10.8 um | `make check-floorplan-top` |
-| no unknown control output after reset | none | none in 1,027 cycles | signoff-2, `make check-xprop` |
+| tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (28 checks, 6 not applicable) | release-1.0 |
+| tile setup / hold, func | >= 0 | +16.8 ps SS / +5.0 ps FF | release-1.0 |
+| tile static IR drop | 0.8% (tile's share of 3%) | 0.34% VDD, 0.49% VSS, fed every 5.4 um at the top's drops | release-1.0 |
+| tile power at SS (estimate) | | 13.27 mW | release-1.0 |
+| tile die area | <= 9,500 um2 | 9,494.5 um2 (118.80 x 79.92 um, fixed since RTL freeze) | release-1.0 |
+| tile utilization, aspect | 54%, near 3:2 | 60.1% routed; 1.500 | release-1.0, `make check-tile-shape` |
+| tile SLVT share | <= 32% of cells | 11.6% | release-1.0, `make check-slvt` |
+| top sign-off | SIGNOFF PASS | no verdict: the sign-off was stopped at the landing time with 18 checks passed (lvs and routing among them) and slack and electrical open; ir, drc, clocks and the constraint checks unfinished | release-1.0 |
+| top setup / hold, func | >= 0 | setup met at every corner; hold -15.4 ps SS (2 endpoints), -9.1 ps TT (1), -10.6 ps FF (29) | release-1.0 |
+| top port registers against the mean clock | within 45.5 ps | 31.5 / 23.3 / 20.8 ps at SS / TT / FF, none outside (sign-off of top-route-2, before the ECO) | release-1.0 |
+| top register clock slew at TT | <= 60 ps | 49.6 ps (sign-off of top-route-2) | release-1.0 |
+| top static IR drop | 2.2% (top's share of 3%) | 1.17% VDD, 1.10% VSS (sign-off of top-route-2) | release-1.0 |
+| top power at SS (estimate) | | 43.6 mW (sign-off of top-route-2) | release-1.0 |
+| top slew | <= 320 ps | 8 pins over at SS (372.4 ps), 3 at TT, 8 at FF | release-1.0 |
+| top routing, DRC, LVS | clean | 0 router violations; routing and LVS pass; DRC not finished | release-1.0 |
+| top cells | <= 86,000 (twice the planned 43,000) | 57,716 routed | release-1.0 |
+| top SLVT share | <= 32% of cells | 4.9% | release-1.0, `make check-slvt` |
+| flat timing, both modes, four instances | met | func setup -47.7 ps SS into tile 3, hold -15.4 ps SS and -10.6 ps FF (top's own paths); shift setup met | release-1.0, `make flat-timing` |
+| coverage (top bench) | 90% lines and branches | passes (3 of 3) | release-1.0 |
+| mutants | 26 of 30, 14 of 20 | top passes; tile 29 of 30 and 17 of 20, the four survivors shown in the test plan to change no output | release-1.0 |
+| pass length, 512/512 atoms, LANES = 4 | <= 16,384 cycles | 16,384 (step 16,493) | release-1.0 bench |
+| channels between tiles | <= 12 um | 10.8 um | release-1.0, `make check-floorplan-top` |
+| scan chains flushed | every chain | 5 chains (8,845 flops at most) in 53,120 cycles | release-1.0, `make check-scan` |
+| no unknown control output after reset | none | none in 1,027 cycles | release-1.0, `make check-xprop` |
+| hand-off views | every view of both levels | 18 views with their manifest, read-back checks pass | release-1.0, `make handoff-views` |
 
 Figures come from the runs in `runs/` (table `runs/runs.csv`, records
 `runs/*.rst`).
@@ -72,21 +72,22 @@ RTL freeze was declared at commit `8229c22`. The RTL changed once since, at
 `027f12e`, for reasons from the reports of `signoff-1` (the reset to the far
 tiles, the pair port's ready path and tile 3's pair output).
 
-Closed: the tile, signed off whole with every check passing on the layout of
-`signoff-2`, also against the revised port budgets, the 0.8% IR share and the
-9,500 um2 goal. The specification, reference model, RTL and testbench of both
-levels, with coverage and mutants passing at both. The top's clock
-distribution as planned and reviewed, with every port register inside its
-window and every clock pin under the slew limit before routing. The IR trace
-and the new grid. `make handoff` with its read-back checks, the integration
-notes and the constraint record. `make check-floorplan-top` follows the
-chains as they are stitched.
+Closed: the tile, signed off whole with every check passing in `release-1.0`,
+also against the revised port budgets, the 0.8% IR share and the 9,500 um2
+goal. The specification, reference model, RTL and testbench of both levels,
+with coverage and mutants passing at both. The top's clock distribution and
+its grid, which pass the sign-off's clock and IR checks on a routed top
+(`top-route-2`). The top's detailed routing, which now converges in five
+passes (`runs/top-route-2.rst`). `make handoff` with its read-back checks, the
+integration notes and the constraint record, and the project's own checks
+(`check-scan`, `check-slvt`, `check-floorplan-top`, `check-tile-shape`,
+`check-xprop`) on the layout of `release-1.0`.
 
-Open, each in `signoff/pending` with its figure and cause: the top's sign-off
-on a routed layout of the new clock and grid (setup, clocks, IR, electrical
-and the record, still at their `signoff-1` figures), flat timing, and the
-slow convergence of the top's detailed routing. Release 1.0 has not been run.
-The design is not signed off.
+Open, each in `signoff/pending` with its figure and cause: the top's hold on
+its own bank paths after the ECO's reroute, 8 slew pins on tile 3's broadcast
+wires, and flat timing into tile 3. The top's sign-off in `release-1.0` did
+not finish before the landing time, so the top has no verdict from it, and
+`--release` was not run. The design is not signed off.
 
 ## Build and test
 
@@ -104,7 +105,7 @@ Python 3 with pytest. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `signoff run signoff/pau_tile.toml`, `signoff/pau_top.toml` | a level's whole sign-off |
 | `make top-cts-check` | the top's clock distribution after the tree at SS, TT and FF: port register spread, clock pin slew, tile pins against their target |
 | `make top-ir-estimate` | the project's own IR estimate of the placed top from its bump points (a guide for grid changes, not sign-off) |
-| `make signoff` | both levels from a clean checkout to GDS, sign-off at each level, the project's own checks and the hand-off views, summarized in `build/signoff/steps/summary.txt` |
+| `make signoff` (`SIGNOFF_FLAGS=--record` to record) | both levels from a clean checkout to GDS, sign-off at each level, the project's own checks and the hand-off views, summarized in `build/signoff/steps/summary.txt` |
 | `make handoff` | the views for chip integration in `build/handoff` with `MANIFEST.txt`, built from the final databases (`make handoff-views` when they exist) |
 
 `make test` runs the reference model's tests, `signoff run --only
