@@ -3,7 +3,7 @@
 export PROJECT_ROOT := $(CURDIR)
 export BUILD := $(CURDIR)/build
 export NUM_CORES ?= 4
-SIGNOFF_CORES ?= 6
+SIGNOFF_CORES ?= 10
 PYTHON ?= /usr/bin/python3
 
 .PHONY: all test test-model test-function test-flow test-checks tile-early top-early clean

@@ -87,6 +87,38 @@ proc flops_behind {gate} {
     return $flops
 }
 
+# clock gates
+# The placer left each clock gate as an ICGx1 up to 49 um from the centre of its registers. In
+# release-1.0, bank 0's read gate took 132 ps at SS to drive its registers' tree, which clocked
+# them 190 ps after the rest of the bank, and after the ECO's reroute the path between the two
+# missed hold by 15.4 ps. Each gate becomes the stronger TOP_CLOCK_GATE of its own threshold
+# voltage and moves to the centre of its registers.
+set free [free_rows]
+set gates_moved 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^ICGx[0-9A-Za-z]+_ASAP7_75t_(.+)$} $master_name -> flavour]} {
+        continue
+    }
+    set gate_master [[ord::get_db] findMaster $::env(TOP_CLOCK_GATE)_ASAP7_75t_$flavour]
+    if {$gate_master eq "NULL"} {
+        error "cts: no clock gate $::env(TOP_CLOCK_GATE)_ASAP7_75t_$flavour"
+    }
+    if {![$inst swapMaster $gate_master]} {
+        error "cts: $master_name of [$inst getName] could not become [$gate_master getName]"
+    }
+    # A gate without registers keeps its place, on sites wide enough for its new size.
+    set behind [flops_behind $inst]
+    set xs [lmap flop $behind { lindex [[$block findInst $flop] getLocation] 0 }]
+    set ys [lmap flop $behind { lindex [[$block findInst $flop] getLocation] 1 }]
+    if {[llength $behind] == 0} {
+        lassign [$inst getLocation] xs ys
+    }
+    place_near $inst [expr {round([mean $xs])}] [expr {round([mean $ys])}] [expr {60 * $dbu}] free
+    incr gates_moved
+}
+puts "cts: $gates_moved clock gates at the centre of their registers, as $::env(TOP_CLOCK_GATE)"
+
 set root_net [[$block findBTerm clk_core] getNet]
 foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -461,6 +493,44 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     estimate_parasitics -placement
     set arrivals [group_arrivals SS]
+}
+
+# tap sizes
+# A delay buffer is a step of about 25 ps, so a group can stay up to half a step either side of
+# the target: at the first run of the trims above, port_s2 stayed 10.6 ps short and port_s0
+# 11.9 ps over, and the port registers spread over 40.7 ps at SS, where about 35 ps leaves room
+# for routing. Each tap buffer then takes the size from TOP_TAP_SIZES that brings its group
+# nearest the target. All taps are measured at each size at once, since a tap drives its own
+# group alone; a size changes the load on the trunk only by its input pin.
+set tap_sizes $::env(TOP_TAP_SIZES)
+set measured {}
+foreach size $tap_sizes {
+    set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$flavour]
+    if {$master eq "NULL"} {
+        error "cts: no buffer BUFx${size}_ASAP7_75t_$flavour for the taps"
+    }
+    dict for {group tap} $taps {
+        [lindex $tap 0] swapMaster $master
+    }
+    estimate_parasitics -placement
+    dict set measured $size [group_arrivals SS]
+}
+dict for {group tap} $taps {
+    set best ""
+    set best_error inf
+    foreach size $tap_sizes {
+        set error [expr {abs([dict get $measured $size $group] - $target)}]
+        if {$error < $best_error} {
+            set best $size
+            set best_error $error
+        }
+    }
+    set buffer [lindex $tap 0]
+    $buffer swapMaster [[ord::get_db] findMaster BUFx${best}_ASAP7_75t_$flavour]
+    # The legalizer may shift it, as its width changed.
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: tap %-28s BUFx%-3s %6.1f ps from the target" $group $best \
+        [expr {[dict get $measured $best $group] - $target}]]
 }
 detailed_placement
 

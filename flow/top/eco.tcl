@@ -42,9 +42,12 @@ set delay_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0]
 set hold_per_cell 35.0
 set setup_per_cell 120.0
 set inserted 0
+# Every endpoint within the margin gets them, not only those that miss: release-1.0 took only
+# the 23 misses, and after the reroute bank 0 missed by 15.4 ps on an endpoint that had passed.
 # The paths are read before any other query or edit, either of which frees them.
 set misses {}
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $::env(TOP_HOLD_MARGIN) -group_path_count 5000 \
+        -endpoint_path_count 1] {
     lappend misses [list [$path pin] [sta::time_sta_ui [$path slack]]]
 }
 foreach miss $misses {
@@ -57,7 +60,7 @@ foreach miss $misses {
     set room [expr {min($setup, 1e6) - $::env(TOP_SETUP_MARGIN)}]
     set affordable [expr {max(int(floor($room / $setup_per_cell)), 0)}]
     if {$affordable < $cells} {
-        puts [format "eco: %s misses hold by %.1f ps with %.1f ps of setup: %d of %d delay cells" \
+        puts [format "eco: %s is %.1f ps short of the hold margin with %.1f ps of setup: %d of %d delay cells" \
             $name $miss $setup $affordable $cells]
         set cells $affordable
     }
@@ -66,7 +69,7 @@ foreach miss $misses {
             -net_name eco_hold_net_$inserted
         incr inserted
     }
-    puts [format "eco: %s misses hold by %.1f ps: %d delay cells" $name $miss $cells]
+    puts [format "eco: %s is %.1f ps short of the hold margin: %d delay cells" $name $miss $cells]
 }
 puts "eco: $inserted delay cells"
 

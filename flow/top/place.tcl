@@ -71,11 +71,48 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $reset_copies] reset copies by their tiles"
 
+# broadcast stages by their tiles
+# The broadcast's last stage has one copy for each tile, and the placer left the far tiles'
+# copies by the bank strip: in release-1.0 tile 3's copy drove about 450 um of wire with 873 ps
+# of slew at the tile's pins, and flat timing missed setup into the tile by 47.7 ps. Each flop of
+# those stages (TOP_TILE_STAGES) stands by the tile pin that it drives, and so does its clock
+# gate; the long wire is then on the path into the copy, which has the whole cycle.
+set tile_stages [tile_input_registers $::env(TOP_TILE_STAGES)]
+set farthest 0.0
+set stage_gates {}
+dict for {name entry} $tile_stages {
+    lassign $entry tile_name pin
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        continue
+    }
+    set box [[[$block findInst $tile_name] findITerm $pin] getBBox]
+    set distance [place_near $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] [expr {40 * $dbu}] free]
+    set farthest [expr {max($farthest, $distance / double($dbu))}]
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            dict lappend stage_gates [[$iterm getInst] getName] [$inst getLocation]
+        }
+    }
+}
+dict for {name locations} $stage_gates {
+    set x [expr {[tcl::mathop::+ {*}[lmap location $locations { lindex $location 0 }]] / [llength $locations]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap location $locations { lindex $location 1 }]] / [llength $locations]}]
+    place_near [$block findInst $name] $x $y [expr {40 * $dbu}] free
+}
+puts [format "place: %d broadcast stage flops and %d clock gates by their tiles, the farthest %.1f um from its pin" \
+    [dict size $tile_stages] [dict size $stage_gates] $farthest]
+if {[dict size $tile_stages] == 0} {
+    error "place: no flop matches TOP_TILE_STAGES ($::env(TOP_TILE_STAGES)) at a tile input"
+}
+
 # global placement
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
 
 # Repair resizes some port registers, so they are legalized with the rest from here on.
-foreach name [concat [dict keys $port_registers] [dict keys $gates] $reset_copies] {
+foreach name [concat [dict keys $port_registers] [dict keys $gates] $reset_copies \
+        [dict keys $tile_stages] [dict keys $stage_gates]] {
     [$block findInst $name] setPlacementStatus PLACED
 }
 write_db $::env(TOP_DIR)/global.odb

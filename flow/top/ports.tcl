@@ -93,6 +93,62 @@ proc port_registers {} {
     return $result
 }
 
+# The flop that drives NET directly or through up to three buffers and inverters, or ""
+proc tile_input_driver {net} {
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set source ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source $iterm
+            }
+        }
+        if {$source eq ""} {
+            return ""
+        }
+        set inst [$source getInst]
+        set kind [port_walk_kind $inst]
+        if {$kind eq "flop"} {
+            return $inst
+        }
+        if {$kind ne "logic"} {
+            return ""
+        }
+        set inputs {}
+        foreach other [$inst getITerms] {
+            if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+                lappend inputs $other
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+# {instance {tile pin}}: the flops named by PATTERN that drive a tile input, each with its pin
+proc tile_input_registers {pattern} {
+    set block [ord::get_db_block]
+    set result {}
+    foreach tile [$block getInsts] {
+        if {![[$tile getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$tile getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set driver [tile_input_driver $net]
+            if {$driver ne "" && [string match $pattern [$driver getName]]} {
+                dict set result [$driver getName] [list [$tile getName] [[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $result
+}
+
 # Port group of a port name: pos, drain, reg or the interface's sN
 proc port_group {name} {
     if {[regexp {^(pair|force)(\d)_} $name -> kind number]} {

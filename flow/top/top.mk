@@ -53,6 +53,9 @@ TOP_CLOCK_PIN_X ?= 221
 # after the synchronizer's output q, so the pattern takes every flop inside a pau_sync.
 TOP_SCAN_CHAINS ?= 5
 TOP_SYNC_STAGES ?= *_sync.*
+# The flops of the broadcast's last stage, one copy for each tile, stand by the tile pins that
+# they drive.
+TOP_TILE_STAGES ?= u_bcast.*
 
 # placement
 # The top's cells take a fifth of its free area. A target density of 0.70 keeps each unit's
@@ -64,6 +67,7 @@ TOP_ENV := PROJECT_ROOT=$(PROJECT_ROOT) TOP_DIR=$(TOP_DIR) TOP_FLOW=$(TOP_FLOW) 
   TOP_LEFS="$(TOP_LEFS)" TOP_LIBS="$(TOP_LIBS)" TOP_VT="$(TOP_VT)" \
   TOP_STRAP_PITCH=$(TOP_STRAP_PITCH) TOP_SOUTH_STRIP=$(TOP_SOUTH_STRIP) TOP_BANK_STRIP=$(TOP_BANK_STRIP) \
   TOP_TAP_DISTANCE=$(TOP_TAP_DISTANCE) TOP_CLOCK_PIN_X=$(TOP_CLOCK_PIN_X) TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) TOP_SYNC_STAGES="$(TOP_SYNC_STAGES)" \
+  TOP_TILE_STAGES="$(TOP_TILE_STAGES)" \
   TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_MAX_LAYER=$(TOP_MAX_LAYER) OMP_NUM_THREADS=$(NUM_CORES)
 TOP_OPENROAD = /usr/bin/time -f "$(1): %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt \
   env $(TOP_ENV) openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TOP_DIR)/$(1).log $(TOP_FLOW)/$(1).tcl
@@ -159,7 +163,7 @@ top-place: $(TOP_DIR)/place.odb
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/scan.odb FORCE
 	@$(TOP_STAMP) $@ --var "density=$(TOP_PLACE_DENSITY)" --var "layer=$(TOP_MAX_LAYER)" \
-	  --var "chains=$(TOP_SCAN_CHAINS)" \
+	  --var "chains=$(TOP_SCAN_CHAINS)" --var "tile_stages=$(TOP_TILE_STAGES)" \
 	  $(TOP_DIR)/scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/ports.tcl $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/rc.tcl \
 	  $(TOP_FLOW)/libs.tcl $(TOP_FLOW)/picture.py $(PROJECT_ROOT)/flow/common/stitch.tcl \
 	  $(PROJECT_ROOT)/constraints/pau_top_func.sdc
@@ -221,6 +225,10 @@ TOP_TRUNK_STAGE ?= 90
 TOP_TAP_DELAY ?= 25
 # A clock leaf whose registers spread over more than TOP_LEAF_SPAN um (width plus height) is split.
 TOP_LEAF_SPAN ?= 70
+# Every clock gate becomes this size, at the centre of its registers.
+TOP_CLOCK_GATE ?= ICGx3
+# Each tap buffer takes the size that brings its group nearest the target.
+TOP_TAP_SIZES ?= 4 6f 8 10 12 16f 24
 TOP_SETUP_MARGIN ?= 10
 TOP_HOLD_MARGIN ?= 10
 # Setup repair works on the worst share of the failing endpoints only, to bound its run time.
@@ -228,14 +236,15 @@ TOP_REPAIR_TNS ?= 30
 
 # routing
 # The router's result can follow its thread count, so the count is pinned here and not taken
-# from NUM_CORES.
+# from NUM_CORES: twelve of the machine's fifteen cores, as the top's route runs beside light
+# steps only.
 TOP_ROUTE_ADJUSTMENT ?= 0.25
-TOP_ROUTE_THREADS ?= 8
+TOP_ROUTE_THREADS ?= 12
 TOP_FILL_CELLS ?= FILLERxp5 FILLER
 
 TOP_ENV += TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" \
   TOP_TRUNK_STAGE=$(TOP_TRUNK_STAGE) TOP_TAP_DELAY=$(TOP_TAP_DELAY) TOP_LEAF_SPAN=$(TOP_LEAF_SPAN) \
-  TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS)
+  TOP_CLOCK_GATE=$(TOP_CLOCK_GATE) TOP_TAP_SIZES="$(TOP_TAP_SIZES)" TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS)
 
 # The routing and final stages are shared with the tile (flow/common) and read the level's
 # settings under common names.
@@ -250,7 +259,7 @@ top-cts: $(TOP_DIR)/cts.odb
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb $(TOP_DIR)/views/pau_tile_FF.lib FORCE
 	@$(TOP_STAMP) $@ --var "vt=$(TOP_VT)" --var "buffers=$(TOP_CLOCK_BUFFERS)" \
 	  --var "trunk=$(TOP_TRUNK_STAGE)" --var "tap_delay=$(TOP_TAP_DELAY)" --var "leaf=$(TOP_LEAF_SPAN)" \
-	  --var "setup=$(TOP_SETUP_MARGIN)" --var "hold=$(TOP_HOLD_MARGIN)" --var "tns=$(TOP_REPAIR_TNS)" \
+	  --var "gate=$(TOP_CLOCK_GATE)" --var "tap_sizes=$(TOP_TAP_SIZES)" --var "setup=$(TOP_SETUP_MARGIN)" --var "hold=$(TOP_HOLD_MARGIN)" --var "tns=$(TOP_REPAIR_TNS)" \
 	  $(TOP_DIR)/place.odb $(TOP_DIR)/views/pau_tile_SS.lib $(TOP_DIR)/views/pau_tile_FF.lib \
 	  $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/ports.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/tile/cells.tcl \
 	  $(PROJECT_ROOT)/flow/common/cts.tcl $(PROJECT_ROOT)/flow/common/timing.tcl \
