@@ -159,8 +159,13 @@ The channels between tiles 1, 2 and 3 are 10.8 um wide and have rows. The
 corner region (x below 140.4, y below 172.8) holds the halo store, the position
 intake, the drain, the register port, the resets, the step control and
 interface 0's pair and force pipelines. The bank strip holds the import banks
-and queues and the broadcast stages for tiles 1 to 3, and the south strip the
-pair buffers and force registers of interfaces 1 to 3.
+and queues and the broadcast's shared stages, and the south strip the pair
+buffers and force registers of interfaces 1 to 3. The broadcast's last stage,
+one copy for each tile, is placed by script next to the tile pins that it
+drives, before global placement (``TOP_TILE_STAGES``): left to the placer,
+tile 3's copy stood by the bank strip and drove about 450 um of wire to the
+tile. The long wire is then on the path into the copy, which has the whole
+cycle.
 
 Power grid
 ----------

@@ -551,7 +551,9 @@ The distribution is built in three layers.
    rest (the corner region in quarters, the west leg beside tile 0, the
    bank strip in quarters and the south strip under each of tiles 1 to 3).
    A gated group's sinks are the clock gates' clock pins, and its arrival
-   is measured at the registers behind them. The tree builder then builds
+   is measured at the registers behind them. Every clock gate is an
+   ``ICGx3`` standing at the centre of its registers: as ``ICGx1`` where the
+   placer left them, one gate took 132 ps at SS to drive its registers' tree. The tree builder then builds
    only the leaf trees under each tap and under each clock gate, none across
    taps.
 3. Trunk. A tree of pre-placed buffers joins the clock pin to the taps. It
@@ -559,7 +561,9 @@ The distribution is built in three layers.
    Within each branch the taps are split in two at the median of their
    wider spread, and again, each branch point standing at its half's
    centre and long legs repeated every 90 um at most. Trunk nets carry a
-   double-width, double-spacing rule.
+   rule of twice the spacing at the layer's own width (at twice the width
+   the router could not meet the layers' rect-only rule where the wide
+   wires met default vias).
 
 The tiles set the latency. Tile 0's pin is about 404 um of Manhattan distance
 from the clock pin, five trunk stages or about 210 ps at SS, and the tile's
@@ -571,8 +575,14 @@ path between groups and costs no OCV. Small trims in front of each tap then
 bring every group's mean arrival, and each tile pin's arrival plus the tile's
 insertion, to one target ``T``. ``T`` is fixed from the first measurement after
 the shared chain, as the latest group, since delay can only be added, and the
-trims repeat at most three times. A trim step is one small buffer, about 20 ps
-at SS, so each group lands within about 10 ps of ``T``.
+trims repeat at most three times. A trim step is one small buffer, about 25 ps
+at SS, so the trims leave each group within about 12 ps of ``T``. Each tap
+buffer then takes the size, from ``BUFx4`` to ``BUFx24``, that brings its
+group nearest ``T``, which puts most groups within 8 ps. The trims balance a
+gated group's mean, not each gate within it; a gate that hangs far from its
+tap's leaf still clocks its registers later than the rest of its group, and
+the hold paths between them are left to the routing stage's repair and the
+ECO's margin.
 
 The clock pin ``clk_core`` sits on the south edge under tile 1, at about
 x = 221 um. From there tile 0's pin is about 404 um away and tile 3's about

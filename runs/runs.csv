@@ -52,3 +52,5 @@ signoff-2-top,pau_top,route,1.8,0.0,1.1,0,,56959,8842.5,,4.8,make signoff from a
 top-route-2,pau_top,route,2.4,0.0,7.6,0,0,,,,,the tree of top-clock-3 with the trunk rule at the layer width and twice the spacing: detailed routing reached 0 violations after 5 passes (signoff-2: 120 rect-only markers after 38); timing at global route after repair (estimate)
 release-1.0-tile,pau_tile,final,16.8,0.0,5.0,0,0,25957,4384.4,60.1,11.6,"make signoff from a clean checkout of e2b0aa5: SIGNOFF PASS (28 checks, 6 not applicable), IR 0.34% VDD and 0.49% VSS, figures recorded in signoff.csv"
 release-1.0-top,pau_top,final,-16.8,-33.3,-10.6,0,0,57716,8921.6,50.2,4.9,"make signoff from a clean checkout of e2b0aa5 (ec61a06 for the sign-off): routed clean and ECO routed clean; flow figures after the ECO in this row; sign-off stopped at the landing time with setup met, hold -15.4 ps SS and -10.6 ps FF, 8 slew pins; flat setup -47.7 ps into tile 3"
+top-clock-4a,pau_top,cts,-3.9,-8.2,-3.7,,,56562,8794.6,,4.8,"release-1.0's placed design with every clock gate as ICGx3 at the centre of its registers and the broadcast's per-tile stage by its tile's pins: port registers spread 40.7 ps at SS after trims of 25 ps steps"
+top-clock-4b,pau_top,cts,-0.7,-0.9,-0.7,,,56613,8799.9,,4.8,"as top-clock-4a with each tap buffer sized to bring its group to the target: port registers spread 31.0 / 26.2 / 22.8 ps at SS / TT / FF, clock slew 47.5 ps at TT; committed as 89590ec"
