@@ -91,6 +91,20 @@ covers these paths.
 The interface groups over the target show that the trims should stop short of
 the target and let the sizes add the rest. That is not built either.
 
+Run c, not taken: a tap for each clock gate
+-------------------------------------------
+
+Run c gave every clock gate a group and a tap of its own instead of the
+regions' gated groups, so that the trims balance each gate's registers and
+not only a region's mean. The trunk grew to 259 buffers and the trims to 708
+delay buffers (218 in run b); the tree has 2,496 clock buffers against about
+1,800, and 58,163 cells. The port registers spread over 27.7 / 29.0 /
+30.7 ps at SS / TT / FF, better than run b at SS and worse at FF, and the
+flow's timing was +3.8 ps setup at SS and -1.3 ps hold at FF. Bank 0's read
+gate now takes 32.6 ps at SS, but the register ``rd_fx[6]`` still comes 77 ps
+after its group's mean, inside the gate's own tree. For some 700 more clock
+buffers the gain is not clear, so run b stays.
+
 ECO probe
 ---------
 
