@@ -69,6 +69,33 @@ it. The slew misses are the inverters that drive tile 3's broadcast pins from
 ``u_bcast.g_tile[3]``, which stands by the bank strip, over about 450 um of
 wire: ``repair_design`` sized them up but did not split the wire.
 
+The rest of the top's sign-off
+------------------------------
+
+After the landing, the checks that had not finished ran again on the same
+databases, from the same clone (``signoff run signoff/pau_top.toml --only
+power,ir,drc,clocks,sdc,constrained,exceptions,macros -j 4``, 02:36 to
+04:02 of the next session). All eight passed
+(``release-1.0/pau_top_signoff_rest.txt``)::
+
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+
+The port registers lie within 30.7 ps of their mean at SS, 21.9 ps at TT and
+20.1 ps at FF (at most 45.5 ps), the worst register clock slew at TT is
+49.3 ps (at most 60), the static IR drop is 1.61% on VDD and 1.69% on VSS
+(at most 2.2%, estimates), the top's power at SS is 96.7 mW with its four
+tiles (estimate), and the DRC deck found no marker outside the rules that
+the kit's own blocks break, on 276 of the die's 1,378 windows. Of the top's
+checks only ``slack`` and ``electrical`` failed in release-1.0; both were on
+its pending list, so its verdict on the whole would have been SIGNOFF OPEN.
+
 Flat timing
 -----------
 
