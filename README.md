@@ -44,14 +44,14 @@ sign-off, a change of the pending list only; record `runs/release-1.0.rst`).
 | tile die area | <= 9,500 um2 | 9,494.5 um2 (118.80 x 79.92 um, fixed since RTL freeze) | release-1.0 |
 | tile utilization, aspect | 54%, near 3:2 | 60.1% routed; 1.500 | release-1.0, `make check-tile-shape` |
 | tile SLVT share | <= 32% of cells | 11.6% | release-1.0, `make check-slvt` |
-| top sign-off | SIGNOFF PASS | no verdict: the sign-off was stopped at the landing time with 18 checks passed (lvs and routing among them) and slack and electrical open; ir, drc, clocks and the constraint checks unfinished | release-1.0 |
+| top sign-off | SIGNOFF PASS | every check passes but slack and electrical, both open (pending): 18 checks passed in the run, and the 8 it had not finished when it was stopped at the landing time (ir, drc, clocks, the constraint checks, power, macros) passed on its databases afterwards | release-1.0 |
 | top setup / hold, func | >= 0 | setup met at every corner; hold -15.4 ps SS (2 endpoints), -9.1 ps TT (1), -10.6 ps FF (29) | release-1.0 |
-| top port registers against the mean clock | within 45.5 ps | 31.5 / 23.3 / 20.8 ps at SS / TT / FF, none outside (sign-off of top-route-2, before the ECO) | release-1.0 |
-| top register clock slew at TT | <= 60 ps | 49.6 ps (sign-off of top-route-2) | release-1.0 |
-| top static IR drop | 2.2% (top's share of 3%) | 1.17% VDD, 1.10% VSS (sign-off of top-route-2) | release-1.0 |
-| top power at SS (estimate) | | 43.6 mW (sign-off of top-route-2) | release-1.0 |
+| top port registers against the mean clock | within 45.5 ps | 30.7 / 21.9 / 20.1 ps at SS / TT / FF, none outside | release-1.0 |
+| top register clock slew at TT | <= 60 ps | 49.3 ps | release-1.0 |
+| top static IR drop (estimate) | 2.2% (top's share of 3%) | 1.61% VDD, 1.69% VSS | release-1.0 |
+| top power at SS with its tiles (estimate) | | 96.7 mW | release-1.0 |
 | top slew | <= 320 ps | 8 pins over at SS (372.4 ps), 3 at TT, 8 at FF | release-1.0 |
-| top routing, DRC, LVS | clean | 0 router violations; routing and LVS pass; DRC not finished | release-1.0 |
+| top routing, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | release-1.0 |
 | top cells | <= 86,000 (twice the planned 43,000) | 57,716 routed | release-1.0 |
 | top SLVT share | <= 32% of cells | 4.9% | release-1.0, `make check-slvt` |
 | flat timing, both modes, four instances | met | func setup -47.7 ps SS into tile 3, hold -15.4 ps SS and -10.6 ps FF (top's own paths); shift setup met | release-1.0, `make flat-timing` |
@@ -83,11 +83,14 @@ integration notes and the constraint record, and the project's own checks
 (`check-scan`, `check-slvt`, `check-floorplan-top`, `check-tile-shape`,
 `check-xprop`) on the layout of `release-1.0`.
 
-Open, each in `signoff/pending` with its figure and cause: the top's hold on
-its own bank paths after the ECO's reroute, 8 slew pins on tile 3's broadcast
-wires, and flat timing into tile 3. The top's sign-off in `release-1.0` did
-not finish before the landing time, so the top has no verdict from it, and
-`--release` was not run. The design is not signed off.
+Open in `release-1.0`: the top's hold on its own bank paths after the ECO's
+reroute (-15.4 ps at SS), 8 slew pins on tile 3's broadcast wires, and flat
+timing into tile 3; every other check of the top passed, the last eight on
+its databases after the landing. Commit `89590ec` changes the flow for these
+three (clock gates, the broadcast's per-tile stage, the ECO's hold margin,
+`runs/top-clock-4.rst`) and takes their rows off `signoff/pending`; its own
+`make signoff` is the run that judges it. `--release` was not run. The design
+is not signed off.
 
 ## Build and test
 
