@@ -100,7 +100,7 @@ flat-timing:
 # Sign-off of every level from a clean checkout: both levels to GDS, the sign-off command at each
 # level, then the project's own checks. Every step runs even after a failure, each step's result
 # goes to build/signoff/steps, and the target fails if any step did. Two steps run at a time, so
-# the tile's sign-off (6 threads) runs beside the top's build (8 threads in routing), and each
+# the tile's sign-off (10 jobs) runs beside the top's build (12 threads in routing), and each
 # build runs its own stages one at a time.
 .PHONY: signoff signoff-steps
 # SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv.

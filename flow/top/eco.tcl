@@ -53,10 +53,16 @@ foreach path [find_timing_paths -path_delay min -slack_max $::env(TOP_HOLD_MARGI
 foreach miss $misses {
     lassign $miss pin slack
     set name [get_full_name $pin]
-    set setup [sta::time_sta_ui [get_property $pin slack_max]]
+    # The property is in the user's unit, ps, already. Read through time_sta_ui, as it was up to
+    # signoff-3, 100 ps became 1e14 and no setup slack ever limited the cells: in signoff-3 a
+    # 118 ps cell left g_port[3].u_pair.pair_data[34] 20.3 ps short of setup at SS in flat
+    # timing. An input without a setup check reads an infinite slack.
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup]} {
+        set setup 1e6
+    }
     set miss [expr {$::env(TOP_HOLD_MARGIN) - $slack}]
     set cells [expr {int(ceil($miss / $hold_per_cell))}]
-    # An input without a setup check reads an infinite slack.
     set room [expr {min($setup, 1e6) - $::env(TOP_SETUP_MARGIN)}]
     set affordable [expr {max(int(floor($room / $setup_per_cell)), 0)}]
     if {$affordable < $cells} {
