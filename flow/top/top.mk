@@ -209,7 +209,7 @@ check-floorplan-top-selftest:
 
 # pau_top: clock trees, routing, final database and GDS with the tiles merged
 
-.PHONY: top-cts top-route top-eco top-final top-gds top-route-image
+.PHONY: top-cts top-route top-eco top-eco-vt top-final top-gds top-route-image
 
 # fast libraries
 top_corner_libs = $(call top_std_libs,$(1)) \
@@ -231,6 +231,8 @@ TOP_CLOCK_GATE ?= ICGx3
 TOP_TAP_SIZES ?= 4 6f 8 10 12 16f 24
 TOP_SETUP_MARGIN ?= 10
 TOP_HOLD_MARGIN ?= 10
+# The setup ECO undoes a faster cell that takes a hold path below this slack.
+TOP_HOLD_FLOOR ?= 0
 # Setup repair works on the worst share of the failing endpoints only, to bound its run time.
 TOP_REPAIR_TNS ?= 30
 
@@ -244,14 +246,15 @@ TOP_FILL_CELLS ?= FILLERxp5 FILLER
 
 TOP_ENV += TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" \
   TOP_TRUNK_STAGE=$(TOP_TRUNK_STAGE) TOP_TAP_DELAY=$(TOP_TAP_DELAY) TOP_LEAF_SPAN=$(TOP_LEAF_SPAN) \
-  TOP_CLOCK_GATE=$(TOP_CLOCK_GATE) TOP_TAP_SIZES="$(TOP_TAP_SIZES)" TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS)
+  TOP_CLOCK_GATE=$(TOP_CLOCK_GATE) TOP_TAP_SIZES="$(TOP_TAP_SIZES)" TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) \
+  TOP_HOLD_FLOOR=$(TOP_HOLD_FLOOR)
 
 # The routing and final stages are shared with the tile (flow/common) and read the level's
 # settings under common names.
 TOP_ENV += LEVEL_DIR=$(TOP_DIR) LEVEL_FLOW=$(TOP_FLOW) LEVEL_RC=$(TOP_FLOW)/rc.tcl \
   LEVEL_MAX_LAYER=$(TOP_MAX_LAYER) LEVEL_ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) \
   LEVEL_SETUP_MARGIN=$(TOP_SETUP_MARGIN) LEVEL_HOLD_MARGIN=$(TOP_HOLD_MARGIN) LEVEL_REPAIR_TNS=$(TOP_REPAIR_TNS) \
-  LEVEL_VT="$(TOP_VT)" LEVEL_FILL_CELLS="$(TOP_FILL_CELLS)" LEVEL_FINAL_SOURCE=eco
+  LEVEL_VT="$(TOP_VT)" LEVEL_FILL_CELLS="$(TOP_FILL_CELLS)" LEVEL_FINAL_SOURCE=eco_vt
 
 # clock tree
 top-cts: $(TOP_DIR)/cts.odb
@@ -306,11 +309,23 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	  OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) \
 	  -log $(TOP_DIR)/eco.log $(TOP_FLOW)/eco.tcl
 
+# setup ECO by threshold voltage on the routed database, with no routing
+top-eco-vt: $(TOP_DIR)/eco_vt.odb
+
+$(TOP_DIR)/eco_vt.stamp: $(TOP_DIR)/eco.odb FORCE
+	@$(TOP_STAMP) $@ --var "setup=$(TOP_SETUP_MARGIN)" --var "floor=$(TOP_HOLD_FLOOR)" \
+	  $(TOP_DIR)/eco.odb $(TOP_DIR)/eco_after.spef \
+	  $(TOP_FLOW)/eco_vt.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/common/timing.tcl \
+	  $(PROJECT_ROOT)/flow/tile/cells.tcl $(PROJECT_ROOT)/constraints/pau_top_func.sdc
+
+$(TOP_DIR)/eco_vt.odb: $(TOP_DIR)/eco_vt.stamp
+	$(call TOP_OPENROAD,eco_vt)
+
 # fill and final database
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco.odb FORCE
-	@$(TOP_STAMP) $@ --var "fill=$(TOP_FILL_CELLS)" $(TOP_DIR)/eco.odb $(PROJECT_ROOT)/flow/common/final.tcl \
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco_vt.odb FORCE
+	@$(TOP_STAMP) $@ --var "fill=$(TOP_FILL_CELLS)" $(TOP_DIR)/eco_vt.odb $(PROJECT_ROOT)/flow/common/final.tcl \
 	  $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/tile/cells.tcl $(PROJECT_ROOT)/flow/common/timing.tcl
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
