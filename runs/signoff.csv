@@ -26,17 +26,17 @@ pau_top,bench_dense_force3_ready_pct,96
 pau_top,bench_dense_pass_cycles,8680
 pau_top,bench_pass_cycles,16384
 pau_top,bench_short_sweep_pass_cycles,2125
-pau_top,bench_step_cycles,16492
-pau_top,cell_area_um2,8865.49
+pau_top,bench_step_cycles,16493
+pau_top,cell_area_um2,8942.42
 pau_top,core_area_um2,133519
 pau_top,die_area_um2,135203
 pau_top,excepted_endpoints,296
 pau_top,exceptions,24
-pau_top,hold_slack_ns,-0.080765
+pau_top,hold_slack_ns,0.003083
 pau_top,max_delays_ns,0.909
 pau_top,period_ns,0.909
-pau_top,power_mw,95.7129
-pau_top,setup_slack_ns,-0.088467
-pau_top,synth_cells,45274
-pau_top,timed_endpoints,51636
-pau_top,wire_length_um,662094
+pau_top,power_mw,96.6164
+pau_top,setup_slack_ns,-0.021338
+pau_top,synth_cells,45049
+pau_top,timed_endpoints,52228
+pau_top,wire_length_um,666352
