@@ -6,8 +6,12 @@
 # missed setup at SS by up to 21.3 ps. Each round, the combinational cells on the worst path to
 # every endpoint within TOP_SETUP_MARGIN of setup at SS take their next faster version. A swap
 # that takes a hold path below TOP_HOLD_FLOOR at either corner is undone, and its cell is left
-# as it was from then on. Delay cells, clock cells, flops and blocks are never swapped there;
-# clock drivers are swapped for slew only, below.
+# as it was from then on. Delay cells, clock cells, flops and blocks are never swapped.
+#
+# Clock drivers are left alone. Given the faster version where a register clock pin had over
+# 60 ps of slew at SS, two leaf buffers of signoff-3's top did, and the final stage then found
+# the port inputs' budgets counted from a mean clock arrival 44 ps later and setup at -45.3 ps,
+# against +10.2 ps without them; that is not understood yet.
 
 source $::env(PROJECT_ROOT)/flow/tile/cells.tcl
 
@@ -103,46 +107,8 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 puts "eco_vt: [dict size $kept] cells faster in all"
 
-# clock slew
-# After the ECO's reroute, 9 register clock pins of signoff-3 were over the 60 ps limit at TT
-# (63.6 ps at worst), behind one leaf buffer at the end of its registers' row. The driver of each
-# register clock pin over TOP_CLOCK_SLEW at SS, the flow's slow corner, takes its next faster
-# version; the registers' clock then comes a few ps earlier, and the hold check undoes a swap
-# that takes a path below the floor.
-set slew_limit $::env(TOP_CLOCK_SLEW)
-set drivers {}
-foreach pin [get_pins -hierarchical */CLK] {
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew <= $slew_limit} {
-        continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
-}
-set clock_swapped {}
-foreach name [dict keys $drivers] {
-    set inst [sta::sta_to_db_inst [get_cells $name]]
-    set faster [faster_master [$inst getMaster]]
-    if {$faster ne ""} {
-        dict set clock_swapped $name [$inst getMaster]
-        $inst swapMaster $faster
-    }
-}
-set undone 0
-foreach name [path_insts min $floor] {
-    if {[dict exists $clock_swapped $name]} {
-        [$block findInst $name] swapMaster [dict get $clock_swapped $name]
-        dict unset clock_swapped $name
-        incr undone
-    }
-}
-puts [format "eco_vt: %d clock drivers over %.0f ps of slew at SS, %d faster, %d undone for hold" \
-    [dict size $drivers] $slew_limit [dict size $clock_swapped] $undone]
-
 set figures [report_corners $::env(TOP_DIR)/eco_vt_after.rpt]
 dict set figures faster_cells [dict size $kept]
-dict set figures faster_clock_drivers [dict size $clock_swapped]
 dict for {name value} $before {
     dict set figures before_$name $value
 }
