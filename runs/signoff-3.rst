@@ -2,7 +2,7 @@ signoff-3: make signoff from a clean checkout of 89590ec
 =========================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit
-``89590ec`` with an empty build folder, from 03:17 to about 07:30 on this
+``89590ec`` with an empty build folder, from 03:17 to 07:23 on this
 machine, two steps at a time. It carries the flow changes of
 ``top-clock-4`` (every clock gate an ``ICGx3`` at the centre of its
 registers, tap buffers sized to the target, the broadcast's per-tile stage
@@ -84,7 +84,9 @@ What failed, and why:
 Flat timing
 -----------
 
-``make flat-timing`` on this run's databases (``signoff-3/flat_timing.txt``)::
+The run's ``flat-timing`` step, on its databases and sign-off parasitics
+(``signoff-3/flat_timing.txt``; the same figures came from an earlier run of
+the same command with its own extraction)::
 
     mode  corner check      WNS       TNS tile0_in tile0_out tile1_in tile1_out tile2_in tile2_out tile3_in tile3_out
     func  SS     setup    -20.3    -171.6    151.8    351.4    272.4    241.1    202.1    398.9    199.0    285.7
@@ -102,15 +104,18 @@ After the run: a setup ECO without routing
 ``flow/top/eco_vt.tcl`` (``make top-eco-vt``), between the ECO and the final
 stage, gives the cells on each path within the setup margin their next
 faster version of the same footprint, which keeps every wire, and undoes a
-swap that takes a hold path below 0 ps. It also gives a faster version to the
-driver of a register clock pin over 60 ps of slew at SS. On this run's routed
-top, in a build folder of its own::
+swap that takes a hold path below 0 ps. On this run's routed top, in a build
+folder of its own::
 
     eco_vt: round 1, 64 cells faster, 0 undone for hold; setup 10.2 ps at SS, hold 3.1 ps
-    eco_vt: 2 clock drivers over 60 ps of slew at SS, 2 faster, 0 undone for hold
 
-These are the flow's figures on the ECO's extracted parasitics. Its final
-stage then reported -45.3 ps of setup at SS on the port inputs, because the
-budgets of the port inputs count from a mean clock arrival that came out
-44 ps later there; that is not explained yet, and neither stage has been
-through sign-off.
+The final stage on its database reports the same, +10.2 ps of setup at SS and
++3.1 ps of hold at FF. These are the flow's figures; the flow read -18.6 ps
+where sign-off read -21.3 ps on this run.
+
+A first version also gave a faster version to the driver of each register
+clock pin over 60 ps of slew at SS. Two leaf buffers qualified (the one of
+bank 3's ``a3`` clock and one of the bank strip's gated tap), and the final
+stage then found the port inputs' budgets counted from a mean clock arrival
+44 ps later than before, and setup at -45.3 ps. Why is not understood, so
+that part was taken out; the clock slew stays open.
