@@ -8,8 +8,9 @@ runs at 1.1 GHz in ASAP7. These notes are for the integrator who places it in
 the chip. They state what the block expects from its surroundings and what its
 sign-off assumed about them, so that the chip can provide the same. Figures
 come from the layout of run ``signoff-1`` unless another run is named; the
-last section gives the state of ``release-1.0``. The block is not signed off,
-as that section explains.
+last section gives the state of ``signoff-3``, the latest ``make signoff``
+from a clean checkout (commit ``89590ec``). The block is not signed off, as
+that section explains.
 
 Outline and notch
 -----------------
@@ -236,7 +237,9 @@ the top's M5 and M8 straps to a 5.4 um pitch. The bumps and the M9 straps are
 unchanged. That run estimates 1.64% on VDD and 1.67% on VSS for the new grid,
 calibrated against ``signoff-1``. Sign-off measured 1.17% on VDD and 1.10% on
 VSS on the routed top of ``top-route-2`` (map in ``doc/images/pau_top_ir.png``),
-within the top's share.
+1.61% and 1.69% on ``release-1.0`` and 1.61% and 1.69% on ``signoff-3``, all
+within the top's share and all estimates, as they count each macro at the
+specification's power.
 
 Hand-off views
 --------------
@@ -386,27 +389,29 @@ Open items
 ----------
 
 The design is not signed off. The tile passes its whole sign-off in
-``release-1.0`` (28 checks, with the 0.8% IR share and the area goal). The
-top of ``release-1.0`` is the first routed top with the new clock distribution,
-``clk_core`` pin and grid; its hand-off views are those of that run. Its
-clock distribution (port registers within 31.5 ps at SS, clock slew 49.6 ps)
-and its IR drop (1.17% VDD, 1.10% VSS) passed sign-off on the same layout
-before its ECO (``top-route-2``). These items of ``signoff/pending`` remain
-open.
+``signoff-3`` (28 checks, with the 0.8% IR share and the area goal), as it did
+in ``release-1.0``. The top of ``signoff-3`` passes 27 of its checks, among
+them hold at every corner (+3.1 ps at FF), slew and capacitance, its clock
+spread (port registers within 33.5 ps of their mean at SS), IR, routing, DRC
+and LVS, and flat timing meets setup and hold at every input and output of
+the four tiles. Its hand-off views are those of that run. These items of
+``signoff/pending`` remain open.
 
 =======================  =====================================================
-item                     figure in ``release-1.0`` and its cause
+item                     figure in ``signoff-3`` and its cause
 =======================  =====================================================
-top hold                 -15.4 ps at SS, -10.6 ps at FF on the top's own bank
-                         paths (``u_import.g_bank[0]``), whose capture clock
-                         is 190 ps late at SS; the ECO does not measure again
-                         after its reroute. Setup is met at every corner
-top slew                 8 pins over 320 ps at SS (372.4 ps), at the
-                         inverters that drive tile 3's broadcast pins over
-                         about 450 um
-flat timing              func setup -47.7 ps at SS into tile 3's broadcast
-                         inputs, same cause; hold as the top's own
+top setup                -21.3 ps at SS on 18 endpoints, worst ``pair3_ready``
+                         to ``g_port[3].u_pair.pair_data[34]`` through a 118 ps
+                         hold delay cell that the ECO added; its setup guard
+                         read the slack in the wrong unit. Met at TT and FF
+top clock slew           63.6 ps at TT on 9 register clock pins of bank 3,
+                         behind one leaf buffer, against 60 ps
+flat timing              the top's own setup above, -20.3 ps at SS
 =======================  =====================================================
+
+The ECO's guard is fixed, and a setup ECO by threshold voltage without routing
+(``make top-eco-vt``) now follows it; neither has been through sign-off. A
+port input's budget is unchanged by either.
 
 RTL freeze
 ----------

@@ -94,8 +94,10 @@ Open, each in `signoff/pending` with its figure and cause:
   (`make top-eco-vt`) took the flow's setup on that layout to +10.2 ps; neither
   has been through sign-off.
 * `pau_top:clocks`: 9 register clock pins at 63.6 ps of slew at TT against 60,
-  behind one leaf buffer of bank 3; the setup ECO now gives such a driver a
-  faster version of the same footprint (not yet through sign-off).
+  behind one leaf buffer of bank 3 that stands at the end of its registers'
+  row (47.5 ps after the clock tree). Giving that buffer a faster version
+  moved the port budgets' reference in a way not yet understood, so that was
+  taken out again (`runs/signoff-3.rst`).
 * `flat_timing`: the same setup miss, -20.3 ps at SS, on the top's own paths.
 
 `--release` was not run. The design is not signed off.
