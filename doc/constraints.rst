@@ -165,10 +165,10 @@ Four contexts
 One set of constraints serves all four instances of the tile, since every
 tile port goes straight to or from an edge register and nothing inside the
 tile depends on where it stands. The contexts differ in the top's wires and
-clock arrivals around each tile. The latest flat run is that of
-``signoff-1``, with the tile rebuilt and signed off against the second set in
-the same run. Its slack at each tile's boundary is below, in ps, as setup and
-hold at SS and hold at FF, each for the tile's inputs and outputs.
+clock arrivals around each tile. The flat run of ``signoff-1``, with the tile
+rebuilt and signed off against the second set in the same run, gave the slack
+at each tile's boundary below, in ps, as setup and hold at SS and hold at FF,
+each for the tile's inputs and outputs.
 
 ====  ============================  =======  =======  =======  =======  =======  =======
 tile  context                       setup    setup    hold     hold     hold FF  hold FF
@@ -193,8 +193,24 @@ the second set gives. The flat hold miss at FF (-8.9 ps) is ``pair3_ready``
 into the same output register, a path of the top's own. The RTL since
 ``signoff-1`` builds the last reset stage once for each tile and puts one
 register between each of tiles 1 to 3 and its pair buffer (*Balchik-PAU
-plan*, Resets and Pair ports). No flat timing of that RTL is recorded yet, and
-the budgets have not been revised again.
+plan*, Resets and Pair ports), and the budgets have not been revised again.
+
+The flat run of ``signoff-3`` (commit ``89590ec``, ``runs/signoff-3.rst``) is
+the first of that RTL with the top routed in full. It meets every boundary of
+every tile in both modes, with the same set of constraints for all four:
+
+====  ============================  =======  =======  =======  =======  =======  =======
+tile  context                       setup    setup    hold     hold     hold FF  hold FF
+                                    in       out      in       out      in       out
+====  ============================  =======  =======  =======  =======  =======  =======
+0     end of the west leg, R0       151.8    351.4    82.5     58.3     27.9     26.3
+1     notch's inside corner, R0     272.4    241.1    87.0     69.1     24.0     17.3
+2     between tiles 1 and 3, MY     202.1    398.9    103.3    87.6     32.5     32.2
+3     east end, R0                  199.0    285.7    88.5     87.7     27.1     40.4
+====  ============================  =======  =======  =======  =======  =======  =======
+
+Its one flat miss is the top's own setup at SS, -20.3 ps, which the top's
+sign-off also finds (``pau_top:slack``).
 
 pau_top
 -------
