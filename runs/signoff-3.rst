@@ -110,8 +110,17 @@ folder of its own::
     eco_vt: round 1, 64 cells faster, 0 undone for hold; setup 10.2 ps at SS, hold 3.1 ps
 
 The final stage on its database reports the same, +10.2 ps of setup at SS and
-+3.1 ps of hold at FF. These are the flow's figures; the flow read -18.6 ps
-where sign-off read -21.3 ps on this run.
++3.1 ps of hold at FF. Sign-off's slack check on that final database
+(``signoff run signoff/pau_top.toml --only slack``, in the same build folder)::
+
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.002091 ns (at least 0), pair0_ready to g_port[0].u_pair.count[2]$_DFFE_PP_/D; 1 of 25760 endpoints miss, by 0.002091 ns in all
+    figures: period_ns=0.909 setup_slack_ns=-0.002091 hold_slack_ns=0.003083
+
+One endpoint of 18 is left, 2.1 ps short: a port input path that carries two
+of the routing stage's hold cells. Sign-off counts the port budgets from its
+own mean clock arrival and reads such paths about 12 ps worse than the flow
+does, so the flow's 10 ps margin did not cover it.
 
 A first version also gave a faster version to the driver of each register
 clock pin over 60 ps of slew at SS. Two leaf buffers qualified (the one of
