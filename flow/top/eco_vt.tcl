@@ -4,7 +4,7 @@
 # needs no routing, and the ECO stage's extracted parasitics stay valid. The hold delay cells of
 # the ECO stage cost setup where they share a path with a long one: in signoff-3 18 endpoints
 # missed setup at SS by up to 21.3 ps. Each round, the combinational cells on the worst path to
-# every endpoint within TOP_SETUP_MARGIN of setup at SS take their next faster version. A swap
+# every endpoint within TOP_VT_MARGIN of setup at SS take their next faster version. A swap
 # that takes a hold path below TOP_HOLD_FLOOR at either corner is undone, and its cell is left
 # as it was from then on. Delay cells, clock cells, flops and blocks are never swapped.
 #
@@ -66,7 +66,9 @@ proc path_insts {path_delay slack_max} {
     return [dict keys $insts]
 }
 
-set margin $::env(TOP_SETUP_MARGIN)
+# Sign-off reads the port inputs about 12 ps worse than the flow: with a 10 ps margin, one port
+# input of signoff-3 stayed 2.1 ps short.
+set margin $::env(TOP_VT_MARGIN)
 set floor $::env(TOP_HOLD_FLOOR)
 set kept {}
 set frozen {}

@@ -233,6 +233,8 @@ TOP_SETUP_MARGIN ?= 10
 TOP_HOLD_MARGIN ?= 10
 # The setup ECO undoes a faster cell that takes a hold path below this slack.
 TOP_HOLD_FLOOR ?= 0
+# and works on every endpoint within this setup slack at SS (ps).
+TOP_VT_MARGIN ?= 25
 # Setup repair works on the worst share of the failing endpoints only, to bound its run time.
 TOP_REPAIR_TNS ?= 30
 
@@ -247,7 +249,7 @@ TOP_FILL_CELLS ?= FILLERxp5 FILLER
 TOP_ENV += TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" \
   TOP_TRUNK_STAGE=$(TOP_TRUNK_STAGE) TOP_TAP_DELAY=$(TOP_TAP_DELAY) TOP_LEAF_SPAN=$(TOP_LEAF_SPAN) \
   TOP_CLOCK_GATE=$(TOP_CLOCK_GATE) TOP_TAP_SIZES="$(TOP_TAP_SIZES)" TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) \
-  TOP_HOLD_FLOOR=$(TOP_HOLD_FLOOR)
+  TOP_HOLD_FLOOR=$(TOP_HOLD_FLOOR) TOP_VT_MARGIN=$(TOP_VT_MARGIN)
 
 # The routing and final stages are shared with the tile (flow/common) and read the level's
 # settings under common names.
@@ -313,7 +315,7 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 top-eco-vt: $(TOP_DIR)/eco_vt.odb
 
 $(TOP_DIR)/eco_vt.stamp: $(TOP_DIR)/eco.odb FORCE
-	@$(TOP_STAMP) $@ --var "setup=$(TOP_SETUP_MARGIN)" --var "floor=$(TOP_HOLD_FLOOR)" \
+	@$(TOP_STAMP) $@ --var "margin=$(TOP_VT_MARGIN)" --var "floor=$(TOP_HOLD_FLOOR)" \
 	  $(TOP_DIR)/eco.odb $(TOP_DIR)/eco_after.spef \
 	  $(TOP_FLOW)/eco_vt.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/common/timing.tcl \
 	  $(PROJECT_ROOT)/flow/tile/cells.tcl $(PROJECT_ROOT)/constraints/pau_top_func.sdc
