@@ -128,3 +128,16 @@ bank 3's ``a3`` clock and one of the bank strip's gated tap), and the final
 stage then found the port inputs' budgets counted from a mean clock arrival
 44 ps later than before, and setup at -45.3 ps. Why is not understood, so
 that part was taken out; the clock slew stays open.
+
+With the setup ECO working on every endpoint within 25 ps instead of 10
+(``TOP_VT_MARGIN``, commit after ``057c419``), 171 cells took their faster
+version, the flow read +27.0 ps of setup at SS through the final stage, and
+sign-off's slack check on that final database found every item met
+(``signoff-3/eco_vt_slack_25.txt``)::
+
+    figures: period_ns=0.909 setup_slack_ns=0.019369 hold_slack_ns=0.003083
+    fail pending/*: nothing fails under the pending row pau_top:slack: remove the row
+
+Setup +19.4 ps at SS and hold +3.1 ps at FF. That is the slack check alone, on
+a database made outside a clean run, so the row stays until one ``make
+signoff`` from a clean checkout carries it.

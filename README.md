@@ -91,9 +91,10 @@ Open, each in `signoff/pending` with its figure and cause:
   `pair3_ready` to `g_port[3].u_pair.pair_data[34]` through a 118 ps hold delay
   cell of the ECO, whose setup guard read the slack in the wrong unit and never
   limited the cells. The guard is fixed, and a setup ECO without routing
-  (`make top-eco-vt`) on that layout leaves sign-off's setup at -2.1 ps on one
-  port input endpoint (slack check alone, `runs/signoff-3.rst`); neither has
-  been through a whole `make signoff`.
+  (`make top-eco-vt`, 171 cells to a faster threshold voltage) on that layout
+  gives +19.4 ps of setup at SS and +3.1 ps of hold at FF in sign-off's slack
+  check (that check alone, `runs/signoff-3.rst`); neither has been through a
+  whole `make signoff`.
 * `pau_top:clocks`: 9 register clock pins at 63.6 ps of slew at TT against 60,
   behind one leaf buffer of bank 3 that stands at the end of its registers'
   row (47.5 ps after the clock tree). Giving that buffer a faster version
