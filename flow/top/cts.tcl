@@ -296,10 +296,36 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] -sink_clustering_enable -ap
 # a leaf that spanned tile 2 reached 99 ps of slew at TT against the 60 ps limit. A leaf whose
 # registers spread over more than TOP_LEAF_SPAN um gets a second driver, a copy of its buffer on
 # the same input, for the registers beyond the widest gap, and a leaf buffer more than half that
-# from its registers moves to them.
+# from its registers moves to them. A leaf buffer that stands at one end of its registers, more
+# than TOP_LEAF_REACH um from the farthest, moves to their centre: signoff-3's worst clock pin
+# (63.6 ps at TT against 60) hung on a buffer at the east end of 11 registers.
+
+# Manhattan distance from (X, Y) to the farthest of SINKS ({iterm x y} each)
+proc farthest {sinks x y} {
+    set far 0
+    foreach sink $sinks {
+        lassign $sink iterm sink_x sink_y
+        set far [expr {max($far, abs($sink_x - $x) + abs($sink_y - $y))}]
+    }
+    return $far
+}
+
+# true when every sink is a register's clock pin (no clock gate)
+proc registers_only {sinks} {
+    foreach sink $sinks {
+        set master [[[lindex $sink 0] getInst] getMaster]
+        if {![$master isSequential] || [string match ICG* [$master getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set leaf_span [expr {$::env(TOP_LEAF_SPAN) * $dbu}]
+set leaf_reach [expr {$::env(TOP_LEAF_REACH) * $dbu}]
 set split_count 0
 set moved_count 0
+set centred_count 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -331,6 +357,12 @@ foreach net [$block getNets] {
         if {abs($driver_x - $x) + abs($driver_y - $y) > $leaf_span / 2} {
             place_near $driver $x $y [expr {60 * $dbu}] free
             incr moved_count
+        } elseif {[registers_only $sinks]} {
+            set reach [farthest $sinks $driver_x $driver_y]
+            if {$reach > $leaf_reach && [farthest $sinks $x $y] < 0.75 * $reach} {
+                place_near $driver $x $y [expr {20 * $dbu}] free
+                incr centred_count
+            }
         }
         continue
     }
@@ -363,7 +395,8 @@ foreach net [$block getNets] {
         $iterm connect $output
     }
 }
-puts "cts: $split_count long leaves split, $moved_count leaf buffers moved to their registers"
+puts "cts: $split_count long leaves split, $moved_count leaf buffers moved to their registers,\
+    $centred_count to their registers' centre"
 
 set ::clock_tree_built 1
 read_flow_sdc
@@ -550,6 +583,29 @@ close $report
 read_flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# clock network kept from repair
+# The port inputs' delays count from the clock pin of the register nearest the mean arrival, so
+# timing repair reads the trunk as part of those paths. Once it gave the trunk's buffers their
+# SLVT version: every register came 46 ps earlier, the tiles' pins stayed, and setup went from
+# -0.7 to -52.9 ps at SS with 490 hold buffers. Every buffer that drives a clock net is marked
+# do-not-touch in the database, for this stage and each later one. The clock gates are not: their
+# enable is a data pin that repair must be free to buffer.
+set kept 0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            $inst setDoNotTouch 1
+            incr kept
+            break
+        }
+    }
+}
+puts "cts: $kept clock buffers kept from timing repair"
 
 # timing repair
 repair_clocked_design

@@ -225,6 +225,8 @@ TOP_TRUNK_STAGE ?= 90
 TOP_TAP_DELAY ?= 25
 # A clock leaf whose registers spread over more than TOP_LEAF_SPAN um (width plus height) is split.
 TOP_LEAF_SPAN ?= 70
+# A leaf buffer more than TOP_LEAF_REACH um from its farthest register moves to their centre.
+TOP_LEAF_REACH ?= 30
 # Every clock gate becomes this size, at the centre of its registers.
 TOP_CLOCK_GATE ?= ICGx3
 # Each tap buffer takes the size that brings its group nearest the target.
@@ -247,7 +249,7 @@ TOP_ROUTE_THREADS ?= 12
 TOP_FILL_CELLS ?= FILLERxp5 FILLER
 
 TOP_ENV += TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" \
-  TOP_TRUNK_STAGE=$(TOP_TRUNK_STAGE) TOP_TAP_DELAY=$(TOP_TAP_DELAY) TOP_LEAF_SPAN=$(TOP_LEAF_SPAN) \
+  TOP_TRUNK_STAGE=$(TOP_TRUNK_STAGE) TOP_TAP_DELAY=$(TOP_TAP_DELAY) TOP_LEAF_SPAN=$(TOP_LEAF_SPAN) TOP_LEAF_REACH=$(TOP_LEAF_REACH) \
   TOP_CLOCK_GATE=$(TOP_CLOCK_GATE) TOP_TAP_SIZES="$(TOP_TAP_SIZES)" TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) \
   TOP_HOLD_FLOOR=$(TOP_HOLD_FLOOR) TOP_VT_MARGIN=$(TOP_VT_MARGIN)
 
@@ -263,7 +265,7 @@ top-cts: $(TOP_DIR)/cts.odb
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb $(TOP_DIR)/views/pau_tile_FF.lib FORCE
 	@$(TOP_STAMP) $@ --var "vt=$(TOP_VT)" --var "buffers=$(TOP_CLOCK_BUFFERS)" \
-	  --var "trunk=$(TOP_TRUNK_STAGE)" --var "tap_delay=$(TOP_TAP_DELAY)" --var "leaf=$(TOP_LEAF_SPAN)" \
+	  --var "trunk=$(TOP_TRUNK_STAGE)" --var "tap_delay=$(TOP_TAP_DELAY)" --var "leaf=$(TOP_LEAF_SPAN)" --var "reach=$(TOP_LEAF_REACH)" \
 	  --var "gate=$(TOP_CLOCK_GATE)" --var "tap_sizes=$(TOP_TAP_SIZES)" --var "setup=$(TOP_SETUP_MARGIN)" --var "hold=$(TOP_HOLD_MARGIN)" --var "tns=$(TOP_REPAIR_TNS)" \
 	  $(TOP_DIR)/place.odb $(TOP_DIR)/views/pau_tile_SS.lib $(TOP_DIR)/views/pau_tile_FF.lib \
 	  $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/ports.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/tile/cells.tcl \
