@@ -553,9 +553,13 @@ The distribution is built in three layers.
    A gated group's sinks are the clock gates' clock pins, and its arrival
    is measured at the registers behind them. Every clock gate is an
    ``ICGx3`` standing at the centre of its registers: as ``ICGx1`` where the
-   placer left them, one gate took 132 ps at SS to drive its registers' tree. The tree builder then builds
-   only the leaf trees under each tap and under each clock gate, none across
-   taps.
+   placer left them, one gate took 132 ps at SS to drive its registers'
+   tree. The tree builder then builds only the leaf trees under each tap
+   and under each clock gate, none across taps. A leaf buffer that stands
+   more than 30 um from its farthest register moves to its registers'
+   centre when that brings the farthest a quarter nearer: one such buffer
+   at the end of 11 registers gave 63.6 ps of clock slew at TT after
+   routing.
 3. Trunk. A tree of pre-placed buffers joins the clock pin to the taps. It
    splits at the root into the tiles' branch and the registers' branch.
    Within each branch the taps are split in two at the median of their
@@ -564,6 +568,14 @@ The distribution is built in three layers.
    rule of twice the spacing at the layer's own width (at twice the width
    the router could not meet the layers' rect-only rule where the wide
    wires met default vias).
+4. Repair leaves the clock alone. The port inputs' delays count from the
+   clock pin of the register nearest the mean arrival, so timing repair
+   reads the clock path to that register as part of the input paths, and
+   once gave the trunk's buffers their fastest version: every register came
+   46 ps earlier while the tiles' pins stayed. From the clock tree stage on,
+   every buffer that drives a clock net is marked do-not-touch in the
+   database. The clock gates stay free, since repair must be able to buffer
+   their enables.
 
 The tiles set the latency. Tile 0's pin is about 404 um of Manhattan distance
 from the clock pin, five trunk stages or about 210 ps at SS, and the tile's
