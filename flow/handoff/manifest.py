@@ -80,8 +80,10 @@ def main():
 
     try:
         commit = git("rev-parse", "HEAD").strip()
-        if git("status", "--porcelain", "--untracked-files=no").strip():
-            commit += "-dirty"
+        # A run with --record rewrites runs/signoff.csv: name each tracked file that differs.
+        changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
+        if changed:
+            commit += " with changes to " + ", ".join(changed)
         rows = []
         for level in LEVELS:
             short = level.split("_")[1]

@@ -170,8 +170,8 @@ $(TOP_DIR)/place.stamp: $(TOP_DIR)/scan.odb FORCE
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 	$(call TOP_OPENROAD,place)
-	$(MAKE) top-image
 
+# The placed top's picture in doc/images, on request, so that a build leaves the checkout clean.
 top-image:
 	mkdir -p doc/images
 	openroad -python -no_init -no_splash -exit $(TOP_FLOW)/picture.py $(TOP_DIR)/place.odb \
