@@ -579,18 +579,16 @@ dict for {group tap} $taps {
 }
 close $report
 
-# constraints again, with the port budgets on the tree as built
-read_flow_sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 # clock network kept from repair
 # The port inputs' delays count from the clock pin of the register nearest the mean arrival, so
 # timing repair reads the trunk as part of those paths. Once it gave the trunk's buffers their
 # SLVT version: every register came 46 ps earlier, the tiles' pins stayed, and setup went from
 # -0.7 to -52.9 ps at SS with 490 hold buffers. Every buffer that drives a clock net is marked
 # do-not-touch in the database, for this stage and each later one. The clock gates are not: their
-# enable is a data pin that repair must be free to buffer.
+# enable is a data pin that repair must be free to buffer. global_connect skips a do-not-touch
+# cell (ODB-0383), so the clock buffers take their supplies first: 0359e06 left the supply pins
+# of all 1,798 unconnected in the database.
+global_connect
 set kept 0
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -606,6 +604,11 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: $kept clock buffers kept from timing repair"
+
+# constraints again, with the port budgets on the tree as built
+read_flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # timing repair
 repair_clocked_design
