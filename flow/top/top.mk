@@ -209,7 +209,7 @@ check-floorplan-top-selftest:
 
 # pau_top: clock trees, routing, final database and GDS with the tiles merged
 
-.PHONY: top-cts top-route top-eco top-eco-vt top-final top-gds top-route-image
+.PHONY: top-cts top-route top-eco top-eco-vt top-eco-hold top-final top-gds top-route-image
 
 # fast libraries
 top_corner_libs = $(call top_std_libs,$(1)) \
@@ -237,6 +237,11 @@ TOP_HOLD_MARGIN ?= 10
 TOP_HOLD_FLOOR ?= 0
 # and works on every endpoint within this setup slack at SS (ps).
 TOP_VT_MARGIN ?= 25
+# The hold ECO after it gives delay cells to every endpoint within this hold slack (ps). It is
+# not yet in the default chain: on signoff-4's database its incremental routing had not converged
+# after 50 minutes on 6 threads (runs/signoff-4.rst). TOP_FINAL_SOURCE = eco_hold takes it in.
+TOP_ECO_HOLD_MARGIN ?= 5
+TOP_FINAL_SOURCE ?= eco_vt
 # Setup repair works on the worst share of the failing endpoints only, to bound its run time.
 TOP_REPAIR_TNS ?= 30
 
@@ -251,14 +256,14 @@ TOP_FILL_CELLS ?= FILLERxp5 FILLER
 TOP_ENV += TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" \
   TOP_TRUNK_STAGE=$(TOP_TRUNK_STAGE) TOP_TAP_DELAY=$(TOP_TAP_DELAY) TOP_LEAF_SPAN=$(TOP_LEAF_SPAN) TOP_LEAF_REACH=$(TOP_LEAF_REACH) \
   TOP_CLOCK_GATE=$(TOP_CLOCK_GATE) TOP_TAP_SIZES="$(TOP_TAP_SIZES)" TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) \
-  TOP_HOLD_FLOOR=$(TOP_HOLD_FLOOR) TOP_VT_MARGIN=$(TOP_VT_MARGIN)
+  TOP_HOLD_FLOOR=$(TOP_HOLD_FLOOR) TOP_VT_MARGIN=$(TOP_VT_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 
 # The routing and final stages are shared with the tile (flow/common) and read the level's
 # settings under common names.
 TOP_ENV += LEVEL_DIR=$(TOP_DIR) LEVEL_FLOW=$(TOP_FLOW) LEVEL_RC=$(TOP_FLOW)/rc.tcl \
   LEVEL_MAX_LAYER=$(TOP_MAX_LAYER) LEVEL_ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) \
   LEVEL_SETUP_MARGIN=$(TOP_SETUP_MARGIN) LEVEL_HOLD_MARGIN=$(TOP_HOLD_MARGIN) LEVEL_REPAIR_TNS=$(TOP_REPAIR_TNS) \
-  LEVEL_VT="$(TOP_VT)" LEVEL_FILL_CELLS="$(TOP_FILL_CELLS)" LEVEL_FINAL_SOURCE=eco_vt
+  LEVEL_VT="$(TOP_VT)" LEVEL_FILL_CELLS="$(TOP_FILL_CELLS)" LEVEL_FINAL_SOURCE=$(TOP_FINAL_SOURCE)
 
 # clock tree
 top-cts: $(TOP_DIR)/cts.odb
@@ -325,11 +330,25 @@ $(TOP_DIR)/eco_vt.stamp: $(TOP_DIR)/eco.odb FORCE
 $(TOP_DIR)/eco_vt.odb: $(TOP_DIR)/eco_vt.stamp
 	$(call TOP_OPENROAD,eco_vt)
 
+# hold ECO on the routed database, routing only the nets it cuts
+top-eco-hold: $(TOP_DIR)/eco_hold.odb
+
+$(TOP_DIR)/eco_hold.stamp: $(TOP_DIR)/eco_vt.odb FORCE
+	@$(TOP_STAMP) $@ --var "margin=$(TOP_ECO_HOLD_MARGIN)" --var "setup=$(TOP_SETUP_MARGIN)" \
+	  --var "threads=$(TOP_ROUTE_THREADS)" $(TOP_DIR)/eco_vt.odb $(TOP_DIR)/eco_after.spef \
+	  $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/common/timing.tcl \
+	  $(PROJECT_ROOT)/flow/tile/cells.tcl $(PROJECT_ROOT)/constraints/pau_top_func.sdc
+
+$(TOP_DIR)/eco_hold.odb: $(TOP_DIR)/eco_hold.stamp
+	/usr/bin/time -f "eco_hold: %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt env $(TOP_ENV) \
+	  OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) \
+	  -log $(TOP_DIR)/eco_hold.log $(TOP_FLOW)/eco_hold.tcl
+
 # fill and final database
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco_vt.odb FORCE
-	@$(TOP_STAMP) $@ --var "fill=$(TOP_FILL_CELLS)" $(TOP_DIR)/eco_vt.odb $(PROJECT_ROOT)/flow/common/final.tcl \
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb FORCE
+	@$(TOP_STAMP) $@ --var "fill=$(TOP_FILL_CELLS)" $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb $(PROJECT_ROOT)/flow/common/final.tcl \
 	  $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/tile/cells.tcl $(PROJECT_ROOT)/flow/common/timing.tcl
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
