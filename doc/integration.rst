@@ -8,8 +8,8 @@ runs at 1.1 GHz in ASAP7. These notes are for the integrator who places it in
 the chip. They state what the block expects from its surroundings and what its
 sign-off assumed about them, so that the chip can provide the same. Figures
 come from the layout of run ``signoff-1`` unless another run is named; the
-last section gives the state of ``signoff-3``, the latest ``make signoff``
-from a clean checkout (commit ``89590ec``). The block is not signed off, as
+last section gives the state of ``signoff-4``, the latest ``make signoff``
+from a clean checkout (commit ``0359e06``). The block is not signed off, as
 that section explains.
 
 Outline and notch
@@ -389,29 +389,34 @@ Open items
 ----------
 
 The design is not signed off. The tile passes its whole sign-off in
-``signoff-3`` (28 checks, with the 0.8% IR share and the area goal), as it did
-in ``release-1.0``. The top of ``signoff-3`` passes 27 of its checks, among
-them hold at every corner (+3.1 ps at FF), slew and capacitance, its clock
-spread (port registers within 33.5 ps of their mean at SS), IR, routing, DRC
-and LVS, and flat timing meets setup and hold at every input and output of
-the four tiles. Its hand-off views are those of that run. These items of
-``signoff/pending`` remain open.
+``signoff-4`` (28 checks, with the 0.8% IR share and the area goal), and
+``signoff run --release`` on the same build passes too (29 checks). The top
+of ``signoff-4`` passes 26 of its checks, among them setup at every corner
+(+10.1 ps at SS), hold at SS and TT, the clock slew limit (43.8 ps at TT),
+its clock spread (port registers within 36.6 ps of their mean at SS), slew
+and capacitance, routing, DRC and LVS, and flat timing meets setup and hold
+at every input and output of the four tiles. Its hand-off views are those of
+that run. These items of ``signoff/pending`` remain open.
 
 =======================  =====================================================
-item                     figure in ``signoff-3`` and its cause
+item                     figure in ``signoff-4`` and its cause
 =======================  =====================================================
-top setup                -21.3 ps at SS on 18 endpoints, worst ``pair3_ready``
-                         to ``g_port[3].u_pair.pair_data[34]`` through a 118 ps
-                         hold delay cell that the ECO added; its setup guard
-                         read the slack in the wrong unit. Met at TT and FF
-top clock slew           63.6 ps at TT on 9 register clock pins of bank 3,
-                         behind one leaf buffer, against 60 ps
-flat timing              the top's own setup above, -20.3 ps at SS
+top hold at FF           -12.2 ps on one scan input of bank 0
+                         (``rd_fy[0]/SI``): the ECO's reroute shortened the
+                         wire behind a hold cell; the capture clock comes
+                         113 ps after the launch, behind bank 0's read gate
+top power grid           3,596 supply pins of the 1,798 clock buffers on no
+                         net in the database (the cells were marked
+                         do-not-touch before ``global_connect``); fixed in the
+                         flow, not yet through a clean run. The layout has
+                         them on the rails, and LVS passes
+top IR drop              not measured in ``signoff-4`` for the same cause;
+                         ``signoff-3`` gave 1.61% VDD and 1.69% VSS against
+                         2.2% (estimates)
+flat timing              the top's hold above, -12.2 ps at FF
 =======================  =====================================================
 
-The ECO's guard is fixed, and a setup ECO by threshold voltage without routing
-(``make top-eco-vt``) now follows it; neither has been through sign-off. A
-port input's budget is unchanged by either.
+No port budget and no pin changes with any of these.
 
 RTL freeze
 ----------
