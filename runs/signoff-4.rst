@@ -132,10 +132,15 @@ folder of its own, it found 8 endpoints and gave them 9 cells::
 
 (the figures before routing, with the new cells' nets unextracted).
 
-Its detailed routing did not converge in the time left: the router's first
-pass over the whole die ended with 399 violations, and its second pass, at
-40% after 11.7 minutes on 6 threads with 395 left, was stopped 50 minutes
-into the stage (26 GB). Nothing of it reached sign-off. The stage stays in
+Its detailed routing did not converge. The router's first pass over the
+whole die ended with 399 violations, and its second pass, at 40% after 11.7
+minutes on 6 threads with 395 left, was stopped 50 minutes into the stage
+(26 GB). Run again on 12 threads after the clean run had ended, the first
+pass again ended with 399 and the second stood at 395 at half way, 34
+minutes in, and was stopped. The router barely reduces them, which fits
+wires of untouched nets that cross the new cells and are kept as they are:
+the kit's notes on ECOs destroy such nets' wires as well. Nothing of it
+reached sign-off. The stage stays in
 the flow outside the default chain (``TOP_FINAL_SOURCE = eco_hold`` takes it
 in) until a run shows its routing converging.
 

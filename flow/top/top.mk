@@ -238,8 +238,9 @@ TOP_HOLD_FLOOR ?= 0
 # and works on every endpoint within this setup slack at SS (ps).
 TOP_VT_MARGIN ?= 25
 # The hold ECO after it gives delay cells to every endpoint within this hold slack (ps). It is
-# not yet in the default chain: on signoff-4's database its incremental routing had not converged
-# after 50 minutes on 6 threads (runs/signoff-4.rst). TOP_FINAL_SOURCE = eco_hold takes it in.
+# not yet in the default chain: on signoff-4's database its incremental routing stayed near 400
+# violations for two passes, on 6 and on 12 threads (runs/signoff-4.rst). TOP_FINAL_SOURCE =
+# eco_hold takes it in.
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_FINAL_SOURCE ?= eco_vt
 # Setup repair works on the worst share of the failing endpoints only, to bound its run time.
