@@ -63,3 +63,4 @@ top-clock-5a,pau_top,cts,-52.9,-3228.3,9.1,,,56649,8803.5,,4.8,"signoff-3's plac
 top-clock-5b,pau_top,cts,-5.8,-50.2,-0.7,,,56621,8800.7,,4.8,"as top-clock-5a with every clock buffer do-not-touch from the clock tree stage on: port registers 31.8 / 25.0 / 21.6 ps at SS / TT / FF, worst clock-pin slew 36.3 ps at TT (signoff-3 47.5); committed as 0359e06"
 signoff-4-tile,pau_tile,final,16.8,0.0,5.0,0,0,25957,4384.4,60.1,11.6,"make signoff from a clean checkout of 0359e06: SIGNOFF PASS (28 checks, 6 not applicable), the layout of signoff-3; signoff --release on the same build: SIGNOFF PASS (29 checks)"
 signoff-4-top,pau_top,final,26.4,0.0,-12.2,0,0,58683,9012.0,50.3,4.8,"make signoff from a clean checkout of 0359e06: SIGNOFF FAIL, 26 passed; setup met at every corner (+10.1 ps at SS) and clock slew 43.8 ps at TT; hold -12.2 ps at FF on one scan input after the ECO's reroute; grid and ir failed on the clock buffers' unconnected supply pins (do-not-touch skipped by global_connect)"
+signoff-4-eco-hold,pau_top,final,24.6,0.0,5.8,0,0,,,,,"signoff-4's routed top through the hold ECO in a build folder of its own: 9 delay cells on 8 endpoints, their nets and 807 neighbouring nets routed again to 0 violations (36 minutes); sign-off's slack check alone setup +11.3 ps at SS, hold +5.8 ps at FF"

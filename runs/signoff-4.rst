@@ -119,7 +119,7 @@ After the run: a hold ECO with incremental routing
 --------------------------------------------------
 
 ``flow/top/eco_hold.tcl`` (``make top-eco-hold``, between the setup ECO and
-the final stage) gives each endpoint within ``TOP_ECO_HOLD_MARGIN`` (5 ps)
+the final stage, written after the run) gives each endpoint within ``TOP_ECO_HOLD_MARGIN`` (5 ps)
 of hold the lightest delay cell, or chain of up to three, that brings it to
 the margin with its setup at SS above ``TOP_SETUP_MARGIN``, trying each in
 place, and routes only the nets it cuts. On this run's database, in a build
@@ -132,22 +132,44 @@ folder of its own, it found 8 endpoints and gave them 9 cells::
 
 (the figures before routing, with the new cells' nets unextracted).
 
-Its detailed routing did not converge. The router's first pass over the
+In its first form, routing the cut nets alone, its detailed routing did not
+converge. The router's first pass over the
 whole die ended with 399 violations, and its second pass, at 40% after 11.7
 minutes on 6 threads with 395 left, was stopped 50 minutes into the stage
 (26 GB). Run again on 12 threads after the clean run had ended, the first
 pass again ended with 399 and the second stood at 395 at half way, 34
 minutes in, and was stopped. The router barely reduces them, which fits
 wires of untouched nets that cross the new cells and are kept as they are:
-the kit's notes on ECOs destroy such nets' wires as well. Nothing of it
-reached sign-off. The stage stays in
-the flow outside the default chain (``TOP_FINAL_SOURCE = eco_hold`` takes it
-in) until a run shows its routing converging.
+the kit's notes on ECOs destroy such nets' wires as well.
+
+A third attempt routes again, beside the cut nets, the signal nets of every
+cell within ``TOP_ECO_HOLD_CLEARANCE`` (3 um) of a new cell: 807 nets. On 14
+threads the first pass ended with 1,944 violations, and the second fell
+from there (1,160 at half way, 7 minutes in), as a routing run that
+converges does: 1,944, 482, 429 and 0 after the fourth pass (36 minutes
+for the stage, 31.6 GB). The flow then read, through the final stage::
+
+    eco_hold: 0 router violations
+    timing SS: setup WNS 24.6 ps, TNS 0.0 ps, hold WNS 15.0 ps, TNS 0.0 ps
+    timing FF: setup WNS 210.1 ps, TNS 0.0 ps, hold WNS 5.8 ps, TNS 0.0 ps
+
+Sign-off's slack check on that final database (``signoff run
+signoff/pau_top.toml --only slack``, in a checkout whose build folder holds
+it, ``signoff-4/eco_hold_slack.txt``) found every item met::
+
+    figures: period_ns=0.909 setup_slack_ns=0.011342 hold_slack_ns=0.005814
+    fail pending/*: nothing fails under the pending row pau_top:slack: remove the row
+
+Setup +11.3 ps at SS and hold +5.8 ps at FF. That is the slack check alone,
+on a database made outside a clean run, so the row stays until one ``make
+signoff`` from a clean checkout carries it. The stage now stands in the
+default chain (``TOP_FINAL_SOURCE = eco_hold``). 
 
 Next run
 --------
 
 The supply fix (``9444757``) closes ``grid`` and lets ``ir`` run. Hold at FF
-needs the hold ECO after the reroute, or a clock tree whose gated groups are
-balanced gate by gate: the miss sits behind bank 0's read gate, which clocks
-its registers about 113 ps after the bank's ``a2`` registers at FF.
+has the hold ECO after the reroute; a clock tree whose gated groups are
+balanced gate by gate would remove the cause: the miss sits behind bank 0's
+read gate, which clocks its registers about 113 ps after the bank's ``a2``
+registers at FF.

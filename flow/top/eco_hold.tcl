@@ -1,5 +1,5 @@
 # pau_top hold ECO after the setup ECO: delay cells on the few endpoints that the ECO's reroute
-# left short, with only their nets routed again
+# left short, with only their nets and their neighbours' routed again
 
 # The ECO stage routes every net again, and its extracted hold then differs from what it
 # repaired against: in signoff-4 one scan input of bank 0 fell by 31.9 ps, as the reroute
@@ -9,7 +9,7 @@
 # hold takes the lightest cell, or chain of up to three, that brings it to the margin while its
 # setup at SS stays above TOP_SETUP_MARGIN. Each cell is tried in place on the extracted
 # parasitics (its own short nets unextracted), and taken out again if it does not serve. Only
-# the nets that the cells cut are routed again.
+# the nets that the cells cut, and those of the cells around them, are routed again.
 
 source $::env(PROJECT_ROOT)/flow/tile/cells.tcl
 
@@ -143,6 +143,33 @@ check_placement -verbose
 global_connect
 
 # incremental routing: the cut nets lose their wires, the new nets have none
+# The signal nets of every cell within TOP_ECO_HOLD_CLEARANCE um of a new cell lose theirs too:
+# with the cut nets alone the router kept the old wires over the new cells, and 399 violations
+# stayed through two passes.
+set clearance [expr {int($::env(TOP_ECO_HOLD_CLEARANCE) * [$block getDbUnitsPerMicron])}]
+set boxes {}
+foreach name $added {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set cut_nets [$net getName] 1
+            }
+        }
+        break
+    }
+}
+puts "eco_hold: [dict size $cut_nets] nets routed again"
 foreach name [dict keys $cut_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {

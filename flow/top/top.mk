@@ -237,12 +237,13 @@ TOP_HOLD_MARGIN ?= 10
 TOP_HOLD_FLOOR ?= 0
 # and works on every endpoint within this setup slack at SS (ps).
 TOP_VT_MARGIN ?= 25
-# The hold ECO after it gives delay cells to every endpoint within this hold slack (ps). It is
-# not yet in the default chain: on signoff-4's database its incremental routing stayed near 400
-# violations for two passes, on 6 and on 12 threads (runs/signoff-4.rst). TOP_FINAL_SOURCE =
-# eco_hold takes it in.
+# The hold ECO after it gives delay cells to every endpoint within this hold slack (ps). On
+# signoff-4's database it routed clean in 36 minutes and sign-off's slack check then met setup and
+# hold (runs/signoff-4.rst). TOP_FINAL_SOURCE = eco_vt leaves it out.
 TOP_ECO_HOLD_MARGIN ?= 5
-TOP_FINAL_SOURCE ?= eco_vt
+# and routes again the signal nets of every cell within this distance of a new cell (um).
+TOP_ECO_HOLD_CLEARANCE ?= 3
+TOP_FINAL_SOURCE ?= eco_hold
 # Setup repair works on the worst share of the failing endpoints only, to bound its run time.
 TOP_REPAIR_TNS ?= 30
 
@@ -257,7 +258,7 @@ TOP_FILL_CELLS ?= FILLERxp5 FILLER
 TOP_ENV += TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" \
   TOP_TRUNK_STAGE=$(TOP_TRUNK_STAGE) TOP_TAP_DELAY=$(TOP_TAP_DELAY) TOP_LEAF_SPAN=$(TOP_LEAF_SPAN) TOP_LEAF_REACH=$(TOP_LEAF_REACH) \
   TOP_CLOCK_GATE=$(TOP_CLOCK_GATE) TOP_TAP_SIZES="$(TOP_TAP_SIZES)" TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) \
-  TOP_HOLD_FLOOR=$(TOP_HOLD_FLOOR) TOP_VT_MARGIN=$(TOP_VT_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+  TOP_HOLD_FLOOR=$(TOP_HOLD_FLOOR) TOP_VT_MARGIN=$(TOP_VT_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_HOLD_CLEARANCE=$(TOP_ECO_HOLD_CLEARANCE)
 
 # The routing and final stages are shared with the tile (flow/common) and read the level's
 # settings under common names.
@@ -335,7 +336,7 @@ $(TOP_DIR)/eco_vt.odb: $(TOP_DIR)/eco_vt.stamp
 top-eco-hold: $(TOP_DIR)/eco_hold.odb
 
 $(TOP_DIR)/eco_hold.stamp: $(TOP_DIR)/eco_vt.odb FORCE
-	@$(TOP_STAMP) $@ --var "margin=$(TOP_ECO_HOLD_MARGIN)" --var "setup=$(TOP_SETUP_MARGIN)" \
+	@$(TOP_STAMP) $@ --var "margin=$(TOP_ECO_HOLD_MARGIN)" --var "clearance=$(TOP_ECO_HOLD_CLEARANCE)" --var "setup=$(TOP_SETUP_MARGIN)" \
 	  --var "threads=$(TOP_ROUTE_THREADS)" $(TOP_DIR)/eco_vt.odb $(TOP_DIR)/eco_after.spef \
 	  $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/common/timing.tcl \
 	  $(PROJECT_ROOT)/flow/tile/cells.tcl $(PROJECT_ROOT)/constraints/pau_top_func.sdc

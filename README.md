@@ -96,9 +96,11 @@ Open, each in `signoff/pending` with its figure and cause:
   `u_import.g_bank[0].u_bank.rd_fy[0]/SI`. The ECO's reroute shortened the
   wire behind a hold cell of the routing stage and took the endpoint from
   +19.7 to -12.2 ps; its capture clock, behind bank 0's read gate, comes
-  113 ps after its launch at FF. A hold ECO that routes only the nets it cuts
-  (`make top-eco-hold`) is in the flow but outside the default chain: on this
-  run's database its routing had not converged after 50 minutes.
+  113 ps after its launch at FF. A hold ECO after the setup ECO (`make
+  top-eco-hold`, now in the default chain) on this run's database gave 9
+  delay cells, routed clean, and sign-off's slack check alone then met setup
+  (+11.3 ps at SS) and hold (+5.8 ps at FF) (`runs/signoff-4.rst`); only a
+  clean run closes the row.
 * `pau_top:grid` and `pau_top:ir`: the clock tree stage marked its buffers
   do-not-touch (to keep timing repair off the trunk) before `global_connect`,
   which skips such cells, so 3,596 supply pins stayed on no net and the IR
@@ -121,7 +123,7 @@ Python 3 with pytest. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make test` | the test suite that CI runs (below) |
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make tile-final tile-views` | the tile's clock tree, routing, GDS, LEF and Liberty at SS, TT and FF |
-| `make top-cts top-route top-eco top-eco-vt top-final` | the top's clock tree, routing, timing ECO (hold and slew, then a reroute), setup ECO by threshold voltage (no routing), final database and GDS; `make top-eco-hold` is a hold ECO with incremental routing, outside the default chain (`TOP_FINAL_SOURCE=eco_hold` takes it in) |
+| `make top-cts top-route top-eco top-eco-vt top-eco-hold top-final` | the top's clock tree, routing, timing ECO (hold and slew, then a reroute), setup ECO by threshold voltage (no routing), hold ECO with incremental routing (`make top-eco-hold`), final database and GDS |
 | `signoff run signoff/pau_tile.toml`, `signoff/pau_top.toml` | a level's whole sign-off |
 | `make top-cts-check` | the top's clock distribution after the tree at SS, TT and FF: port register spread, clock pin slew, tile pins against their target |
 | `make top-ir-estimate` | the project's own IR estimate of the placed top from its bump points (a guide for grid changes, not sign-off) |
