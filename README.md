@@ -90,7 +90,10 @@ read-back checks, the integration notes and the constraint record, and the
 project's own checks (`check-scan`, `check-slvt`, `check-floorplan-top`,
 `check-tile-shape`, `check-xprop`) on the layout of `signoff-4`.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open in `signoff-4`, each with its figure and cause below. Their rows are out of
+`signoff/pending` from commit `9cafc78` on, since a row with nothing failing
+under it fails sign-off and the clean `make signoff` of that commit is to close
+them; until its record lands, they stand as open here:
 
 * `pau_top:slack`: hold at FF misses by 12.2 ps on one scan input,
   `u_import.g_bank[0].u_bank.rd_fy[0]/SI`. The ECO's reroute shortened the
