@@ -33,7 +33,16 @@ test-function:
 
 test-flow: tile-early top-early check-floorplan check-floorplan-selftest check-floorplan-top-selftest
 
-test-checks: check-xprop check-xprop-selftest check-scan-selftest
+test-checks: check-xprop check-xprop-selftest check-scan-selftest check-steps-selftest
+
+# The summary of make signoff on a run that passed and on one whose tile verdict failed.
+check-steps-selftest:
+	rm -rf $(CHECKS_DIR)/steps_selftest && mkdir -p $(CHECKS_DIR)/steps_selftest
+	cp -r tests/cases/steps_pass tests/cases/steps_fail $(CHECKS_DIR)/steps_selftest/
+	$(PYTHON) flow/scripts/steps.py $(CHECKS_DIR)/steps_selftest/steps_pass/steps tile-signoff check-scan
+	! $(PYTHON) flow/scripts/steps.py $(CHECKS_DIR)/steps_selftest/steps_fail/steps tile-signoff check-scan
+	! $(PYTHON) flow/scripts/steps.py $(CHECKS_DIR)/steps_selftest/steps_pass/steps tile-signoff check-scan top-signoff
+	@echo 'check-steps-selftest PASS: a passing run is summarized as passed, a failing verdict and a step not run as failed'
 
 tile-early: tile-place tile-macro-libs
 	signoff run signoff/pau_tile.toml --early build/pau_tile/place.odb --out build/signoff/pau_tile.early
@@ -45,7 +54,7 @@ clean:
 	rm -rf build/pau_tile build/pau_top build/signoff
 
 # own checks
-.PHONY: check-xprop check-xprop-selftest check-slvt check-tile-shape
+.PHONY: check-xprop check-xprop-selftest check-slvt check-tile-shape check-steps-selftest
 
 CHECKS_DIR := $(BUILD)/checks
 

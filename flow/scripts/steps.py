@@ -21,7 +21,8 @@ for step in sys.argv[2:]:
         for line in log.read_text(errors="replace").splitlines():
             if line.startswith("SIGNOFF "):
                 verdict = line.strip()
-    if verdict and verdict != "SIGNOFF PASS" and step not in failed:
+    # a verdict line reads "SIGNOFF PASS <level>: ..." on a pass
+    if verdict and not verdict.startswith("SIGNOFF PASS ") and step not in failed:
         failed.append(step)
     lines.append(f"{step:22s} {status:18s} {verdict}")
 
@@ -29,11 +30,16 @@ for level in ("pau_tile", "pau_top"):
     report = folder.parent / level / "report.json"
     if report.exists():
         data = json.loads(report.read_text())
-        lines.append(f"{level} report: {data.get('verdict', 'no verdict')}")
+        verdict = data.get("verdict", "no verdict")
     else:
-        lines.append(f"{level} report: missing")
+        verdict = "missing"
+    if verdict != "PASS":
+        failed.append(f"{level} report")
+    lines.append(f"{level} report: {verdict}")
 
 summary = "\n".join(lines)
 (folder / "summary.txt").write_text(summary + "\n")
 print(summary)
+if failed:
+    print("failed: " + ", ".join(failed))
 sys.exit(1 if failed else 0)
