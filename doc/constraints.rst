@@ -212,6 +212,24 @@ tile  context                       setup    setup    hold     hold     hold FF 
 Its one flat miss is the top's own setup at SS, -20.3 ps, which the top's
 sign-off also finds (``pau_top:slack``).
 
+The flat run of the release run ``release-1.1`` (commit ``54bd7cb``,
+``runs/release-1.1.rst``), with both levels signed off, meets every boundary
+of every tile and the top's own paths in both modes, at SS and FF:
+
+====  ============================  =======  =======  =======  =======  =======  =======
+tile  context                       setup    setup    hold     hold     hold FF  hold FF
+                                    in       out      in       out      in       out
+====  ============================  =======  =======  =======  =======  =======  =======
+0     end of the west leg, R0       157.9    350.0    78.4     57.7     26.3     26.4
+1     notch's inside corner, R0     266.3    264.2    84.7     60.6     21.4     12.4
+2     between tiles 1 and 3, MY     204.9    348.9    101.9    82.6     32.7     28.9
+3     east end, R0                  173.1    289.4    93.5     97.7     29.6     51.0
+====  ============================  =======  =======  =======  =======  =======  =======
+
+The top's own paths in the same flat run meet setup by 14.7 ps at SS and
+hold by 2.8 ps at FF; in the shift mode every boundary meets setup by more
+than 4.3 ns and hold as in the functional mode.
+
 pau_top
 -------
 

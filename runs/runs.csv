@@ -64,3 +64,5 @@ top-clock-5b,pau_top,cts,-5.8,-50.2,-0.7,,,56621,8800.7,,4.8,"as top-clock-5a wi
 signoff-4-tile,pau_tile,final,16.8,0.0,5.0,0,0,25957,4384.4,60.1,11.6,"make signoff from a clean checkout of 0359e06: SIGNOFF PASS (28 checks, 6 not applicable), the layout of signoff-3; signoff --release on the same build: SIGNOFF PASS (29 checks)"
 signoff-4-top,pau_top,final,26.4,0.0,-12.2,0,0,58683,9012.0,50.3,4.8,"make signoff from a clean checkout of 0359e06: SIGNOFF FAIL, 26 passed; setup met at every corner (+10.1 ps at SS) and clock slew 43.8 ps at TT; hold -12.2 ps at FF on one scan input after the ECO's reroute; grid and ir failed on the clock buffers' unconnected supply pins (do-not-touch skipped by global_connect)"
 signoff-4-eco-hold,pau_top,final,24.6,0.0,5.8,0,0,,,,,"signoff-4's routed top through the hold ECO in a build folder of its own: 9 delay cells on 8 endpoints, their nets and 807 neighbouring nets routed again to 0 violations (36 minutes); sign-off's slack check alone setup +11.3 ps at SS, hold +5.8 ps at FF"
+release-1.1-tile,pau_tile,final,16.8,0.0,5.0,0,0,25957,4384.4,60.1,11.6,"make signoff from a clean checkout of 54bd7cb: SIGNOFF PASS (28 checks, 6 not applicable), the layout of signoff-4; signoff --release on the same build: SIGNOFF PASS (29 checks)"
+release-1.1-top,pau_top,final,25.7,0.0,2.8,0,0,58691,9012.6,50.3,4.8,"make signoff from a clean checkout of 54bd7cb: SIGNOFF PASS (29 checks); sign-off setup +10.7 ps at SS, hold +2.8 ps at FF after the hold ECO, 0 unconnected supply pins, IR 1.61% VDD and 1.69% VSS; flat timing met in both modes; signoff --release on the same build: SIGNOFF PASS (30 checks)"

@@ -11,22 +11,24 @@ an L-shaped outline around the node's link-interface block.
 
 ![pau_top routed](doc/images/pau_top.png)
 
-The routed top above is that of run `signoff-4` (commit `0359e06`), with
-the tiles in pink and the notch in grey; the routed tile is in
-`doc/images/pau_tile.png`, the clock trunk of `signoff-4` in
-`doc/images/pau_top_clock.png` and the top's static IR drop (from
-`signoff-3`) in `doc/images/pau_top_ir.png`. The specification is
+The routed top above is that of the release run `release-1.1` (commit
+`54bd7cb`), with the tiles in pink and the notch in grey; the routed tile is
+in `doc/images/pau_tile.png`, the clock trunk in
+`doc/images/pau_top_clock.png` and the top's static IR drop on VSS in
+`doc/images/pau_top_ir.png`, both from the same run. The specification is
 `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the
 integrator's notes (outline, pins, clocks, resets, bumps, hand-off views,
 what is open) in `doc/integration.rst`, and `doc/index.rst` lists the rest.
 
 The installed command `signoff` judges the design at each level. Only its
-`SIGNOFF PASS` counts as signed off. **The design is not signed off**: the tile
-passes (also with `--release`); the top passes 26 of its checks and fails
-three: hold at FF by 12.2 ps on one endpoint, and the power grid and IR checks
-on the clock buffers' supply pins, which the database left on no net (fixed in
-the flow after the run, not yet through a clean run). Flat timing misses the
-same hold endpoint.
+`SIGNOFF PASS` counts as signed off. In `release-1.1`, one `make signoff`
+from a clean checkout of commit `54bd7cb`, both levels gave **SIGNOFF PASS**:
+the tile with 28 checks and the top with 29, and again with `--release` on
+the same build (tile 29 checks, top 30 checks). Flat timing met setup
+and hold in both modes at SS and FF for all four tile instances, and every
+own check passed. That run's own summary script miscounted the two passing
+verdicts as failures and made `make signoff` end with an error; the script is
+corrected in the commit after it (below).
 
 ## Targets and results
 
@@ -34,39 +36,40 @@ Figures at SS 0.63 V 100 C with 5% OCV and 27 ps setup uncertainty, hold also at
 FF. Figures that rest on the SRAM macros' typical-only Liberty views (derated
 10%) are estimates, and so are the power and IR figures, which count each macro
 at the specification's figure. Unless another run is named, every figure is
-from `signoff-4`, one `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit `0359e06` (record `runs/signoff-4.rst`). The runs before it
-are `signoff-3` (commit `89590ec`, `runs/signoff-3.rst`) and the release run
-`release-1.0` (commit `e2b0aa5`, `runs/release-1.0.rst`).
+from `release-1.1`, one `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit `54bd7cb` (record `runs/release-1.1.rst`). The runs before
+it are `signoff-4` (commit `0359e06`, `runs/signoff-4.rst`), `signoff-3`
+(commit `89590ec`) and the first release run `release-1.0` (commit `e2b0aa5`,
+`runs/release-1.0.rst`).
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (28 checks, 6 not applicable); with `--release` SIGNOFF PASS (29 checks) | signoff-4 |
-| tile setup / hold, func | >= 0 | +16.8 ps SS / +5.0 ps FF | signoff-4 |
-| tile static IR drop | 0.8% (tile's share of 3%) | 0.34% VDD, 0.49% VSS, fed every 5.4 um at the top's drops | signoff-4 |
-| tile power at SS (estimate) | | 13.27 mW | signoff-4 |
-| tile die area | <= 9,500 um2 | 9,494.5 um2 (118.80 x 79.92 um, fixed since RTL freeze) | signoff-4 |
-| tile utilization, aspect | 54%, near 3:2 | 60.1% routed; 1.500 | signoff-4, `make check-tile-shape` |
-| tile SLVT share | <= 32% of cells | 11.6% | signoff-4, `make check-slvt` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; slack (hold at FF), grid and ir fail (below) | signoff-4 |
-| top setup / hold, func | >= 0 | setup +10.1 / +135.2 / +199.0 ps at SS / TT / FF; hold +14.9 / +11.9 ps at SS / TT, -12.2 ps at FF on 1 endpoint | signoff-4 |
-| top port registers against the mean clock | within 45.5 ps | 36.6 / 28.2 / 24.3 ps at SS / TT / FF, none outside | signoff-4 |
-| top register clock slew at TT | <= 60 ps | 43.8 ps, none over | signoff-4 |
-| top power grid | every supply pin on its net | 3,596 pins of the 1,798 clock buffers on no net (fixed in `9444757`) | signoff-4 |
-| top static IR drop (estimate) | 2.2% (top's share of 3%) | not measured in signoff-4 (the check stopped on the unconnected clock buffers); 1.61% VDD, 1.69% VSS | signoff-3, `89590ec` |
-| top power at SS with its tiles (estimate) | | 96.7 mW | signoff-4 |
-| top slew and capacitance | <= 320 ps | none over at any corner, worst 307.4 ps at SS | signoff-4 |
-| top routing, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | signoff-4 |
-| top cells | <= 86,000 (twice the planned 43,000) | 58,683 routed | signoff-4 |
-| top SLVT share | <= 32% of cells | 4.8% | signoff-4, `make check-slvt` |
-| flat timing, both modes, four instances | met | every tile input and output met in both modes and corners; the top's own setup +13.1 ps at SS; hold -12.2 ps at FF on the top's own endpoint | signoff-4, `make flat-timing` |
-| coverage (top bench) | 90% lines and branches | passes (3 of 3) | signoff-4 |
-| mutants | 26 of 30, 14 of 20 | top passes; tile 29 of 30 and 17 of 20, the four survivors shown in the test plan to change no output | signoff-4 |
-| pass length, 512/512 atoms, LANES = 4 | <= 16,384 cycles | 16,384 (step 16,493) | signoff-4 bench |
-| channels between tiles | <= 12 um | 10.8 um | signoff-4, `make check-floorplan-top` |
-| scan chains flushed | every chain | 5 chains (8,845 flops at most) in 53,120 cycles | signoff-4, `make check-scan` |
-| no unknown control output after reset | none | none in 1,027 cycles | signoff-4, `make check-xprop` |
-| hand-off views | every view of both levels | 18 views with their manifest, read-back checks pass (the manifest names `0359e06-dirty`: the placement stage rewrote its picture in that commit's flow) | signoff-4, `make handoff-views` |
+| tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (28 checks, 6 not applicable); with `--release` SIGNOFF PASS (29 checks) | release-1.1 |
+| tile setup / hold, func | >= 0 | +16.8 ps SS / +5.0 ps FF | release-1.1 |
+| tile static IR drop | 0.8% (tile's share of 3%) | 0.34% VDD, 0.49% VSS, fed every 5.4 um at the top's drops | release-1.1 |
+| tile power at SS (estimate) | | 13.27 mW | release-1.1 |
+| tile die area | <= 9,500 um2 | 9,494.5 um2 (118.80 x 79.92 um, fixed since RTL freeze) | release-1.1 |
+| tile utilization, aspect | 54%, near 3:2 | 60.1% routed; 1.500 | release-1.1, `make check-tile-shape` |
+| tile SLVT share | <= 32% of cells | 11.6% | release-1.1, `make check-slvt` |
+| top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (29 checks, 5 not applicable); with `--release` SIGNOFF PASS (30 checks) | release-1.1 |
+| top setup / hold, func | >= 0 | setup +10.7 / +130.1 / +195.2 ps at SS / TT / FF; hold +15.9 / +14.0 / +2.8 ps at SS / TT / FF | release-1.1 |
+| top port registers against the mean clock | within 45.5 ps | 38.3 / 29.7 / 25.5 ps at SS / TT / FF, none outside | release-1.1 |
+| top register clock slew at TT | <= 60 ps | 42.0 ps, none over | release-1.1 |
+| top power grid | every supply pin on its net | every pin on its net (`signoff-4`: 3,596 clock buffer pins on none) | release-1.1 |
+| top static IR drop (estimate) | 2.2% (top's share of 3%) | 1.61% VDD, 1.69% VSS (10.7 mV) | release-1.1 |
+| top power at SS with its tiles (estimate) | | 96.7 mW | release-1.1 |
+| top slew and capacitance | <= 320 ps | none over at any corner, worst 305.5 ps at SS | release-1.1 |
+| top routing, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | release-1.1 |
+| top cells | <= 86,000 (twice the planned 43,000) | 58,691 routed | release-1.1 |
+| top SLVT share | <= 32% of cells | 4.8% | release-1.1, `make check-slvt` |
+| flat timing, both modes, four instances | met | met at every tile input and output and on the top's own paths in both modes at SS and FF; worst setup +14.7 ps at SS, worst hold +2.8 ps at FF (the top's own) | release-1.1, `make flat-timing` |
+| coverage (top bench) | 90% lines and branches | 100% lines, 99.0% branches | release-1.1 |
+| mutants | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20; tile 29 of 30 and 17 of 20, the four survivors shown in the test plan to change no output | release-1.1 |
+| pass length, 512/512 atoms, LANES = 4 | <= 16,384 cycles | 16,384 (step 16,493) | release-1.1 bench |
+| channels between tiles | <= 12 um | 10.8 um | release-1.1, `make check-floorplan-top` |
+| scan chains flushed | every chain | 5 chains (8,845 flops at most) in 53,120 cycles | release-1.1, `make check-scan` |
+| no unknown control output after reset | none | none in 1,027 cycles | release-1.1, `make check-xprop` |
+| hand-off views | every view of both levels | 18 views with their manifest, read-back checks pass; the manifest names `54bd7cb` | release-1.1, `make handoff-views` |
 
 Figures come from the runs in `runs/` (table `runs/runs.csv`, records
 `runs/*.rst`).
@@ -77,42 +80,35 @@ RTL freeze was declared at commit `8229c22`. The RTL changed once since, at
 `027f12e`, for reasons from the reports of `signoff-1` (the reset to the far
 tiles, the pair port's ready path and tile 3's pair output).
 
-Closed: the tile, signed off whole with every check passing in `signoff-4`
-(and with `--release`), in `signoff-3` and in `release-1.0`, also against the
-revised port budgets, the 0.8% IR share and the 9,500 um2 goal. The
-specification, reference model, RTL and testbench of both levels, with
-coverage and mutants passing at both. At the top, in `signoff-4`: setup at
-every corner (`signoff-3` missed by 21.3 ps at SS), the clock slew limit
-(`signoff-3`: 63.6 ps on 9 pins), hold at SS and TT, slew and capacitance,
-the port registers' clock spread, routing, DRC and LVS, and flat timing into
-and out of all four tiles with the top's own setup. `make handoff` with its
-read-back checks, the integration notes and the constraint record, and the
+Closed, in `release-1.1` (commit `54bd7cb`): both levels signed off, each
+with SIGNOFF PASS from one clean `make signoff` and again with `--release`;
+flat timing in both modes at SS and FF for the four tile contexts; the
 project's own checks (`check-scan`, `check-slvt`, `check-floorplan-top`,
-`check-tile-shape`, `check-xprop`) on the layout of `signoff-4`.
+`check-tile-shape`, `check-xprop`, the hand-off read-back); the
+specification, reference model, RTL and testbench of both levels, with
+coverage and mutants passing at both; `make handoff`, the integration notes
+and the constraint record. The four items that `signoff-4` left open (the
+top's FF hold, its power grid and IR drop, and flat FF hold) closed in this
+run; `signoff/pending` is empty.
 
-Open in `signoff-4`, each with its figure and cause below. Their rows are out of
-`signoff/pending` from commit `9cafc78` on, since a row with nothing failing
-under it fails sign-off and the clean `make signoff` of that commit is to close
-them; until its record lands, they stand as open here:
+Open and thin, not failing any check:
 
-* `pau_top:slack`: hold at FF misses by 12.2 ps on one scan input,
-  `u_import.g_bank[0].u_bank.rd_fy[0]/SI`. The ECO's reroute shortened the
-  wire behind a hold cell of the routing stage and took the endpoint from
-  +19.7 to -12.2 ps; its capture clock, behind bank 0's read gate, comes
-  113 ps after its launch at FF. A hold ECO after the setup ECO (`make
-  top-eco-hold`, now in the default chain) on this run's database gave 9
-  delay cells, routed clean, and sign-off's slack check alone then met setup
-  (+11.3 ps at SS) and hold (+5.8 ps at FF) (`runs/signoff-4.rst`); only a
-  clean run closes the row.
-* `pau_top:grid` and `pau_top:ir`: the clock tree stage marked its buffers
-  do-not-touch (to keep timing repair off the trunk) before `global_connect`,
-  which skips such cells, so 3,596 supply pins stayed on no net and the IR
-  check could not count their current. Fixed in `9444757`; only a clean run
-  closes the rows.
-* `flat_timing`: the same hold miss, -12.2 ps at FF, on the top's own paths.
-
-`--release` was run at the tile only (SIGNOFF PASS); the top did not pass.
-The design is not signed off.
+* `make signoff` of `54bd7cb` ended with an error although every step
+  passed: its summary script, `flow/scripts/steps.py`, took
+  `SIGNOFF PASS <level>: ...` for a failing verdict, as it compared the
+  whole line with `SIGNOFF PASS`. Corrected in the next commit, which also
+  fails a missing or failing sign-off report and has its passing and failing
+  cases in `make test` (`check-steps-selftest`). The corrected script, run
+  over the release run's step folder, passes it (`runs/release-1.1/steps.txt`).
+  The sign-off figures do not depend on the script.
+* Margins: the top's FF hold is +2.8 ps (the hold ECO aims at 5 ps; its
+  incremental reroute takes a few), the top's setup at SS +10.7 ps, the
+  tile's FF hold +5.0 ps and setup +16.8 ps.
+* The top's detailed routing on 12 threads does not repeat exactly from run
+  to run (`runs/release-1.1.rst`), so a rebuild can land a few ps away from
+  these figures.
+* Power and IR figures, and timing through the macros, rest on the macros'
+  typical-only views and the specification's macro powers: estimates.
 
 ## Build and test
 
@@ -138,7 +134,8 @@ lock,design,bench,mutants,coverage` at both levels, the tile through placement w
 `signoff run --early` on its placed database, the top's synthesis with
 `signoff run --early` on its netlist, `flow/check_floorplan.py`, which holds the
 placed tile to the floorplan and scan targets, the four-state reset
-simulation, and the failing cases of these checks and of the scan check.
+simulation, and the failing cases of these checks, of the scan check and of
+the summary that `make signoff` writes (`check-steps-selftest`).
 The project's own checks outside CI are `make check-scan`, `check-slvt`,
 `check-tile-shape`, `check-floorplan-top`, `flat-timing` and the hand-off
 read-back (`handoff-check`, with its failing cases in `handoff-selftest`);
