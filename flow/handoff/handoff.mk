@@ -108,3 +108,33 @@ handoff-selftest:
 	  --layout $(TILE_DIR)/final.odb --parasitics $(TILE_DIR)/final.spef \
 	  --model-sdc '$(TILE_DIR)/views/pau_tile_views_{corner}.sdc' \
 	  --work $(HANDOFF_SELFTEST)/timing --report $(HANDOFF_SELFTEST)/timing_wrong_corner.txt --expect-fail "differs by"
+
+# Tables of the integration notes from a release build: make integration-notes RUN=name COMMIT=sha
+# The recipe names no database as a prerequisite, so that make never rebuilds a release's layout:
+# the generator fails on any file that is missing.
+.PHONY: integration-notes integration-notes-latency
+NOTES_DIR := $(BUILD)/notes
+NOTES_TABLES := doc/integration
+NOTES_CORNERS := SS TT FF
+NOTES = python3 $(HANDOFF_FLOW)/notes.py
+RUN ?=
+COMMIT ?=
+
+integration-notes: integration-notes-latency
+	$(NOTES) --build $(BUILD) --latency $(NOTES_DIR) --run '$(RUN)' --commit '$(COMMIT)' --out $(NOTES_TABLES)
+
+# one corner a session
+define notes_latency
+	env PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(TOP_PLATFORM) OMP_NUM_THREADS=$(HANDOFF_THREADS) \
+	  NOTES_CORNER=$(1) NOTES_LIBS="$(call top_corner_libs,$(1))" NOTES_DB=$(TOP_DIR)/final.odb \
+	  NOTES_SPEF=$(TOP_DIR)/final.spef NOTES_OUT=$(NOTES_DIR)/latency_$(1).txt \
+	  openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) -log $(NOTES_DIR)/latency_$(1).log \
+	  $(HANDOFF_FLOW)/clock_latency.tcl
+
+endef
+
+integration-notes-latency:
+	test -n '$(RUN)' -a -n '$(COMMIT)' || { echo 'integration-notes: give RUN=name COMMIT=sha'; exit 1; }
+	rm -rf $(NOTES_DIR)
+	mkdir -p $(NOTES_DIR)
+	$(foreach corner,$(NOTES_CORNERS),$(call notes_latency,$(corner)))
