@@ -112,7 +112,7 @@ handoff-selftest:
 # Tables of the integration notes from a release build: make integration-notes RUN=name COMMIT=sha
 # The recipe names no database as a prerequisite, so that make never rebuilds a release's layout:
 # the generator fails on any file that is missing.
-.PHONY: integration-notes integration-notes-latency
+.PHONY: integration-notes integration-notes-latency integration-notes-selftest
 NOTES_DIR := $(BUILD)/notes
 NOTES_TABLES := doc/integration
 NOTES_CORNERS := SS TT FF
@@ -138,3 +138,25 @@ integration-notes-latency:
 	rm -rf $(NOTES_DIR)
 	mkdir -p $(NOTES_DIR)
 	$(foreach corner,$(NOTES_CORNERS),$(call notes_latency,$(corner)))
+
+# The generator on release-1.1's read-back reports, with the paths in them cut to the checkout's.
+# It must pass on them as they are, and fail on the top's timing report cut short after its first
+# arcs and on a tile abstract report with a line that it does not know.
+NOTES_CASE := tests/cases/integration_notes
+NOTES_SELFTEST := $(BUILD)/notes_selftest
+NOTES_CASE_RUN := --tables readback --run release-1.1 --commit 54bd7cb
+
+integration-notes-selftest:
+	rm -rf $(NOTES_SELFTEST)
+	mkdir -p $(NOTES_SELFTEST)
+	$(NOTES) $(NOTES_CASE_RUN) --handoff $(NOTES_CASE) --out $(NOTES_SELFTEST)/intact
+	cp -r $(NOTES_CASE) $(NOTES_SELFTEST)/truncated
+	cp $(NOTES_CASE)/timing_pau_top_truncated.txt $(NOTES_SELFTEST)/truncated/checks/timing_pau_top.txt
+	$(NOTES) $(NOTES_CASE_RUN) --handoff $(NOTES_SELFTEST)/truncated --out $(NOTES_SELFTEST)/truncated/out \
+	  --expect-fail "timing_pau_top.txt: does not run from its header line to its verdict"
+	cp -r $(NOTES_CASE) $(NOTES_SELFTEST)/unparsed
+	sed -i '/^abstract: PASS/i\  antenna: no data in the LEF' $(NOTES_SELFTEST)/unparsed/checks/abstract_pau_tile.txt
+	$(NOTES) $(NOTES_CASE_RUN) --handoff $(NOTES_SELFTEST)/unparsed --out $(NOTES_SELFTEST)/unparsed/out \
+	  --expect-fail "unparsed line '  antenna: no data in the LEF'"
+	test ! -e $(NOTES_SELFTEST)/truncated/out -a ! -e $(NOTES_SELFTEST)/unparsed/out
+	@echo 'integration-notes-selftest PASS: the read-back reports as written give the tables, one cut short and one with an unknown line stop the generator before it writes'
