@@ -117,9 +117,9 @@ The budgets were revised once, from the first routed flat timing of both
 levels. The top turned out to need more than 440 ps on the reset and on
 ``force_valid``, which it drives from far registers over a long wire, and on
 the broadcast data. The tile's own paths from its ports are short, so it can
-give the top more on every input and output. *Balchik-PAU integration notes*
-(Tile port budgets) derives the second set from what the top takes and what
-the tile allows at each port.
+give the top more on every input and output. The record of run
+``top-route-1`` (Tile port budgets) derives the second set from what the top
+takes and what the tile allows at each port.
 
 =================  ===============  ================
 port               first set (max)  second set (max)

@@ -15,9 +15,9 @@ document                           contents
                                    channels and the power grid
 *Balchik-PAU constraints*          clocks, port budgets and exceptions of each
                                    level and mode
-*Balchik-PAU integration notes*    outline, pins, clocks, resets, power bumps
-                                   and IR split, hand-off views, the tile's
-                                   port budgets, what is open
+*Balchik-PAU integration notes*    outline, pins, supply pins, clock latency,
+                                   resets, power bumps and IR split, hand-off
+                                   views and their read-back, what is thin
 *Balchik-PAU design review*        failing cases found in the plan, their
                                    fixes and the runs that cover them
 *Balchik-PAU top-level test plan*  the testbench and its runs (kept with the

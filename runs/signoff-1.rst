@@ -58,6 +58,14 @@ routed picture ``doc/images/pau_top.png`` is of this run, made afterwards by
 ``make top-route-image`` on its final database (the target lacked the
 offscreen display setting, now added).
 
+``make handoff-views`` on this run's final databases wrote the first checked
+views. Their read-back differed by at most 0.7 ps over 36 arcs at the top and
+0.5 ps over 18 at the tile. The early clock to output in the views lay 4.2 to
+22.2 ps after the layout's at the top (worst 22.2 ps at SS on
+``drain_data[96]``) and 6.8 to 15.0 ps at the tile (15.0 ps at SS on
+``acc_data[3]``), both estimates through the SRAM models. The top's abstract
+still had ``clk_core`` on the west edge and 48 supply shapes for each net.
+
 With the pending list of commit ``a231ab4``, a second run of ``signoff`` on the
 same layout (``--only equiv,rtl,routing,drc,lvs,record``) passed equiv, rtl,
 lvs and routing with no row to excuse them. Its DRC step was still running

@@ -77,7 +77,17 @@ hold FF after repair (ps)   +0.9         -10.3        -5.3         -25.8
 ==========================  ===========  ===========  ===========  ===========
 
 The ``signoff-1`` column is sign-off's own figures of the routed top, the
-others are estimates before routing.
+others are estimates before routing. Before routing, top-clock-3's mean
+arrival at the top's registers was 671.0 ps at SS, 494.3 ps at TT and
+392.6 ps at FF, and the tile's own insertion 262.0, 192.4 and 152.4 ps.
+
+For these runs ``clk_core`` left the west edge, where in ``signoff-1`` it was
+an M4 pin at y = 58.25 um beside ``rst_core_n`` (359 pins on that edge). It
+enters on the south edge under tile 1, at x = 221 um, from where the trunk's
+two longest legs, to tile 0's pin and to the east end of the bank strip, are
+about 404 and 400 um. From the west edge the bank strip's east end would be
+about 560 um away, two more trunk stages on the longest path (*Balchik-PAU
+plan*, Clock distribution at the top).
 
 What was not checked
 --------------------

@@ -166,6 +166,18 @@ No layer overflowed on any of the three grids, but these are placed databases
 without a clock tree, and the bank strip still overflowed on M6 after it was
 widened (350 in ``top-place-10``).
 
+Afterwards
+----------
+
+The split of the 3% between the levels was 1.0% for the tile and 2.0% for the
+top until ``signoff-1`` and then 0.8% and 2.2%. The first routed top,
+``top-route-1``, with one M9 strap a net every 21.6 um, read 2.53% on VDD and
+2.75% on VSS, and doubling the M9 straps for ``signoff-1`` did not lower the
+drop (above). This run's grid, estimated at 1.64% VDD and 1.67% VSS,
+measured 1.17% and 1.10% in sign-off on the routed top of ``top-route-2``,
+and 1.61% and 1.69% on ``release-1.0`` and on ``signoff-3``. Every one of these
+counts each macro at the specification's power and is an estimate.
+
 Not checked
 -----------
 

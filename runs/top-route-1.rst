@@ -104,8 +104,40 @@ shift  FF      hold   -50.1   -62.1   ``rst_core_n`` into its synchronizer
 
 Setup in the shift mode and at FF passes with margin. At the tiles' boundaries
 only the reset into tiles 2 and 3 misses (-8.5 and -20.1 ps at SS): the top's
-reset wire reaches them with a slew over 500 ps. The budget revision that
-followed this run is in *Balchik-PAU integration notes* (Tile port budgets).
+reset wire reaches them with a slew over 500 ps.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's port budgets were revised once, from this flat run, before the
+top's ECO. The run also gives, for each tile port, how much of the cycle the
+top takes in the layout: the latest arrival at the port for an input, and for
+an output the cycle less the uncertainty and the port's required time, both
+against that tile's own mean clock arrival. The tile allows at most its first
+budget plus its worst slack from or to that port alone at SS. In ps at SS:
+
+=================  ============  ============  ============  ============
+port               first set     top takes     tile allows   second set
+=================  ============  ============  ============  ============
+``rst_core_n``     440           558           694           600
+``force_valid``    440           502           556           540
+``bcast_data``     440           468           668           520
+``force_data``     440           406           660           520
+``pair_credit``    440           379           659           520
+``bcast_valid``    440           321           597           520
+other inputs       440           285 or less   671 or more   520
+``pair_data``      440           457           740           500
+``pair_valid``     440           438           712           500
+other outputs      440           338 or less   711 or more   500
+=================  ============  ============  ============  ============
+
+The top needed more than the first set on the reset, ``force_valid`` and the
+broadcast data. The reset leaves the top's synchronizer in the corner region
+and reaches tile 3 over 400 um of wire, and ``force_valid`` is decoded from a
+force port's outstanding counts. The second set gives the top its measured
+need plus about 40 ps and leaves the tile 16 ps on ``force_valid``, its
+tightest port. The tile's layout met it as it stood (SIGNOFF PASS, func setup
++25.1 ps, run ``tile-final-2b``), so the tile was not rebuilt.
 
 Sign-off
 --------

@@ -128,14 +128,16 @@ Python 3 with pytest. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make top-ir-estimate` | the project's own IR estimate of the placed top from its bump points (a guide for grid changes, not sign-off) |
 | `make signoff` (`SIGNOFF_FLAGS=--record` to record) | both levels from a clean checkout to GDS, sign-off at each level, the project's own checks and the hand-off views, summarized in `build/signoff/steps/summary.txt` |
 | `make handoff` | the views for chip integration in `build/handoff` with `MANIFEST.txt`, built from the final databases (`make handoff-views` when they exist) |
+| `make integration-notes RUN=name COMMIT=sha` | the integration notes' tables of pins, supply pins, clock latency and read-back in `doc/integration/`, from a release build's routed databases and hand-off views (one OpenROAD session a corner on 2 threads); it stops on any file, report line or section that it cannot read |
 
 `make test` runs the reference model's tests, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the tile through placement with
 `signoff run --early` on its placed database, the top's synthesis with
 `signoff run --early` on its netlist, `flow/check_floorplan.py`, which holds the
 placed tile to the floorplan and scan targets, the four-state reset
-simulation, and the failing cases of these checks, of the scan check and of
-the summary that `make signoff` writes (`check-steps-selftest`).
+simulation, and the failing cases of these checks, of the scan check, of
+the summary that `make signoff` writes (`check-steps-selftest`) and of the
+integration notes' generator (`integration-notes-selftest`).
 The project's own checks outside CI are `make check-scan`, `check-slvt`,
 `check-tile-shape`, `check-floorplan-top`, `flat-timing` and the hand-off
 read-back (`handoff-check`, with its failing cases in `handoff-selftest`);
