@@ -4,6 +4,16 @@ set -u
 
 flat=$BUILD/flat
 mkdir -p $flat
+
+# Files are named from the checkout in what the run prints, so that a report excerpt does not
+# carry the paths of the machine that ran it.
+relative() {
+  case $1 in
+    "${PROJECT_ROOT:?}"/*) echo "${1#"$PROJECT_ROOT"/}" ;;
+    *) echo "$1" ;;
+  esac
+}
+
 rm -f $flat/summary.txt $flat/clocks.source $flat/*/rows.txt $flat/*/problems.txt
 
 # databases
@@ -16,7 +26,7 @@ for candidate in $BUILD/pau_top/final.odb \
   fi
 done
 if [ ! -f $tile_db ] || [ ! -f "$top_db" ]; then
-  echo "flat: no tile database at $tile_db or no top database" >&2
+  echo "flat: no tile database at $(relative $tile_db) or no top database" >&2
   exit 1
 fi
 
@@ -29,7 +39,7 @@ prepare() {
   rc=$3
   spef=$BUILD/signoff/$name/parasitics/SS.spef
   if [ -f $spef ] && [ $spef -nt $database ]; then
-    parasitics="read from $spef"
+    parasitics="read from $(relative $spef)"
     step=""
   elif [ "$(basename $database)" = place.odb ] || [ "$(basename $database)" = cts.odb ]; then
     spef=$flat/$name.spef
@@ -41,7 +51,7 @@ prepare() {
     step="extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
 write_spef $spef"
   fi
-  echo "$name: $database, parasitics $parasitics" > $flat/$name.source
+  echo "$name: $(relative $database), parasitics $parasitics" > $flat/$name.source
   if [ "$(basename $database)" = place.odb ]; then
     echo "clocks: ideal at the top, which has no tree yet; tile registers at their own tree's arrival less its mean" > $flat/clocks.source
   fi
@@ -74,7 +84,7 @@ failed=0
 wait $tile_job || failed=1
 wait $top_job || failed=1
 if [ $failed -ne 0 ] || [ ! -s $(cat $flat/pau_tile.spef_path) ] || [ ! -s $(cat $flat/pau_top.spef_path) ]; then
-  echo "flat: netlists or parasitics not written, see $flat/pau_tile.out and $flat/pau_top.out" >&2
+  echo "flat: netlists or parasitics not written, see $(relative $flat)/pau_tile.out and pau_top.out" >&2
   exit 1
 fi
 
@@ -137,7 +147,7 @@ done
           printf "%-5s %-6s %-5s %8s %9s %8s %8s %8s %8s %8s %8s %8s %8s\n" $row
         done < $flat/${mode}_$corner/rows.txt
       else
-        echo "$mode $corner: no result, see $flat/${mode}_$corner.log"
+        echo "$mode $corner: no result, see $(relative $flat/${mode}_$corner.log)"
       fi
       if [ -s $flat/${mode}_$corner/problems.txt ]; then
         sed "s/^/  $mode $corner: /" $flat/${mode}_$corner/problems.txt
