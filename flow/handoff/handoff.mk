@@ -108,3 +108,55 @@ handoff-selftest:
 	  --layout $(TILE_DIR)/final.odb --parasitics $(TILE_DIR)/final.spef \
 	  --model-sdc '$(TILE_DIR)/views/pau_tile_views_{corner}.sdc' \
 	  --work $(HANDOFF_SELFTEST)/timing --report $(HANDOFF_SELFTEST)/timing_wrong_corner.txt --expect-fail "differs by"
+
+# Tables of the integration notes from a release build: make integration-notes RUN=name COMMIT=sha
+# The recipe names no database as a prerequisite, so that make never rebuilds a release's layout:
+# the generator fails on any file that is missing.
+.PHONY: integration-notes integration-notes-latency integration-notes-selftest
+NOTES_DIR := $(BUILD)/notes
+NOTES_TABLES := doc/integration
+NOTES_CORNERS := SS TT FF
+NOTES = python3 $(HANDOFF_FLOW)/notes.py
+RUN ?=
+COMMIT ?=
+
+integration-notes: integration-notes-latency
+	$(NOTES) --build $(BUILD) --latency $(NOTES_DIR) --run '$(RUN)' --commit '$(COMMIT)' --out $(NOTES_TABLES)
+
+# one corner a session
+define notes_latency
+	env PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(TOP_PLATFORM) OMP_NUM_THREADS=$(HANDOFF_THREADS) \
+	  NOTES_CORNER=$(1) NOTES_LIBS="$(call top_corner_libs,$(1))" NOTES_DB=$(TOP_DIR)/final.odb \
+	  NOTES_SPEF=$(TOP_DIR)/final.spef NOTES_OUT=$(NOTES_DIR)/latency_$(1).txt \
+	  openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) -log $(NOTES_DIR)/latency_$(1).log \
+	  $(HANDOFF_FLOW)/clock_latency.tcl
+
+endef
+
+integration-notes-latency:
+	test -n '$(RUN)' -a -n '$(COMMIT)' || { echo 'integration-notes: give RUN=name COMMIT=sha'; exit 1; }
+	rm -rf $(NOTES_DIR)
+	mkdir -p $(NOTES_DIR)
+	$(foreach corner,$(NOTES_CORNERS),$(call notes_latency,$(corner)))
+
+# The generator on release-1.1's read-back reports, with the paths in them cut to the checkout's.
+# It must pass on them as they are, and fail on the top's timing report cut short after its first
+# arcs and on a tile abstract report with a line that it does not know.
+NOTES_CASE := tests/cases/integration_notes
+NOTES_SELFTEST := $(BUILD)/notes_selftest
+NOTES_CASE_RUN := --tables readback --run release-1.1 --commit 54bd7cb
+
+integration-notes-selftest:
+	rm -rf $(NOTES_SELFTEST)
+	mkdir -p $(NOTES_SELFTEST)
+	$(NOTES) $(NOTES_CASE_RUN) --handoff $(NOTES_CASE) --out $(NOTES_SELFTEST)/intact
+	cp -r $(NOTES_CASE) $(NOTES_SELFTEST)/truncated
+	cp $(NOTES_CASE)/timing_pau_top_truncated.txt $(NOTES_SELFTEST)/truncated/checks/timing_pau_top.txt
+	$(NOTES) $(NOTES_CASE_RUN) --handoff $(NOTES_SELFTEST)/truncated --out $(NOTES_SELFTEST)/truncated/out \
+	  --expect-fail "timing_pau_top.txt: does not run from its header line to its verdict"
+	cp -r $(NOTES_CASE) $(NOTES_SELFTEST)/unparsed
+	sed -i '/^abstract: PASS/i\  antenna: no data in the LEF' $(NOTES_SELFTEST)/unparsed/checks/abstract_pau_tile.txt
+	$(NOTES) $(NOTES_CASE_RUN) --handoff $(NOTES_SELFTEST)/unparsed --out $(NOTES_SELFTEST)/unparsed/out \
+	  --expect-fail "unparsed line '  antenna: no data in the LEF'"
+	test ! -e $(NOTES_SELFTEST)/truncated/out -a ! -e $(NOTES_SELFTEST)/unparsed/out
+	@echo 'integration-notes-selftest PASS: the read-back reports as written give the tables, one cut short and one with an unknown line stop the generator before it writes'
