@@ -233,7 +233,8 @@ $(TILE_DIR)/libs/%.lib: $(TILE_PLATFORM)/lib/NLDM/%.lib $(PROJECT_ROOT)/flow/scr
 # Each corner is written by an OpenROAD run of its own.
 TILE_VIEW_CORNERS := SS TT FF
 
-tile-views: $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_DIR)/views/pau_tile_$(corner).lib) $(TILE_DIR)/views/pau_tile.lef
+tile-views: $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_DIR)/views/pau_tile_$(corner).lib \
+  $(TILE_DIR)/views/pau_tile_$(corner)_early.lib) $(TILE_DIR)/views/pau_tile.lef
 
 $(TILE_DIR)/views.stamp: $(TILE_DIR)/final.odb FORCE
 	@$(TILE_STAMP) $@ --var "vt=$(TILE_VT)" $(TILE_DIR)/final.odb $(TILE_FLOW)/views.tcl \
@@ -241,7 +242,9 @@ $(TILE_DIR)/views.stamp: $(TILE_DIR)/final.odb FORCE
 
 $(TILE_DIR)/views/pau_tile.lef: $(TILE_DIR)/views/pau_tile_SS.lib
 
-$(TILE_DIR)/views/pau_tile_%.lib: $(TILE_DIR)/views.stamp
+# The run writes both models of its corner. With the early pattern first, make takes the shorter
+# stem for an early view and the run's corner is right for either file.
+$(TILE_DIR)/views/pau_tile_%_early.lib $(TILE_DIR)/views/pau_tile_%.lib: $(TILE_DIR)/views.stamp
 	mkdir -p $(TILE_DIR)/views
 	env $(TILE_ENV) VIEW_CORNER=$* VIEW_LIBS="$(call tile_corner_libs,$*)" \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TILE_DIR)/views_$*.log $(TILE_FLOW)/views.tcl

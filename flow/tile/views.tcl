@@ -1,4 +1,4 @@
-# pau_tile views for the top: abstract and timing model of one corner
+# pau_tile views for the top: abstract and timing models of one corner
 source $::env(PROJECT_ROOT)/flow/common/views.tcl
 
 # Each corner is written by a run of its own. With several corners loaded, every model would
@@ -23,6 +23,8 @@ read_spef $views/pau_tile_$corner.spef
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name pau_tile_$corner -cell_name pau_tile $views/pau_tile_$corner.lib
+write_early_model $views/pau_tile_$corner.lib $views/pau_tile_${corner}_early.lib pau_tile_${corner}_early \
+    $views/pau_tile_$corner.spef
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/pau_tile.lef
 }
