@@ -33,11 +33,13 @@ handoff-views:
 
 # copies of the final databases' own views, after the views that are written here
 handoff-files: $(HANDOFF_DIR)/pau_top/pau_top.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pau_top/pau_top_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pau_top/pau_top_$(corner).lib \
+    $(HANDOFF_DIR)/pau_top/pau_top_$(corner)_early.lib) \
   $(foreach level,pau_tile pau_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc))
 	cp $(TILE_DIR)/final.gds $(HANDOFF_DIR)/pau_tile/pau_tile.gds
 	cp $(TILE_DIR)/views/pau_tile.lef $(HANDOFF_DIR)/pau_tile/pau_tile.lef
-	cp $(foreach corner,$(HANDOFF_CORNERS),$(TILE_DIR)/views/pau_tile_$(corner).lib) $(HANDOFF_DIR)/pau_tile/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(TILE_DIR)/views/pau_tile_$(corner).lib \
+	  $(TILE_DIR)/views/pau_tile_$(corner)_early.lib) $(HANDOFF_DIR)/pau_tile/
 	cp $(TILE_DIR)/final.v $(HANDOFF_DIR)/pau_tile/pau_tile.v
 	cp $(TILE_DIR)/final.spef $(HANDOFF_DIR)/pau_tile/pau_tile.spef
 	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/pau_top/pau_top.gds
@@ -45,10 +47,12 @@ handoff-files: $(HANDOFF_DIR)/pau_top/pau_top.lef \
 	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/pau_top/pau_top.spef
 
 # top abstract and timing models, each corner in a run of its own
+# A corner's run writes its late and its early model, and with the early pattern first make takes
+# the shorter stem for an early view.
 $(HANDOFF_DIR)/pau_top/pau_top.lef:
 	$(call HANDOFF_OPENROAD,abstract,,abstract)
 
-$(HANDOFF_DIR)/pau_top/pau_top_%.lib:
+$(HANDOFF_DIR)/pau_top/pau_top_%_early.lib $(HANDOFF_DIR)/pau_top/pau_top_%.lib:
 	$(call HANDOFF_OPENROAD,model_$*,HANDOFF_CORNER=$* HANDOFF_LIBS="$(call top_corner_libs,$*)",model)
 
 # constraints of both modes

@@ -21,6 +21,11 @@ VIEWS = [
      {"pau_tile": "copy of flow/tile/views.tcl's model (make tile-views)", "pau_top": "flow/handoff/model.tcl"})
     for corner in CORNERS
 ] + [
+    (f"{{level}}_{corner}_early.lib", {"pau_tile": f"views/pau_tile_{corner}_early.lib", "pau_top": "final.odb"},
+     {"pau_tile": "copy of flow/tile/views.tcl's early model (make tile-views)",
+      "pau_top": "flow/handoff/model.tcl, early model"})
+    for corner in CORNERS
+] + [
     ("{level}.v", "final.v", "copy of flow/common/final.tcl's netlist"),
     ("{level}.spef", "final.spef", "copy of flow/common/final.tcl's extraction"),
     ("{level}_func.sdc", "final.odb", "flow/handoff/constraints.tcl from constraints/{level}_func.sdc"),
@@ -122,8 +127,8 @@ def main():
             "final database below; 'source' names the file that it was copied or written from.", "",
             "Final databases:"]
     text += [f"  {path:22}  {size:>11}  {sha}" for path, size, sha in databases]
-    text += ["", "Views:", f"  {'file':26}  {'bytes':>11}  {'sha256':64}  {'source':31}  made by"]
-    text += [f"  {path:26}  {size:>11}  {sha}  {source:31}  {maker}" for path, size, sha, source, maker in rows]
+    text += ["", "Views:", f"  {'file':30}  {'bytes':>11}  {'sha256':64}  {'source':36}  made by"]
+    text += [f"  {path:30}  {size:>11}  {sha}  {source:36}  {maker}" for path, size, sha, source, maker in rows]
     text += ["", "Read-back checks (make handoff-check; reports in checks/):"]
     for name, lines in results:
         text.append(f"  {name}:")

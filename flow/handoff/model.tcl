@@ -1,4 +1,4 @@
-# pau_top timing model of one corner for chip integration
+# pau_top timing models of one corner for chip integration
 source $::env(PROJECT_ROOT)/flow/common/views.tcl
 
 # Each corner is written by a run of its own, as in the tile's views: with several corners
@@ -21,4 +21,7 @@ set_propagated_clock [all_clocks]
 read_spef $::env(TOP_DIR)/final.spef
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name pau_top_$corner -cell_name pau_top $::env(HANDOFF_DIR)/pau_top/pau_top_$corner.lib
+set late $::env(HANDOFF_DIR)/pau_top/pau_top_$corner.lib
+write_timing_model -library_name pau_top_$corner -cell_name pau_top $late
+write_early_model $late $::env(HANDOFF_DIR)/pau_top/pau_top_${corner}_early.lib pau_top_${corner}_early \
+    $::env(TOP_DIR)/final.spef
