@@ -60,10 +60,13 @@ proc output_arcs {port out} {
 }
 
 # view in a bench of one instance
-# The bench has the hand-off SDC's clocks and loads. Every input counts from the first clock and
-# every output is checked against each clock, so that each arc of the view shows up.
+# The late view serves the max analysis and the early view the min analysis. The bench has the
+# hand-off SDC's clocks and loads. Every input counts from the first clock and every output is
+# checked against each clock, so that each arc of the view shows up.
 if {$::env(ARCS_SIDE) eq "model"} {
   read_liberty $::env(ARCS_LIBERTY)
+  read_liberty -min $::env(ARCS_LIBERTY_EARLY)
+  puts "views read"
   read_verilog $::env(ARCS_BENCH)
   link_design $::env(ARCS_BENCH_TOP)
   read_sdc $::env(ARCS_BENCH_SDC)

@@ -14,15 +14,16 @@ READ_SDC = os.path.join(ROOT, "flow", "handoff", "read_sdc.tcl")
 MODES = ("func", "shift")
 TIME_LIMIT = 3600
 
-# A view has one clock-to-output table for both the early and the late arrival, so the early
-# arrival is shown but not held to the tolerance.
 KINDS = {
     "setup": ("input setup", max),
     "hold": ("input hold", max),
     "c2o_max": ("clock to output, late", max),
     "c2o_min": ("clock to output, early", min),
 }
-HELD = ("setup", "hold", "c2o_max")
+OUTPUT_KINDS = ("c2o_max", "c2o_min")
+LISTED = 5
+SUMMARY = {"setup": "input setup", "hold": "input hold", "c2o_max": "late clock to output",
+           "c2o_min": "early clock to output"}
 RECORD = re.compile(r"^(setup|hold|c2o_max|c2o_min) (\S+) (\S+) (rise|fall) (-?\d+\.\d+)$")
 EXCEPTION = re.compile(r"^exception (setup|hold|c2o_max|c2o_min) (\S+) (\S+) (rise|fall)$")
 EXCEPTION_COMMANDS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path")
@@ -150,6 +151,7 @@ def check(arguments, report):
     netlist = os.path.join(arguments.views, f"{level}.v")
     sdc = os.path.join(arguments.views, f"{level}_func.sdc")
     liberty = arguments.liberty or os.path.join(arguments.views, f"{level}_{{corner}}.lib")
+    early_liberty = arguments.early_liberty or os.path.join(arguments.views, f"{level}_{{corner}}_early.lib")
     for path in (netlist, sdc, arguments.layout, arguments.parasitics):
         if not os.path.isfile(path):
             raise CheckError(f"{path} is missing")
@@ -188,23 +190,36 @@ def check(arguments, report):
                f"in sta, {len(complaints)} warnings ({seconds:.0f} s)")
 
     chosen = None
+    outputs = None
     rows = []
-    early = []
+    beyond = {}
     for corner in corners:
         libraries = os.environ.get(f"HANDOFF_LIBS_{corner}", "").split()
         view = liberty.format(corner=corner)
+        early_view = early_liberty.format(corner=corner)
         model_sdc = arguments.model_sdc.format(corner=corner)
-        for path in [view, model_sdc] + libraries:
+        for path in [view, early_view, model_sdc] + libraries:
             if not os.path.isfile(path):
                 raise CheckError(f"{path} is missing")
         if not libraries:
             raise CheckError(f"HANDOFF_LIBS_{corner} names no libraries")
 
+        # The bench reads the early view for its min analysis, as an integrator does.
         model_out = os.path.join(arguments.work, f"view_{corner}.txt")
-        env = dict(os.environ, ARCS_SIDE="model", ARCS_LIBERTY=view, ARCS_BENCH=bench,
+        model_log = os.path.join(arguments.work, f"view_{corner}.log")
+        env = dict(os.environ, ARCS_SIDE="model", ARCS_LIBERTY=view, ARCS_LIBERTY_EARLY=early_view, ARCS_BENCH=bench,
                    ARCS_BENCH_TOP=f"{level}_bench", ARCS_BENCH_SDC=bench_sdc, ARCS_PORTS="all", ARCS_OUT=model_out)
-        seconds = run(["sta", "-no_init", "-no_splash", "-exit", ARCS], os.path.join(arguments.work, f"view_{corner}.log"),
-                      env)
+        seconds = run(["sta", "-no_init", "-no_splash", "-exit", ARCS], model_log, env)
+        # OpenSTA warns while reading when the early view's ports or arcs do not match the late view's.
+        with open(model_log) as handle:
+            lines = handle.read().splitlines()
+        if "views read" not in lines:
+            raise CheckError(f"the bench did not finish reading {os.path.basename(view)} and "
+                             f"{os.path.basename(early_view)}, see {model_log}")
+        complaints = [line for line in lines[:lines.index("views read")] if line.startswith(("Warning", "Error"))]
+        if complaints:
+            failures.append(f"{corner}: {len(complaints)} warnings in reading {os.path.basename(view)} and "
+                            f"{os.path.basename(early_view)}, first '{complaints[0]}'")
         model, _ = read_arcs(model_out)
         if not model:
             raise CheckError(f"{view} gives no timed arc in the bench")
@@ -213,58 +228,77 @@ def check(arguments, report):
             clocks = sorted({clock for _, clock, _ in chosen})
             report(f"  ports picked in the {corner} view, the worst of each kind and clock: "
                    + "; ".join(f"{KINDS[kind][0]} {port} ({clock})" for kind, clock, port in chosen))
-            missing = [f"{KINDS[kind][0]} on {clock}" for kind in ("setup", "c2o_max") for clock in clocks
+            missing = [f"{KINDS[kind][0]} on {clock}" for kind in ("setup", "c2o_max", "c2o_min") for clock in clocks
                        if not any((picked, on) == (kind, clock) for picked, on, _ in chosen)]
             if missing:
                 failures.append(f"no arc to compare for {', '.join(missing)}")
+            # The early view moves each output's tables by an amount of its own, so every output is compared.
+            outputs = sorted({port for kind, port, _, _ in model if kind in OUTPUT_KINDS} - excluded)
+            report(f"  clock to output, early and late, compared at every output ({len(outputs)}), inputs at the "
+                   f"picked ports")
 
         layout_out = os.path.join(arguments.work, f"layout_{corner}.txt")
         env = dict(os.environ, ARCS_SIDE="layout", ARCS_LIBS=" ".join(libraries), ARCS_DB=arguments.layout,
                    ARCS_SDC=model_sdc, ARCS_SPEF=arguments.parasitics, OMP_NUM_THREADS=str(arguments.threads),
-                   ARCS_PORTS=" ".join(sorted({port for _, _, port in chosen})), ARCS_OUT=layout_out)
+                   ARCS_PORTS=" ".join(sorted({port for _, _, port in chosen} | set(outputs))), ARCS_OUT=layout_out)
         seconds += run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(arguments.threads), ARCS],
                        os.path.join(arguments.work, f"layout_{corner}.log"), env)
         layout, exceptions = read_arcs(layout_out)
-        report(f"  {corner}: {os.path.basename(view)} against the layout with {len(libraries)} libraries "
-               f"({seconds:.0f} s)")
+        report(f"  {corner}: {os.path.basename(view)} and, for the min analysis, {os.path.basename(early_view)} "
+               f"against the layout with {len(libraries)} libraries ({seconds:.0f} s)")
 
-        for kind, clock, port in chosen:
-            for edge in ("rise", "fall"):
-                key = (kind, port, clock, edge)
-                if key in exceptions:
-                    report(f"  {corner} {kind} {port} {edge}: timed by an SDC exception in the layout, not compared")
-                    continue
-                if key not in model and key not in layout:
-                    continue
-                if key not in model or key not in layout:
-                    failures.append(f"{corner} {KINDS[kind][0]} {port} ({clock}, {edge}) only in the "
-                                    f"{'layout' if key in layout else 'view'}")
-                    continue
-                difference = model[key] - layout[key]
-                rows.append((corner, kind, port, clock, edge, model[key], layout[key], difference))
-                if kind in HELD and abs(difference) > arguments.tolerance:
-                    failures.append(f"{corner} {KINDS[kind][0]} {port} ({clock}, {edge}): view {model[key]:.1f} ps, "
-                                    f"layout {layout[key]:.1f} ps, differs by {difference:+.1f} ps")
-                if kind == "c2o_min":
-                    early.append(difference)
+        keys = [(kind, port, clock, edge) for kind, clock, port in chosen if kind not in OUTPUT_KINDS
+                for edge in ("rise", "fall")]
+        keys += sorted({key for key in list(model) + list(layout) if key[0] in OUTPUT_KINDS and key[1] in outputs})
+        for key in keys:
+            kind, port, clock, edge = key
+            if key in exceptions:
+                report(f"  {corner} {kind} {port} {edge}: timed by an SDC exception in the layout, not compared")
+                continue
+            if key not in model and key not in layout:
+                continue
+            if key not in model or key not in layout:
+                failures.append(f"{corner} {KINDS[kind][0]} {port} ({clock}, {edge}) only in the "
+                                f"{'layout' if key in layout else 'view'}")
+                continue
+            difference = model[key] - layout[key]
+            rows.append((corner, kind, port, clock, edge, model[key], layout[key], difference))
+            if abs(difference) > arguments.tolerance:
+                beyond.setdefault((corner, kind), []).append(rows[-1])
+
+    # the worst arcs beyond the tolerance, a few of each corner and kind
+    for (corner, kind), beyond_rows in beyond.items():
+        beyond_rows.sort(key=lambda row: -abs(row[7]))
+        for _, _, port, clock, edge, model_value, layout_value, difference in beyond_rows[:LISTED]:
+            failures.append(f"{corner} {KINDS[kind][0]} {port} ({clock}, {edge}): view {model_value:.1f} ps, "
+                            f"layout {layout_value:.1f} ps, differs by {difference:+.1f} ps")
+        if len(beyond_rows) > LISTED:
+            failures.append(f"{corner} {KINDS[kind][0]}: {len(beyond_rows) - LISTED} more arcs beyond the tolerance")
 
     report("")
     report(f"  {'corner':6}  {'arc':24}  {'port':22}  {'clock':9}  {'edge':4}  {'view ps':>9}  {'layout ps':>9}  "
            f"{'view-layout':>11}")
     for corner, kind, port, clock, edge, model_value, layout_value, difference in rows:
-        flag = "" if kind in HELD else "  (shown only)"
-        report(f"  {corner:6}  {KINDS[kind][0]:24}  {port:22}  {clock:9}  {edge:4}  {model_value:9.1f}  "
-               f"{layout_value:9.1f}  {difference:+11.1f}{flag}")
+        if (kind, clock, port) in chosen:
+            report(f"  {corner:6}  {KINDS[kind][0]:24}  {port:22}  {clock:9}  {edge:4}  {model_value:9.1f}  "
+                   f"{layout_value:9.1f}  {difference:+11.1f}")
     report("")
-    held = [row for row in rows if row[1] in HELD]
-    if not held:
+    if not rows:
         failures.append("no arc was compared")
-    else:
-        report(f"  {len(held)} arcs compared at {' '.join(corners)}, largest difference "
-               f"{max(abs(row[7]) for row in held):.1f} ps")
-    if early:
-        report(f"  early clock to output, view less layout: {min(early):+.1f} to {max(early):+.1f} ps (a positive "
-               f"difference is hold slack that a check against the view finds and the layout lacks)")
+        return failures
+    report(f"  {len(rows)} arcs compared at {' '.join(corners)}, the picked ones above, largest difference "
+           f"{max(abs(row[7]) for row in rows):.1f} ps")
+    for corner in corners:
+        largest = []
+        for kind, label in SUMMARY.items():
+            compared = [row for row in rows if row[0] == corner and row[1] == kind]
+            if not compared:
+                largest.append(f"{label} none")
+                continue
+            worst = max(compared, key=lambda row: abs(row[7]))
+            at = f" at {worst[2]}" if kind in OUTPUT_KINDS else ""
+            largest.append(f"{label} {abs(worst[7]):.1f}{at} ({len(compared)} arcs)")
+        report(f"  {corner} largest difference in ps: {', '.join(largest)}")
     return failures
 
 
@@ -274,6 +308,8 @@ def main():
     parser.add_argument("--corners", required=True, help="corners, each with its libraries in HANDOFF_LIBS_<corner>")
     parser.add_argument("--views", required=True, help="the level's hand-off folder")
     parser.add_argument("--liberty", help="view to check instead of the hand-off's, {corner} for the corner")
+    parser.add_argument("--early-liberty",
+                        help="early view to check instead of the hand-off's, {corner} for the corner")
     parser.add_argument("--layout", required=True, help="final database")
     parser.add_argument("--parasitics", required=True, help="its SPEF")
     parser.add_argument("--model-sdc", required=True, help="SDC that the views were written with, {corner} for the corner")

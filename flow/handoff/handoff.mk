@@ -93,7 +93,8 @@ handoff-check:
 	python3 $(HANDOFF_FLOW)/manifest.py --build $(BUILD) --handoff $(HANDOFF_DIR)
 
 # The read-back checks on bad views, each of which they must reject: the tile's LEF without one
-# pin, the top's LEF without the notch on M7, and the tile's FF model in place of its SS one.
+# pin, the top's LEF without the notch on M7, the tile's FF model in place of its SS one, and its
+# late SS model in place of the early one.
 HANDOFF_SELFTEST := $(HANDOFF_DIR)/selftest
 
 handoff-selftest:
@@ -112,3 +113,8 @@ handoff-selftest:
 	  --layout $(TILE_DIR)/final.odb --parasitics $(TILE_DIR)/final.spef \
 	  --model-sdc '$(TILE_DIR)/views/pau_tile_views_{corner}.sdc' \
 	  --work $(HANDOFF_SELFTEST)/timing --report $(HANDOFF_SELFTEST)/timing_wrong_corner.txt --expect-fail "differs by"
+	$(call HANDOFF_TIMING,$(HANDOFF_TILE_LIBS)) --level pau_tile --views $(HANDOFF_DIR)/pau_tile --corners SS \
+	  --early-liberty '$(HANDOFF_DIR)/pau_tile/pau_tile_{corner}.lib' \
+	  --layout $(TILE_DIR)/final.odb --parasitics $(TILE_DIR)/final.spef \
+	  --model-sdc '$(TILE_DIR)/views/pau_tile_views_{corner}.sdc' --work $(HANDOFF_SELFTEST)/timing_late_as_early \
+	  --report $(HANDOFF_SELFTEST)/timing_late_as_early.txt --expect-fail "SS clock to output, early"

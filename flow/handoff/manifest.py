@@ -39,11 +39,13 @@ Not compared or not produced:
 - The netlists are read back only through their port lists and the SDC read-back (every object that
   an SDC names is found in the netlist). They carry no supply connections.
 - Each SPEF is read only by the layout side of the timing read-back.
-- The Liberty views are compared at the picked ports only (the worst of each kind and clock), without
-  OCV derates and clock uncertainty, which they do not contain. Each arc has one clock-to-output
-  table, fitted to the late arrival, so the early arrival is later in the view than in the layout
-  (shown in the timing reports, not held to the tolerance): a hold check at the receiving side
-  must allow for it. The views model the functional mode only and carry no power.
+- The Liberty views' input arcs are compared at the picked ports only (the worst of each kind and
+  clock), their clock-to-output arcs at every output, all without OCV derates and clock
+  uncertainty, which the views do not contain. The late views serve the max analysis and the
+  early views (_early.lib) the min analysis, with read_liberty -min or a scene's -liberty_min. An
+  early view keeps the late view's output transition tables, so the receiving side's early delays
+  follow the output slew of the late path. The views model the functional mode only and carry no
+  power.
 - pau_top's views and its layout's own timing both see the tiles through pau_tile's Liberty views,
   so the top's read-back cannot find an error of those views inside the top. The tile's own
   read-back covers them.
@@ -136,7 +138,8 @@ def main():
             kept = [line for line in lines[1:] if line.startswith("  ") and not line.startswith("  M")]
         else:
             kept = [line for line in lines[1:]
-                    if any(words in line for words in (".sdc:", "ports picked", "arcs compared", "early clock"))]
+                    if any(words in line for words in (".sdc:", "ports picked", "every output", "arcs compared",
+                                                       "largest difference in ps"))]
         text += [f"  {line}" for line in kept]
         text.append(f"    {lines[-1]}")
     text += ["", NOT_COMPARED]
