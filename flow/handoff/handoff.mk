@@ -33,11 +33,13 @@ handoff-views:
 
 # copies of the final databases' own views, after the views that are written here
 handoff-files: $(HANDOFF_DIR)/pau_top/pau_top.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pau_top/pau_top_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pau_top/pau_top_$(corner).lib \
+    $(HANDOFF_DIR)/pau_top/pau_top_$(corner)_early.lib) \
   $(foreach level,pau_tile pau_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc))
 	cp $(TILE_DIR)/final.gds $(HANDOFF_DIR)/pau_tile/pau_tile.gds
 	cp $(TILE_DIR)/views/pau_tile.lef $(HANDOFF_DIR)/pau_tile/pau_tile.lef
-	cp $(foreach corner,$(HANDOFF_CORNERS),$(TILE_DIR)/views/pau_tile_$(corner).lib) $(HANDOFF_DIR)/pau_tile/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(TILE_DIR)/views/pau_tile_$(corner).lib \
+	  $(TILE_DIR)/views/pau_tile_$(corner)_early.lib) $(HANDOFF_DIR)/pau_tile/
 	cp $(TILE_DIR)/final.v $(HANDOFF_DIR)/pau_tile/pau_tile.v
 	cp $(TILE_DIR)/final.spef $(HANDOFF_DIR)/pau_tile/pau_tile.spef
 	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/pau_top/pau_top.gds
@@ -45,10 +47,12 @@ handoff-files: $(HANDOFF_DIR)/pau_top/pau_top.lef \
 	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/pau_top/pau_top.spef
 
 # top abstract and timing models, each corner in a run of its own
+# A corner's run writes its late and its early model, and with the early pattern first make takes
+# the shorter stem for an early view.
 $(HANDOFF_DIR)/pau_top/pau_top.lef:
 	$(call HANDOFF_OPENROAD,abstract,,abstract)
 
-$(HANDOFF_DIR)/pau_top/pau_top_%.lib:
+$(HANDOFF_DIR)/pau_top/pau_top_%_early.lib $(HANDOFF_DIR)/pau_top/pau_top_%.lib:
 	$(call HANDOFF_OPENROAD,model_$*,HANDOFF_CORNER=$* HANDOFF_LIBS="$(call top_corner_libs,$*)",model)
 
 # constraints of both modes
@@ -89,7 +93,8 @@ handoff-check:
 	python3 $(HANDOFF_FLOW)/manifest.py --build $(BUILD) --handoff $(HANDOFF_DIR)
 
 # The read-back checks on bad views, each of which they must reject: the tile's LEF without one
-# pin, the top's LEF without the notch on M7, and the tile's FF model in place of its SS one.
+# pin, the top's LEF without the notch on M7, the tile's FF model in place of its SS one, and its
+# late SS model in place of the early one.
 HANDOFF_SELFTEST := $(HANDOFF_DIR)/selftest
 
 handoff-selftest:
@@ -108,6 +113,11 @@ handoff-selftest:
 	  --layout $(TILE_DIR)/final.odb --parasitics $(TILE_DIR)/final.spef \
 	  --model-sdc '$(TILE_DIR)/views/pau_tile_views_{corner}.sdc' \
 	  --work $(HANDOFF_SELFTEST)/timing --report $(HANDOFF_SELFTEST)/timing_wrong_corner.txt --expect-fail "differs by"
+	$(call HANDOFF_TIMING,$(HANDOFF_TILE_LIBS)) --level pau_tile --views $(HANDOFF_DIR)/pau_tile --corners SS \
+	  --early-liberty '$(HANDOFF_DIR)/pau_tile/pau_tile_{corner}.lib' \
+	  --layout $(TILE_DIR)/final.odb --parasitics $(TILE_DIR)/final.spef \
+	  --model-sdc '$(TILE_DIR)/views/pau_tile_views_{corner}.sdc' --work $(HANDOFF_SELFTEST)/timing_late_as_early \
+	  --report $(HANDOFF_SELFTEST)/timing_late_as_early.txt --expect-fail "SS clock to output, early"
 
 # Tables of the integration notes from a release build: make integration-notes RUN=name COMMIT=sha
 # The recipe names no database as a prerequisite, so that make never rebuilds a release's layout:
