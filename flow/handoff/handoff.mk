@@ -121,7 +121,9 @@ handoff-selftest:
 
 # Tables of the integration notes from a release build: make integration-notes RUN=name COMMIT=sha
 # The recipe names no database as a prerequisite, so that make never rebuilds a release's layout:
-# the generator fails on any file that is missing.
+# the generator fails on any file that is missing. Views that a later commit wrote from the
+# release's databases need VIEWS_COMMIT=sha and RUN_MANIFEST, the release's own MANIFEST.txt, whose
+# database checksums they must match.
 .PHONY: integration-notes integration-notes-latency integration-notes-selftest
 NOTES_DIR := $(BUILD)/notes
 NOTES_TABLES := doc/integration
@@ -129,9 +131,13 @@ NOTES_CORNERS := SS TT FF
 NOTES = python3 $(HANDOFF_FLOW)/notes.py
 RUN ?=
 COMMIT ?=
+VIEWS_COMMIT ?=
+RUN_MANIFEST ?=
+NOTES_VIEWS := $(if $(VIEWS_COMMIT),--views-commit '$(VIEWS_COMMIT)' --run-manifest '$(RUN_MANIFEST)')
 
 integration-notes: integration-notes-latency
-	$(NOTES) --build $(BUILD) --latency $(NOTES_DIR) --run '$(RUN)' --commit '$(COMMIT)' --out $(NOTES_TABLES)
+	$(NOTES) --build $(BUILD) --latency $(NOTES_DIR) --run '$(RUN)' --commit '$(COMMIT)' $(NOTES_VIEWS) \
+	  --out $(NOTES_TABLES)
 
 # one corner a session
 define notes_latency
@@ -149,12 +155,15 @@ integration-notes-latency:
 	mkdir -p $(NOTES_DIR)
 	$(foreach corner,$(NOTES_CORNERS),$(call notes_latency,$(corner)))
 
-# The generator on release-1.1's read-back reports, with the paths in them cut to the checkout's.
-# It must pass on them as they are, and fail on the top's timing report cut short after its first
-# arcs and on a tile abstract report with a line that it does not know.
+# The generator on the read-back of the views that 5f3e6ba wrote from release-1.1's databases, with
+# the paths in the reports cut to the checkout's, and release-1.1's own manifest. It must pass on
+# them as they are, and fail on the top's timing report cut short after its first arcs, on a tile
+# abstract report with a line that it does not know and on the tile's SS arc records without their
+# end.
 NOTES_CASE := tests/cases/integration_notes
 NOTES_SELFTEST := $(BUILD)/notes_selftest
-NOTES_CASE_RUN := --tables readback --run release-1.1 --commit 54bd7cb
+NOTES_CASE_RUN := --tables readback --run release-1.1 --commit 54bd7cb --views-commit 5f3e6ba \
+  --run-manifest $(NOTES_CASE)/release/MANIFEST.txt
 
 integration-notes-selftest:
 	rm -rf $(NOTES_SELFTEST)
@@ -168,5 +177,9 @@ integration-notes-selftest:
 	sed -i '/^abstract: PASS/i\  antenna: no data in the LEF' $(NOTES_SELFTEST)/unparsed/checks/abstract_pau_tile.txt
 	$(NOTES) $(NOTES_CASE_RUN) --handoff $(NOTES_SELFTEST)/unparsed --out $(NOTES_SELFTEST)/unparsed/out \
 	  --expect-fail "unparsed line '  antenna: no data in the LEF'"
-	test ! -e $(NOTES_SELFTEST)/truncated/out -a ! -e $(NOTES_SELFTEST)/unparsed/out
-	@echo 'integration-notes-selftest PASS: the read-back reports as written give the tables, one cut short and one with an unknown line stop the generator before it writes'
+	cp -r $(NOTES_CASE) $(NOTES_SELFTEST)/unended
+	sed -i '$$d' $(NOTES_SELFTEST)/unended/work/timing_pau_tile/view_SS.txt
+	$(NOTES) $(NOTES_CASE_RUN) --handoff $(NOTES_SELFTEST)/unended --out $(NOTES_SELFTEST)/unended/out \
+	  --expect-fail "view_SS.txt: does not close with its one end record"
+	test ! -e $(NOTES_SELFTEST)/truncated/out -a ! -e $(NOTES_SELFTEST)/unparsed/out -a ! -e $(NOTES_SELFTEST)/unended/out
+	@echo 'integration-notes-selftest PASS: the read-back reports and arc records as written give the tables, a report cut short, one with an unknown line and arc records cut short stop the generator before it writes'

@@ -55,6 +55,7 @@ def table(header, rows):
 # manifest
 
 def read_manifest(path, commit):
+    """The commit that the views were written from, and the final databases they came from"""
     lines = read(path).splitlines()
     found = [line.split(None, 1)[1] for line in lines if line.startswith("commit ")]
     if len(found) != 1:
@@ -64,7 +65,28 @@ def read_manifest(path, commit):
         raise NotesError(f"{shown(path)}: the views were written from '{written}', not from a clean commit")
     if not written.startswith(commit):
         raise NotesError(f"{shown(path)}: the views were written from {written[:12]}, not from {commit}")
-    return written
+    if "Final databases:" not in lines:
+        raise NotesError(f"{shown(path)}: no list of final databases")
+    databases = {}
+    for line in lines[lines.index("Final databases:") + 1:]:
+        match = re.fullmatch(r"  (\S+/final\.odb)\s+(\d+)\s+([0-9a-f]{64})", line)
+        if match is None:
+            break
+        databases[match.group(1)] = (int(match.group(2)), match.group(3))
+    if sorted(databases) != sorted(f"{level}/final.odb" for level in LEVELS):
+        raise NotesError(f"{shown(path)}: final databases {' '.join(sorted(databases)) or 'none'}, "
+                         f"expected one of each level")
+    return written, databases
+
+
+def same_databases(views_manifest, views_commit, run_manifest, commit):
+    """Views of a later commit stand for a run only if they were written from the run's own databases"""
+    _, written_from = read_manifest(views_manifest, views_commit)
+    _, released = read_manifest(run_manifest, commit)
+    for name, (size, digest) in sorted(released.items()):
+        if written_from[name] != (size, digest):
+            raise NotesError(f"{shown(views_manifest)}: {name} is not the one of {shown(run_manifest)} "
+                             f"(sha256 {written_from[name][1][:12]} against {digest[:12]})")
 
 
 # LEF
@@ -214,23 +236,43 @@ def supplies_table(lefs, abstracts):
 # Each line must match one of these, in the check scripts' current wording. Anything else stops
 # the generator, so a changed report is seen rather than read as zero.
 
+ARC_KINDS = {
+    "setup": ("input setup", "input setup"),
+    "hold": ("input hold", "input hold"),
+    "c2o_max": ("clock to output, late", "late clock to output"),
+    "c2o_min": ("clock to output, early", "early clock to output"),
+}
+OUTPUT_KINDS = ("c2o_max", "c2o_min")
+VIEW_KINDS = {"late": ("setup", "c2o_max"), "early": ("hold", "c2o_min")}
+ROWS = "|".join(row for row, _ in ARC_KINDS.values())
+SUMMARIES = "|".join(summary for _, summary in ARC_KINDS.values())
+
 TIMING_LINES = {
     "header": r"timing (\S+): Liberty views in a bench of one instance \((\d+) ports, clocks and loads of (\S+)\) "
               r"against (\S+) with (\S+), without OCV derates and clock uncertainty, tolerance (\S+) ps",
     "not_picked": r"  not picked, as their SDC exceptions time them otherwise: (.+)",
     "sdc": r"  (\S+\.sdc): (\d+) commands read with (\S+) in sta, (\d+) warnings \((\d+) s\)",
     "picked": r"  ports picked in the (\S+) view, the worst of each kind and clock: (.+)",
-    "corner": r"  (\S+): (\S+\.lib) against the layout with (\d+) libraries \((\d+) s\)",
-    "exception": r"  (\S+) (\S+) (\S+) (rise|fall): timed by an SDC exception in the layout, not compared",
+    "every_output": r"  clock to output, early and late, compared at every output \((\d+)\), inputs at the picked ports",
+    "corner": r"  (\S+): (\S+\.lib) and, for the min analysis, (\S+\.lib) against the layout with (\d+) libraries "
+              r"\((\d+) s\)",
+    "exception": r"  (\S+) (setup|hold|c2o_max|c2o_min) (\S+) (rise|fall): timed by an SDC exception in the layout, "
+                 r"not compared",
     "columns": r"  corner\s+arc\s+port\s+clock\s+edge\s+view ps\s+layout ps\s+view-layout",
-    "arc": r"  (\S+)\s+(input setup|input hold|clock to output, late|clock to output, early)\s+(\S+)\s+(\S+)\s+"
-           r"(rise|fall)\s+(-?\d+\.\d)\s+(-?\d+\.\d)\s+([+-]\d+\.\d)(  \(shown only\))?",
-    "compared": r"  (\d+) arcs compared at (.+), largest difference (\d+\.\d) ps",
-    "early": r"  early clock to output, view less layout: ([+-]\d+\.\d) to ([+-]\d+\.\d) ps \(a positive difference "
-             r"is hold slack that a check against the view finds and the layout lacks\)",
+    "arc": rf"  (\S+)\s+({ROWS})\s+(\S+)\s+(\S+)\s+(rise|fall)\s+(-?\d+\.\d)\s+(-?\d+\.\d)\s+([+-]\d+\.\d)",
+    "compared": r"  (\d+) arcs compared at (.+), the picked ones above, largest difference (\d+\.\d) ps",
+    "largest": r"  (\S+) largest difference in ps: (.+)",
     "failure": r"  FAIL: (.+)",
     "verdict": r"timing (\S+): (.+)",
     "blank": r"",
+}
+PICK = rf"({ROWS}) (\S+) \((\S+)\)"
+LARGEST = rf"({SUMMARIES}) (?:none|(\d+\.\d)(?: at (\S+))? \((\d+) arcs\))"
+
+RECORD_LINES = {
+    "arc": r"(setup|hold|c2o_max|c2o_min) (\S+) (\S+) (rise|fall) (-?\d+\.\d+)",
+    "exception": r"exception (setup|hold|c2o_max|c2o_min) (\S+) (\S+) (rise|fall)",
+    "end": r"end",
 }
 
 ABSTRACT_LINES = {
@@ -272,7 +314,26 @@ def only(path, parsed, kind, what):
     return found[0]
 
 
-def read_timing(path, level):
+def kind_of(label, column):
+    return next(kind for kind, labels in ARC_KINDS.items() if labels[column] == label)
+
+
+def read_records(path):
+    """arcs.tcl's records of one side at one corner: {(kind, port, clock, edge): ps} and the excepted arcs"""
+    parsed = parse_lines(path, RECORD_LINES)
+    if [kind for kind, _ in parsed].count("end") != 1 or parsed[-1][0] != "end":
+        raise NotesError(f"{shown(path)}: does not close with its one end record; the records are cut short")
+    arcs = {}
+    for kind, groups in parsed:
+        if kind == "arc":
+            if groups[:4] in arcs:
+                raise NotesError(f"{shown(path)}: {' '.join(groups[:4])} recorded twice")
+            arcs[groups[:4]] = float(groups[4])
+    return arcs, {groups for kind, groups in parsed if kind == "exception"}
+
+
+def read_timing(path, records, level):
+    """A level's timing read-back, checked against the arc records that it was made from"""
     parsed = parse_lines(path, TIMING_LINES)
     if not parsed or parsed[0][0] != "header" or parsed[-1][0] != "verdict":
         raise NotesError(f"{shown(path)}: does not run from its header line to its verdict; the report is cut short")
@@ -284,38 +345,121 @@ def read_timing(path, level):
     if verdict[1] != "PASS" or failures:
         raise NotesError(f"{shown(path)}: the read-back did not pass ({verdict[1]})")
     only(path, parsed, "columns", "column header")
-    only(path, parsed, "picked", "ports picked")
+    outputs = int(only(path, parsed, "every_output", "every output")[0])
     compared = only(path, parsed, "compared", "arcs compared")
     sdcs = [groups for kind, groups in parsed if kind == "sdc"]
     corners = [groups[0] for kind, groups in parsed if kind == "corner"]
-    arcs = []
+    if len(sdcs) != 2 or not corners or corners != compared[1].split():
+        raise NotesError(f"{shown(path)}: {len(sdcs)} SDC read-backs and corners {' '.join(corners) or 'none'} "
+                         f"against the summary's {compared[1]}; the report is cut short")
+    excluded = set(" ".join(groups[0] for kind, groups in parsed if kind == "not_picked").split())
+
+    picks = []
+    for item in only(path, parsed, "picked", "ports picked")[1].split("; "):
+        match = re.fullmatch(PICK, item)
+        if match is None:
+            raise NotesError(f"{shown(path)}: unparsed pick '{item}'")
+        picks.append((kind_of(match.group(1), 0), match.group(2), match.group(3)))
+
+    rows = {}
     for kind, groups in parsed:
         if kind == "arc":
-            corner, arc, port, clock, edge, view, layout, difference, shown_only = groups
-            arcs.append({"corner": corner, "arc": arc, "port": port, "clock": clock, "edge": edge,
-                         "view": float(view), "layout": float(layout), "difference": float(difference),
-                         "held": shown_only is None})
-    held = [arc for arc in arcs if arc["held"]]
-    early = [arc for arc in arcs if not arc["held"]]
-    if len(sdcs) != 2 or not corners or not held:
-        raise NotesError(f"{shown(path)}: {len(sdcs)} SDC read-backs, {len(corners)} corners and {len(held)} arcs; "
-                         f"the report is cut short")
-    if corners != compared[1].split() or {arc["corner"] for arc in arcs} != set(corners):
-        raise NotesError(f"{shown(path)}: corners {' '.join(corners)} against the arcs' and the summary's "
-                         f"{compared[1]}")
-    largest = max(abs(arc["difference"]) for arc in held)
-    if int(compared[0]) != len(held) or abs(largest - float(compared[2])) > 0.05:
-        raise NotesError(f"{shown(path)}: the summary gives {compared[0]} arcs and {compared[2]} ps, the table "
-                         f"{len(held)} arcs and {largest:.1f} ps")
-    if early:
-        low, high = only(path, parsed, "early", "early clock to output")
-        if abs(min(arc["difference"] for arc in early) - float(low)) > 0.05 or \
-                abs(max(arc["difference"] for arc in early) - float(high)) > 0.05:
-            raise NotesError(f"{shown(path)}: the early clock to output summary {low} to {high} ps differs from its rows")
-    return {"tolerance": float(header[5]), "ports": int(header[1]), "corners": corners, "held": held,
-            "early": early, "largest": largest, "sdcs": [(name, int(count), int(warnings))
-                                                         for name, count, _, warnings, _ in sdcs],
-            "not_picked": [groups[0] for kind, groups in parsed if kind == "not_picked"]}
+            corner, label, port, clock, edge, view, layout, difference = groups
+            rows[(corner, kind_of(label, 0), port, clock, edge)] = (float(view), float(layout), float(difference))
+    largest = {}
+    for kind, groups in parsed:
+        if kind != "largest":
+            continue
+        items = groups[1].split(", ")
+        matches = [re.fullmatch(LARGEST, item) for item in items]
+        if len(items) != len(ARC_KINDS) or None in matches:
+            raise NotesError(f"{shown(path)}: unparsed summary of {groups[0]} '{groups[1]}'")
+        for match in matches:
+            value, port, count = match.group(2, 3, 4)
+            largest[(groups[0], kind_of(match.group(1), 1))] = (
+                None if value is None else float(value), port, 0 if count is None else int(count))
+    summaries = [groups[0] for kind, groups in parsed if kind == "largest"]
+    if summaries != corners:
+        raise NotesError(f"{shown(path)}: summaries of {' '.join(summaries) or 'no corner'}, "
+                         f"corners {' '.join(corners)}")
+    excepted = {(groups[0], groups[1], groups[2], groups[3]) for kind, groups in parsed if kind == "exception"}
+
+    # Compare again from the records and see that the report's rows and summaries come out.
+    result = {"tolerance": float(header[5]), "ports": int(header[1]), "outputs": outputs, "corners": corners,
+              "arcs": int(compared[0]), "largest": float(compared[2]),
+              "sdcs": [(name, int(count), int(warnings)) for name, count, _, warnings, _ in sdcs],
+              "not_picked": sorted(excluded), "by_corner": {}}
+    compared_all = {}
+    for corner in corners:
+        view_path = records(level, "view", corner)
+        view, _ = read_records(view_path)
+        layout, layout_excepted = read_records(records(level, "layout", corner))
+        ports = {port for kind, port, _, _ in view if kind in OUTPUT_KINDS} - excluded
+        if len(ports) != outputs:
+            raise NotesError(f"{shown(view_path)}: {len(ports)} outputs, the report compares {outputs}")
+        keys = [(kind, port, clock, edge) for kind, port, clock in picks if kind not in OUTPUT_KINDS
+                for edge in ("rise", "fall")]
+        keys += sorted({key for key in list(view) + list(layout) if key[0] in OUTPUT_KINDS and key[1] in ports})
+        differences = {}
+        matched = 0
+        for key in keys:
+            kind, port, clock, edge = key
+            if key in layout_excepted:
+                if (corner, kind, port, edge) not in excepted:
+                    raise NotesError(f"{shown(path)}: {corner} {kind} {port} {edge} is excepted in the records, "
+                                     f"not in the report")
+                continue
+            if key not in view and key not in layout:
+                continue
+            if key not in view or key not in layout:
+                raise NotesError(f"{shown(path)}: {corner} {kind} {port} {clock} {edge} is on one side only, "
+                                 f"which the read-back fails")
+            differences[key] = view[key] - layout[key]
+            shown_row = rows.pop((corner, kind, port, clock, edge), None)
+            matched += shown_row is not None
+            if shown_row is not None and (abs(shown_row[0] - view[key]) > 0.051 or
+                                          abs(shown_row[1] - layout[key]) > 0.051):
+                raise NotesError(f"{shown(path)}: {corner} {kind} {port} {edge} shows {shown_row[0]} and "
+                                 f"{shown_row[1]} ps, the records {view[key]} and {layout[key]} ps")
+        picked = [key for key in differences if (key[0], key[1], key[2]) in picks]
+        if matched != len(picked):
+            raise NotesError(f"{shown(path)}: {matched} rows at {corner} for the {len(picked)} arcs of the picked "
+                             f"ports; the table is cut short")
+        for kind in ARC_KINDS:
+            found = {key: difference for key, difference in differences.items() if key[0] == kind}
+            value, port, count = largest.get((corner, kind), (None, None, -1))
+            worst = max(found, key=lambda key: abs(found[key])) if found else None
+            if count != len(found) or (found and (value is None or abs(abs(found[worst]) - value) > 0.051)):
+                raise NotesError(f"{shown(path)}: {corner} {ARC_KINDS[kind][1]} gives {value} ps over {count} arcs, "
+                                 f"the records {f'{abs(found[worst]):.1f}' if found else 'none'} ps over {len(found)}")
+            if kind in OUTPUT_KINDS and port is not None and not any(
+                    key[1] == port and abs(abs(found[key]) - value) <= 0.051 for key in found):
+                raise NotesError(f"{shown(path)}: {corner} {ARC_KINDS[kind][1]} largest at {port}, which the "
+                                 f"records do not bear out")
+        compared_all.update({(corner, *key): difference for key, difference in differences.items()})
+
+        # what a hold check against the late view alone would see: its late output against the earliest
+        late_for_hold = {key[1:]: view[key] - layout[("c2o_min", *key[1:])] for key in differences
+                         if key[0] == "c2o_max" and ("c2o_min", *key[1:]) in differences}
+        if not late_for_hold:
+            raise NotesError(f"{shown(path)}: no output at {corner} with both a late and an early clock to output")
+        worst = max(late_for_hold, key=late_for_hold.get)
+        outputs_of = {name: [differences[key] for key in differences if key[0] == VIEW_KINDS[name][1]]
+                      for name in VIEW_KINDS}
+        result["by_corner"][corner] = {
+            "views": {name: max(largest[(corner, kind)][0] or 0.0 for kind in kinds)
+                      for name, kinds in VIEW_KINDS.items()},
+            "outputs": {name: (min(values), max(values)) for name, values in outputs_of.items()},
+            "late_for_hold": (late_for_hold[worst], worst[0]),
+        }
+    if rows:
+        raise NotesError(f"{shown(path)}: rows {' '.join(' '.join(key) for key in sorted(rows))} were not compared "
+                         f"by the records")
+    overall = max(abs(difference) for difference in compared_all.values())
+    if len(compared_all) != result["arcs"] or abs(overall - result["largest"]) > 0.051:
+        raise NotesError(f"{shown(path)}: the summary gives {result['arcs']} arcs and {result['largest']} ps, the "
+                         f"records {len(compared_all)} arcs and {overall:.1f} ps")
+    return result
 
 
 def read_abstract(path, level):
@@ -364,28 +508,35 @@ def readback_table(timings, abstracts):
                         for area, layers, _ in abstract["notch"]]])
         rows.append(["", "SDC", sdc])
         rows.append(["", "Liberty",
-                     [f"{len(timing['held'])} arcs at {' '.join(timing['corners'])}, largest difference "
+                     [f"{timing['arcs']:,} arcs at {' '.join(timing['corners'])}, largest difference "
                       f"{timing['largest']:.1f} ps",
-                      f"(tolerance {timing['tolerance']:.0f} ps)"]
-                     + [f"not picked: {ports}" for ports in timing["not_picked"]]])
+                      f"(tolerance {timing['tolerance']:.0f} ps), clock to output early and late",
+                      f"at all {timing['outputs']} outputs, input arcs at the picked ports"]
+                     + ([f"not picked: {' '.join(timing['not_picked'])}"] if timing["not_picked"] else [])])
     parts = [table(["level", "view", "read back"], rows)]
 
     rows = []
+    outputs = []
     for level in LEVELS:
-        timing = timings[level]
-        for clock in sorted({arc["clock"] for arc in timing["early"]}, key=CLOCKS.index):
-            arcs = [arc for arc in timing["early"] if arc["clock"] == clock]
-            worst = max(arcs, key=lambda arc: arc["difference"])
-            cells = [f"``{level}``", clock, f"``{worst['port']}``"]
-            for corner in timing["corners"]:
-                at = [arc["difference"] for arc in arcs if arc["corner"] == corner]
-                if not at:
-                    raise NotesError(f"{level}: no early clock to output of {clock} at {corner}")
-                cells.append(f"{min(at):.1f}" if min(at) == max(at) else f"{min(at):.1f} to {max(at):.1f}")
-            rows.append(cells)
-    if not rows:
-        raise NotesError("no early clock to output in either timing report")
-    parts.append(table(["level", "clock", "port", *(f"{corner} (ps)" for corner in CORNERS)], rows))
+        for corner in CORNERS:
+            found = timings[level]["by_corner"].get(corner)
+            if found is None:
+                raise NotesError(f"{level}: the timing read-back has no {corner} corner")
+            off, port = found["late_for_hold"]
+            rows.append([f"``{level}``", corner, f"{found['views']['late']:.1f}", f"{found['views']['early']:.1f}",
+                         f"{off:.1f}", f"``{port}``"])
+            outputs += [bound for bounds in found["outputs"].values() for bound in bounds]
+    parts.append(table(["level", "corner", "late view (ps)", "early view (ps)", "late view for hold (ps)", "at"],
+                       rows))
+
+    low, high = min(outputs), max(outputs)
+    if high < 0:
+        sign = (f"At every output both views come out {-high:.1f} to {-low:.1f} ps earlier than the layout. For "
+                f"hold that is on the safe side, and a setup check against the late view is optimistic by no more "
+                f"than the largest difference.")
+    else:
+        sign = f"At the outputs the views less the layout come to {low:+.1f} to {high:+.1f} ps."
+    parts.append(sign)
     return parts
 
 
@@ -510,9 +661,11 @@ def clocks_table(latencies):
 
 # output
 
-def header(run, commit, sources):
+def header(run, commit, views_commit, sources):
     names = "\n".join(f"   {shown(path)}" for path in sources)
-    return (f".. Generated by {GENERATOR} from run {run}, commit {commit},\n"
+    views = f"\n   with the hand-off views that commit {views_commit} wrote from its final databases," \
+        if views_commit else ""
+    return (f".. Generated by {GENERATOR} from run {run}, commit {commit},{views}\n"
             f"   out of these files of its build. Run it again rather than edit this file.\n{names}\n")
 
 
@@ -524,6 +677,8 @@ def main():
     parser.add_argument("--tables", default=",".join(TABLES))
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
+    parser.add_argument("--views-commit", help="commit that wrote the hand-off views from the run's final databases")
+    parser.add_argument("--run-manifest", help="the run's own MANIFEST.txt, whose databases the views must be of")
     parser.add_argument("--out", required=True)
     parser.add_argument("--expect-fail", metavar="TEXT")
     arguments = parser.parse_args()
@@ -559,9 +714,20 @@ def generate(arguments):
     handoff = arguments.handoff or os.path.join(build, "handoff")
     latency = arguments.latency or os.path.join(build, "notes")
     manifest = os.path.join(handoff, "MANIFEST.txt")
-    read_manifest(manifest, arguments.commit)
-    run, commit = arguments.run, arguments.commit
-    origin = f"Run ``{run}`` (commit ``{commit}``)"
+    run, commit, views_commit = arguments.run, arguments.commit, arguments.views_commit
+    manifests = [manifest]
+    if views_commit is None and arguments.run_manifest is None:
+        read_manifest(manifest, commit)
+        origin = f"Run ``{run}`` (commit ``{commit}``)"
+    elif views_commit is None or arguments.run_manifest is None:
+        raise NotesError("--views-commit and --run-manifest go together")
+    elif not re.fullmatch(r"[0-9a-f]{7,40}", views_commit):
+        raise NotesError(f"views commit '{views_commit}' is not an abbreviated sha")
+    else:
+        same_databases(manifest, views_commit, arguments.run_manifest, commit)
+        manifests.append(arguments.run_manifest)
+        origin = (f"Hand-off views that commit ``{views_commit}`` wrote from the final databases of run ``{run}`` "
+                  f"(commit ``{commit}``)")
 
     checks = os.path.join(handoff, "checks")
     timing_paths = {level: os.path.join(checks, f"timing_{level}.txt") for level in LEVELS}
@@ -579,22 +745,31 @@ def generate(arguments):
                                  f"counts {abstracts[level]['signal']}")
     if "pins" in tables:
         parts = pins_table(lefs)
-        outputs["pins"] = (list(lef_paths.values()) + list(abstract_paths.values()) + [manifest],
+        outputs["pins"] = (list(lef_paths.values()) + list(abstract_paths.values()) + manifests,
                            [f"{origin}, from the hand-off LEF of each level."] + parts)
     if "supplies" in tables:
-        outputs["supplies"] = (list(lef_paths.values()) + list(abstract_paths.values()) + [manifest],
+        outputs["supplies"] = (list(lef_paths.values()) + list(abstract_paths.values()) + manifests,
                                [f"{origin}, from the hand-off LEF of each level; the last column is the "
                                 f"read-back's count of the layout's shapes that lie over straps of the grid."]
                                + supplies_table(lefs, abstracts))
     if "readback" in tables:
-        timings = {level: read_timing(timing_paths[level], level) for level in LEVELS}
+        records = []
+
+        def record(level, side, corner):
+            records.append(os.path.join(handoff, "work", f"timing_{level}", f"{side}_{corner}.txt"))
+            return records[-1]
+
+        timings = {level: read_timing(timing_paths[level], record, level) for level in LEVELS}
         parts = readback_table(timings, abstracts)
-        outputs["readback"] = (list(timing_paths.values()) + list(abstract_paths.values()) + [manifest],
+        outputs["readback"] = (list(timing_paths.values()) + list(abstract_paths.values()) + records + manifests,
                                [f"{origin}, from the read-back reports of ``make handoff-views``.", parts[0],
-                                "Early clock to output, view less layout, at the port that each view gives "
-                                "the earliest output, over its rise and fall (ps). The view is later than the "
-                                "layout by this much, so a hold check against the view is optimistic by it. "
-                                "These are estimates, as the layout's timing and the views with it rest on "
+                                "Largest difference between view and layout at each corner, over the late view's "
+                                "input setup and late clock to output and over the early view's input hold and "
+                                "early clock to output, as the read-back reports give it. The last two columns "
+                                "are how far a hold check against the late view alone would be off: the late "
+                                "view's clock to output less the layout's earliest arrival, at the output where "
+                                "it is largest, from the arc records that the read-back compared. " + parts[2]
+                                + " These are estimates, as the layout's timing and the views with it rest on "
                                 "the SRAM macros' abstract models.",
                                 parts[1]])
     if "clocks" in tables:
@@ -607,7 +782,7 @@ def generate(arguments):
             sources += [path, view]
         parts = clocks_table(latencies)
         routed = f"``{shown(os.path.join(build, 'pau_top', 'final.odb'))}`` with ``final.spef``"
-        outputs["clocks"] = (sources + [manifest], [
+        outputs["clocks"] = (sources + manifests, [
             f"{origin}, the routed top ({routed}) with constraints/pau_top_func.sdc, one corner a session. "
             f"Times in ps from the clock pin, each register's midway between its early and late arrival. "
             f"{latencies['SS']['unannotated']} drivers have no parasitics, and none of them has a load.",
@@ -627,7 +802,7 @@ def generate(arguments):
         path = os.path.join(arguments.out, f"{name}.rst")
         with open(path, "w") as handle:
             text = [part if part.startswith("=") else textwrap.fill(part, 100) for part in parts]
-            handle.write(header(run, commit, sources) + "\n" + "\n\n".join(text) + "\n")
+            handle.write(header(run, commit, views_commit, sources) + "\n" + "\n\n".join(text) + "\n")
         written.append(path)
     return written
 
