@@ -11,11 +11,16 @@ sign-off assumed about them, so that the chip can provide the same.
 The block is released as run ``release-1.1``, one ``make signoff`` from a
 clean checkout of commit ``54bd7cb``, in which both levels are signed off.
 Every figure here is from that run unless another run is named. The tables of
-pins, supply pins, clock latency and read-back are written from the run's
-routed databases and hand-off views by ``make integration-notes RUN=release-1.1
-COMMIT=54bd7cb``, and each names the run and the files it was read from. For
-the next release we run the same target on that release's build and commit
-the tables it writes.
+pins, supply pins and clock latency are written from the run's routed
+databases and hand-off views by ``make integration-notes RUN=release-1.1
+COMMIT=54bd7cb``. The read-back table is from the hand-off views that commit
+``5f3e6ba`` wrote later from the same final databases, with the early timing
+views (`Timing views`_). We wrote it with the same generator, given
+``--views-commit 5f3e6ba`` and the release's own manifest as
+``--run-manifest`` (``VIEWS_COMMIT`` and ``RUN_MANIFEST`` of the target), which
+holds the two manifests' final databases to the same sha256. Each table names
+the run and the files it was read from. For the next release we run the same target
+on that release's build and commit the tables it writes.
 
 Outline and notch
 -----------------
@@ -239,7 +244,10 @@ the tree had changes), followed by the results of the read-back checks. The
 views of ``release-1.1`` were written by the run's own hand-off step, ``make
 handoff-views`` on the final databases that the same ``make signoff`` had built
 from the clean checkout, and their manifest names commit ``54bd7cb`` without
-changes.
+changes. The early timing views came later. Commit ``5f3e6ba`` wrote the whole
+hand-off again from the same two final databases, which its manifest lists
+with the same sizes and sha256 as the release's, and the read-back table below
+is from that hand-off.
 
 =============  ==============================  ==============================  =================================
 view           ``pau_tile/``                   ``pau_top/``                    use
@@ -247,25 +255,24 @@ view           ``pau_tile/``                   ``pau_top/``                    u
 layout         ``pau_tile.gds``                ``pau_top.gds``, with the four  merged into the chip's stream
                                                tiles merged in
 abstract       ``pau_tile.lef``                ``pau_top.lef``                 placement and routing of the chip
-timing model   ``pau_tile_SS.lib``,            ``pau_top_SS.lib``,             the chip's timing with the block
-               ``_TT.lib``, ``_FF.lib``        ``_TT.lib``, ``_FF.lib``        as one cell
+late timing    ``pau_tile_SS.lib``,            ``pau_top_SS.lib``,             the chip's setup (max) analysis
+model          ``_TT.lib``, ``_FF.lib``        ``_TT.lib``, ``_FF.lib``        with the block as one cell
+early timing   ``pau_tile_SS_early.lib``,      ``pau_top_SS_early.lib``,       the chip's hold (min) analysis
+model          ``_TT_early.lib``,              ``_TT_early.lib``,              with the block as one cell
+               ``_FF_early.lib``               ``_FF_early.lib``
 netlist        ``pau_tile.v``                  ``pau_top.v``                   flat analysis of the chip
 parasitics     ``pau_tile.spef``               ``pau_top.spef``                flat analysis, all three corners
 constraints    ``pau_tile_func.sdc``,          ``pau_top_func.sdc``,           the block's own modes in a flat
                ``pau_tile_shift.sdc``          ``pau_top_shift.sdc``           analysis
 =============  ==============================  ==============================  =================================
 
-Each timing model is written by a separate OpenROAD run for its corner,
-from the routed database and its SPEF, with the level's functional SDC read
-from a copy without ``set_driving_cell``, because the model writer would count
-the clock port's driving cell into every arc. The models hold no OCV derate
-and no clock uncertainty, so the chip's timing adds its own, as for any other
-block. They model the functional mode only and carry no power. Each output has
-one clock-to-output table, which follows the late arrival. The early arrival
-in the layout is earlier than the model says, so a hold check in the chip
-against the models is optimistic by that much. The read-back measures it at
-the port that each view gives the earliest output (`Read-back checks`_), and
-a receiving register in the chip must keep that much hold margin.
+Each corner's late and early model are written by one OpenROAD run for that
+corner, from the routed database and its SPEF, with the level's functional SDC
+read from a copy without ``set_driving_cell``, because the model writer would
+count the clock port's driving cell into every arc. The models hold no OCV
+derate and no clock uncertainty, so the chip's timing adds its own, as for any
+other block. They model the functional mode only and carry no power. Which
+model serves which check is under `Timing views`_.
 
 The netlists and SPEF files serve a flat analysis of the chip with the block
 inside it. ``pau_top.v`` instantiates ``pau_tile`` four times, so the tile's
@@ -293,10 +300,12 @@ LEF             every signal pin with its layer and position, the supply pins
                 notch on M1 to M9
 SDC             read with its level's netlist in OpenSTA, with no missing
                 object
-Liberty         timed in a bench of one instance and compared with the
-                layout's own timing at the worst port of each kind and clock
-                (input setup, input hold, late clock to output) at SS, TT and
-                FF, to within 2 ps (``HANDOFF_ARC_TOLERANCE``)
+Liberty         timed in a bench of one instance, the late view for the max
+                analysis and the early view for the min analysis, and
+                compared with the layout's own timing at SS, TT and FF to
+                within 2 ps (``HANDOFF_ARC_TOLERANCE``), the clock to output
+                early and late at every output and the input setup and hold
+                at the worst port of each kind and clock
 ==============  ===============================================================
 
 The ports whose SDC exceptions time them otherwise, the resets at the top and
@@ -305,42 +314,69 @@ The ports whose SDC exceptions time them otherwise, the resets at the top and
 .. include:: integration/readback.rst
 
 ``make handoff-selftest`` feeds the checks a tile LEF without one pin, a top
-LEF without the notch on M7 and the tile's FF model in place of its SS model,
-and passes only when each of them is rejected.
+LEF without the notch on M7, the tile's FF model in place of its SS model and
+its late SS model in place of the early one, and passes only when each of them
+is rejected.
 
 Several things are not compared. The GDS files are copies of the flow's
 streams and are not read back, and the SRAM cells in them are empty because
 the macros are the platform's abstract models. The netlists are checked only
 through their port lists and the SDC read-back, and each SPEF only through the
-layout side of the timing check. The models are compared at the picked ports
-only, and the early clock to output is shown but not held to the tolerance.
-The top's views and its layout's own timing both see the tiles through the
-tile's Liberty views, so the top's read-back cannot find an error in those,
-which only the tile's own read-back covers. The LEF files carry no antenna
-data.
+layout side of the timing check. The models' input arcs are compared at the
+picked ports only. The top's views and its layout's own timing both see the
+tiles through the tile's late Liberty views, so the top's read-back cannot
+find an error in those, which only the tile's own read-back covers. The LEF
+files carry no antenna data.
 
 Timing views
 ------------
 
-.. The section on which view serves which check, from the early (hold) views'
-   work, replaces this one.
+Each level has a late and an early Liberty view for each corner. OpenSTA's
+``write_timing_model`` fits every clock-to-output table to the latest arrival
+at the output and has no option for the earliest, so a hold check against the
+late view alone is optimistic. We therefore write an early view beside each
+late one, ``pau_top_SS_early.lib`` beside ``pau_top_SS.lib`` for example. It
+is the late view with each clock-to-output table moved by the layout's
+earliest less its latest arrival at that output, for each clock edge and
+output edge, timed as the model is. Its input setup and hold arcs and its
+clock tree arcs are those of the late view. The model writer already fits the
+hold arcs to the earliest data path, and a min analysis takes them from the
+early view.
 
-This section is held for the account of which timing view serves which check,
-which comes with the early (hold) views. Until then the block's timing views
-are those below, all of ``release-1.1``.
+======  ==========================  ============================  ======================
+corner  ``pau_top/``                ``pau_tile/``                 check
+======  ==========================  ============================  ======================
+SS      ``pau_top_SS.lib``          ``pau_tile_SS.lib``           setup, max analysis
+SS      ``pau_top_SS_early.lib``    ``pau_tile_SS_early.lib``     hold, min analysis
+TT      ``pau_top_TT.lib``          ``pau_tile_TT.lib``           setup, max analysis
+TT      ``pau_top_TT_early.lib``    ``pau_tile_TT_early.lib``     hold, min analysis
+FF      ``pau_top_FF.lib``          ``pau_tile_FF.lib``           setup, max analysis
+FF      ``pau_top_FF_early.lib``    ``pau_tile_FF_early.lib``     hold, min analysis
+======  ==========================  ============================  ======================
 
-==========================  =============  ==============================================
-view                        corners        what it gives
-==========================  =============  ==============================================
-``pau_top_SS.lib``,         one a file     the block as one cell in the functional mode,
-``_TT.lib``, ``_FF.lib``                   clock to output fitted to the late arrival
-``pau_tile_SS.lib``,        one a file     the tile as one cell, as the top's own timing
-``_TT.lib``, ``_FF.lib``                   and sign-off read it
-``pau_top.v`` and           SS, TT and FF  flat timing of either mode with the block's
-``pau_tile.v``, their SPEF  from one SPEF  own constraints
-files, the SDC of each
-mode
-==========================  =============  ==============================================
+In OpenSTA the chip reads the late view as usual and the early view with
+``read_liberty -min``, or names both in a scene with ``define_scene
+-liberty_max`` and ``-liberty_min``. A tool that takes one library for each
+analysis reads the late view for setup and the early view for hold. Neither
+view carries OCV derates or clock uncertainty, so the chip adds its own. The
+early view keeps the late view's output transition tables, so the chip's
+early delays behind an output follow the slew of the late path there.
+
+The read-back reads both views the same way and holds the clock to output of
+each at every output to the 2 ps tolerance (`Read-back checks`_). On the views
+that commit ``5f3e6ba`` wrote from the final databases of ``release-1.1``, a
+hold check against the late view alone would have been off by up to 30.8 ps
+at the top and 19.4 ps in the tile, both at SS, and the early view instead
+comes out slightly earlier than the layout, which is on the safe side. The
+read-back table gives the figures at each corner.
+
+The top's views and its layout's timing both see the tiles through the tile's
+late views, as sign-off does, so a tile register behind an output of the top
+would give that output the tile's late clock to output in both. We traced the
+outputs of the top's netlist in the hand-off of ``5f3e6ba`` back through their
+buffers and logic, and each of the 354 that the read-back compares starts at
+one of the top's own registers, none at a tile. The top's early views are
+therefore not touched by this.
 
 What is thin
 ------------
