@@ -73,9 +73,11 @@ hold ECO            7 endpoints within 5 ps of hold, 8 delay cells, 797 nets
 final               58,691 cells, 9,012.6 um2, 4.8% SLVT, 50.3% utilization
 ==================  ==========================================================
 
-The detailed routing was not bit-exact with ``signoff-4`` (the router's
-threads), so the ECO's reroute left FF hold at -14.1 ps here against
--12.2 ps there; the hold ECO took the same worst endpoint,
+The detailed routing differed from that of ``signoff-4``, which was built
+from another commit (``0359e06``, with ``9444757`` between them). We first
+put that down to the router's threads, but the routing stage repeats exactly
+from one database (``runs/top-route-repeat.rst``). The ECO's reroute left FF
+hold at -14.1 ps here against -12.2 ps there; the hold ECO took the same worst endpoint,
 ``u_import.g_bank[0].u_bank.rd_fy[0]/SI``, with two cells. Its reroute then
 moved the FF margin of the new worst endpoint from the 5 ps it aimed at to
 +2.8 ps.

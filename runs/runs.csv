@@ -66,3 +66,4 @@ signoff-4-top,pau_top,final,26.4,0.0,-12.2,0,0,58683,9012.0,50.3,4.8,"make signo
 signoff-4-eco-hold,pau_top,final,24.6,0.0,5.8,0,0,,,,,"signoff-4's routed top through the hold ECO in a build folder of its own: 9 delay cells on 8 endpoints, their nets and 807 neighbouring nets routed again to 0 violations (36 minutes); sign-off's slack check alone setup +11.3 ps at SS, hold +5.8 ps at FF"
 release-1.1-tile,pau_tile,final,16.8,0.0,5.0,0,0,25957,4384.4,60.1,11.6,"make signoff from a clean checkout of 54bd7cb: SIGNOFF PASS (28 checks, 6 not applicable), the layout of signoff-4; signoff --release on the same build: SIGNOFF PASS (29 checks)"
 release-1.1-top,pau_top,final,25.7,0.0,2.8,0,0,58691,9012.6,50.3,4.8,"make signoff from a clean checkout of 54bd7cb: SIGNOFF PASS (29 checks); sign-off setup +10.7 ps at SS, hold +2.8 ps at FF after the hold ECO, 0 unconnected supply pins, IR 1.61% VDD and 1.69% VSS; flat timing met in both modes; signoff --release on the same build: SIGNOFF PASS (30 checks)"
+top-route-repeat,pau_top,route,-41.1,-170.1,-7.1,0,0,,,,,"the routing stage of 606ecdc run again on release-1.1's cts.odb at 12 threads: the same violations after every pass (20,216 to 0) and a route.odb byte for byte equal to release-1.1's"

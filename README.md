@@ -104,9 +104,11 @@ Open and thin, not failing any check:
 * Margins: the top's FF hold is +2.8 ps (the hold ECO aims at 5 ps; its
   incremental reroute takes a few), the top's setup at SS +10.7 ps, the
   tile's FF hold +5.0 ps and setup +16.8 ps.
-* The top's detailed routing on 12 threads does not repeat exactly from run
-  to run (`runs/release-1.1.rst`), so a rebuild can land a few ps away from
-  these figures.
+* The top's routing stage repeats exactly from one database at its pinned
+  12 threads: run again on release 1.1's clock-tree database it gave the
+  same violations after every pass and a byte-identical routed database
+  (`runs/top-route-repeat.rst`). An earlier line here said otherwise, from a
+  comparison of two different commits.
 * Power and IR figures, and timing through the macros, rest on the macros'
   typical-only views and the specification's macro powers: estimates.
 
