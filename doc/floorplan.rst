@@ -204,6 +204,46 @@ tile, measured at the tile's M5 drops, and 2.2% (13.9 mV) at the top. The
 top's figure comes from sign-off with the bump points as sources and is not
 run by the flow. ``check_power_grid`` passes on both nets after ``top-pdn``.
 
+Parasitic estimates
+-------------------
+
+The top's placement and routing stages time the layout on estimated
+parasitics, so their repair is only as good as the estimate. We fitted the
+estimate to extraction on release 1.1's routed top (``make top-correlate``,
+record ``runs/top-correlate-1.rst``). The values stand in ``flow/top/rc.tcl``.
+
+========  ===============  ===============  ====================
+layer     R (ohm per um)   C (fF per um)    C extracted per
+          global route     global route     routed um
+========  ===============  ===============  ====================
+M2        26.4             0.131            0.144
+M3        31.8             0.114            0.133
+M4        18.7             0.202            0.178
+M5        18.8             0.139            0.134
+M6        15.3             0.202            0.179
+M7        11.3             0.140            0.123
+========  ===============  ===============  ====================
+
+Global routing draws short nets on M2 and M3 up to twice their routed
+length, so the layer capacitance that the estimate needs there lies below
+the extracted value per routed micron. It is fitted per global-route micron
+over all nets, with each net weighted by the inverse root of its
+capacitance, and then scaled so that the total agrees with extraction. The
+placement estimate uses one wire value for signals (34.6 ohm and 0.173 fF per
+um) and one for the clock (27.1 ohm and 0.163 fF per um), each scaled to the
+extracted totals.
+
+The clock trunk's legs run under a rule of double spacing, which neither
+estimate sees. Extraction gives them 0.58 of the global-route estimate and
+0.62 of the placement estimate, so the flow writes the estimate out, scales
+those nets' capacitance (``TOP_NDR_CAP_SCALE_*``) and reads it back.
+
+With these values the mean clock arrival at the registers comes within 2 ps
+of extraction at SS (101 ps before), and the spread of endpoint hold slack
+against extraction is 13.8 ps. The net-to-net spread of the clock nets
+is what remains, so the routing stage repairs hold to 10 ps and the post-route
+ECO takes the endpoints that extraction finds short.
+
 Checks
 ------
 

@@ -31,6 +31,47 @@ proc repair_hold {} {
     set_dont_use $delay_cells
 }
 
+# Parasitic estimate from SOURCE, placement or global_routing
+# The estimate ignores a non-default rule's double spacing, and so read 1.6 times the extracted
+# capacitance on the top's clock trunk, whose legs set most of the skew between its taps. Where
+# the level gives LEVEL_NDR_CAP_SCALE for the source, the estimate goes out as SPEF, the nets
+# under such a rule are scaled by it, and the SPEF is read back for both corners. With FOLDER
+# the SPEF is written there in any case, and the slow corner's file in effect is returned.
+proc estimate_level_parasitics {source {folder ""}} {
+    set setting LEVEL_NDR_CAP_SCALE_[string toupper $source]
+    set names {}
+    if {[info exists ::env($setting)] && $::env($setting) ne ""} {
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                lappend names [$net getName]
+            }
+        }
+    }
+    if {[llength $names] == 0} {
+        if {$folder eq ""} {
+            estimate_parasitics -$source
+            return ""
+        }
+        estimate_parasitics -$source -spef_file $folder/$source.spef
+        return $folder/${source}_SS.spef
+    }
+
+    if {$folder eq ""} {
+        set folder $::env(LEVEL_DIR)/estimate
+    }
+    file mkdir $folder
+    set file [open $folder/rule_nets.txt w]
+    puts $file [join $names \n]
+    close $file
+    estimate_parasitics -$source -spef_file $folder/$source.spef
+    foreach corner {SS FF} {
+        exec python3 $::env(PROJECT_ROOT)/flow/scripts/scale_spef.py $folder/${source}_$corner.spef \
+            $folder/rule_nets.txt $::env($setting) $folder/${source}_scaled_$corner.spef
+        read_spef -corner $corner $folder/${source}_scaled_$corner.spef
+    }
+    return $folder/${source}_scaled_SS.spef
+}
+
 # Worst paths, electrical violators and skew into REPORT, and the slack of each corner
 proc report_corners {report} {
     report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $report

@@ -255,3 +255,16 @@ tile-route-image: $(TILE_DIR)/final.odb
 	  $(PROJECT_ROOT)/flow/common/image.tcl
 	klayout -zz -rd input=$(TILE_DIR)/final.png -rd output=doc/images/pau_tile.png -rd width=400 \
 	  -r flow/scripts/shrink_png.py
+
+# estimated against extracted parasitics of the routed tile; the final stage adds only fill, so
+# its SPEF serves for the routed database
+TILE_CORRELATE_DB ?= $(TILE_DIR)/route.odb
+TILE_CORRELATE_SPEF ?= $(TILE_DIR)/final.spef
+TILE_CORRELATE_OUT ?= $(TILE_DIR)/correlate
+.PHONY: tile-correlate
+tile-correlate:
+	mkdir -p $(TILE_CORRELATE_OUT)
+	/usr/bin/time -f "correlate: %e s, %M kB" -a -o $(TILE_CORRELATE_OUT)/run_times.txt env $(TILE_ENV) \
+	  CORR_CLOCK_WIRE=M5 CORR_DB=$(TILE_CORRELATE_DB) CORR_SPEF=$(TILE_CORRELATE_SPEF) CORR_OUT=$(TILE_CORRELATE_OUT) \
+	  openroad -no_init -no_splash -exit -threads 2 -log $(TILE_CORRELATE_OUT)/correlate.log \
+	  $(PROJECT_ROOT)/flow/common/correlate.tcl

@@ -8,7 +8,6 @@ foreach lib $::env(CLOCK_LIBS) {
 }
 read_db $::env(CLOCK_DB)
 source $::env(TOP_FLOW)/rc.tcl
-set_wire_rc -clock -layer M5
 source $::env(TOP_FLOW)/ports.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/pau_top_func.sdc

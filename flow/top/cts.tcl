@@ -3,6 +3,9 @@
 source $::env(PROJECT_ROOT)/flow/common/cts.tcl
 source $::env(TOP_FLOW)/ports.tcl
 
+# The common start takes M5's values for clock wires. The top's fitted ones replace them.
+set_wire_rc -clock {*}$top_clock_wire
+
 # units and means
 proc um {value} {
     return [expr {$value / double($::dbu)}]
@@ -285,7 +288,7 @@ foreach inst [$block getInsts] {
     }
 }
 lappend leaf_nets clk_reg
-estimate_parasitics -placement
+estimate_level_parasitics placement
 # Leaves that reach across a tile keep their slew with a buffer every 50 um: without it, eight
 # leaf nets of the gated FIFOs and bank stages reached 99 ps at TT against the 60 ps limit.
 clock_tree_synthesis -clk_nets [join $leaf_nets " "] -sink_clustering_enable -apply_ndr none -dont_use_dummy_load \
@@ -485,7 +488,7 @@ close $view
 puts [format "cts: tile insertion delay %.1f ps at SS" $tile_insertion]
 
 # shared delay of the registers' branch
-estimate_parasitics -placement
+estimate_level_parasitics placement
 set unclocked {}
 set arrivals [group_arrivals SS]
 if {[llength $unclocked] > 0} {
@@ -503,7 +506,7 @@ if {$shared > 0} {
 
 # tap trims
 # The target is fixed from the first measurement after the shared delay, so the trims converge.
-estimate_parasitics -placement
+estimate_level_parasitics placement
 set arrivals [group_arrivals SS]
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 for {set round 1} {$round <= 3} {incr round} {
@@ -524,7 +527,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$added == 0} {
         break
     }
-    estimate_parasitics -placement
+    estimate_level_parasitics placement
     set arrivals [group_arrivals SS]
 }
 
@@ -545,7 +548,7 @@ foreach size $tap_sizes {
     dict for {group tap} $taps {
         [lindex $tap 0] swapMaster $master
     }
-    estimate_parasitics -placement
+    estimate_level_parasitics placement
     dict set measured $size [group_arrivals SS]
 }
 dict for {group tap} $taps {
@@ -568,7 +571,7 @@ dict for {group tap} $taps {
 detailed_placement
 
 # arrivals by group at both corners
-estimate_parasitics -placement
+estimate_level_parasitics placement
 set report [open $::env(TOP_DIR)/cts_groups.rpt w]
 set fast [group_arrivals FF]
 set slow [group_arrivals SS]
@@ -608,7 +611,7 @@ puts "cts: $kept clock buffers kept from timing repair"
 # constraints again, with the port budgets on the tree as built
 read_flow_sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_level_parasitics placement
 
 # timing repair
 repair_clocked_design
@@ -616,7 +619,7 @@ repair_clocked_design
 write_db $::env(TOP_DIR)/cts.odb
 
 # reports
-estimate_parasitics -placement
+estimate_level_parasitics placement
 if {[catch {report_corners $::env(TOP_DIR)/cts_timing.rpt} figures options]} {
     puts [dict get $options -errorinfo]
     error $figures

@@ -247,6 +247,11 @@ TOP_FINAL_SOURCE ?= eco_hold
 # Setup repair works on the worst share of the failing endpoints only, to bound its run time.
 TOP_REPAIR_TNS ?= 30
 
+# The estimates give the clock trunk's legs, under a rule of double spacing, these shares of the
+# capacitance that they give other wires (doc/floorplan.rst, Parasitic estimates).
+TOP_NDR_CAP_SCALE_PLACEMENT ?= 0.625
+TOP_NDR_CAP_SCALE_GLOBAL_ROUTING ?= 0.575
+
 # routing
 # The router's result can follow its thread count, so the count is pinned here and not taken
 # from NUM_CORES: twelve of the machine's fifteen cores, as the top's route runs beside light
@@ -262,6 +267,8 @@ TOP_ENV += TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFE
 
 # The routing and final stages are shared with the tile (flow/common) and read the level's
 # settings under common names.
+TOP_ENV += LEVEL_NDR_CAP_SCALE_PLACEMENT=$(TOP_NDR_CAP_SCALE_PLACEMENT) \
+  LEVEL_NDR_CAP_SCALE_GLOBAL_ROUTING=$(TOP_NDR_CAP_SCALE_GLOBAL_ROUTING)
 TOP_ENV += LEVEL_DIR=$(TOP_DIR) LEVEL_FLOW=$(TOP_FLOW) LEVEL_RC=$(TOP_FLOW)/rc.tcl \
   LEVEL_MAX_LAYER=$(TOP_MAX_LAYER) LEVEL_ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) \
   LEVEL_SETUP_MARGIN=$(TOP_SETUP_MARGIN) LEVEL_HOLD_MARGIN=$(TOP_HOLD_MARGIN) LEVEL_REPAIR_TNS=$(TOP_REPAIR_TNS) \
@@ -274,6 +281,7 @@ $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb $(TOP_DIR)/views/pau_tile_FF.lib FORC
 	@$(TOP_STAMP) $@ --var "vt=$(TOP_VT)" --var "buffers=$(TOP_CLOCK_BUFFERS)" \
 	  --var "trunk=$(TOP_TRUNK_STAGE)" --var "tap_delay=$(TOP_TAP_DELAY)" --var "leaf=$(TOP_LEAF_SPAN)" --var "reach=$(TOP_LEAF_REACH)" \
 	  --var "gate=$(TOP_CLOCK_GATE)" --var "tap_sizes=$(TOP_TAP_SIZES)" --var "setup=$(TOP_SETUP_MARGIN)" --var "hold=$(TOP_HOLD_MARGIN)" --var "tns=$(TOP_REPAIR_TNS)" \
+	  --var "ndr=$(TOP_NDR_CAP_SCALE_PLACEMENT)" $(PROJECT_ROOT)/flow/scripts/scale_spef.py \
 	  $(TOP_DIR)/place.odb $(TOP_DIR)/views/pau_tile_SS.lib $(TOP_DIR)/views/pau_tile_FF.lib \
 	  $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/ports.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/tile/cells.tcl \
 	  $(PROJECT_ROOT)/flow/common/cts.tcl $(PROJECT_ROOT)/flow/common/timing.tcl \
@@ -298,8 +306,8 @@ top-route: $(TOP_DIR)/route.odb
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb FORCE
 	@$(TOP_STAMP) $@ --var "layer=$(TOP_MAX_LAYER)" --var "adjustment=$(TOP_ROUTE_ADJUSTMENT)" \
 	  --var "setup=$(TOP_SETUP_MARGIN)" --var "hold=$(TOP_HOLD_MARGIN)" --var "tns=$(TOP_REPAIR_TNS)" \
-	  --var "threads=$(TOP_ROUTE_THREADS)" \
-	  $(TOP_DIR)/cts.odb $(PROJECT_ROOT)/flow/common/route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
+	  --var "threads=$(TOP_ROUTE_THREADS)" --var "ndr=$(TOP_NDR_CAP_SCALE_GLOBAL_ROUTING)" \
+	  $(PROJECT_ROOT)/flow/scripts/scale_spef.py $(TOP_DIR)/cts.odb $(PROJECT_ROOT)/flow/common/route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
 	  $(PROJECT_ROOT)/flow/common/timing.tcl \
 	  $(PROJECT_ROOT)/constraints/pau_top_func.sdc
 
@@ -379,3 +387,17 @@ top-route-image: $(TOP_DIR)/final.odb
 	  $(PROJECT_ROOT)/flow/common/image.tcl
 	klayout -zz -rd input=$(TOP_DIR)/final.png -rd output=doc/images/pau_top.png -rd width=800 \
 	  -r flow/scripts/shrink_png.py
+
+# estimated against extracted parasitics of a routed database (flow/scripts/correlate.py reads the dumps)
+TOP_CORRELATE_DB ?= $(TOP_DIR)/route.odb
+TOP_CORRELATE_SPEF ?= $(TOP_DIR)/eco_before.spef
+TOP_CORRELATE_OUT ?= $(TOP_DIR)/correlate
+TOP_CORRELATE_RC ?= $(TOP_FLOW)/rc.tcl
+TOP_CORRELATE_CLOCK_WIRE ?=
+.PHONY: top-correlate
+top-correlate:
+	mkdir -p $(TOP_CORRELATE_OUT)
+	/usr/bin/time -f "correlate: %e s, %M kB" -a -o $(TOP_CORRELATE_OUT)/run_times.txt env $(TOP_ENV) \
+	  LEVEL_DIR=$(TOP_CORRELATE_OUT) LEVEL_RC=$(TOP_CORRELATE_RC) CORR_CLOCK_WIRE=$(TOP_CORRELATE_CLOCK_WIRE) CORR_DB=$(TOP_CORRELATE_DB) CORR_SPEF=$(TOP_CORRELATE_SPEF) CORR_OUT=$(TOP_CORRELATE_OUT) \
+	  openroad -no_init -no_splash -exit -threads 2 -log $(TOP_CORRELATE_OUT)/correlate.log \
+	  $(PROJECT_ROOT)/flow/common/correlate.tcl
