@@ -15,7 +15,7 @@ set layers M2-$::env(LEVEL_MAX_LAYER)
 set_routing_layers -signal $layers -clock M4-$::env(LEVEL_MAX_LAYER)
 set_global_routing_layer_adjustment $layers $::env(LEVEL_ROUTE_ADJUSTMENT)
 global_route -congestion_report_file $::env(LEVEL_DIR)/route_congestion.rpt -verbose
-estimate_parasitics -global_routing
+estimate_level_parasitics global_routing
 report_corners $::env(LEVEL_DIR)/route_pre_repair.rpt
 
 # repair on global-route parasitics
@@ -23,7 +23,7 @@ repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+estimate_level_parasitics global_routing
 repair_timing -setup -setup_margin $::env(LEVEL_SETUP_MARGIN) -repair_tns $::env(LEVEL_REPAIR_TNS) -verbose
 repair_hold
 global_route -start_incremental
@@ -32,7 +32,7 @@ global_route -end_incremental
 check_placement -verbose
 global_connect
 
-estimate_parasitics -global_routing
+estimate_level_parasitics global_routing
 set figures [report_corners $::env(LEVEL_DIR)/route_grt_timing.rpt]
 
 # antennas
@@ -44,6 +44,8 @@ if {$antennas > 0} {
 }
 
 # detailed route
+# The database before it lets a run be judged, or routed again, from global route.
+write_db $::env(LEVEL_DIR)/route_global.odb
 detailed_route -output_drc $::env(LEVEL_DIR)/route_drc.rpt -output_maze $::env(LEVEL_DIR)/route_maze.log -verbose 1
 set markers 0
 if {[file exists $::env(LEVEL_DIR)/route_drc.rpt]} {
