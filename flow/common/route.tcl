@@ -19,7 +19,14 @@ estimate_level_parasitics global_routing
 report_corners $::env(LEVEL_DIR)/route_pre_repair.rpt
 
 # repair on global-route parasitics
-repair_design
+# A level may ask for slew and capacitance margins here, as nothing repairs them after routing.
+set margins {}
+foreach {setting option} {LEVEL_SLEW_MARGIN -slew_margin LEVEL_CAP_MARGIN -cap_margin} {
+    if {[info exists ::env($setting)] && $::env($setting) ne ""} {
+        lappend margins $option $::env($setting)
+    }
+}
+repair_design {*}$margins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

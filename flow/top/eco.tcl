@@ -1,4 +1,5 @@
-# pau_top timing ECO on the routed database: the hold misses that repair left, and a reroute
+# pau_top hold ECO on the routed database: hold cells on extracted parasitics, with only the nets
+# that they change routed again
 
 source $::env(PROJECT_ROOT)/flow/tile/cells.tcl
 
@@ -10,126 +11,246 @@ set_propagated_clock [all_clocks]
 source $::env(TOP_FLOW)/rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set block [ord::get_db_block]
+set margin $::env(TOP_ECO_HOLD_MARGIN)
+set setup_margin $::env(TOP_SETUP_MARGIN)
 
-# extracted parasitics, read for each corner
-proc extract_corners {name} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(TOP_DIR)/$name.spef
-    read_spef -corner SS $::env(TOP_DIR)/$name.spef
-    read_spef -corner FF $::env(TOP_DIR)/$name.spef
-}
-extract_corners eco_before
+# extracted parasitics of the routed database, from a run of their own
+read_spef -corner SS $::env(TOP_DIR)/eco_before.spef
+read_spef -corner FF $::env(TOP_DIR)/eco_before.spef
 set before [report_corners $::env(TOP_DIR)/eco_before.rpt]
 
-# electrical repair on extracted parasitics
-# Global-route parasitics left slew misses of up to 130 ps on long nets, such as the reset to
-# the far tiles and the force ports' intake. repair_design buffers and resizes; a resized cell
-# may move below, like the new ones. The margins cover the reroute that follows, after which
-# the first routed top still had 20 pins up to 46 ps over the limit.
+# connections of every net, to find each net that the edits below change
+proc net_connections {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [$iterm getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set connections {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+        dict set connections [$net getName] [net_connections $net]
+    }
+}
+
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
 
-# Hold repair stops (RSZ-0064) on a few register inputs whose clock comes from a leaf that the
-# tree builder placed far from its branch, or whose port budget leaves a narrow window. Each gets
-# delay cells in front of its D pin, one for every 35 ps of the miss plus the margin at FF, as
-# many as its setup slack at SS allows. A cell gives 35 to 50 ps at FF but about 120 ps at SS:
-# sized at 30 ps a cell against 60 at SS, the second routed top paid 156 ps of setup for them.
-set delay_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0]
-set hold_per_cell 35.0
-set setup_per_cell 120.0
-set inserted 0
-# Every endpoint within the margin gets them, not only those that miss: release-1.0 took only
-# the 23 misses, and after the reroute bank 0 missed by 15.4 ps on an endpoint that had passed.
-# The paths are read before any other query or edit, either of which frees them.
-set misses {}
-foreach path [find_timing_paths -path_delay min -slack_max $::env(TOP_HOLD_MARGIN) -group_path_count 5000 \
+# delay cells, lightest first
+set candidates {}
+foreach name {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+        HB4xp67_ASAP7_75t_R} {
+    set cell [lindex [get_lib_cells */$name] 0]
+    if {$cell ne ""} {
+        lappend candidates $cell
+    }
+}
+if {[llength $candidates] == 0} {
+    error "eco: no delay cell found"
+}
+
+# hold and setup slack at a pin, in ps; an input without a check reads 1e6
+proc pin_slack {pin property} {
+    set slack [get_property $pin $property]
+    if {![string is double -strict $slack]} {
+        return 1e6
+    }
+    return [expr {min($slack, 1e6)}]
+}
+
+# A cell of CELL in front of PIN; returns the new instance
+proc insert_cell {cell pin} {
+    global count
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_$count \
+        -net_name eco_hold_net_$count
+    incr count
+    # The command may add a number to the names: the cell is the new driver of the pin's net.
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "eco: no cell in front of [get_full_name $pin]"
+}
+
+# The cell INST taken out again, its load back on its input net
+proc remove_cell {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# hold repair
+repair_hold
+
+# delay cells where repair stopped
+# Repair leaves a few endpoints (RSZ-0064). Each endpoint still within TOP_ECO_HOLD_MARGIN of hold
+# takes the lightest cell, or chain of up to three, that brings it to the margin while its setup
+# at SS stays above TOP_SETUP_MARGIN. Each cell is tried in place on the extracted parasitics
+# (its own short nets estimated) and taken out again if it does not serve. The paths are read
+# before any edit, which frees them.
+set ends {}
+foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 \
         -endpoint_path_count 1] {
-    lappend misses [list [$path pin] [sta::time_sta_ui [$path slack]]]
+    lappend ends [get_full_name [$path pin]]
 }
-foreach miss $misses {
-    lassign $miss pin slack
-    set name [get_full_name $pin]
-    # The property is in the user's unit, ps, already. Read through time_sta_ui, as it was up to
-    # signoff-3, 100 ps became 1e14 and no setup slack ever limited the cells: in signoff-3 a
-    # 118 ps cell left g_port[3].u_pair.pair_data[34] 20.3 ps short of setup at SS in flat
-    # timing. An input without a setup check reads an infinite slack.
-    set setup [get_property $pin slack_max]
-    if {![string is double -strict $setup]} {
-        set setup 1e6
-    }
-    set miss [expr {$::env(TOP_HOLD_MARGIN) - $slack}]
-    set cells [expr {int(ceil($miss / $hold_per_cell))}]
-    set room [expr {min($setup, 1e6) - $::env(TOP_SETUP_MARGIN)}]
-    set affordable [expr {max(int(floor($room / $setup_per_cell)), 0)}]
-    if {$affordable < $cells} {
-        puts [format "eco: %s is %.1f ps short of the hold margin with %.1f ps of setup: %d of %d delay cells" \
-            $name $miss $setup $affordable $cells]
-        set cells $affordable
-    }
-    for {set count 0} {$count < $cells} {incr count} {
-        insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold_$inserted \
-            -net_name eco_hold_net_$inserted
-        incr inserted
-    }
-    puts [format "eco: %s is %.1f ps short of the hold margin: %d delay cells" $name $miss $cells]
-}
-puts "eco: $inserted delay cells"
+puts "eco: [llength $ends] endpoints within $margin ps of hold"
 
-# Only new and resized cells may move: legalizing them freely moved their neighbours off their
-# routed pins, and the router then stopped on broken nets.
+set count 0
+set added {}
+foreach name $ends {
+    set pin [get_pins $name]
+    set cells 0
+    while {[pin_slack $pin slack_min] < $margin && $cells < 3} {
+        set kept ""
+        foreach cell $candidates {
+            set inst [insert_cell $cell $pin]
+            set hold [pin_slack $pin slack_min]
+            set setup [pin_slack $pin slack_max]
+            if {$setup < $setup_margin} {
+                remove_cell $inst
+                break
+            }
+            if {$kept ne ""} {
+                remove_cell $kept
+            }
+            set kept $inst
+            if {$hold >= $margin} {
+                break
+            }
+        }
+        if {$kept eq ""} {
+            break
+        }
+        lappend added [$kept getName]
+        incr cells
+    }
+    puts [format "eco: %s: %d cells, hold %.1f ps, setup %.1f ps" $name $cells \
+        [pin_slack $pin slack_min] [pin_slack $pin slack_max]]
+}
+puts "eco: [llength $added] delay cells after repair"
+
+# changed cells
+# New cells and those that repair resized are the only ones that may move: legalizing freely
+# moved neighbours off their routed pins.
+set changed {}
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
 }
+puts "eco: [llength $changed] cells new or resized"
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-
-# reroute
-# The router does not repair a routed block in place: given the changed nets alone it routed
-# every net again over the old wires (1.2 million violations in its first pass) and crashed.
-# Every signal wire is therefore removed and the whole block is routed again from the guides,
-# as on the first pass.
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-        continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-}
-puts "eco: $rerouted nets to reroute"
-global_route -end_incremental
-if {$rerouted > 0} {
-    detailed_route -output_drc $::env(TOP_DIR)/eco_drc.rpt -verbose 1
-}
 global_connect
 
+# incremental routing
+# Every net whose connections changed loses its wire, and so does every net of a new or resized
+# cell, whose pins moved. The cells within TOP_ECO_HOLD_CLEARANCE um of a changed one give up
+# their nets too, where that is above 0. In top-flow-1 the 513 changed nets alone routed clean in
+# five passes.
+set clearance [expr {int($::env(TOP_ECO_HOLD_CLEARANCE) * [$block getDbUnitsPerMicron])}]
+set cut_nets {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] eq "SIGNAL" && (![dict exists $connections $name]
+            || [dict get $connections $name] ne [net_connections $net])} {
+        dict set cut_nets $name 1
+    }
+}
+puts "eco: [dict size $cut_nets] nets with changed connections"
+
+set neighbours $changed
+if {$clearance > 0} {
+    set boxes {}
+    foreach inst $changed {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+            [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+    set neighbours {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                lappend neighbours $inst
+                break
+            }
+        }
+    }
+}
+foreach inst $neighbours {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set cut_nets [$net getName] 1
+        }
+    }
+}
+puts "eco: [dict size $cut_nets] nets routed again"
+foreach name [dict keys $cut_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
 set markers 0
-if {$rerouted > 0 && [file exists $::env(TOP_DIR)/eco_drc.rpt]} {
-    set report [open $::env(TOP_DIR)/eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type} [read $report]]
-    close $report
+if {[llength $changed] > 0} {
+    detailed_route -output_drc $::env(TOP_DIR)/eco_drc.rpt -verbose 1
+    if {[file exists $::env(TOP_DIR)/eco_drc.rpt]} {
+        set report [open $::env(TOP_DIR)/eco_drc.rpt]
+        set markers [regexp -all -line {^\s*violation type} [read $report]]
+        close $report
+    }
 }
 puts "eco: $markers router violations"
 
 # The database is written before extraction, which drops the router's patches: written after
-# it, the first run's GDS lacked 12 M2 shapes and broke V1 enclosure some 38,000 times.
+# it, the first routed top's GDS lacked 12 M2 shapes and broke V1 enclosure some 38,000 times.
 write_db $::env(TOP_DIR)/eco.odb
-extract_corners eco_after
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(TOP_DIR)/eco_after.spef
+read_spef -corner SS $::env(TOP_DIR)/eco_after.spef
+read_spef -corner FF $::env(TOP_DIR)/eco_after.spef
 set figures [report_corners $::env(TOP_DIR)/eco_after.rpt]
-dict set figures delay_cells $inserted
+dict set figures delay_cells_after_repair [llength $added]
+set new_cells 0
+foreach inst $changed {
+    if {![dict exists $masters [$inst getName]]} {
+        incr new_cells
+    }
+}
+dict set figures new_cells $new_cells
+dict set figures changed_cells [llength $changed]
+dict set figures rerouted_nets [dict size $cut_nets]
 dict set figures router_violations $markers
 dict for {name value} $before {
     dict set figures before_$name $value

@@ -209,7 +209,7 @@ check-floorplan-top-selftest:
 
 # pau_top: clock trees, routing, final database and GDS with the tiles merged
 
-.PHONY: top-cts top-route top-eco top-eco-vt top-eco-hold top-final top-gds top-route-image
+.PHONY: top-cts top-route top-eco top-eco-vt top-final top-gds top-route-image
 
 # fast libraries
 top_corner_libs = $(call top_std_libs,$(1)) \
@@ -233,17 +233,22 @@ TOP_CLOCK_GATE ?= ICGx3
 TOP_TAP_SIZES ?= 4 6f 8 10 12 16f 24
 TOP_SETUP_MARGIN ?= 10
 TOP_HOLD_MARGIN ?= 10
-# The setup ECO undoes a faster cell that takes a hold path below this slack.
-TOP_HOLD_FLOOR ?= 0
+# Hold repair after global route aims this far above zero, to cover the spread of extracted hold
+# against the estimate (doc/floorplan.rst, Parasitic estimates).
+TOP_ROUTE_HOLD_MARGIN ?= 10
+# Slew and capacitance repair after global route keeps this share (%) of each limit free, as the
+# routed nets come out longer than their estimate and the ECO repairs only hold.
+TOP_ROUTE_SLEW_MARGIN ?= 20
+# The ECO gives delay cells to every endpoint within this hold slack on extracted parasitics (ps)
+TOP_ECO_HOLD_MARGIN ?= 10
+# and routes again the signal nets of every cell within this distance of a changed cell (um), as
+# well as the nets whose connections changed.
+TOP_ECO_HOLD_CLEARANCE ?= 0
+# The setup ECO after it undoes a faster cell that takes a hold path below this slack
+TOP_HOLD_FLOOR ?= 5
 # and works on every endpoint within this setup slack at SS (ps).
 TOP_VT_MARGIN ?= 25
-# The hold ECO after it gives delay cells to every endpoint within this hold slack (ps). On
-# signoff-4's database it routed clean in 36 minutes and sign-off's slack check then met setup and
-# hold (runs/signoff-4.rst). TOP_FINAL_SOURCE = eco_vt leaves it out.
-TOP_ECO_HOLD_MARGIN ?= 5
-# and routes again the signal nets of every cell within this distance of a new cell (um).
-TOP_ECO_HOLD_CLEARANCE ?= 3
-TOP_FINAL_SOURCE ?= eco_hold
+TOP_FINAL_SOURCE ?= eco_vt
 # Setup repair works on the worst share of the failing endpoints only, to bound its run time.
 TOP_REPAIR_TNS ?= 30
 
@@ -305,26 +310,32 @@ top-route: $(TOP_DIR)/route.odb
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb FORCE
 	@$(TOP_STAMP) $@ --var "layer=$(TOP_MAX_LAYER)" --var "adjustment=$(TOP_ROUTE_ADJUSTMENT)" \
-	  --var "setup=$(TOP_SETUP_MARGIN)" --var "hold=$(TOP_HOLD_MARGIN)" --var "tns=$(TOP_REPAIR_TNS)" \
+	  --var "setup=$(TOP_SETUP_MARGIN)" --var "hold=$(TOP_ROUTE_HOLD_MARGIN)" --var "slew=$(TOP_ROUTE_SLEW_MARGIN)" --var "tns=$(TOP_REPAIR_TNS)" \
 	  --var "threads=$(TOP_ROUTE_THREADS)" --var "ndr=$(TOP_NDR_CAP_SCALE_GLOBAL_ROUTING)" \
 	  $(PROJECT_ROOT)/flow/scripts/scale_spef.py $(TOP_DIR)/cts.odb $(PROJECT_ROOT)/flow/common/route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
 	  $(PROJECT_ROOT)/flow/common/timing.tcl \
 	  $(PROJECT_ROOT)/constraints/pau_top_func.sdc
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
-	$(call level_route,$(TOP_DIR),$(TOP_ENV),$(TOP_ROUTE_THREADS))
+	$(call level_route,$(TOP_DIR),$(TOP_ENV) LEVEL_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
+	  LEVEL_SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) LEVEL_CAP_MARGIN=$(TOP_ROUTE_SLEW_MARGIN),$(TOP_ROUTE_THREADS))
 
-# timing ECO on the routed database
+# hold ECO on the routed database, routing only the nets it changes and their neighbours
 top-eco: $(TOP_DIR)/eco.odb
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
-	@$(TOP_STAMP) $@ --var "setup=$(TOP_SETUP_MARGIN)" --var "hold=$(TOP_HOLD_MARGIN)" --var "threads=$(TOP_ROUTE_THREADS)" \
+	@$(TOP_STAMP) $@ --var "setup=$(TOP_SETUP_MARGIN)" --var "margin=$(TOP_ECO_HOLD_MARGIN)" \
+	  --var "clearance=$(TOP_ECO_HOLD_CLEARANCE)" --var "threads=$(TOP_ROUTE_THREADS)" \
 	  $(TOP_DIR)/route.odb \
-	  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/common/timing.tcl \
-	  $(PROJECT_ROOT)/constraints/pau_top_func.sdc
+	  $(TOP_FLOW)/eco.tcl $(PROJECT_ROOT)/flow/common/extract.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
+	  $(PROJECT_ROOT)/flow/common/timing.tcl $(PROJECT_ROOT)/flow/tile/cells.tcl $(PROJECT_ROOT)/constraints/pau_top_func.sdc
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
-	/usr/bin/time -f "eco: %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt env $(TOP_ENV) \
+	/usr/bin/time -f "eco extraction: %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt env $(TOP_ENV) \
+	  EXTRACT_DB=$(TOP_DIR)/route.odb EXTRACT_SPEF=$(TOP_DIR)/eco_before.spef \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TOP_DIR)/eco_extract.log \
+	  $(PROJECT_ROOT)/flow/common/extract.tcl
+	/usr/bin/time -f "eco: %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt env $(TOP_ENV) LEVEL_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) \
 	  -log $(TOP_DIR)/eco.log $(TOP_FLOW)/eco.tcl
 
@@ -339,20 +350,6 @@ $(TOP_DIR)/eco_vt.stamp: $(TOP_DIR)/eco.odb FORCE
 
 $(TOP_DIR)/eco_vt.odb: $(TOP_DIR)/eco_vt.stamp
 	$(call TOP_OPENROAD,eco_vt)
-
-# hold ECO on the routed database, routing only the nets it cuts
-top-eco-hold: $(TOP_DIR)/eco_hold.odb
-
-$(TOP_DIR)/eco_hold.stamp: $(TOP_DIR)/eco_vt.odb FORCE
-	@$(TOP_STAMP) $@ --var "margin=$(TOP_ECO_HOLD_MARGIN)" --var "clearance=$(TOP_ECO_HOLD_CLEARANCE)" --var "setup=$(TOP_SETUP_MARGIN)" \
-	  --var "threads=$(TOP_ROUTE_THREADS)" $(TOP_DIR)/eco_vt.odb $(TOP_DIR)/eco_after.spef \
-	  $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/common/timing.tcl \
-	  $(PROJECT_ROOT)/flow/tile/cells.tcl $(PROJECT_ROOT)/constraints/pau_top_func.sdc
-
-$(TOP_DIR)/eco_hold.odb: $(TOP_DIR)/eco_hold.stamp
-	/usr/bin/time -f "eco_hold: %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt env $(TOP_ENV) \
-	  OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) \
-	  -log $(TOP_DIR)/eco_hold.log $(TOP_FLOW)/eco_hold.tcl
 
 # fill and final database
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
