@@ -67,3 +67,5 @@ signoff-4-eco-hold,pau_top,final,24.6,0.0,5.8,0,0,,,,,"signoff-4's routed top th
 release-1.1-tile,pau_tile,final,16.8,0.0,5.0,0,0,25957,4384.4,60.1,11.6,"make signoff from a clean checkout of 54bd7cb: SIGNOFF PASS (28 checks, 6 not applicable), the layout of signoff-4; signoff --release on the same build: SIGNOFF PASS (29 checks)"
 release-1.1-top,pau_top,final,25.7,0.0,2.8,0,0,58691,9012.6,50.3,4.8,"make signoff from a clean checkout of 54bd7cb: SIGNOFF PASS (29 checks); sign-off setup +10.7 ps at SS, hold +2.8 ps at FF after the hold ECO, 0 unconnected supply pins, IR 1.61% VDD and 1.69% VSS; flat timing met in both modes; signoff --release on the same build: SIGNOFF PASS (30 checks)"
 top-route-repeat,pau_top,route,-41.1,-170.1,-7.1,0,0,,,,,"the routing stage of 606ecdc run again on release-1.1's cts.odb at 12 threads: the same violations after every pass (20,216 to 0) and a route.odb byte for byte equal to release-1.1's"
+top-correlate-1,pau_top,route,-39.3,-414.2,-25.0,0,0,,,,,"release-1.1's routed top, estimates against extraction: with the fitted layer and wire values and the trunk's share the mean register clock arrival at SS comes within 2 ps of extraction (101 ps before); figures are the extracted ones of that database"
+top-flow-1,pau_top,final,-12.6,-12.6,5.3,0,0,57491,8886.0,50.2,4.9,"the top from placement with the fitted estimates on release-1.1's tile: 113 hold buffers at global route, extracted hold TNS -132.5 ps after routing (release-1.1: -6,215 ps), the hold ECO 258 cells with its 513 changed nets alone routed again, no second full route, 36 minutes less; setup -12.6 ps at SS on u_step.phase[0] after the setup ECO (flow figure)"

@@ -89,7 +89,37 @@ specification, reference model, RTL and testbench of both levels, with
 coverage and mutants passing at both; `make handoff`, the integration notes
 and the constraint record. The four items that `signoff-4` left open (the
 top's FF hold, its power grid and IR drop, and flat FF hold) closed in this
-run; `signoff/pending` is empty.
+run. `signoff/pending` was empty after it, and now lists what the changes
+made since still need: a clean `release-1.2`, the final margins, and the
+top's setup in the new flow.
+
+Changed since `release-1.1`, and not yet through a clean `make signoff`
+(`release-1.2` is still to run, `signoff/pending`):
+
+* The top's estimates are fitted to extraction (`runs/top-correlate-1.rst`,
+  `doc/floorplan.rst`, Parasitic estimates). On release 1.1's routed top the
+  mean register clock arrival at SS came from 101 ps to 2 ps of extraction,
+  and on a top built with them (`runs/top-flow-1.rst`) the extracted hold
+  misses after routing fell from a total of 6,215 ps to 132.5 ps.
+* The top's ECO after routing repairs hold only (258 hold cells in
+  `top-flow-1`, against 1,102 delay cells in release 1.1), reads its
+  parasitics from an extraction run of its own, and routes only the nets
+  whose connections changed (513, clean in five passes). The full reroute,
+  and the separate hold ECO after the setup ECO, are gone from the chain,
+  and the top builds in 36 minutes less. Slew and capacitance are repaired
+  with a 20% margin after global route instead, which `top-flow-1` did not
+  yet have.
+* `top-flow-1` ended at -12.6 ps of setup at SS on one endpoint
+  (`u_step.phase[0]`, flow figure), a port path that the routing stage's
+  hold repair loaded on an optimistic estimate, and at +5.3 ps of hold at
+  FF. That miss stands in `signoff/pending` and has to be mended before
+  `release-1.2`.
+* The hand-off has early timing views for hold analysis beside the late
+  ones, at both levels and every corner, held to the read-back tolerance
+  (`doc/integration.rst`, Timing views).
+* The integration notes' tables are generated from a release build
+  (`make integration-notes`), and report excerpts name files from the
+  checkout.
 
 Open and thin, not failing any check:
 
@@ -101,9 +131,12 @@ Open and thin, not failing any check:
   cases in `make test` (`check-steps-selftest`). The corrected script, run
   over the release run's step folder, passes it (`runs/release-1.1/steps.txt`).
   The sign-off figures do not depend on the script.
-* Margins: the top's FF hold is +2.8 ps (the hold ECO aims at 5 ps; its
-  incremental reroute takes a few), the top's setup at SS +10.7 ps, the
-  tile's FF hold +5.0 ps and setup +16.8 ps.
+* Margins in release 1.1: the top's FF hold is +2.8 ps (its hold ECO aimed
+  at 5 ps and its incremental reroute took a few), the top's setup at SS
+  +10.7 ps, the tile's FF hold +5.0 ps and setup +16.8 ps. The final database
+  should keep 5 ps of hold at FF and 10 ps of setup at SS; the new flow aims
+  its hold ECO at 10 ps and keeps 5 ps in the setup ECO (`signoff/pending`,
+  margins).
 * The top's routing stage repeats exactly from one database at its pinned
   12 threads: run again on release 1.1's clock-tree database it gave the
   same violations after every pass and a byte-identical routed database
@@ -124,7 +157,8 @@ Python 3 with pytest. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make test` | the test suite that CI runs (below) |
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make tile-final tile-views` | the tile's clock tree, routing, GDS, LEF and Liberty at SS, TT and FF |
-| `make top-cts top-route top-eco top-eco-vt top-eco-hold top-final` | the top's clock tree, routing, timing ECO (hold and slew, then a reroute), setup ECO by threshold voltage (no routing), hold ECO with incremental routing (`make top-eco-hold`), final database and GDS |
+| `make top-cts top-route top-eco top-eco-vt top-final` | the top's clock tree, routing (repair, slew margins included, on the fitted global-route estimate), hold ECO on extracted parasitics (hold cells, with only the nets whose connections changed routed again), setup ECO by threshold voltage (no routing), final database and GDS |
+| `make top-correlate`, `make tile-correlate` | a routed level's parasitic estimates (placement and global route) against its extraction: clock arrivals, endpoint slacks, wire delays and per-layer fits, read by `flow/scripts/correlate.py` |
 | `signoff run signoff/pau_tile.toml`, `signoff/pau_top.toml` | a level's whole sign-off |
 | `make top-cts-check` | the top's clock distribution after the tree at SS, TT and FF: port register spread, clock pin slew, tile pins against their target |
 | `make top-ir-estimate` | the project's own IR estimate of the placed top from its bump points (a guide for grid changes, not sign-off) |
