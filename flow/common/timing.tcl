@@ -24,10 +24,15 @@ proc read_sdc_with_free_test_inputs {sdc} {
 
 # The SRAM inputs need about 50 ps of hold at every corner, so hold repair may use the RVT delay
 # cells, which the platform's *xp* pattern bars.
+# A level may ask hold repair to leave each endpoint this much setup slack (LEVEL_HOLD_SETUP_MARGIN).
 proc repair_hold {} {
     set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin $::env(LEVEL_HOLD_MARGIN) -verbose
+    set options {}
+    if {[info exists ::env(LEVEL_HOLD_SETUP_MARGIN)] && $::env(LEVEL_HOLD_SETUP_MARGIN) ne ""} {
+        lappend options -setup_margin $::env(LEVEL_HOLD_SETUP_MARGIN)
+    }
+    repair_timing -hold -hold_margin $::env(LEVEL_HOLD_MARGIN) {*}$options -verbose
     set_dont_use $delay_cells
 }
 

@@ -236,6 +236,11 @@ TOP_HOLD_MARGIN ?= 10
 # Hold repair after global route aims this far above zero, to cover the spread of extracted hold
 # against the estimate (doc/floorplan.rst, Parasitic estimates).
 TOP_ROUTE_HOLD_MARGIN ?= 10
+# Hold repair after global route leaves each endpoint this much setup slack on the estimate (ps):
+# twice the spread of endpoint setup against extraction (22 ps, runs/top-correlate-1.rst). In
+# top-flow-1, without it, a hold cell on the pos_valid path read +6.0 ps and extracted -41.7 ps.
+# The ECO takes what it leaves, on extracted parasitics and with TOP_SETUP_MARGIN.
+TOP_ROUTE_HOLD_SETUP_MARGIN ?= 45
 # Slew and capacitance repair after global route keeps this share (%) of each limit free, as the
 # routed nets come out longer than their estimate and the ECO repairs only hold.
 TOP_ROUTE_SLEW_MARGIN ?= 20
@@ -310,14 +315,15 @@ top-route: $(TOP_DIR)/route.odb
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb FORCE
 	@$(TOP_STAMP) $@ --var "layer=$(TOP_MAX_LAYER)" --var "adjustment=$(TOP_ROUTE_ADJUSTMENT)" \
-	  --var "setup=$(TOP_SETUP_MARGIN)" --var "hold=$(TOP_ROUTE_HOLD_MARGIN)" --var "slew=$(TOP_ROUTE_SLEW_MARGIN)" --var "tns=$(TOP_REPAIR_TNS)" \
+	  --var "setup=$(TOP_SETUP_MARGIN)" --var "hold=$(TOP_ROUTE_HOLD_MARGIN)" --var "hold_setup=$(TOP_ROUTE_HOLD_SETUP_MARGIN)" \
+	  --var "slew=$(TOP_ROUTE_SLEW_MARGIN)" --var "tns=$(TOP_REPAIR_TNS)" \
 	  --var "threads=$(TOP_ROUTE_THREADS)" --var "ndr=$(TOP_NDR_CAP_SCALE_GLOBAL_ROUTING)" \
 	  $(PROJECT_ROOT)/flow/scripts/scale_spef.py $(TOP_DIR)/cts.odb $(PROJECT_ROOT)/flow/common/route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
 	  $(PROJECT_ROOT)/flow/common/timing.tcl \
 	  $(PROJECT_ROOT)/constraints/pau_top_func.sdc
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
-	$(call level_route,$(TOP_DIR),$(TOP_ENV) LEVEL_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
+	$(call level_route,$(TOP_DIR),$(TOP_ENV) LEVEL_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) LEVEL_HOLD_SETUP_MARGIN=$(TOP_ROUTE_HOLD_SETUP_MARGIN) \
 	  LEVEL_SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) LEVEL_CAP_MARGIN=$(TOP_ROUTE_SLEW_MARGIN),$(TOP_ROUTE_THREADS))
 
 # hold ECO on the routed database, routing only the nets it changes and their neighbours
@@ -336,6 +342,7 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TOP_DIR)/eco_extract.log \
 	  $(PROJECT_ROOT)/flow/common/extract.tcl
 	/usr/bin/time -f "eco: %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt env $(TOP_ENV) LEVEL_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  LEVEL_HOLD_SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
 	  OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) \
 	  -log $(TOP_DIR)/eco.log $(TOP_FLOW)/eco.tcl
 
