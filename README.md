@@ -112,8 +112,9 @@ Changed since `release-1.1`, and not yet through a clean `make signoff`
 * `top-flow-1` ended at -12.6 ps of setup at SS on one endpoint
   (`u_step.phase[0]`, flow figure), a port path that the routing stage's
   hold repair loaded on an optimistic estimate, and at +5.3 ps of hold at
-  FF. That miss stands in `signoff/pending` and has to be mended before
-  `release-1.2`.
+  FF. That miss stands in `signoff/pending`. The routing stage's hold repair
+  now leaves 45 ps of setup on the estimate for it, a change that no run has
+  carried yet.
 * The hand-off has early timing views for hold analysis beside the late
   ones, at both levels and every corner, held to the read-back tolerance
   (`doc/integration.rst`, Timing views).
