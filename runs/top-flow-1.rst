@@ -145,9 +145,17 @@ parasitics,corners,slack,clocks,electrical`` (excerpt in
     FAIL  slack        35 of 36 items passed
             fail setup/func/SS: -0.010038 ns (at least 0), pos_valid to u_step.phase[0]$_SDFF_PP0_/D; 1 of 25760 endpoints miss
     PASS  corners      11 of 11 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: period_ns=0.909 setup_slack_ns=-0.010038 hold_slack_ns=0.005274
 
-Hold is met at every corner, +5.3 ps at FF. The slew misses come from
+Hold is met at every corner, +5.3 ps at FF, and the clock items (port
+registers against the mean, clock slew) pass. The slew misses come from
 dropping the ECO's slew repair without the routing stage's margins that
 replace it, which this run predates; release 1.1's ECO had found 54 such
 misses and repaired them. Nothing else of sign-off was run on this database.
+
+``make flat-timing`` on the same databases (``top-flow-1/flat_timing.txt``)
+met setup and hold in both modes at SS and FF for all four tiles: worst
+setup +2.1 ps at SS and worst hold +5.0 ps at FF. Its worst setup is 12 ps
+better than sign-off's on the same database; we did not trace the cause.
 
