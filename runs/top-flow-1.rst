@@ -159,3 +159,16 @@ met setup and hold in both modes at SS and FF for all four tiles: worst
 setup +2.1 ps at SS and worst hold +5.0 ps at FF. Its worst setup is 12 ps
 better than sign-off's on the same database; we did not trace the cause.
 
+The routing stage's new settings, judged at global route
+--------------------------------------------------------
+
+The routing stage as it now stands (slew and capacitance margins of 20%,
+hold repair leaving 45 ps of setup on the estimate) ran once more on this
+run's clock-tree database, in a folder of its own, and was judged at global
+route; its detailed routing was stopped before it ended. Slew repair found 17
+misses against the margin (16 buffers, 6 cells resized). Hold repair inserted
+1 buffer instead of 113, and the estimate after repair read +15.8 ps of setup
+at SS and +6.2 ps of hold at FF (before: +6.0 ps and +4.7 ps). The hold cells
+that extraction still asks for are left to the ECO, which now keeps 10 ps of
+setup on extracted parasitics as it places them.
+
