@@ -98,6 +98,54 @@ proc remove_cell {inst} {
     odb::dbNet_destroy $output
 }
 
+# surplus delay cells on paths that miss setup
+# The clock-tree stage repairs hold on its placement estimate, and some of its delay cells outlast
+# their need. In the first release-1.2 run, after routing, two HB4xp67 cells of about 120 ps at SS
+# sat on each pair1_ready path that missed setup at SS by up to 18.9 ps, with 75 and 107 ps of
+# hold left at FF on extracted parasitics. A delay cell on the worst path to an endpoint below
+# TOP_SETUP_MARGIN at SS is taken out, and put back where a hold path through its loads then
+# comes within TOP_ECO_HOLD_MARGIN at either corner. Its merged net reads no wire until it is
+# routed, which shortens hold paths and so errs towards keeping the cell.
+set count 0
+set surplus {}
+foreach path [find_timing_paths -path_delay max -corner SS -slack_max $setup_margin \
+        -group_path_count 5000 -endpoint_path_count 1] {
+    foreach pin [[$path path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "" && $iterm ne "NULL" && [$iterm isOutputSignal]
+                && [string match HB* [[[$iterm getInst] getMaster] getName]]} {
+            dict set surplus [[$iterm getInst] getName] 1
+        }
+    }
+}
+puts "eco: [dict size $surplus] delay cells on paths within $setup_margin ps of setup"
+set taken 0
+foreach name [dict keys $surplus] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    remove_cell $inst
+    set pins [get_pins $loads]
+    if {[llength [find_timing_paths -path_delay min -through $pins -slack_max $margin]] > 0} {
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins $pins \
+            -buffer_name eco_kept_$count -net_name eco_kept_net_$count
+        incr count
+        puts "eco: $name ($master) kept for hold"
+    } else {
+        incr taken
+        puts "eco: $name ($master) taken out"
+    }
+}
+puts "eco: $taken delay cells taken out"
+
 # hold repair
 repair_hold
 
@@ -114,7 +162,6 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
 }
 puts "eco: [llength $ends] endpoints within $margin ps of hold"
 
-set count 0
 set added {}
 foreach name $ends {
     set pin [get_pins $name]
@@ -214,6 +261,28 @@ foreach inst $neighbours {
         }
     }
 }
+# A pin that an earlier run of this stage found without an access point (DRT-1231, on a net that
+# it had not changed) gives up the nets of its cell too, as listed by flow/top/eco.sh.
+if {[info exists ::env(TOP_ECO_ACCESS_PINS)] && [file exists $::env(TOP_ECO_ACCESS_PINS)]} {
+    set file [open $::env(TOP_ECO_ACCESS_PINS)]
+    foreach name [split [string trim [read $file]] \n] {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {\\ {}} $name]]
+        }
+        if {$iterm eq "NULL"} {
+            error "eco: no pin $name of an earlier run"
+        }
+        foreach other [[$iterm getInst] getITerms] {
+            set net [$other getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set cut_nets [$net getName] 1
+            }
+        }
+        puts "eco: the nets of [[$iterm getInst] getName] routed again, for its pin without access"
+    }
+    close $file
+}
 puts "eco: [dict size $cut_nets] nets routed again"
 foreach name [dict keys $cut_nets] {
     set net [$block findNet $name]
@@ -242,6 +311,7 @@ read_spef -corner SS $::env(TOP_DIR)/eco_after.spef
 read_spef -corner FF $::env(TOP_DIR)/eco_after.spef
 set figures [report_corners $::env(TOP_DIR)/eco_after.rpt]
 dict set figures delay_cells_after_repair [llength $added]
+dict set figures delay_cells_taken_out $taken
 set new_cells 0
 foreach inst $changed {
     if {![dict exists $masters [$inst getName]]} {

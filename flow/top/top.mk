@@ -333,7 +333,7 @@ $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
 	@$(TOP_STAMP) $@ --var "setup=$(TOP_SETUP_MARGIN)" --var "margin=$(TOP_ECO_HOLD_MARGIN)" \
 	  --var "clearance=$(TOP_ECO_HOLD_CLEARANCE)" --var "threads=$(TOP_ROUTE_THREADS)" \
 	  $(TOP_DIR)/route.odb \
-	  $(TOP_FLOW)/eco.tcl $(PROJECT_ROOT)/flow/common/extract.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
+	  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco.sh $(PROJECT_ROOT)/flow/common/extract.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
 	  $(PROJECT_ROOT)/flow/common/timing.tcl $(PROJECT_ROOT)/flow/tile/cells.tcl $(PROJECT_ROOT)/constraints/pau_top_func.sdc
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
@@ -341,10 +341,8 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	  EXTRACT_DB=$(TOP_DIR)/route.odb EXTRACT_SPEF=$(TOP_DIR)/eco_before.spef \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TOP_DIR)/eco_extract.log \
 	  $(PROJECT_ROOT)/flow/common/extract.tcl
-	/usr/bin/time -f "eco: %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt env $(TOP_ENV) LEVEL_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  LEVEL_HOLD_SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
-	  OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) \
-	  -log $(TOP_DIR)/eco.log $(TOP_FLOW)/eco.tcl
+	env $(TOP_ENV) LEVEL_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) LEVEL_HOLD_SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
+	  sh $(TOP_FLOW)/eco.sh $(TOP_DIR) $(TOP_ROUTE_THREADS)
 
 # setup ECO by threshold voltage on the routed database, with no routing
 top-eco-vt: $(TOP_DIR)/eco_vt.odb
