@@ -129,11 +129,16 @@ foreach name [dict keys $surplus] {
     set loads {}
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
         if {[$iterm getInst] ne $inst} {
-            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            # the database escapes the brackets of a name, which the timer's names do not
+            lappend loads [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
         }
     }
+    set pins [get_pins -quiet $loads]
+    if {[llength $loads] == 0 || [llength $pins] != [llength $loads]} {
+        puts "eco: $name ($master) kept, as its loads were not all found"
+        continue
+    }
     remove_cell $inst
-    set pins [get_pins $loads]
     if {[llength [find_timing_paths -path_delay min -through $pins -slack_max $margin]] > 0} {
         insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins $pins \
             -buffer_name eco_kept_$count -net_name eco_kept_net_$count
