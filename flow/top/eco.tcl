@@ -98,6 +98,15 @@ proc remove_cell {inst} {
     odb::dbNet_destroy $output
 }
 
+# slew and capacitance on extracted parasitics
+# The routing stage repairs them on its estimate with a 20% margin, and some long nets still come
+# out slower once routed: in the first release-1.2 run's routed top, four pins at SS, the worst
+# place11155/A at 415.5 ps against 320 ps, on a net between two placement buffers from
+# g_tile[0].u_acc_pipe.d[27] that read under 256 ps on the estimate. Repair here keeps
+# TOP_ECO_SLEW_MARGIN (%) of each limit free, as the new buffers' nets are routed afresh (13
+# buffers on 13 nets there). Its buffers count as new cells below.
+repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
+
 # surplus delay cells on paths that miss setup
 # The clock-tree stage repairs hold on its placement estimate, and some of its delay cells outlast
 # their need. In the first release-1.2 run, after routing, two HB4xp67 cells of about 120 ps at SS

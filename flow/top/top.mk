@@ -244,6 +244,9 @@ TOP_ROUTE_HOLD_SETUP_MARGIN ?= 45
 # Slew and capacitance repair after global route keeps this share (%) of each limit free, as the
 # routed nets come out longer than their estimate and the ECO repairs only hold.
 TOP_ROUTE_SLEW_MARGIN ?= 20
+# The ECO repairs slew and capacitance on extracted parasitics with this share (%) of each limit
+# free, for the long nets that still come out slower than their estimate once routed
+TOP_ECO_SLEW_MARGIN ?= 10
 # The ECO gives delay cells to every endpoint within this hold slack on extracted parasitics (ps)
 TOP_ECO_HOLD_MARGIN ?= 10
 # and routes again the signal nets of every cell within this distance of a changed cell (um), as
@@ -273,7 +276,8 @@ TOP_FILL_CELLS ?= FILLERxp5 FILLER
 TOP_ENV += TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" \
   TOP_TRUNK_STAGE=$(TOP_TRUNK_STAGE) TOP_TAP_DELAY=$(TOP_TAP_DELAY) TOP_LEAF_SPAN=$(TOP_LEAF_SPAN) TOP_LEAF_REACH=$(TOP_LEAF_REACH) \
   TOP_CLOCK_GATE=$(TOP_CLOCK_GATE) TOP_TAP_SIZES="$(TOP_TAP_SIZES)" TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) \
-  TOP_HOLD_FLOOR=$(TOP_HOLD_FLOOR) TOP_VT_MARGIN=$(TOP_VT_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_HOLD_CLEARANCE=$(TOP_ECO_HOLD_CLEARANCE)
+  TOP_HOLD_FLOOR=$(TOP_HOLD_FLOOR) TOP_VT_MARGIN=$(TOP_VT_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_HOLD_CLEARANCE=$(TOP_ECO_HOLD_CLEARANCE) \
+  TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN)
 
 # The routing and final stages are shared with the tile (flow/common) and read the level's
 # settings under common names.
@@ -330,7 +334,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 top-eco: $(TOP_DIR)/eco.odb
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
-	@$(TOP_STAMP) $@ --var "setup=$(TOP_SETUP_MARGIN)" --var "margin=$(TOP_ECO_HOLD_MARGIN)" \
+	@$(TOP_STAMP) $@ --var "setup=$(TOP_SETUP_MARGIN)" --var "margin=$(TOP_ECO_HOLD_MARGIN)" --var "slew=$(TOP_ECO_SLEW_MARGIN)" \
 	  --var "clearance=$(TOP_ECO_HOLD_CLEARANCE)" --var "threads=$(TOP_ROUTE_THREADS)" \
 	  $(TOP_DIR)/route.odb \
 	  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco.sh $(PROJECT_ROOT)/flow/common/extract.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
