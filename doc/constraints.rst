@@ -270,11 +270,16 @@ every port in the shift mode               its own   4,000 / 0      4,000 / 0
 The specification gives the scan ports a budget in the shift mode only. In the
 functional mode the first flop of each chain still samples ``scan_in`` at its
 SI pin and the last one drives ``scan_out``, so the ports keep a budget on the
-chain's clock there too. The tester uses them only in the shift mode, and the
-``clk_core`` chains end in ``u_tile3`` at the far east end, about 560 um from
-the west edge. At 455 ps that route missed by 127 ps in placement (run
-top-place-5), so we give the ``clk_core`` chain ports 200 ps outside the block
-and keep the register port's 1,600 ps on the ``clk_reg`` chain. The sign-off
+chain's clock there too. The tester uses them only in the shift mode. When
+the budget was set, the ``clk_core`` chains ended in ``u_tile3`` at the far
+east end, about 560 um from the west edge, and at 455 ps that route missed by
+127 ps in placement (run top-place-5), so we give the ``clk_core`` chain ports
+200 ps outside the block and keep the register port's 1,600 ps on the
+``clk_reg`` chain. The chains are stitched by location, and in the placement
+of run release-1.2-first ``scan_out[0]`` to ``scan_out[3]`` come from top
+flops 127 to 287 um from the west edge (``u_bcast`` and bank 1 of
+``u_import``); the budget stands, as no run has timed these ports at 455 ps
+since. The sign-off
 configuration lists both entries, because the specification's limits name no
 functional budget for these ports.
 

@@ -1,5 +1,6 @@
-# pau_top hold ECO on the routed database: hold cells on extracted parasitics, with only the nets
-# that they change routed again
+# pau_top ECO on the routed database, on extracted parasitics: slew and capacitance repair, the
+# clock-tree stage's delay cells taken off paths short of setup where hold allows, and hold cells,
+# with only the nets that these change routed again (flow/top/eco.sh runs it)
 
 source $::env(PROJECT_ROOT)/flow/tile/cells.tcl
 

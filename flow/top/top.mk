@@ -242,7 +242,7 @@ TOP_ROUTE_HOLD_MARGIN ?= 10
 # The ECO takes what it leaves, on extracted parasitics and with TOP_SETUP_MARGIN.
 TOP_ROUTE_HOLD_SETUP_MARGIN ?= 45
 # Slew and capacitance repair after global route keeps this share (%) of each limit free, as the
-# routed nets come out longer than their estimate and the ECO repairs only hold.
+# routed nets come out longer than their estimate; the ECO repairs what still misses on extraction.
 TOP_ROUTE_SLEW_MARGIN ?= 20
 # The ECO repairs slew and capacitance on extracted parasitics with this share (%) of each limit
 # free, for the long nets that still come out slower than their estimate once routed

@@ -90,8 +90,8 @@ coverage and mutants passing at both; `make handoff`, the integration notes
 and the constraint record. The four items that `signoff-4` left open (the
 top's FF hold, its power grid and IR drop, and flat FF hold) closed in this
 run. `signoff/pending` was empty after it, and now lists what the changes
-made since still need: a clean `release-1.2`, the final margins, and the
-top's setup in the new flow.
+made since still need: a clean `release-1.2` and the final margins shown by
+it.
 
 Changed since `release-1.1`, and not yet through a clean `make signoff`
 (`release-1.2` is still to run, `signoff/pending`):
@@ -101,20 +101,26 @@ Changed since `release-1.1`, and not yet through a clean `make signoff`
   mean register clock arrival at SS came from 101 ps to 2 ps of extraction,
   and on a top built with them (`runs/top-flow-1.rst`) the extracted hold
   misses after routing fell from a total of 6,215 ps to 132.5 ps.
-* The top's ECO after routing repairs hold only (258 hold cells in
-  `top-flow-1`, against 1,102 delay cells in release 1.1), reads its
-  parasitics from an extraction run of its own, and routes only the nets
-  whose connections changed (513, clean in five passes). The full reroute,
-  and the separate hold ECO after the setup ECO, are gone from the chain,
-  and the top builds in 36 minutes less. Slew and capacitance are repaired
-  with a 20% margin after global route instead, which `top-flow-1` did not
-  yet have.
-* `top-flow-1` ended at -12.6 ps of setup at SS on one endpoint
-  (`u_step.phase[0]`, flow figure), a port path that the routing stage's
-  hold repair loaded on an optimistic estimate, and at +5.3 ps of hold at
-  FF. That miss stands in `signoff/pending`. The routing stage's hold repair
-  now leaves 45 ps of setup on the estimate for it, a change that no run has
-  carried yet.
+* The top's ECO after routing works on extracted parasitics read from an
+  extraction run of its own, and routes only the nets whose connections
+  changed. It repairs slew and capacitance with 10% of each limit free, takes
+  out the clock-tree stage's delay cells on paths within 10 ps of setup where
+  hold keeps 10 ps without them, and repairs hold to 10 ps. It runs again
+  when its routing stops on a pin without an access point (DRT-1231), with
+  that cell's nets routed again (`flow/top/eco.sh`). The full reroute, and
+  the separate hold ECO after the setup ECO, are gone from the chain.
+* `release-1.2-first` (`runs/release-1.2-first.rst`), a clean `make signoff`
+  of `6ef8eae`, repeated release 1.1's tile to the figure and stopped in the
+  top's ECO on that router error; its extracted top missed setup by 32.0 ps
+  and had four pins over the slew limit. The three ECO fixes above came from
+  it. Run again from the ECO stage on that build (`release-1.2-first-eco`,
+  at `7c47cbd`, sign-off at `cf20df6`; not a clean run), the top passed
+  every sign-off check but `record`, which found 12 figures missing from
+  that checkout's `runs/signoff.csv` after the first run's failed step:
+  setup +25.9 ps at SS, hold +8.8 ps at FF, no slew over its limit, flat
+  timing met in both modes (setup +16.8 ps, hold +5.0 ps inside a tile).
+  Its top built in 108 minutes from placement to GDS against 139 for
+  release 1.1, with one ECO of 270 cells and 551 nets routed again.
 * The hand-off has early timing views for hold analysis beside the late
   ones, at both levels and every corner, held to the read-back tolerance
   (`doc/integration.rst`, Timing views).
@@ -135,9 +141,14 @@ Open and thin, not failing any check:
 * Margins in release 1.1: the top's FF hold is +2.8 ps (its hold ECO aimed
   at 5 ps and its incremental reroute took a few), the top's setup at SS
   +10.7 ps, the tile's FF hold +5.0 ps and setup +16.8 ps. The final database
-  should keep 5 ps of hold at FF and 10 ps of setup at SS; the new flow aims
-  its hold ECO at 10 ps and keeps 5 ps in the setup ECO (`signoff/pending`,
-  margins).
+  should keep 5 ps of hold at FF and 10 ps of setup at SS. The new flow
+  reached +8.8 ps and +25.9 ps at the top in `release-1.2-first-eco`, which
+  is not a clean run (`signoff/pending`, margins).
+* The top's ECO routing stops once on a pin without an access point on
+  every version tried on that database, and `flow/top/eco.sh` runs it again
+  (6.4 minutes). The clock-tree stage's database of two clean runs differed
+  in 30 bytes, an order of object ids, with equal timing; whether that can
+  change a later route is not known (`runs/release-1.2-first.rst`).
 * The top's routing stage repeats exactly from one database at its pinned
   12 threads: run again on release 1.1's clock-tree database it gave the
   same violations after every pass and a byte-identical routed database
@@ -158,7 +169,7 @@ Python 3 with pytest. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make test` | the test suite that CI runs (below) |
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make tile-final tile-views` | the tile's clock tree, routing, GDS, LEF and Liberty at SS, TT and FF |
-| `make top-cts top-route top-eco top-eco-vt top-final` | the top's clock tree, routing (repair, slew margins included, on the fitted global-route estimate), hold ECO on extracted parasitics (hold cells, with only the nets whose connections changed routed again), setup ECO by threshold voltage (no routing), final database and GDS |
+| `make top-cts top-route top-eco top-eco-vt top-final` | the top's clock tree, routing (repair, slew margins included, on the fitted global-route estimate), ECO on extracted parasitics (slew repair, the clock-tree stage's delay cells taken off paths short of setup where hold allows, hold cells; only the nets whose connections changed routed again, and run again on a pin without access by `flow/top/eco.sh`), setup ECO by threshold voltage (no routing), final database and GDS |
 | `make top-correlate`, `make tile-correlate` | a routed level's parasitic estimates (placement and global route) against its extraction: clock arrivals, endpoint slacks, wire delays and per-layer fits, read by `flow/scripts/correlate.py` |
 | `signoff run signoff/pau_tile.toml`, `signoff/pau_top.toml` | a level's whole sign-off |
 | `make top-cts-check` | the top's clock distribution after the tree at SS, TT and FF: port register spread, clock pin slew, tile pins against their target |
