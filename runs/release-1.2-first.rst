@@ -152,9 +152,10 @@ release 1.1 (+10.7 ps, +2.8 ps) both margins grew, and both meet the 5 ps of
 hold and 10 ps of setup that the final database should keep.
 
 ``make flat-timing`` on this build (``release-1.2-first/flat_timing.txt``)
-met every figure in both modes at SS and FF: worst setup +16.8 ps at SS (the
-top's own), worst hold +5.0 ps at FF, the tile's own figure; the top's own
-paths and every tile input and output keep at least 16.8 ps of hold at FF.
+met every figure in both modes at SS and FF: worst setup +16.8 ps at SS and
+worst hold +5.0 ps at FF, both on paths inside the tiles and equal to the
+tile's own figures; every tile input and output keeps at least 133.4 ps of
+setup at SS and 16.8 ps of hold at FF.
 ``check-scan`` (5 chains, 8,845 flops at most, 53,120 cycles),
 ``check-slvt`` (top 4.9%), ``check-floorplan-top`` (0 misses) and ``make
 handoff-views`` (24 views with their read-back; the manifest names

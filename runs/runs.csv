@@ -70,4 +70,4 @@ top-route-repeat,pau_top,route,-41.1,-170.1,-7.1,0,0,,,,,"the routing stage of 6
 top-correlate-1,pau_top,route,-39.3,-414.2,-25.0,0,0,,,,,"release-1.1's routed top, estimates against extraction: with the fitted layer and wire values and the trunk's share the mean register clock arrival at SS comes within 2 ps of extraction (101 ps before); figures are the extracted ones of that database"
 top-flow-1,pau_top,final,-12.6,-12.6,5.3,0,0,57491,8886.0,50.2,4.9,"the top from placement with the fitted estimates on release-1.1's tile: 113 hold buffers at global route, extracted hold TNS -132.5 ps after routing (release-1.1: -6,215 ps), the hold ECO 258 cells with its 513 changed nets alone routed again, no second full route, 36 minutes less; setup -12.6 ps at SS on u_step.phase[0] after the setup ECO (flow figure)"
 release-1.2-first,pau_top,route,-32.0,-220.5,-15.1,0,0,56896,,,,"make signoff from a clean checkout of 6ef8eae: the tile repeated release-1.1 (SIGNOFF PASS, 28 checks; --release 29); the top stopped in the ECO's detailed routing on DRT-1231 (g_port[1].u_force.g_queue[0].sum[35]/SE); figures are the extracted ones of the routed top before the ECO, with 4 slew pins over at SS (415.5 ps worst); cells are the clock tree's"
-release-1.2-first-eco,pau_top,final,25.9,0.0,8.8,0,0,57495,8887.2,50.2,4.9,"the ECO stage and after run again at 7c47cbd on release-1.2-first's build (not a clean run): 13 slew buffers, 12 delay cells taken out, 253 hold buffers, 551 nets routed again after one rerun for DRT-1231, 206 cells faster; sign-off at cf20df6: every check passed but record (figures missing from that checkout's runs/signoff.csv), setup +25.9 ps at SS, hold +8.8 ps at FF, no slew over; flat timing met both modes (setup +16.8, hold +5.0 in a tile)"
+release-1.2-first-eco,pau_top,final,25.9,0.0,8.8,0,0,57495,8887.2,50.2,4.9,"the ECO stage and after run again at 7c47cbd on release-1.2-first's build (not a clean run): 13 slew buffers, 12 delay cells taken out, 253 hold buffers, 551 nets routed again after one rerun for DRT-1231, 206 cells faster; sign-off at cf20df6: every check passed but record (figures missing from that checkout's runs/signoff.csv), setup +25.9 ps at SS, hold +8.8 ps at FF, no slew over; flat timing met both modes (setup +16.8, hold +5.0, both inside a tile)"

@@ -118,7 +118,8 @@ Changed since `release-1.1`, and not yet through a clean `make signoff`
   every sign-off check but `record`, which found 12 figures missing from
   that checkout's `runs/signoff.csv` after the first run's failed step:
   setup +25.9 ps at SS, hold +8.8 ps at FF, no slew over its limit, flat
-  timing met in both modes (setup +16.8 ps, hold +5.0 ps inside a tile).
+  timing met in both modes (setup +16.8 ps, hold +5.0 ps, both inside a
+  tile).
   Its top built in 108 minutes from placement to GDS against 139 for
   release 1.1, with one ECO of 270 cells and 551 nets routed again.
 * The hand-off has early timing views for hold analysis beside the late
