@@ -121,7 +121,8 @@ Changed since `release-1.1`, and not yet through a clean `make signoff`
   timing met in both modes (setup +16.8 ps, hold +5.0 ps, both inside a
   tile).
   Its top built in 108 minutes from placement to GDS against 139 for
-  release 1.1, with one ECO of 270 cells and 551 nets routed again.
+  release 1.1, with one ECO of 270 cells and 551 nets routed again (layout
+  picture `runs/release-1.2-first/pau_top.png`).
 * The hand-off has early timing views for hold analysis beside the late
   ones, at both levels and every corner, held to the read-back tolerance
   (`doc/integration.rst`, Timing views).
