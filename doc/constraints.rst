@@ -230,6 +230,25 @@ The top's own paths in the same flat run meet setup by 14.7 ps at SS and
 hold by 2.8 ps at FF; in the shift mode every boundary meets setup by more
 than 4.3 ns and hold as in the functional mode.
 
+The flat run of the release run ``release-1.2`` (commit ``3b9f833``,
+``runs/release-1.2.rst``), with both levels signed off, also meets every
+boundary and the top's own paths in both modes, at SS and FF:
+
+====  ============================  =======  =======  =======  =======  =======  =======
+tile  context                       setup    setup    hold     hold     hold FF  hold FF
+                                    in       out      in       out      in       out
+====  ============================  =======  =======  =======  =======  =======  =======
+0     end of the west leg, R0       133.4    309.1    101.7    40.5     38.2     17.7
+1     notch's inside corner, R0     273.1    215.5    96.7     59.8     29.5     16.8
+2     between tiles 1 and 3, MY     207.3    361.0    116.0    41.5     42.4     20.5
+3     east end, R0                  192.6    289.8    126.3    57.5     50.8     30.0
+====  ============================  =======  =======  =======  =======  =======  =======
+
+Its worst setup, +16.8 ps at SS, and its worst hold, +5.0 ps at FF, lie
+inside a tile and equal the tile's own sign-off figures; in the shift mode
+every boundary meets setup by more than 4.4 ns and hold as in the functional
+mode.
+
 pau_top
 -------
 

@@ -8,19 +8,14 @@ runs at 1.1 GHz in ASAP7. These notes are for the integrator who places it in
 the chip. They state what the block expects from its surroundings and what its
 sign-off assumed about them, so that the chip can provide the same.
 
-The block is released as run ``release-1.1``, one ``make signoff`` from a
-clean checkout of commit ``54bd7cb``, in which both levels are signed off.
+The block is released as run ``release-1.2``, one ``make signoff`` from a
+clean checkout of commit ``3b9f833``, in which both levels are signed off.
 Every figure here is from that run unless another run is named. The tables of
-pins, supply pins and clock latency are written from the run's routed
-databases and hand-off views by ``make integration-notes RUN=release-1.1
-COMMIT=54bd7cb``. The read-back table is from the hand-off views that commit
-``5f3e6ba`` wrote later from the same final databases, with the early timing
-views (`Timing views`_). We wrote it with the same generator, given
-``--views-commit 5f3e6ba`` and the release's own manifest as
-``--run-manifest`` (``VIEWS_COMMIT`` and ``RUN_MANIFEST`` of the target), which
-holds the two manifests' final databases to the same sha256. Each table names
-the run and the files it was read from. For the next release we run the same target
-on that release's build and commit the tables it writes.
+pins, supply pins, clock latency and read-back are written from the run's
+routed databases and its own hand-off views by ``make integration-notes
+RUN=release-1.2 COMMIT=3b9f833``, and each table names the run and the files
+it was read from. For the next release we run the same target on that
+release's build and commit the tables it writes.
 
 Outline and notch
 -----------------
@@ -124,7 +119,7 @@ registers and its logic in the corner region.
 
 The Liberty views carry the layout's latency inside their arcs, because an
 input's setup and an output's clock to output are counted from the clock pin.
-The views of ``release-1.1`` hold the same routed tree as the tables.
+The views of ``release-1.2`` hold the same routed tree as the tables.
 
 Resets
 ------
@@ -220,7 +215,7 @@ drop points, the crossings of its M5 straps with the top's M8 straps
 bump points above.
 
 =====  ===============  =========================  ================================
-level  share            ``release-1.1``            worst point
+level  share            ``release-1.2``            worst point
 =====  ===============  =========================  ================================
 tile   0.8% (5.0 mV)    0.34% VDD, 0.49% VSS
 top    2.2% (13.9 mV)   1.61% VDD, 1.69% VSS       both nets over tile 0,
@@ -241,13 +236,10 @@ into ``build/handoff``, one folder for each level. The folder is made afresh on
 every run. Its ``MANIFEST.txt`` gives each file's size and sha256, the database
 it came from and the commit of the checkout (with the changed files named when
 the tree had changes), followed by the results of the read-back checks. The
-views of ``release-1.1`` were written by the run's own hand-off step, ``make
-handoff-views`` on the final databases that the same ``make signoff`` had built
-from the clean checkout, and their manifest names commit ``54bd7cb`` without
-changes. The early timing views came later. Commit ``5f3e6ba`` wrote the whole
-hand-off again from the same two final databases, which its manifest lists
-with the same sizes and sha256 as the release's, and the read-back table below
-is from that hand-off.
+views of ``release-1.2`` were written by the run's own hand-off step, ``make
+handoff-views`` on the final databases that the same ``make signoff`` had
+built from the clean checkout, and their manifest names commit ``3b9f833``
+without changes.
 
 =============  ==============================  ==============================  =================================
 view           ``pau_tile/``                   ``pau_top/``                    use
@@ -363,43 +355,45 @@ early view keeps the late view's output transition tables, so the chip's
 early delays behind an output follow the slew of the late path there.
 
 The read-back reads both views the same way and holds the clock to output of
-each at every output to the 2 ps tolerance (`Read-back checks`_). On the views
-that commit ``5f3e6ba`` wrote from the final databases of ``release-1.1``, a
-hold check against the late view alone would have been off by up to 30.8 ps
-at the top and 19.4 ps in the tile, both at SS, and the early view instead
-comes out slightly earlier than the layout, which is on the safe side. The
-read-back table gives the figures at each corner.
+each at every output to the 2 ps tolerance (`Read-back checks`_). On the views of
+``release-1.2``, a hold check against the late view alone would have been off
+by up to 32.5 ps at the top and 19.4 ps in the tile, both at SS, and the
+early view instead comes out 0.3 to 1.5 ps earlier than the layout, which is
+on the safe side. The read-back table gives the figures at each corner.
 
 The top's views and its layout's timing both see the tiles through the tile's
 late views, as sign-off does, so a tile register behind an output of the top
-would give that output the tile's late clock to output in both. We traced the
-outputs of the top's netlist in the hand-off of ``5f3e6ba`` back through their
-buffers and logic, and each of the 354 that the read-back compares starts at
-one of the top's own registers, none at a tile. The top's early views are
-therefore not touched by this.
+would give that output the tile's late clock to output in both. On the routed top of
+``release-1.2`` we listed the timing start points behind each of the top's
+360 outputs in OpenSTA (``get_fanin -startpoints_only -flat`` on
+``final.odb`` with the tile's SS view): each of the 354 that the read-back
+compares starts at one of the top's own scan flops, none at a tile, and the
+other six are the constant ``drain_data[106]`` to ``drain_data[111]``. The
+top's early views are therefore not touched by this.
 
 What is thin
 ------------
 
-Both levels pass their whole sign-off in ``release-1.1``, the tile with 28
+Both levels pass their whole sign-off in ``release-1.2``, the tile with 28
 checks and the top with 29, and again with ``signoff run --release`` on the
 same build (29 and 30 checks). Flat timing meets setup and hold in both modes
 at SS and FF at every input and output of the four tiles and on the top's own
-paths. ``signoff/pending`` is empty. The smallest margins of that run and its
-power estimate are below, and its IR drop, also an estimate, is under `IR
-drop`_.
+paths. The smallest margins of that run and its power estimate are below, and
+its IR drop, also an estimate, is under `IR drop`_.
 
 =======================  =====================================================
-item                     ``release-1.1``
+item                     ``release-1.2``
 =======================  =====================================================
-top hold at FF           +2.8 ps, ``g_port[3].u_force.g_queue[3].sum[80]``
-                         to ``u_import.g_bank[3].u_bank.a1_fz[16]/D``; the
-                         flat context gives the same figure
-top setup at SS          +10.7 ps, ``drain_ready`` to ``u_drain.drain_valid``
-                         (the port's input delay as budgeted)
-tile hold at FF          +5.0 ps in the tile's own context; 12.4 ps at
-                         the least in the four flat contexts
-power (estimate)         96.7 mW at SS for the top with its four tiles
+top hold at FF           +8.8 ps, ``u_import.g_bank[0].u_bank.a2_fx[13]`` to
+                         ``u_import.g_bank[0].u_bank.rd_fx[13]/D``
+top setup at SS          +25.9 ps, ``u_drain.fz_valid`` to
+                         ``u_drain.out_data[49]/D``
+tile hold at FF          +5.0 ps in the tile's own context, and the same
+                         inside the four flat contexts, where it is the
+                         worst hold of the whole block; every tile input
+                         and output keeps at least 16.8 ps
+tile setup at SS         +16.8 ps, in the tile's own context and flat
+power (estimate)         96.55 mW at SS for the top with its four tiles
 =======================  =====================================================
 
 No port budget and no pin changes with any of these.

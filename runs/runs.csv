@@ -33,7 +33,7 @@ top-place-9,pau_top,place,-6.8,-6.8,12.0,,,46835,7514.1,54.9,5.5,setup repair on
 top-place-10,pau_top,place,2.6,0.0,11.8,,,46674,7527.4,48.8,5.5,bank strip 66.6 um (die 258.12 um high): global route overflow after three passes 350 (M6 only) against 4033 at top-place-9
 top-cts-1,pau_top,cts,-23.3,-79.4,-22.2,,,57129,8773.7,,4.6,tree builder with its insertion delay on top-place-10: 1330 hold buffers; 10 position inputs miss FF hold by up to 22 ps
 top-route-1,pau_top,final,-72.2,-687.6,-0.8,0,1,58012,8865.5,50.1,4.6,routed with the bank strip of top-place-10 and the tree of top-cts-1; ECO on extracted parasitics (73 delay cells and repair_design) then a full reroute; first whole sign-off of the top
-tile-final-2b,pau_tile,final,25.1,0.0,7.3,0,0,25870,4375.8,60.0,11.7,tile-final-2's layout signed off again against the revised port budgets (600/540/520 ps in, 500 ps out): SIGNOFF PASS
+tile-final-2b,pau_tile,final,25.1,0.0,7.3,0,0,25870,4375.8,60.0,11.7,"tile-final-2's layout signed off again against the revised port budgets (600/540/520 ps in, 500 ps out): SIGNOFF PASS"
 top-place-11,pau_top,place,43.1,0.0,11.8,,,46613,7525.2,48.8,5.5,halo macros 1.08 um apart and the chains' top share after the last tile (flow of commit fbe4b74)
 top-cts-2,pau_top,cts,-24.4,-772.6,-42.1,,,57385,,,,tile clock hangs corrected once from their error: tile pins 330 to 350 ps against a target of 343 ps at SS
 top-route-2,pau_top,route,-32.2,-351.9,-65.7,0,0,,,,,no router violation with the halo macros apart; timing on global-route parasitics; its ECO was still running when this landing was made
@@ -71,3 +71,5 @@ top-correlate-1,pau_top,route,-39.3,-414.2,-25.0,0,0,,,,,"release-1.1's routed t
 top-flow-1,pau_top,final,-12.6,-12.6,5.3,0,0,57491,8886.0,50.2,4.9,"the top from placement with the fitted estimates on release-1.1's tile: 113 hold buffers at global route, extracted hold TNS -132.5 ps after routing (release-1.1: -6,215 ps), the hold ECO 258 cells with its 513 changed nets alone routed again, no second full route, 36 minutes less; setup -12.6 ps at SS on u_step.phase[0] after the setup ECO (flow figure)"
 release-1.2-first,pau_top,route,-32.0,-220.5,-15.1,0,0,56896,,,,"make signoff from a clean checkout of 6ef8eae: the tile repeated release-1.1 (SIGNOFF PASS, 28 checks; --release 29); the top stopped in the ECO's detailed routing on DRT-1231 (g_port[1].u_force.g_queue[0].sum[35]/SE); figures are the extracted ones of the routed top before the ECO, with 4 slew pins over at SS (415.5 ps worst); cells are the clock tree's"
 release-1.2-first-eco,pau_top,final,25.9,0.0,8.8,0,0,57495,8887.2,50.2,4.9,"the ECO stage and after run again at 7c47cbd on release-1.2-first's build (not a clean run): 13 slew buffers, 12 delay cells taken out, 253 hold buffers, 551 nets routed again after one rerun for DRT-1231, 206 cells faster; sign-off at cf20df6: every check passed but record (figures missing from that checkout's runs/signoff.csv), setup +25.9 ps at SS, hold +8.8 ps at FF, no slew over; flat timing met both modes (setup +16.8, hold +5.0, both inside a tile)"
+release-1.2-tile,pau_tile,final,16.8,0.0,5.0,0,0,25957,4384.4,60.1,11.6,"make signoff from a clean checkout of 3b9f833: SIGNOFF PASS (28 checks, 6 not applicable), the layout and figures of release-1.1; signoff --release on the same build: SIGNOFF PASS (29 checks)"
+release-1.2-top,pau_top,final,25.9,0.0,8.8,0,0,57495,8887.2,50.2,4.9,"make signoff from a clean checkout of 3b9f833: SIGNOFF PASS (29 checks); sign-off figures in this row: setup +25.9 ps at SS, hold +8.8 ps at FF, no slew over, IR 1.61% VDD and 1.69% VSS, 96.55 mW; one ECO of 270 cells with 551 nets routed again (one rerun for DRT-1231), no full reroute, placement to GDS in 102 minutes (release-1.1: 139); flat timing met in both modes (setup +16.8, hold +5.0, both inside a tile); final DEF equal to release-1.2-first-eco; signoff --release on the same build: SIGNOFF PASS (30 checks)"

@@ -27,16 +27,16 @@ pau_top,bench_dense_pass_cycles,8680
 pau_top,bench_pass_cycles,16384
 pau_top,bench_short_sweep_pass_cycles,2125
 pau_top,bench_step_cycles,16493
-pau_top,cell_area_um2,9012.6
+pau_top,cell_area_um2,8887.18
 pau_top,core_area_um2,133519
 pau_top,die_area_um2,135203
 pau_top,excepted_endpoints,296
 pau_top,exceptions,24
-pau_top,hold_slack_ns,0.002807
+pau_top,hold_slack_ns,0.008825
 pau_top,max_delays_ns,0.909
 pau_top,period_ns,0.909
-pau_top,power_mw,96.7368
-pau_top,setup_slack_ns,0.010697
+pau_top,power_mw,96.5497
+pau_top,setup_slack_ns,0.025902
 pau_top,synth_cells,45049
 pau_top,timed_endpoints,52228
-pau_top,wire_length_um,668335
+pau_top,wire_length_um,669732

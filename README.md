@@ -11,24 +11,22 @@ an L-shaped outline around the node's link-interface block.
 
 ![pau_top routed](doc/images/pau_top.png)
 
-The routed top above is that of the release run `release-1.1` (commit
-`54bd7cb`), with the tiles in pink and the notch in grey; the routed tile is
+The routed top above is that of the release run `release-1.2` (commit
+`3b9f833`), with the tiles in pink and the notch in grey; the routed tile is
 in `doc/images/pau_tile.png`, the clock trunk in
 `doc/images/pau_top_clock.png` and the top's static IR drop on VSS in
-`doc/images/pau_top_ir.png`, both from the same run. The specification is
+`doc/images/pau_top_ir.png`, all from the same run. The specification is
 `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the
 integrator's notes (outline, pins, clocks, resets, bumps, hand-off views,
-what is open) in `doc/integration.rst`, and `doc/index.rst` lists the rest.
+what is thin) in `doc/integration.rst`, and `doc/index.rst` lists the rest.
 
 The installed command `signoff` judges the design at each level. Only its
-`SIGNOFF PASS` counts as signed off. In `release-1.1`, one `make signoff`
-from a clean checkout of commit `54bd7cb`, both levels gave **SIGNOFF PASS**:
+`SIGNOFF PASS` counts as signed off. In `release-1.2`, one `make signoff`
+from a clean checkout of commit `3b9f833`, both levels gave **SIGNOFF PASS**:
 the tile with 28 checks and the top with 29, and again with `--release` on
 the same build (tile 29 checks, top 30 checks). Flat timing met setup
-and hold in both modes at SS and FF for all four tile instances, and every
-own check passed. That run's own summary script miscounted the two passing
-verdicts as failures and made `make signoff` end with an error; the script is
-corrected in the commit after it (below).
+and hold in both modes at SS and FF for all four tile instances, every own
+check passed, and `make` ended without an error.
 
 ## Targets and results
 
@@ -36,40 +34,43 @@ Figures at SS 0.63 V 100 C with 5% OCV and 27 ps setup uncertainty, hold also at
 FF. Figures that rest on the SRAM macros' typical-only Liberty views (derated
 10%) are estimates, and so are the power and IR figures, which count each macro
 at the specification's figure. Unless another run is named, every figure is
-from `release-1.1`, one `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit `54bd7cb` (record `runs/release-1.1.rst`). The runs before
-it are `signoff-4` (commit `0359e06`, `runs/signoff-4.rst`), `signoff-3`
-(commit `89590ec`) and the first release run `release-1.0` (commit `e2b0aa5`,
-`runs/release-1.0.rst`).
+from `release-1.2`, one `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit `3b9f833` (record `runs/release-1.2.rst`). The release
+before it is `release-1.1` (commit `54bd7cb`, `runs/release-1.1.rst`), and
+the first try at this one `release-1.2-first` (commit `6ef8eae`,
+`runs/release-1.2-first.rst`).
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (28 checks, 6 not applicable); with `--release` SIGNOFF PASS (29 checks) | release-1.1 |
-| tile setup / hold, func | >= 0 | +16.8 ps SS / +5.0 ps FF | release-1.1 |
-| tile static IR drop | 0.8% (tile's share of 3%) | 0.34% VDD, 0.49% VSS, fed every 5.4 um at the top's drops | release-1.1 |
-| tile power at SS (estimate) | | 13.27 mW | release-1.1 |
-| tile die area | <= 9,500 um2 | 9,494.5 um2 (118.80 x 79.92 um, fixed since RTL freeze) | release-1.1 |
-| tile utilization, aspect | 54%, near 3:2 | 60.1% routed; 1.500 | release-1.1, `make check-tile-shape` |
-| tile SLVT share | <= 32% of cells | 11.6% | release-1.1, `make check-slvt` |
-| top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (29 checks, 5 not applicable); with `--release` SIGNOFF PASS (30 checks) | release-1.1 |
-| top setup / hold, func | >= 0 | setup +10.7 / +130.1 / +195.2 ps at SS / TT / FF; hold +15.9 / +14.0 / +2.8 ps at SS / TT / FF | release-1.1 |
-| top port registers against the mean clock | within 45.5 ps | 38.3 / 29.7 / 25.5 ps at SS / TT / FF, none outside | release-1.1 |
-| top register clock slew at TT | <= 60 ps | 42.0 ps, none over | release-1.1 |
-| top power grid | every supply pin on its net | every pin on its net (`signoff-4`: 3,596 clock buffer pins on none) | release-1.1 |
-| top static IR drop (estimate) | 2.2% (top's share of 3%) | 1.61% VDD, 1.69% VSS (10.7 mV) | release-1.1 |
-| top power at SS with its tiles (estimate) | | 96.7 mW | release-1.1 |
-| top slew and capacitance | <= 320 ps | none over at any corner, worst 305.5 ps at SS | release-1.1 |
-| top routing, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | release-1.1 |
-| top cells | <= 86,000 (twice the planned 43,000) | 58,691 routed | release-1.1 |
-| top SLVT share | <= 32% of cells | 4.8% | release-1.1, `make check-slvt` |
-| flat timing, both modes, four instances | met | met at every tile input and output and on the top's own paths in both modes at SS and FF; worst setup +14.7 ps at SS, worst hold +2.8 ps at FF (the top's own) | release-1.1, `make flat-timing` |
-| coverage (top bench) | 90% lines and branches | 100% lines, 99.0% branches | release-1.1 |
-| mutants | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20; tile 29 of 30 and 17 of 20, the four survivors shown in the test plan to change no output | release-1.1 |
-| pass length, 512/512 atoms, LANES = 4 | <= 16,384 cycles | 16,384 (step 16,493) | release-1.1 bench |
-| channels between tiles | <= 12 um | 10.8 um | release-1.1, `make check-floorplan-top` |
-| scan chains flushed | every chain | 5 chains (8,845 flops at most) in 53,120 cycles | release-1.1, `make check-scan` |
-| no unknown control output after reset | none | none in 1,027 cycles | release-1.1, `make check-xprop` |
-| hand-off views | every view of both levels | 18 views with their manifest, read-back checks pass; the manifest names `54bd7cb` | release-1.1, `make handoff-views` |
+| tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (28 checks, 6 not applicable); with `--release` SIGNOFF PASS (29 checks) | release-1.2 |
+| tile setup / hold, func | >= 0 | +16.8 ps SS / +5.0 ps FF | release-1.2 |
+| tile static IR drop | 0.8% (tile's share of 3%) | 0.34% VDD, 0.49% VSS, fed every 5.4 um at the top's drops | release-1.2 |
+| tile power at SS (estimate) | | 13.27 mW | release-1.2 |
+| tile die area | <= 9,500 um2 | 9,494.5 um2 (118.80 x 79.92 um, fixed since RTL freeze) | release-1.2 |
+| tile utilization, aspect | 54%, near 3:2 | 60.1% routed; 1.500 | release-1.2, `make check-tile-shape` |
+| tile SLVT share | <= 32% of cells | 11.6% | release-1.2, `make check-slvt` |
+| top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (29 checks, 5 not applicable); with `--release` SIGNOFF PASS (30 checks) | release-1.2 |
+| top setup / hold, func | >= 0 | setup +25.9 / +138.2 / +198.2 ps at SS / TT / FF; hold +12.4 / +13.0 / +8.8 ps at SS / TT / FF | release-1.2 |
+| final margins after the last routing change | top and flat: >= 10 ps setup at SS, >= 5 ps hold at FF | top +25.9 ps / +8.8 ps; flat +16.8 ps / +5.0 ps (both inside a tile, equal to the tile's own) | release-1.2 |
+| top port registers against the mean clock | within 45.5 ps | 29.5 / 22.1 / 22.1 ps at SS / TT / FF, none outside | release-1.2 |
+| top register clock slew at TT | <= 60 ps | 49.3 ps, none over | release-1.2 |
+| top mean clk_core arrival at the registers, SS | (recorded, not a target) | 600.1 ps, 66% of the period, 1,777 tree buffers | release-1.2, `make integration-notes` |
+| top power grid | every supply pin on its net | every pin on its net | release-1.2 |
+| top static IR drop (estimate) | 2.2% (top's share of 3%) | 1.61% VDD, 1.69% VSS (10.7 mV) | release-1.2 |
+| top power at SS with its tiles (estimate) | | 96.55 mW | release-1.2 |
+| top slew and capacitance | <= 320 ps | none over at any corner, worst 282.9 ps at SS | release-1.2 |
+| top routing, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | release-1.2 |
+| top cells | <= 86,000 (twice the planned 43,000) | 57,495 routed | release-1.2 |
+| top SLVT share | <= 32% of cells | 4.9% | release-1.2, `make check-slvt` |
+| top build, placement to GDS | no full reroute after detailed routing | 102 minutes (release-1.1: 139); one ECO of 270 cells with 551 nets routed again (release-1.1: 1,102 delay cells and a full reroute, then 8 cells and 797 nets) | release-1.2 |
+| flat timing, both modes, four instances | met | met at every tile input and output and on the top's own paths in both modes at SS and FF; worst setup +16.8 ps at SS, worst hold +5.0 ps at FF (both inside a tile); tile pins keep >= 133.4 ps setup, >= 16.8 ps hold | release-1.2, `make flat-timing` |
+| coverage (top bench) | 90% lines and branches | 100% lines, 99.0% branches | release-1.2 |
+| mutants | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20; tile 29 of 30 and 17 of 20, the four survivors shown in the test plan to change no output | release-1.2 |
+| pass length, 512/512 atoms, LANES = 4 | <= 16,384 cycles | 16,384 (step 16,493) | release-1.2 bench |
+| channels between tiles | <= 12 um | 10.8 um | release-1.2, `make check-floorplan-top` |
+| scan chains flushed | every chain | 5 chains (8,845 flops at most) in 53,120 cycles | release-1.2, `make check-scan` |
+| no unknown control output after reset | none | none in 1,027 cycles | release-1.2, `make check-xprop` |
+| hand-off views | every view of both levels | 24 views (late and early timing views at each corner) with their manifest, read-back checks pass; the manifest names `3b9f833` | release-1.2, `make handoff-views` |
 
 Figures come from the runs in `runs/` (table `runs/runs.csv`, records
 `runs/*.rst`).
@@ -80,27 +81,22 @@ RTL freeze was declared at commit `8229c22`. The RTL changed once since, at
 `027f12e`, for reasons from the reports of `signoff-1` (the reset to the far
 tiles, the pair port's ready path and tile 3's pair output).
 
-Closed, in `release-1.1` (commit `54bd7cb`): both levels signed off, each
+Closed, in `release-1.2` (commit `3b9f833`): both levels signed off, each
 with SIGNOFF PASS from one clean `make signoff` and again with `--release`;
 flat timing in both modes at SS and FF for the four tile contexts; the
 project's own checks (`check-scan`, `check-slvt`, `check-floorplan-top`,
 `check-tile-shape`, `check-xprop`, the hand-off read-back); the
 specification, reference model, RTL and testbench of both levels, with
 coverage and mutants passing at both; `make handoff`, the integration notes
-and the constraint record. The four items that `signoff-4` left open (the
-top's FF hold, its power grid and IR drop, and flat FF hold) closed in this
-run. `signoff/pending` was empty after it, and now lists what the changes
-made since still need: a clean `release-1.2` and the final margins shown by
-it.
+and the constraint record. `signoff/pending` is empty.
 
-Changed since `release-1.1`, and not yet through a clean `make signoff`
-(`release-1.2` is still to run, `signoff/pending`):
+What release 1.2 changed against `release-1.1`, all carried by that run:
 
 * The top's estimates are fitted to extraction (`runs/top-correlate-1.rst`,
   `doc/floorplan.rst`, Parasitic estimates). On release 1.1's routed top the
-  mean register clock arrival at SS came from 101 ps to 2 ps of extraction,
-  and on a top built with them (`runs/top-flow-1.rst`) the extracted hold
-  misses after routing fell from a total of 6,215 ps to 132.5 ps.
+  mean register clock arrival at SS came from 101 ps to 2 ps of extraction.
+  Hold is repaired after the clock tree and after global route against them,
+  with margins that cover the spread still measured (`runs/top-flow-1.rst`).
 * The top's ECO after routing works on extracted parasitics read from an
   extraction run of its own, and routes only the nets whose connections
   changed. It repairs slew and capacitance with 10% of each limit free, takes
@@ -108,54 +104,48 @@ Changed since `release-1.1`, and not yet through a clean `make signoff`
   hold keeps 10 ps without them, and repairs hold to 10 ps. It runs again
   when its routing stops on a pin without an access point (DRT-1231), with
   that cell's nets routed again (`flow/top/eco.sh`). The full reroute, and
-  the separate hold ECO after the setup ECO, are gone from the chain.
-* `release-1.2-first` (`runs/release-1.2-first.rst`), a clean `make signoff`
-  of `6ef8eae`, repeated release 1.1's tile to the figure and stopped in the
-  top's ECO on that router error; its extracted top missed setup by 32.0 ps
-  and had four pins over the slew limit. The three ECO fixes above came from
-  it. Run again from the ECO stage on that build (`release-1.2-first-eco`,
-  at `7c47cbd`, sign-off at `cf20df6`; not a clean run), the top passed
-  every sign-off check but `record`, which found 12 figures missing from
-  that checkout's `runs/signoff.csv` after the first run's failed step:
-  setup +25.9 ps at SS, hold +8.8 ps at FF, no slew over its limit, flat
-  timing met in both modes (setup +16.8 ps, hold +5.0 ps, both inside a
-  tile).
-  Its top built in 108 minutes from placement to GDS against 139 for
-  release 1.1, with one ECO of 270 cells and 551 nets routed again (layout
-  picture `runs/release-1.2-first/pau_top.png`).
+  the separate hold ECO after the setup ECO, are gone from the chain: the top
+  builds from placement to GDS in 102 minutes against 139, with 270 ECO cells
+  and 551 nets routed again, against 1,102 delay cells with a full reroute
+  and then 8 cells and 797 nets (`runs/release-1.2.rst`, Stage times).
+* The final margins hold after the last routing change: the top keeps
+  +25.9 ps of setup at SS and +8.8 ps of hold at FF in sign-off (release 1.1:
+  +10.7 ps and +2.8 ps), flat timing +16.8 ps and +5.0 ps, both inside a tile
+  and equal to the tile's own figures.
+* The top's routing stage repeats exactly from one database at its pinned
+  12 threads (`runs/top-route-repeat.rst`), and the whole top repeated:
+  release-1.2's final DEF and netlist are byte for byte those of the ECO rerun
+  of `release-1.2-first` on the same flow. An earlier line here said routing
+  was not repeatable, from a comparison of two different commits.
 * The hand-off has early timing views for hold analysis beside the late
   ones, at both levels and every corner, held to the read-back tolerance
-  (`doc/integration.rst`, Timing views).
-* The integration notes' tables are generated from a release build
-  (`make integration-notes`), and report excerpts name files from the
-  checkout.
+  (`doc/integration.rst`, Timing views); a hold check against the late view
+  alone would be off by up to 32.5 ps at the top.
+* The integration notes' tables (pins, supply pins, clock latency at SS, TT
+  and FF, read-back) are generated from the release build by `make
+  integration-notes RUN=release-1.2 COMMIT=3b9f833`, and report excerpts in
+  `runs/` name files from the checkout.
 
 Open and thin, not failing any check:
 
-* `make signoff` of `54bd7cb` ended with an error although every step
-  passed: its summary script, `flow/scripts/steps.py`, took
-  `SIGNOFF PASS <level>: ...` for a failing verdict, as it compared the
-  whole line with `SIGNOFF PASS`. Corrected in the next commit, which also
-  fails a missing or failing sign-off report and has its passing and failing
-  cases in `make test` (`check-steps-selftest`). The corrected script, run
-  over the release run's step folder, passes it (`runs/release-1.1/steps.txt`).
-  The sign-off figures do not depend on the script.
-* Margins in release 1.1: the top's FF hold is +2.8 ps (its hold ECO aimed
-  at 5 ps and its incremental reroute took a few), the top's setup at SS
-  +10.7 ps, the tile's FF hold +5.0 ps and setup +16.8 ps. The final database
-  should keep 5 ps of hold at FF and 10 ps of setup at SS. The new flow
-  reached +8.8 ps and +25.9 ps at the top in `release-1.2-first-eco`, which
-  is not a clean run (`signoff/pending`, margins).
-* The top's ECO routing stops once on a pin without an access point on
-  every version tried on that database, and `flow/top/eco.sh` runs it again
-  (6.4 minutes). The clock-tree stage's database of two clean runs differed
-  in 30 bytes, an order of object ids, with equal timing; whether that can
-  change a later route is not known (`runs/release-1.2-first.rst`).
-* The top's routing stage repeats exactly from one database at its pinned
-  12 threads: run again on release 1.1's clock-tree database it gave the
-  same violations after every pass and a byte-identical routed database
-  (`runs/top-route-repeat.rst`). An earlier line here said otherwise, from a
-  comparison of two different commits.
+* The tile's FF hold, +5.0 ps, is the whole block's worst hold in flat
+  timing, exactly at the 5 ps that the final database should keep; its
+  setup at SS is +16.8 ps. The tile's flow was left as in release 1.1, as its
+  correlation showed no gap of the top's kind.
+* The top's ECO routing stops once on the same pin without an access point in
+  every run of this database, and `flow/top/eco.sh` runs it again (5.8
+  minutes lost). The clock-tree stage's database of two clean runs differed
+  in a few bytes, an order of object ids, while everything after it timed
+  and routed the same (`runs/release-1.2.rst`).
+* Top-level hold on paths from the tiles' outputs uses the tile's late view,
+  in the flow and in sign-off; flat timing, which reads the tile's own
+  netlist and parasitics, covers them (tile outputs keep at least 16.8 ps of
+  hold at FF).
+* The top's `clk_core` latency is 600.1 ps at SS at the registers (66% of
+  the period); it is recorded, not reduced.
+* The sign-off command's DRC runs the deck on a sample of the top's windows
+  (276 of 1,378 in `release-1.2`, also with `--release`); the other windows
+  were not checked by those runs.
 * Power and IR figures, and timing through the macros, rest on the macros'
   typical-only views and the specification's macro powers: estimates.
 
