@@ -139,12 +139,24 @@ Margins after the last routing change
 
 The final database keeps, in sign-off and in flat timing:
 
-==================  ============  ============  ============
-figure              asked         top           flat
-==================  ============  ============  ============
-setup at SS         >= 10 ps      +25.9 ps      +16.8 ps
-hold at FF          >= 5 ps       +8.8 ps       +5.0 ps
-==================  ============  ============  ============
+==================  ============  ============  ==============  ===============
+figure              asked         top           flat, all       flat, the top's
+                                  sign-off      paths           own paths
+==================  ============  ============  ==============  ===============
+setup at SS         >= 10 ps      +25.9 ps      +16.8 ps        +25.9 ps
+hold at FF          >= 5 ps       +8.8 ps       +5.0 ps         +8.2 ps
+==================  ============  ============  ==============  ===============
+
+The flat worst figures lie inside a tile, where the tile's own sign-off
+reads +16.8 ps and +4.951 ps, the tile's figures of release 1.1. The top's
+own worst flat hold is ``pair1_ready`` to ``g_port[1].u_pair.tail[0]/D``,
+under the +8.8 ps that the top's sign-off reads as its worst; why flat
+timing reads that input path lower was not traced. The top's own worst flat
+setup is the sign-off path, ``u_drain.fz_valid`` to
+``u_drain.out_data[49]/D``. Both are read from the
+worst paths that ``make flat-timing`` reports (``build/flat/func_FF/hold.rpt``,
+40 paths sorted by slack from +5.0 to +15.5 ps, and
+``build/flat/func_SS/setup.rpt``).
 
 The tile stays at +5.0 ps of FF hold and +16.8 ps of SS setup, as in release
 1.1. The last routing change at the top is the ECO's; the setup ECO after it

@@ -51,7 +51,7 @@ the first try at this one `release-1.2-first` (commit `6ef8eae`,
 | tile SLVT share | <= 32% of cells | 11.6% | release-1.2, `make check-slvt` |
 | top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (29 checks, 5 not applicable); with `--release` SIGNOFF PASS (30 checks) | release-1.2 |
 | top setup / hold, func | >= 0 | setup +25.9 / +138.2 / +198.2 ps at SS / TT / FF; hold +12.4 / +13.0 / +8.8 ps at SS / TT / FF | release-1.2 |
-| final margins after the last routing change | top and flat: >= 10 ps setup at SS, >= 5 ps hold at FF | top +25.9 ps / +8.8 ps; flat +16.8 ps / +5.0 ps (both inside a tile, equal to the tile's own) | release-1.2 |
+| final margins after the last routing change | top and flat: >= 10 ps setup at SS, >= 5 ps hold at FF | top +25.9 ps / +8.8 ps; flat +16.8 ps / +5.0 ps inside a tile (the tile as in release-1.1, +4.951 ps), the top's own paths +25.9 ps / +8.2 ps | release-1.2 |
 | top port registers against the mean clock | within 45.5 ps | 29.5 / 22.1 / 22.1 ps at SS / TT / FF, none outside | release-1.2 |
 | top register clock slew at TT | <= 60 ps | 49.3 ps, none over | release-1.2 |
 | top mean clk_core arrival at the registers, SS | (recorded, not a target) | 600.1 ps, 66% of the period, 1,777 tree buffers | release-1.2, `make integration-notes` |
@@ -141,6 +141,9 @@ Open and thin, not failing any check:
   in the flow and in sign-off; flat timing, which reads the tile's own
   netlist and parasitics, covers them (tile outputs keep at least 16.8 ps of
   hold at FF).
+* In flat timing the top's own worst FF hold is +8.2 ps (`pair1_ready` to
+  `g_port[1].u_pair.tail[0]`), under the +8.8 ps that its sign-off reads;
+  the difference was not traced (`runs/release-1.2.rst`, Margins).
 * The top's `clk_core` latency is 600.1 ps at SS at the registers (66% of
   the period); it is recorded, not reduced.
 * The sign-off command's DRC runs the deck on a sample of the top's windows
