@@ -150,8 +150,12 @@ hold at FF          >= 5 ps       +8.8 ps       +5.0 ps         +8.2 ps
 The flat worst figures lie inside a tile, where the tile's own sign-off
 reads +16.8 ps and +4.951 ps, the tile's figures of release 1.1. The top's
 own worst flat hold is ``pair1_ready`` to ``g_port[1].u_pair.tail[0]/D``,
-under the +8.8 ps that the top's sign-off reads as its worst; why flat
-timing reads that input path lower was not traced. The top's own worst flat
+where the top's sign-off reads +14.9 ps for the same endpoint
+(``timing/func/FF/sta.tsv``). The path is an input port's: flat timing takes
+the mean clock arrival that the port budgets count from over the registers
+of both levels (``flow/flat_timing.tcl``, constraints), so the input delay
+counts from another reference register than in sign-off, here from an early
+clock arrival of 331.8 ps at FF. Which register that is was not printed. The top's own worst flat
 setup is the sign-off path, ``u_drain.fz_valid`` to
 ``u_drain.out_data[49]/D``. Both are read from the
 worst paths that ``make flat-timing`` reports (``build/flat/func_FF/hold.rpt``,

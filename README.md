@@ -142,8 +142,10 @@ Open and thin, not failing any check:
   netlist and parasitics, covers them (tile outputs keep at least 16.8 ps of
   hold at FF).
 * In flat timing the top's own worst FF hold is +8.2 ps (`pair1_ready` to
-  `g_port[1].u_pair.tail[0]`), under the +8.8 ps that its sign-off reads;
-  the difference was not traced (`runs/release-1.2.rst`, Margins).
+  `g_port[1].u_pair.tail[0]`), where sign-off reads +14.9 ps for that
+  endpoint: flat timing counts the port budgets from the mean clock arrival
+  over both levels' registers, so an input's budget there counts from
+  another reference register (`runs/release-1.2.rst`, Margins).
 * The top's `clk_core` latency is 600.1 ps at SS at the registers (66% of
   the period); it is recorded, not reduced.
 * The sign-off command's DRC runs the deck on a sample of the top's windows
