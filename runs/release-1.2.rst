@@ -207,7 +207,11 @@ that the recorded run wrote to ``runs/signoff.csv``, and its ``levels`` item
 read the tile's ``--release`` report (PASS). It ran from 15:46 to 16:47 on
 10 jobs. As in the recorded run, the DRC deck ran on a sample of 276 of the
 die's 1,378 windows, the tool's own draw; the other windows were not
-checked by this run.
+checked by this run. A second draw on the same build, ``signoff run
+signoff/pau_top.toml --only drc --seed 2 -j 8`` (a review run, not a
+sign-off; ``release-1.2/pau_top_drc_seed2.txt``), ran the deck on another
+276 windows in 31 minutes and passed. The two draws cover at most 552 of the
+1,378 windows; how far they overlap the tool does not say.
 
 Stage times
 -----------
