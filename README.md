@@ -128,9 +128,10 @@ What release 1.2 changed against `release-1.1`, all carried by that run:
 
 Open and thin, not failing any check:
 
-* The tile's FF hold, +5.0 ps, is the whole block's worst hold in flat
-  timing, exactly at the 5 ps that the final database should keep; its
-  setup at SS is +16.8 ps. The tile's flow was left as in release 1.1, as its
+* The tile's FF hold, +4.951 ps (+5.0 ps as reported), is the whole
+  block's worst hold in flat timing, at the 5 ps that the final database
+  should keep, with the tile kept as it was in release 1.1; its setup at SS
+  is +16.8 ps. The tile's flow was left as in release 1.1, as its
   correlation showed no gap of the top's kind.
 * The top's ECO routing stops once on the same pin without an access point in
   every run of this database, and `flow/top/eco.sh` runs it again (5.8
