@@ -12,6 +12,7 @@ all: tile-place top-place
 
 include flow/common/level.mk
 include flow/tile/tile.mk
+include flow/top/change.mk
 include flow/top/top.mk
 include flow/top/libs.mk
 include flow/handoff/handoff.mk
@@ -25,7 +26,7 @@ test:
 test-model:
 	$(PYTHON) -m pytest -q model
 
-test-function:
+test-function: eco-sources
 	signoff run signoff/pau_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	  --out build/signoff/pau_top.function
 	signoff run signoff/pau_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
@@ -58,8 +59,8 @@ clean:
 
 CHECKS_DIR := $(BUILD)/checks
 
-check-xprop:
-	$(PYTHON) flow/checks/check_xprop.py --build $(CHECKS_DIR)/xprop
+check-xprop: eco-sources
+	$(PYTHON) flow/checks/check_xprop.py --rtl $(ECO_SOURCE)/rtl --build $(CHECKS_DIR)/xprop
 
 check-xprop-selftest:
 	$(PYTHON) flow/checks/check_xprop.py --build $(CHECKS_DIR)/xprop_selftest --expect-miss drain_valid \
@@ -115,7 +116,7 @@ flat-timing:
 # SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS_DIR := $(BUILD)/signoff/steps
-SIGNOFF_STEPS := tile-build tile-signoff top-build top-signoff flat-timing check-xprop check-slvt \
+SIGNOFF_STEPS := start-build tile-signoff top-build top-signoff flat-timing check-xprop check-slvt \
   check-tile-shape check-floorplan-top check-scan handoff
 
 signoff:
@@ -126,13 +127,15 @@ signoff:
 
 signoff-steps: $(addprefix $(SIGNOFF_STEPS_DIR)/,$(SIGNOFF_STEPS))
 
-$(SIGNOFF_STEPS_DIR)/tile-build:
-	$(call signoff_step,tile-build,$(MAKE) -j1 tile-final tile-views)
+# The tile and the top's start are release 1.2's, built from its commit; the top then takes the
+# functional change.
+$(SIGNOFF_STEPS_DIR)/start-build:
+	$(call signoff_step,start-build,$(MAKE) -j1 start start-tile eco-sources)
 
-$(SIGNOFF_STEPS_DIR)/tile-signoff: $(SIGNOFF_STEPS_DIR)/tile-build
+$(SIGNOFF_STEPS_DIR)/tile-signoff: $(SIGNOFF_STEPS_DIR)/start-build
 	$(call signoff_step,tile-signoff,signoff run signoff/pau_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS))
 
-$(SIGNOFF_STEPS_DIR)/top-build: $(SIGNOFF_STEPS_DIR)/tile-build
+$(SIGNOFF_STEPS_DIR)/top-build: $(SIGNOFF_STEPS_DIR)/start-build
 	$(call signoff_step,top-build,$(MAKE) -j1 top-final top-views top-macro-libs)
 
 $(SIGNOFF_STEPS_DIR)/top-signoff: $(SIGNOFF_STEPS_DIR)/top-build $(SIGNOFF_STEPS_DIR)/tile-signoff
@@ -147,7 +150,7 @@ $(SIGNOFF_STEPS_DIR)/check-xprop:
 $(SIGNOFF_STEPS_DIR)/check-slvt: $(SIGNOFF_STEPS_DIR)/top-build
 	$(call signoff_step,check-slvt,$(MAKE) -j1 check-slvt)
 
-$(SIGNOFF_STEPS_DIR)/check-tile-shape: $(SIGNOFF_STEPS_DIR)/tile-build
+$(SIGNOFF_STEPS_DIR)/check-tile-shape: $(SIGNOFF_STEPS_DIR)/start-build
 	$(call signoff_step,check-tile-shape,$(MAKE) -j1 check-tile-shape)
 
 $(SIGNOFF_STEPS_DIR)/check-floorplan-top: $(SIGNOFF_STEPS_DIR)/top-build

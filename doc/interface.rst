@@ -142,6 +142,10 @@ address  name          type  reset        fields
 0x0040   PASS_CYCLES   RO    0            length of the last completed pass
 0x0044   STRAY         RW1C  0            bits 3:0 sticky flag per interface,
                                           bits 31:16 count of dropped returns
+0x0050   PAIRS0        RO    0            bits 16:0 pairs handed over on pair port 0
+0x0054   PAIRS1        RO    0            bits 16:0 pairs handed over on pair port 1
+0x0058   PAIRS2        RO    0            bits 16:0 pairs handed over on pair port 2
+0x005C   PAIRS3        RO    0            bits 16:0 pairs handed over on pair port 3
 =======  ============  ====  ===========  ==============================================
 
 Settings and step start
@@ -198,6 +202,46 @@ Stray returns
 STRAY bit N is set when a return on interface N is dropped. Bits 31:16 count
 dropped returns on all interfaces and stop at 0xFFFF. A write clears the flags
 whose bits are written 1, and any write clears the count.
+
+Pair counters
+~~~~~~~~~~~~~
+
+PAIRSN counts the pairs handed over on pair port N, that is the ``clk_core``
+cycles in which ``pairN_valid`` and ``pairN_ready`` are both high, since the
+current or the last step started. Software reads them after a step to balance
+the force pipelines for the next one. 17 bits hold the largest count, 65,536
+pairs from 128 home atoms and 512 streamed atoms. A step start clears all four
+counts, and the count of a completed step stays readable through its drain and
+in IDLE until the next step starts. A core reset clears them, and a reset of
+the register port alone leaves them unchanged.
+
+Each count follows its port two cycles late. A handover is counted two cycles
+after the cycle in which it happens, and a step start clears the counts two
+cycles after its own cycle, keeping the handovers of the start cycle and later.
+A read takes all 17 bits from one cycle, so it returns the number of pairs
+handed over up to two cycles before the core performs it.
+
+Where events meet, the outcome is as follows:
+
+=========================================  =====================================
+events in one ``clk_core`` cycle           outcome
+=========================================  =====================================
+handover and step start                    the pair counts for the new step
+read and handover                          the read leaves that pair out, and a
+                                           read performed two or more cycles
+                                           later has it
+read and step start                        the read returns the completed step's
+                                           count, and so does a read in the next
+                                           cycle
+first access after a core reset            every count reads 0 until a step
+                                           starts
+first access after a register port reset   every count reads as before the reset
+=========================================  =====================================
+
+A step starts only in IDLE, and the drain begins only when every pair buffer is
+empty, so no pair is handed over in IDLE. The first row is given for
+completeness. A register request in progress across a core reset is performed
+after the reset, like any other, and reads 0 from these registers.
 
 Register port
 -------------

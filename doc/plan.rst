@@ -228,6 +228,20 @@ the first cycle in which any tile sweeps to the last one, and writes
 PASS_CYCLES when the last group's credits are back and all four ``sweep_busy``
 have fallen. A pass without a sweep cycle writes 0.
 
+Pair counters
+~~~~~~~~~~~~~
+
+Release 1.3 adds the four pair counters PAIRS0 to PAIRS3, so that software can
+balance the force pipelines from one step to the next. They were added late, as
+a change of function on the signed-off layout of release 1.2 (see *Balchik-PAU
+release 1.3 change*), so they lie in ``pau_top`` and the tile is unchanged.
+Each counter is 17 bits and sits beside its port's pair buffer. It counts the
+buffer's registered handover (``sent``), which the outstanding-pair count uses
+as well, and it clears on the registered step start, the first CONFIG beat's
+flag. Both inputs therefore come from registers, and a count stands two cycles
+behind its port. The read mux in the register file takes the four counts into
+the core's read data register, so a read captures all 17 bits in one cycle.
+
 Position input and halo store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

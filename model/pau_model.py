@@ -19,6 +19,7 @@ DIST_MASK = (1 << DIST_BITS) - 1
 COUNT_FIELD_MASK = 0x3FF
 WORD_MASK = (1 << 32) - 1
 RETURN_COUNT_MASK = (1 << 16) - 1
+PAIR_COUNT_MASK = (1 << 17) - 1
 
 # block sizes
 MAX_ATOMS = 512
@@ -164,6 +165,11 @@ def match_pairs(records, settings):
                 continue
             pairs[tile].add((s, entry, types[s], types[h], dist_sq))
     return pairs
+
+
+def pair_counts(pairs_by_tile):
+    """Kept pairs of each tile, as PAIRS0 to PAIRS3 read them after the step."""
+    return tuple(len(pairs_by_tile[tile]) & PAIR_COUNT_MASK for tile in range(TILES))
 
 
 # force accumulation and drain

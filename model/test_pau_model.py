@@ -14,6 +14,7 @@ from model.pau_model import (
     HOME_ENTRIES,
     LANES,
     MAX_ATOMS,
+    PAIR_COUNT_MASK,
     TILES,
     Settings,
     accumulate,
@@ -26,6 +27,7 @@ from model.pau_model import (
     pack_pair,
     pack_position_flits,
     pack_record,
+    pair_counts,
     pair_force,
     reduced_distance,
     signed_difference,
@@ -359,6 +361,36 @@ def test_counts(full_records, n_stream, n_home):
 
     groups = -(-streamed // LANES)
     assert ideal_pass_cycles(n_stream, n_home) == groups * -(-home // TILES)
+
+
+def kept_by_rule(n_stream, n_home, tile):
+    """Pairs of one tile when every pair is inside the cutoff and owned, from the keep rule alone."""
+    count = 0
+    for h in range(tile, n_home, TILES):
+        count += n_stream - n_home
+        count += sum(1 for s in range(n_home) if s != h and (s > h) != ((s + h) % 2 == 1))
+    return count
+
+
+@pytest.mark.parametrize("n_stream, n_home", [(0, 0), (1, 1), (5, 3), (64, 64), (512, 4), (512, 509),
+                                              (512, 512)])
+def test_pair_counts(full_records, n_stream, n_home):
+    pairs = match_pairs(full_records, Settings(n_stream, n_home, DIST_MASK))
+    counts = pair_counts(pairs)
+    assert counts == tuple(kept_by_rule(n_stream, n_home, tile) for tile in range(TILES))
+    assert sum(counts) == sum(len(tile_pairs) for tile_pairs in pairs.values())
+
+
+def test_pair_counts_width(full_records):
+    # With every pair kept, 509 home atoms give tile 0 its 128 entries and the largest count.
+    counts = pair_counts(match_pairs(full_records, Settings(512, 509, DIST_MASK)))
+    assert counts == (0x8080, 0x7F7F, 0x7F7F, 0x7F7F)
+    assert max(counts) <= PAIR_COUNT_MASK
+    assert HOME_ENTRIES * MAX_ATOMS <= PAIR_COUNT_MASK
+
+    tight = match_pairs(full_records, Settings(64, 40, 500))
+    assert pair_counts(tight) == tuple(len(tight[tile]) for tile in range(TILES))
+    assert pair_counts({tile: set() for tile in range(TILES)}) == (0, 0, 0, 0)
 
 
 def test_settings_limits():

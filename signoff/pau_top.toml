@@ -1,11 +1,20 @@
 include = "signoff/pau_top.limits.toml"
-design = "design.json"
+design = "eco/pau_top.json"
 patience = 4
 
+# Release 1.3 is release 1.2's routed top with the pair counters added as a functional change
+# (flow/top/change.tcl). The netlist is the change's RTL synthesized afresh, so equiv compares
+# the layout with it and rtl with the change's RTL.
 [files]
 synth = "build/pau_top/synth.v"
 odb = "build/pau_top/final.odb"
 gds = "build/pau_top/final.gds"
+
+[frozen]
+start = "build/start/build/pau_top/final.odb"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the change adds the pair counters and a new read mux for bits 16:0 of the read data register on release 1.2's routed top; every other start cell keeps its place, and the clock tree gains only the 68 count registers as sinks"
+# FROZEN_EXCEPT
 
 # Scan ports in the functional mode: the tester uses them only in the shift mode
 # (Balchik-PAU constraints). Chain 4 is on clk_reg.

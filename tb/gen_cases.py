@@ -23,6 +23,7 @@ from model.pau_model import (  # noqa: E402
     match_pairs,
     pack_pair,
     pack_record,
+    pair_counts,
     pair_force,
     reduced_distance,
 )
@@ -80,7 +81,7 @@ def write_case(name, records, n_stream, n_home, cutoff_sq, lo=(0, 0, 0), hi=(FRA
     for index in range(0, settings.n_stream, 2):
         flits.append(records[index] | records[index + 1] << 64)
 
-    tile_counts = [len(pairs[tile]) for tile in range(TILES)]
+    tile_counts = list(pair_counts(pairs))
     header = [
         MAGIC << 16 | LANES,
         n_stream & 0xFFFFFFFF,
@@ -327,6 +328,11 @@ def count_cases():
     for n_stream, n_home in COUNT_STEPS:
         cutoff_sq = DIST_MASK if n_stream <= 4 else wide
         write_case(count_name(n_stream, n_home), records, n_stream, n_home, cutoff_sq, seed=51)
+
+    # Every pair kept with 509 home atoms: tile 0 counts 0x8080 and the others 0x7F7F, so
+    # every bit of the pair counters up to bit 15 is seen set and clear.
+    pairs, _ = write_case("pairs_full", records, 512, 509, DIST_MASK, seed=52)
+    assert pair_counts(pairs) == (0x8080, 0x7F7F, 0x7F7F, 0x7F7F)
 
 
 # drain start against the last returns

@@ -28,10 +28,10 @@ class Failure(Exception):
     pass
 
 
-def design_files():
-    package = ROOT / "rtl" / "pau_pkg.sv"
-    others = sorted(path for path in (ROOT / "rtl").glob("*.sv") if path != package)
-    return [package] + others + sorted((ROOT / "rtl" / "macros").glob("*.sv"))
+def design_files(rtl):
+    package = rtl / "pau_pkg.sv"
+    others = sorted(path for path in rtl.glob("*.sv") if path != package)
+    return [package] + others + sorted((rtl / "macros").glob("*.sv"))
 
 
 def run(command, seconds, what):
@@ -104,10 +104,11 @@ def main():
     parser.add_argument("--design", nargs="+", type=Path, help="files that stand in for pau_top's RTL")
     parser.add_argument("--expect-miss", metavar="PORT", choices=CONTROLS,
                         help="a broken stand-in: pass only if the check fails on PORT")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="folder of pau_top's RTL")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "checks" / "xprop")
     args = parser.parse_args()
 
-    design = [Path.cwd() / path for path in args.design] if args.design else design_files()
+    design = [Path.cwd() / path for path in args.design] if args.design else design_files(Path.cwd() / args.rtl)
     try:
         core_edges, reg_edges, misses, first_miss = simulate(design, args.build)
     except Failure as failure:

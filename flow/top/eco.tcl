@@ -4,7 +4,7 @@
 
 source $::env(PROJECT_ROOT)/flow/tile/cells.tcl
 
-read_db $::env(TOP_DIR)/route.odb
+read_db $::env(TOP_DIR)/$::env(TOP_ECO_SOURCE).odb
 source $::env(TOP_FLOW)/corners.tcl
 set ::clock_tree_built 1
 read_flow_sdc
@@ -116,10 +116,15 @@ repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_EC
 # TOP_SETUP_MARGIN at SS is taken out, and put back where a hold path through its loads then
 # comes within TOP_ECO_HOLD_MARGIN at either corner. Its merged net reads no wire until it is
 # routed, which shortens hold paths and so errs towards keeping the cell.
+# A functional change on a finished layout keeps every start cell (TOP_ECO_TAKE_OUT 0).
 set count 0
 set surplus {}
-foreach path [find_timing_paths -path_delay max -corner SS -slack_max $setup_margin \
-        -group_path_count 5000 -endpoint_path_count 1] {
+set paths {}
+if {$::env(TOP_ECO_TAKE_OUT)} {
+    set paths [find_timing_paths -path_delay max -corner SS -slack_max $setup_margin \
+        -group_path_count 5000 -endpoint_path_count 1]
+}
+foreach path $paths {
     foreach pin [[$path path] pins] {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm ne "" && $iterm ne "NULL" && [$iterm isOutputSignal]

@@ -31,7 +31,8 @@ TILE_ROUTED_VIEWS := $(wildcard $(foreach corner,$(TILE_VIEW_CORNERS),$(BUILD)/p
 TILE_VIEW_SOURCE ?= $(BUILD)/pau_tile/place.odb
 
 # synthesis
-TOP_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+# The top is synthesized from the change's sources (flow/top/change.mk).
+TOP_RTL ?= $(ECO_RTL)
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_ABC_AREA ?= 1
 
@@ -105,7 +106,7 @@ endif
 # synthesis
 top-synth: $(TOP_DIR)/synth.v
 
-$(TOP_DIR)/synth.stamp: FORCE | $(TOP_DIR)
+$(TOP_DIR)/synth.stamp: $(ECO_SOURCE)/applied.stamp FORCE | $(TOP_DIR)
 	@$(TOP_STAMP) $@ --var "vt=$(TOP_VT)" --var "dont_use=$(TOP_DONT_USE)" --var "abc_area=$(TOP_ABC_AREA)" \
 	  $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/netlist.py $(TOP_FLOW)/count_cells.py \
 	  $(PROJECT_ROOT)/constraints/pau_top_func.sdc
@@ -187,8 +188,9 @@ top-ir-estimate: $(TOP_DIR)/place.odb
 	  $(TOP_FLOW)/ir_estimate.tcl
 
 # floorplan targets
-check-floorplan-top: $(TOP_DIR)/place.odb
-	python3 flow/check_floorplan.py top $(TOP_DIR)/place.def --settings $(TOP_FLOW)/top.mk
+# The change keeps the start's floorplan, so the start's placement is the one held to it.
+check-floorplan-top: $(TOP_START_BUILD)/pau_top/place.odb
+	python3 flow/check_floorplan.py top $(TOP_START_BUILD)/pau_top/place.def --settings $(TOP_FLOW)/top.mk
 
 # The small case must pass. Its bad copies are made here with sed: one cuts tile 3's chain 1
 # output from the first top flop, the other drives scan_out[4] from a synchronizer's first stage.
@@ -252,6 +254,11 @@ TOP_ECO_HOLD_MARGIN ?= 10
 # and routes again the signal nets of every cell within this distance of a changed cell (um), as
 # well as the nets whose connections changed.
 TOP_ECO_HOLD_CLEARANCE ?= 0
+# The ECO works on the functional change's routed database, and keeps every start cell there. On
+# the routed database of a full build (TOP_ECO_SOURCE = route) it also takes out the clock-tree
+# stage's surplus delay cells.
+TOP_ECO_SOURCE ?= change
+TOP_ECO_TAKE_OUT ?= $(if $(filter route,$(TOP_ECO_SOURCE)),1,0)
 # The setup ECO after it undoes a faster cell that takes a hold path below this slack
 TOP_HOLD_FLOOR ?= 5
 # and works on every endpoint within this setup slack at SS (ps).
@@ -277,7 +284,7 @@ TOP_ENV += TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFE
   TOP_TRUNK_STAGE=$(TOP_TRUNK_STAGE) TOP_TAP_DELAY=$(TOP_TAP_DELAY) TOP_LEAF_SPAN=$(TOP_LEAF_SPAN) TOP_LEAF_REACH=$(TOP_LEAF_REACH) \
   TOP_CLOCK_GATE=$(TOP_CLOCK_GATE) TOP_TAP_SIZES="$(TOP_TAP_SIZES)" TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) \
   TOP_HOLD_FLOOR=$(TOP_HOLD_FLOOR) TOP_VT_MARGIN=$(TOP_VT_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_HOLD_CLEARANCE=$(TOP_ECO_HOLD_CLEARANCE) \
-  TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN)
+  TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_SOURCE=$(TOP_ECO_SOURCE) TOP_ECO_TAKE_OUT=$(TOP_ECO_TAKE_OUT)
 
 # The routing and final stages are shared with the tile (flow/common) and read the level's
 # settings under common names.
@@ -330,19 +337,47 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(call level_route,$(TOP_DIR),$(TOP_ENV) LEVEL_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) LEVEL_HOLD_SETUP_MARGIN=$(TOP_ROUTE_HOLD_SETUP_MARGIN) \
 	  LEVEL_SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) LEVEL_CAP_MARGIN=$(TOP_ROUTE_SLEW_MARGIN),$(TOP_ROUTE_THREADS))
 
+# functional change on the routed start
+# The start is the routed top of TOP_START_BUILD, whose synthesized netlist the patch is taken
+# against. The registers whose function the change touches are named by TOP_CHANGE_REGISTERS, a
+# regular expression: the read data bits that the pair counts reach, and the counts themselves.
+TOP_START_BUILD ?= $(BUILD)/start/build
+TOP_CHANGE_REGISTERS ?= ^u_regs\.core_rdata\[([0-9]|1[0-6])\]|^g_port\[[0-3]\]\.u_count\.
+TOP_CHANGE_LEFS := $(filter-out %tech_1x_201209.lef,$(TOP_LEFS))
+
+top-change: $(TOP_DIR)/change.odb
+
+$(TOP_DIR)/change_patch.tcl: $(TOP_DIR)/synth.v $(TOP_START_BUILD)/pau_top/synth.v $(TOP_FLOW)/change.py
+	python3 $(TOP_FLOW)/change.py $(TOP_START_BUILD)/pau_top/synth.v $(TOP_DIR)/synth.v '$(TOP_CHANGE_REGISTERS)' \
+	  $@ $(TOP_DIR)/change_registers.txt $(TOP_CHANGE_LEFS)
+
+$(TOP_DIR)/change.stamp: $(TOP_DIR)/change_patch.tcl FORCE
+	@$(TOP_STAMP) $@ --var "threads=$(TOP_ROUTE_THREADS)" --var "setup=$(TOP_SETUP_MARGIN)" --var "slew=$(TOP_ROUTE_SLEW_MARGIN)" \
+	  --var "ndr=$(TOP_NDR_CAP_SCALE_PLACEMENT)" $(TOP_START_BUILD)/pau_top/final.odb $(TOP_DIR)/change_patch.tcl \
+	  $(TOP_FLOW)/change.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/common/timing.tcl \
+	  $(PROJECT_ROOT)/flow/scripts/scale_spef.py \
+	  $(PROJECT_ROOT)/flow/tile/cells.tcl $(PROJECT_ROOT)/constraints/pau_top_func.sdc
+
+$(TOP_DIR)/change.odb: $(TOP_DIR)/change.stamp
+	/usr/bin/time -f "change: %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt env $(TOP_ENV) \
+	  TOP_CHANGE_START=$(TOP_START_BUILD)/pau_top/final.odb TOP_CHANGE_PATCH=$(TOP_DIR)/change_patch.tcl \
+	  TOP_ROUTE_SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) \
+	  OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) \
+	  -log $(TOP_DIR)/change.log $(TOP_FLOW)/change.tcl
+
 # hold ECO on the routed database, routing only the nets it changes and their neighbours
 top-eco: $(TOP_DIR)/eco.odb
 
-$(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/$(TOP_ECO_SOURCE).odb FORCE
 	@$(TOP_STAMP) $@ --var "setup=$(TOP_SETUP_MARGIN)" --var "margin=$(TOP_ECO_HOLD_MARGIN)" --var "slew=$(TOP_ECO_SLEW_MARGIN)" \
-	  --var "clearance=$(TOP_ECO_HOLD_CLEARANCE)" --var "threads=$(TOP_ROUTE_THREADS)" \
-	  $(TOP_DIR)/route.odb \
+	  --var "clearance=$(TOP_ECO_HOLD_CLEARANCE)" --var "threads=$(TOP_ROUTE_THREADS)" --var "take_out=$(TOP_ECO_TAKE_OUT)" \
+	  $(TOP_DIR)/$(TOP_ECO_SOURCE).odb \
 	  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco.sh $(PROJECT_ROOT)/flow/common/extract.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
 	  $(PROJECT_ROOT)/flow/common/timing.tcl $(PROJECT_ROOT)/flow/tile/cells.tcl $(PROJECT_ROOT)/constraints/pau_top_func.sdc
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	/usr/bin/time -f "eco extraction: %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt env $(TOP_ENV) \
-	  EXTRACT_DB=$(TOP_DIR)/route.odb EXTRACT_SPEF=$(TOP_DIR)/eco_before.spef \
+	  EXTRACT_DB=$(TOP_DIR)/$(TOP_ECO_SOURCE).odb EXTRACT_SPEF=$(TOP_DIR)/eco_before.spef \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TOP_DIR)/eco_extract.log \
 	  $(PROJECT_ROOT)/flow/common/extract.tcl
 	env $(TOP_ENV) LEVEL_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) LEVEL_HOLD_SETUP_MARGIN=$(TOP_SETUP_MARGIN) \

@@ -1,0 +1,45 @@
+# Release 1.3: the pair counters as a functional change on release 1.2's routed top
+
+# change sources
+# The RTL and tests of release 1.2 stay as they are in rtl/, tb/, model/ and tests/, so that make
+# rebuilds the start from them. The change is a patch, applied to a copy of them in ECO_SOURCE.
+ECO_SOURCE := $(BUILD)/eco
+ECO_PATCH := $(PROJECT_ROOT)/eco/pair_counts.patch
+ECO_NEW_RTL := pau_top_count.sv
+ECO_RTL := $(addprefix $(ECO_SOURCE)/rtl/,$(sort $(notdir $(wildcard $(PROJECT_ROOT)/rtl/*.sv)) $(ECO_NEW_RTL)))
+
+.PHONY: eco-sources start start-tile
+
+eco-sources: $(ECO_SOURCE)/applied.stamp
+
+$(ECO_SOURCE)/applied.stamp: $(ECO_PATCH) $(wildcard $(PROJECT_ROOT)/rtl/*.sv $(PROJECT_ROOT)/rtl/macros/*.sv \
+  $(PROJECT_ROOT)/tb/* $(PROJECT_ROOT)/model/*.py $(PROJECT_ROOT)/tests/cases/*)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $(PROJECT_ROOT)/model $(PROJECT_ROOT)/tests $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+
+# start
+# Release 1.2's commit, built in a folder of its own: the tile as it is, and the routed top that
+# the change starts from. Its make must not see this one's variables.
+START_COMMIT ?= 3b9f833
+START_DIR := $(BUILD)/start
+
+start: $(START_DIR)/build.stamp
+
+$(START_DIR)/source.stamp:
+	rm -rf $(START_DIR)
+	mkdir -p $(START_DIR)
+	git -C $(PROJECT_ROOT) archive --format=tar $(START_COMMIT) | tar -x -C $(START_DIR)
+	echo $(START_COMMIT) > $@
+
+$(START_DIR)/build.stamp: $(START_DIR)/source.stamp
+	cd $(START_DIR) && env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u BUILD -u PROJECT_ROOT \
+	  make -j1 tile-final tile-views tile-macro-libs top-final
+	touch $@
+
+# The tile of release 1.3 is the start's, as built.
+start-tile: $(START_DIR)/build.stamp
+	test ! -e $(BUILD)/pau_tile -o -L $(BUILD)/pau_tile
+	ln -sfn start/build/pau_tile $(BUILD)/pau_tile
