@@ -79,7 +79,7 @@ index 0000000..417ddb1
 +
 +endmodule
 diff --git a/rtl/pau_top_regs.sv b/rtl/pau_top_regs.sv
-index 8ca168a..2f1ac97 100644
+index 8ca168a..80df678 100644
 --- a/rtl/pau_top_regs.sv
 +++ b/rtl/pau_top_regs.sv
 @@ -16,6 +16,7 @@ module pau_top_regs (
@@ -101,14 +101,32 @@ index 8ca168a..2f1ac97 100644
  
    localparam logic [31:0] ID_VALUE = 32'h5041_5501;
    localparam logic [20:0] HI_RESET = 21'h10_0000;
-@@ -199,6 +204,10 @@ module pau_top_regs (
+@@ -66,6 +71,7 @@ module pau_top_regs (
+   logic [16:0] stray_sum;
+   logic [15:0] stray_base;
+   logic [3:0]  stray_kept;
++  logic [16:0] pairs [4];
+ 
+   pau_sync #(
+     .WIDTH (1)
+@@ -184,6 +190,9 @@ module pau_top_regs (
+   end
+ 
+   // read data
++  // Icarus takes no constant select of a packed array inside always_comb.
++  assign pairs = '{pair_count[0], pair_count[1], pair_count[2], pair_count[3]};
++
+   always_comb begin
+     case (command_addr)
+       ADDR_ID:          read_value = ID_VALUE;
+@@ -199,6 +208,10 @@ module pau_top_regs (
        ADDR_HI_Z:        read_value = {11'd0, hi_z};
        ADDR_PASS_CYCLES: read_value = pass_cycles;
        ADDR_STRAY:       read_value = {stray_count, 12'd0, stray_flags};
-+      ADDR_PAIRS0:      read_value = {15'd0, pair_count[0]};
-+      ADDR_PAIRS1:      read_value = {15'd0, pair_count[1]};
-+      ADDR_PAIRS2:      read_value = {15'd0, pair_count[2]};
-+      ADDR_PAIRS3:      read_value = {15'd0, pair_count[3]};
++      ADDR_PAIRS0:      read_value = {15'd0, pairs[0]};
++      ADDR_PAIRS1:      read_value = {15'd0, pairs[1]};
++      ADDR_PAIRS2:      read_value = {15'd0, pairs[2]};
++      ADDR_PAIRS3:      read_value = {15'd0, pairs[3]};
        default:          read_value = 32'd0;
      endcase
    end

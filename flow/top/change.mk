@@ -43,3 +43,8 @@ $(START_DIR)/build.stamp: $(START_DIR)/source.stamp
 start-tile: $(START_DIR)/build.stamp
 	test ! -e $(BUILD)/pau_tile -o -L $(BUILD)/pau_tile
 	ln -sfn start/build/pau_tile $(BUILD)/pau_tile
+
+# The cells that the change removed, as the top's [frozen] exceptions
+.PHONY: frozen-except
+frozen-except:
+	python3 $(PROJECT_ROOT)/flow/top/frozen_except.py $(BUILD)/pau_top/change_removed.txt signoff/pau_top.toml

@@ -447,6 +447,10 @@ foreach net [$block getNets] {
         dict set cut_nets $name 1
     }
 }
+source $::env(TOP_FLOW)/access.tcl
+foreach name [access_pin_nets $block] {
+    dict set cut_nets $name 1
+}
 foreach name [dict keys $cut_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {

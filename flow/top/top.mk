@@ -354,16 +354,14 @@ $(TOP_DIR)/change_patch.tcl: $(TOP_DIR)/synth.v $(TOP_START_BUILD)/pau_top/synth
 $(TOP_DIR)/change.stamp: $(TOP_DIR)/change_patch.tcl FORCE
 	@$(TOP_STAMP) $@ --var "threads=$(TOP_ROUTE_THREADS)" --var "setup=$(TOP_SETUP_MARGIN)" --var "slew=$(TOP_ROUTE_SLEW_MARGIN)" \
 	  --var "ndr=$(TOP_NDR_CAP_SCALE_PLACEMENT)" $(TOP_START_BUILD)/pau_top/final.odb $(TOP_DIR)/change_patch.tcl \
-	  $(TOP_FLOW)/change.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl $(PROJECT_ROOT)/flow/common/timing.tcl \
+	  $(TOP_FLOW)/change.tcl $(TOP_FLOW)/eco.sh $(TOP_FLOW)/access.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
+	  $(PROJECT_ROOT)/flow/common/timing.tcl \
 	  $(PROJECT_ROOT)/flow/scripts/scale_spef.py \
 	  $(PROJECT_ROOT)/flow/tile/cells.tcl $(PROJECT_ROOT)/constraints/pau_top_func.sdc
 
 $(TOP_DIR)/change.odb: $(TOP_DIR)/change.stamp
-	/usr/bin/time -f "change: %e s, %M kB" -a -o $(TOP_DIR)/run_times.txt env $(TOP_ENV) \
-	  TOP_CHANGE_START=$(TOP_START_BUILD)/pau_top/final.odb TOP_CHANGE_PATCH=$(TOP_DIR)/change_patch.tcl \
-	  TOP_ROUTE_SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) \
-	  OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) \
-	  -log $(TOP_DIR)/change.log $(TOP_FLOW)/change.tcl
+	env $(TOP_ENV) TOP_CHANGE_START=$(TOP_START_BUILD)/pau_top/final.odb TOP_CHANGE_PATCH=$(TOP_DIR)/change_patch.tcl \
+	  TOP_ROUTE_SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) sh $(TOP_FLOW)/eco.sh $(TOP_DIR) $(TOP_ROUTE_THREADS) change
 
 # hold ECO on the routed database, routing only the nets it changes and their neighbours
 top-eco: $(TOP_DIR)/eco.odb

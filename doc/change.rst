@@ -1,0 +1,87 @@
+Balchik-PAU release 1.3 change
+==============================
+
+Release 1.3 adds the pair counters PAIRS0 to PAIRS3 (*Balchik-PAU interface*,
+section Pair counters) to the signed-off block of release 1.2. It is made as a
+change of function on release 1.2's routed top, and not by a new placement.
+Only ``pau_top`` changes. The tile keeps the RTL, netlist and layout of
+release 1.2.
+
+The design
+----------
+
+Each port gets a 17-bit counter, ``g_port[N].u_count`` (``pau_top_count``).
+It counts the pair buffer's registered handover ``sent`` and clears on the
+registered step start, which is the first CONFIG beat's flag in the step
+controller (``step_begun``). Both inputs come from registers, so a count
+stands two cycles behind its port. The handover only selects the incremented
+count, since it comes across the block from the south strip. The register
+file's read mux takes the four counts for the new addresses, and a read loads
+all 17 bits into the core's read data register in one cycle. No RTL changed
+elsewhere.
+
+The RTL of release 1.2 stays as it is in ``rtl/``, and so does its
+testbench, so that ``make start`` rebuilds release 1.2 from its commit and
+its sources. The change is the patch ``eco/pair_counts.patch`` to the RTL and
+to the testbench, which ``make eco-sources`` applies to a copy in
+``build/eco``. The specification, the reference model's ``pair_counts``, the
+test plan and the new case ``pairs_full`` are in the tree itself, since
+release 1.2's bench reads none of them. Sign-off judges the patched sources
+(``eco/pau_top.json`` and ``eco/pau_tile.json``).
+
+The change stage
+----------------
+
+``make top-change`` (``flow/top/change.py`` and ``flow/top/change.tcl``)
+works on release 1.2's final top as follows.
+
+1. The change's RTL is synthesized as the top's netlist, with the same script
+   as release 1.2. Synthesis maps the whole design afresh, so the gates in
+   front of most registers differ in form from the start's while their
+   function is the same. The registers whose function the change touches are
+   named by ``TOP_CHANGE_REGISTERS``: bits 16:0 of ``u_regs.core_rdata`` and
+   the 68 count registers. ``change.py`` copies the gates in front of them
+   out of the new netlist, traced back to registers, ports and macros, whose
+   names match the start's.
+2. The fillers go. Each start net that the patch reads gets a buffer beside
+   its driver for the new loads (a tap), so the start net keeps its load and
+   length and the long wire to the patch is a new net.
+3. The patch's gates and registers are added. The count registers become scan
+   flops. The read data bits take their new inputs, and the gates that fed the
+   old inputs and drive nothing else are removed.
+4. The new cells start at the mean place of the cells that they connect to and
+   are legalized in free sites while every start cell is locked.
+5. Each count register takes the clock leaf and scan enable of the nearest
+   start register on ``clk_core`` and goes into the scan chain just ahead of
+   it.
+6. With every start cell and net held, slew and setup repair on placement
+   estimates size the new cells and buffer the new nets.
+7. Only the nets whose connections changed are routed again. Where the router
+   stops on a pin without an access point, ``flow/top/eco.sh`` runs the stage
+   again with that cell's nets routed again too.
+
+The ECO stage then repairs slew and hold on extracted parasitics and routes
+its own cells' nets (``make top-eco``, here with no delay cell taken out, so
+every start cell stays), the threshold-voltage ECO repairs setup without
+routing, and the final stage fills and streams the GDS.
+
+Sign-off of the change
+----------------------
+
+``signoff/pau_top.toml`` has a ``[frozen]`` section on the start. The ports,
+pins, pin order and outline are the start's, no start cell moved, and the
+clock tree's cells, places and sinks are the start's save the 68 count
+registers. The gates that the change removed are listed as exceptions by
+``make frozen-except``, from the stage's own list. ``files.synth`` is the new
+netlist, so ``equiv`` compares the layout with it and ``rtl`` with the
+patched RTL. ``signoff/pau_tile.toml`` holds the tile's netlist, placement,
+clock tree, pins and outline to the start's tile, which is the one that
+release 1.3 uses.
+
+For the integrator
+------------------
+
+Release 1.3 is release 1.2's layout with this change. The outline, pins, pin
+order, supply pins and constraints are unchanged. The integrator takes again
+the top's netlist, SPEF, LEF, Liberty views and GDS. The SDC is the same
+file. The tile's views are release 1.2's.
