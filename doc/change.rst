@@ -74,9 +74,9 @@ clock tree's cells, places and sinks are the start's save the 68 count
 registers. The gates that the change removed are listed as exceptions by
 ``make frozen-except``, from the stage's own list. ``files.synth`` is the new
 netlist, so ``equiv`` compares the layout with it and ``rtl`` with the
-patched RTL. ``signoff/pau_tile.toml`` holds the tile's netlist, placement,
-clock tree, pins and outline to the start's tile, which is the one that
-release 1.3 uses.
+patched RTL. The tile of release 1.3 is a copy of the start's tile (``make
+start-tile``), and ``signoff/pau_tile.toml`` holds its netlist, placement,
+clock tree, pins and outline to the start's.
 
 For the integrator
 ------------------

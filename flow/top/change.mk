@@ -39,10 +39,10 @@ $(START_DIR)/build.stamp: $(START_DIR)/source.stamp
 	  make -j1 tile-final tile-views tile-macro-libs top-final
 	touch $@
 
-# The tile of release 1.3 is the start's, as built.
+# The tile of release 1.3 is a copy of the start's, which its sign-off holds to the start's.
 start-tile: $(START_DIR)/build.stamp
-	test ! -e $(BUILD)/pau_tile -o -L $(BUILD)/pau_tile
-	ln -sfn start/build/pau_tile $(BUILD)/pau_tile
+	rm -rf $(BUILD)/pau_tile
+	cp -a $(START_DIR)/build/pau_tile $(BUILD)/pau_tile
 
 # The cells that the change removed, as the top's [frozen] exceptions
 .PHONY: frozen-except
