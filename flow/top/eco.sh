@@ -2,10 +2,11 @@
 # pau_top hold ECO stage: runs flow/top/eco.tcl, and runs it again while its detailed routing
 # stops on a pin without an access point (DRT-1231).
 #
-# The router can stop so on a pin of a cell that the ECO did not change, beside one that it
-# placed: in the first release-1.2 run, g_port[1].u_force.g_queue[0].sum[35]$_DFF_P_/SE, 77 s into
-# the first pass. Each such pin goes to TOP_ECO_ACCESS_PINS, whose cells' nets the next run routes
-# again too. The stage fails on any other error, and after five runs.
+# The router stops so where a wire that it drew itself, and that the ECO kept, has a vertex on an
+# edge of its first-pass boxes inside a pin (runs/top-eco-access.rst). eco.tcl routes such nets
+# again before the router starts. A stop that this check does not foresee costs a run: each pin
+# named goes to TOP_ECO_ACCESS_PINS, whose cells' nets the next run routes again too. The stage
+# fails on any other error, and after five runs.
 #
 #     eco.sh TOP_DIR THREADS   (the environment as for eco.tcl)
 set -u
