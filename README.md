@@ -133,11 +133,14 @@ Open and thin, not failing any check:
   should keep, with the tile kept as it was in release 1.1; its setup at SS
   is +16.8 ps. The tile's flow was left as in release 1.1, as its
   correlation showed no gap of the top's kind.
-* The top's ECO routing stops once on the same pin without an access point in
-  every run of this database, and `flow/top/eco.sh` runs it again (5.8
-  minutes lost). The clock-tree stage's database of two clean runs differed
-  in a few bytes, an order of object ids, while everything after it timed
-  and routed the same (`runs/release-1.2.rst`).
+* The top's ECO routing stopped once on the same pin without an access point
+  in every run of release 1.2's database, and `flow/top/eco.sh` ran it again
+  (5.8 minutes lost). The cause was a kept wire with a vertex that the router
+  had left on an edge of its first-pass boxes, inside the pin. The ECO now
+  routes such nets again, and on that database its routing ran once
+  (`runs/top-eco-access.rst`). The clock-tree stage's database of two clean
+  runs differed in a few bytes, an order of object ids, while everything
+  after it timed and routed the same (`runs/release-1.2.rst`).
 * Top-level hold on paths from the tiles' outputs uses the tile's late view,
   in the flow and in sign-off; flat timing, which reads the tile's own
   netlist and parasitics, covers them (tile outputs keep at least 16.8 ps of
@@ -168,7 +171,7 @@ Python 3 with pytest. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make test` | the test suite that CI runs (below) |
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make tile-final tile-views` | the tile's clock tree, routing, GDS, LEF and Liberty at SS, TT and FF |
-| `make top-cts top-route top-eco top-eco-vt top-final` | the top's clock tree, routing (repair, slew margins included, on the fitted global-route estimate), ECO on extracted parasitics (slew repair, the clock-tree stage's delay cells taken off paths short of setup where hold allows, hold cells; only the nets whose connections changed routed again, and run again on a pin without access by `flow/top/eco.sh`), setup ECO by threshold voltage (no routing), final database and GDS |
+| `make top-cts top-route top-eco top-eco-vt top-final` | the top's clock tree, routing (repair, slew margins included, on the fitted global-route estimate), ECO on extracted parasitics (slew repair, the clock-tree stage's delay cells taken off paths short of setup where hold allows, hold cells; only the nets whose connections changed routed again, with those whose kept wires would stop the router, and run again on a pin without access by `flow/top/eco.sh`), setup ECO by threshold voltage (no routing), final database and GDS |
 | `make top-correlate`, `make tile-correlate` | a routed level's parasitic estimates (placement and global route) against its extraction: clock arrivals, endpoint slacks, wire delays and per-layer fits, read by `flow/scripts/correlate.py` |
 | `signoff run signoff/pau_tile.toml`, `signoff/pau_top.toml` | a level's whole sign-off |
 | `make top-cts-check` | the top's clock distribution after the tree at SS, TT and FF: port register spread, clock pin slew, tile pins against their target |
