@@ -280,7 +280,7 @@ foreach inst $neighbours {
 # kept wires on a router box edge inside a pin
 # The first pass of detailed routing works in boxes of seven gcells from the grid's origin. A kept
 # wire with a vertex on an edge of such a box, inside a pin of its own net whose access points all
-# lie across that edge, stops the pass with DRT-1231. The routed top of release 1.2 has one, left
+# lie across that edge, can stop the pass with DRT-1231. The routed top of release 1.2 has one, left
 # there by the router itself: net12598 at g_port[1].u_force.g_queue[0].sum[35]$_DFF_P_/SE, with a
 # vertex at x = 243.390 um and access points from 243.405 um. Access points cannot be read here,
 # so every net with such a vertex is routed again (two in that database).
