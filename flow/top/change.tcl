@@ -4,6 +4,7 @@
 # routed again
 
 source $::env(PROJECT_ROOT)/flow/tile/cells.tcl
+source $::env(TOP_FLOW)/access.tcl
 
 read_db $::env(TOP_CHANGE_START)
 source $::env(TOP_FLOW)/corners.tcl
@@ -447,7 +448,15 @@ foreach net [$block getNets] {
         dict set cut_nets $name 1
     }
 }
-source $::env(TOP_FLOW)/access.tcl
+# Kept wires with a vertex on a box edge inside a pin go too. The first run of this stage stopped
+# in the third pass, whose boxes are shifted by five gcells, at u_bcast.second_addr[5]$_DFF_P_/SI,
+# so the edges of the first three passes' boxes are checked.
+set edge_nets [edge_pin_nets $block $cut_nets {0 2 5}]
+dict for {name place} $edge_nets {
+    puts "change: $name routed again, for its vertex on a router box edge at $place"
+    dict set cut_nets $name 1
+}
+puts "change: [dict size $edge_nets] nets with a vertex on a router box edge inside a pin"
 foreach name [access_pin_nets $block] {
     dict set cut_nets $name 1
 }

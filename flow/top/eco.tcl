@@ -3,6 +3,7 @@
 # with only the nets that these change routed again (flow/top/eco.sh runs it)
 
 source $::env(PROJECT_ROOT)/flow/tile/cells.tcl
+source $::env(TOP_FLOW)/access.tcl
 
 read_db $::env(TOP_DIR)/$::env(TOP_ECO_SOURCE).odb
 source $::env(TOP_FLOW)/corners.tcl
@@ -281,27 +282,18 @@ foreach inst $neighbours {
         }
     }
 }
-# A pin that an earlier run of this stage found without an access point (DRT-1231, on a net that
-# it had not changed) gives up the nets of its cell too, as listed by flow/top/eco.sh.
-if {[info exists ::env(TOP_ECO_ACCESS_PINS)] && [file exists $::env(TOP_ECO_ACCESS_PINS)]} {
-    set file [open $::env(TOP_ECO_ACCESS_PINS)]
-    foreach name [split [string trim [read $file]] \n] {
-        set iterm [$block findITerm $name]
-        if {$iterm eq "NULL"} {
-            set iterm [$block findITerm [string map {\\ {}} $name]]
-        }
-        if {$iterm eq "NULL"} {
-            error "eco: no pin $name of an earlier run"
-        }
-        foreach other [[$iterm getInst] getITerms] {
-            set net [$other getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                dict set cut_nets [$net getName] 1
-            }
-        }
-        puts "eco: the nets of [[$iterm getInst] getName] routed again, for its pin without access"
-    }
-    close $file
+
+# kept wires on a router box edge inside a pin
+set edge_nets [edge_pin_nets $block $cut_nets {0}]
+dict for {name place} $edge_nets {
+    puts "eco: $name routed again, for its vertex on a router box edge at $place"
+    dict set cut_nets $name 1
+}
+puts "eco: [dict size $edge_nets] nets with a vertex on a router box edge inside a pin"
+
+# pins that an earlier run found without an access point
+foreach name [access_pin_nets $block] {
+    dict set cut_nets $name 1
 }
 puts "eco: [dict size $cut_nets] nets routed again"
 foreach name [dict keys $cut_nets] {

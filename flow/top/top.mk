@@ -370,7 +370,7 @@ $(TOP_DIR)/eco.stamp: $(TOP_DIR)/$(TOP_ECO_SOURCE).odb FORCE
 	@$(TOP_STAMP) $@ --var "setup=$(TOP_SETUP_MARGIN)" --var "margin=$(TOP_ECO_HOLD_MARGIN)" --var "slew=$(TOP_ECO_SLEW_MARGIN)" \
 	  --var "clearance=$(TOP_ECO_HOLD_CLEARANCE)" --var "threads=$(TOP_ROUTE_THREADS)" --var "take_out=$(TOP_ECO_TAKE_OUT)" \
 	  $(TOP_DIR)/$(TOP_ECO_SOURCE).odb \
-	  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco.sh $(PROJECT_ROOT)/flow/common/extract.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
+	  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco.sh $(TOP_FLOW)/access.tcl $(PROJECT_ROOT)/flow/common/extract.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
 	  $(PROJECT_ROOT)/flow/common/timing.tcl $(PROJECT_ROOT)/flow/tile/cells.tcl $(PROJECT_ROOT)/constraints/pau_top_func.sdc
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
