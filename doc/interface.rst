@@ -210,7 +210,8 @@ PAIRSN counts the pairs handed over on pair port N, that is the ``clk_core``
 cycles in which ``pairN_valid`` and ``pairN_ready`` are both high, since the
 current or the last step started. Software reads them after a step to balance
 the force pipelines for the next one. 17 bits hold the largest count, 65,536
-pairs from 128 home atoms and 512 streamed atoms. A step start clears all four
+pairs from 128 home atoms and 512 streamed atoms. With the keep rule a tile
+keeps at most 32,896 pairs of a step, so bit 16 reads 0 in practice. A step start clears all four
 counts, and the count of a completed step stays readable through its drain and
 in IDLE until the next step starts. A core reset clears them, and a reset of
 the register port alone leaves them unchanged.

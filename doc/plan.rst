@@ -235,7 +235,10 @@ Release 1.3 adds the four pair counters PAIRS0 to PAIRS3, so that software can
 balance the force pipelines from one step to the next. They were added late, as
 a change of function on the signed-off layout of release 1.2 (see *Balchik-PAU
 release 1.3 change*), so they lie in ``pau_top`` and the tile is unchanged.
-Each counter is 17 bits and sits beside its port's pair buffer. It counts the
+This is the RTL's only change since commit ``027f12e``. It is the patch
+``eco/pair_counts.patch`` of commit ``dce0d25``, with the register file's
+read of the counts rewritten in ``4c4c2f0`` so that Icarus reads it.
+Each counter is 17 bits. It counts the
 buffer's registered handover (``sent``), which the outstanding-pair count uses
 as well, and it clears on the registered step start, the first CONFIG beat's
 flag. Both inputs therefore come from registers, and a count stands two cycles
