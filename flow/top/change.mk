@@ -35,7 +35,7 @@ $(START_DIR)/source.stamp:
 	echo $(START_COMMIT) > $@
 
 $(START_DIR)/build.stamp: $(START_DIR)/source.stamp
-	cd $(START_DIR) && env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u BUILD -u PROJECT_ROOT \
+	cd $(START_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u BUILD -u PROJECT_ROOT \
 	  make -j1 tile-final tile-views tile-macro-libs top-final
 	touch $@
 
