@@ -32,7 +32,7 @@ for name in names:
     line += item
 rows.append(line)
 rows.append("]")
-block = BEGIN + "\n" + f"# {len(names)} gates of the read data mux that the change replaced, and the count registers as new\n" \
+block = BEGIN + "\n" + f"# {len(names)} cells of the old read data mux that the change replaced, and the count registers as new\n" \
     + "# clock tree sinks\n" + "\n".join(rows) + "\n" + END
 open(config_path, "w").write(head + block + tail)
 print(f"frozen_except.py: {len(names)} removed cells listed")
