@@ -39,7 +39,10 @@ $(START_DIR)/build.stamp: $(START_DIR)/source.stamp
 	  make -j1 tile-final tile-views tile-macro-libs top-final
 	touch $@
 
-# The tile of release 1.3 is a copy of the start's, which its sign-off holds to the start's.
+# The tile of release 1.3 is a copy of the start's, which its sign-off holds to the start's. Its
+# GDS goes into the top's from the start's build, which no rule here remakes.
+TOP_TILE_GDS := $(START_DIR)/build/pau_tile/final.gds
+
 start-tile: $(START_DIR)/build.stamp
 	rm -rf $(BUILD)/pau_tile
 	cp -a $(START_DIR)/build/pau_tile $(BUILD)/pau_tile

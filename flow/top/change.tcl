@@ -120,7 +120,8 @@ proc reference_net {reference} {
 
 # cells of the patch
 # Gates take a prefix, as the start has gates of the same generated names. Registers keep their
-# names and become scan flops, as in the start's scan stage.
+# names, with the brackets escaped as the database holds the start's, or the parasitics of their
+# pins are not found by name, and become scan flops, as in the start's scan stage.
 set added {}
 set new_registers {}
 foreach entry $change_cells {
@@ -130,7 +131,7 @@ foreach entry $change_cells {
             error "change: register $name of $master has no scan twin"
         }
         set master SDFHx${drive}_ASAP7_75t_$flavour
-        set inst_name $name
+        set inst_name [string map {[ \\[ ] \\]} $name]
     } else {
         set inst_name change_$name
     }

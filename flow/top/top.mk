@@ -415,7 +415,11 @@ top-gds: $(TOP_DIR)/final.gds
 $(TOP_DIR)/klayout.lyt: $(TOP_DIR)/final.def
 	$(call level_klayout_tech,$(TOP_DIR),$(TOP_PLATFORM),$(TOP_LEFS))
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt $(BUILD)/pau_tile/final.gds
+# The tile's GDS is the file of TOP_TILE_GDS, which the change flow takes from its start without
+# a rule, so that a merge never rebuilds the tile.
+TOP_TILE_GDS ?= $(BUILD)/pau_tile/final.gds
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt $(TOP_TILE_GDS)
 	cd $(TOP_DIR) && /usr/bin/time -f "gds: %e s, %M kB" -a -o run_times.txt \
 	  env $(call level_gds,pau_top,$(TOP_GDS_FILES))
 
