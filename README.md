@@ -28,6 +28,33 @@ the same build (tile 29 checks, top 30 checks). Flat timing met setup
 and hold in both modes at SS and FF for all four tile instances, every own
 check passed, and `make` ended without an error.
 
+## Release 1.3
+
+Release 1.3 adds the four read-only pair counters PAIRS0 to PAIRS3 at
+0x0050 to 0x005C (`doc/interface.rst`, Pair counters), so that software can
+balance the force pipelines between steps. They are a change of function on
+release 1.2's routed top, made by a scripted stage instead of a new placement
+(`doc/change.rst`). The RTL and bench of release 1.2 stay in `rtl/` and
+`tb/`; the change is the patch `eco/pair_counts.patch`, which `make
+eco-sources` applies to a copy in `build/eco`. `make start` builds release
+1.2 from its commit `3b9f833` as the start, `make top-change` patches its
+routed top with the new netlist's logic, and the ECO, threshold-voltage ECO
+and final stages follow on it. The tile is release 1.2's.
+
+Release 1.3 is not signed off yet: its release run, one `make signoff` from
+a clean checkout, has not been made. The change's first run, `change-1`
+(`runs/change-1.rst`), ran on release 1.2's own build as the start. It is
+the source of every figure in this table:
+
+| target of the change | measured in `change-1` |
+| --- | --- |
+| cells added, removed, resized | 1,042 added by the change stage (752 gates and 68 registers of the new netlist, 210 taps, 12 repair buffers) and 21 by the ECO; 191 removed (the old read mux of bits 16:0); 0 start cells resized by the change stage, 6 made faster by the threshold-voltage ECO |
+| start cells moved | 0 (the change stage's own count, and sign-off's `frozen` below) |
+| nets routed again | 1,456 by the change stage (36 of them for the router's box edges), 42 by the ECO; 0 router violations |
+| stage time against a full top build | 63 minutes from the new netlist to GDS (change 29, ECO 29), against 102 minutes from placement to GDS for release 1.2's top |
+| setup at SS and hold at FF after the last routing change, flow's figures | +25.1 ps and +9.8 ps (targets 10 and 5 ps) |
+| new read and count paths | the worst, a count's handover from the south strip, +20.6 ps at SS after routing, so no pipeline stage was added |
+
 ## Targets and results
 
 Figures at SS 0.63 V 100 C with 5% OCV and 27 ps setup uncertainty, hold also at
@@ -79,7 +106,11 @@ Figures come from the runs in `runs/` (table `runs/runs.csv`, records
 
 RTL freeze was declared at commit `8229c22`. The RTL changed once since, at
 `027f12e`, for reasons from the reports of `signoff-1` (the reset to the far
-tiles, the pair port's ready path and tile 3's pair output).
+tiles, the pair port's ready path and tile 3's pair output). Release 1.3's
+pair counters are the only change after that: the patch
+`eco/pair_counts.patch` of commit `dce0d25`, with the register file's read of
+the counts rewritten in `4c4c2f0` so that Icarus reads it, for the
+specification's new registers.
 
 Closed, in `release-1.2` (commit `3b9f833`): both levels signed off, each
 with SIGNOFF PASS from one clean `make signoff` and again with `--release`;
@@ -176,7 +207,11 @@ Python 3 with pytest. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `signoff run signoff/pau_tile.toml`, `signoff/pau_top.toml` | a level's whole sign-off |
 | `make top-cts-check` | the top's clock distribution after the tree at SS, TT and FF: port register spread, clock pin slew, tile pins against their target |
 | `make top-ir-estimate` | the project's own IR estimate of the placed top from its bump points (a guide for grid changes, not sign-off) |
-| `make signoff` (`SIGNOFF_FLAGS=--record` to record) | both levels from a clean checkout to GDS, sign-off at each level, the project's own checks and the hand-off views, summarized in `build/signoff/steps/summary.txt` |
+| `make eco-sources` | release 1.3's RTL and bench: `eco/pair_counts.patch` applied to a copy of `rtl/`, `tb/`, `model/` and `tests/` in `build/eco` |
+| `make start` | release 1.2 built from its commit (`START_COMMIT`, `3b9f833`) in `build/start`: the tile and the routed top that release 1.3 starts from |
+| `make top-change` | the pair counters on the start's routed top: the new netlist's gates in front of the changed registers (`flow/top/change.py`), placed in free sites with every start cell locked, on the nearest clock leaves and scan chains, repaired on placement estimates, and only the changed nets routed again (`flow/top/change.tcl`, run by `flow/top/eco.sh`); `make top-final` then runs the ECO, the threshold-voltage ECO and the final stage on it |
+| `make frozen-except` | the cells that the change stage removed, written into the top's `[frozen]` exceptions |
+| `make signoff` (`SIGNOFF_FLAGS=--record` to record) | release 1.3 from a clean checkout: the start, the change and the final top, sign-off at each level, the project's own checks and the hand-off views, summarized in `build/signoff/steps/summary.txt` |
 | `make handoff` | the views for chip integration in `build/handoff` with `MANIFEST.txt`, built from the final databases (`make handoff-views` when they exist) |
 | `make integration-notes RUN=name COMMIT=sha` | the integration notes' tables of pins, supply pins, clock latency and read-back in `doc/integration/`, from a release build's routed databases and hand-off views (one OpenROAD session a corner on 2 threads); it stops on any file, report line or section that it cannot read |
 
