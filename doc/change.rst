@@ -56,9 +56,12 @@ works on release 1.2's final top as follows.
    it.
 6. With every start cell and net held, slew and setup repair on placement
    estimates size the new cells and buffer the new nets.
-7. Only the nets whose connections changed are routed again. Where the router
-   stops on a pin without an access point, ``flow/top/eco.sh`` runs the stage
-   again with that cell's nets routed again too.
+7. Only the nets whose connections changed are routed again, with the kept
+   nets whose wire has a vertex inside a pin on an edge of the router's boxes
+   in its first three passes (``flow/top/access.tcl``, from
+   ``runs/top-eco-access.rst``). Where the router still stops on a pin
+   without an access point, ``flow/top/eco.sh`` runs the stage again with
+   that cell's nets routed again too.
 
 The ECO stage then repairs slew and hold on extracted parasitics and routes
 its own cells' nets (``make top-eco``, here with no delay cell taken out, so
@@ -77,6 +80,14 @@ netlist, so ``equiv`` compares the layout with it and ``rtl`` with the
 patched RTL. The tile of release 1.3 is a copy of the start's tile (``make
 start-tile``), and ``signoff/pau_tile.toml`` holds its netlist, placement,
 clock tree, pins and outline to the start's.
+
+The first run, ``change-1`` (``runs/change-1.rst``), added 1,042 cells in
+the change stage and 21 in the ECO, removed 191, moved no start cell and
+routed 1,456 and then 42 nets again. The routed change kept +20.6 ps of setup
+at SS on the worst new path, a count's handover from the south strip, so the
+counts have no pipeline stage. The final top kept +25.1 ps of setup at SS and
++9.8 ps of hold at FF in the flow's own timing, and took 63 minutes from the
+new netlist to GDS.
 
 For the integrator
 ------------------
