@@ -53,7 +53,9 @@ works on release 1.2's final top as follows.
    are legalized in free sites while every start cell is locked.
 5. Each count register takes the clock leaf and scan enable of the nearest
    start register on ``clk_core`` and goes into the scan chain just ahead of
-   it.
+   it. A start register serves one count register, and a leaf takes four at
+   most (``TOP_CHANGE_LEAF_SINKS``), so that no leaf or scan enable net gets
+   more than a few new loads.
 6. With every start cell and net held, slew and setup repair on placement
    estimates size the new cells and buffer the new nets.
 7. Only the nets whose connections changed are routed again, with the kept
@@ -87,7 +89,12 @@ routed 1,456 and then 42 nets again. The routed change kept +20.6 ps of setup
 at SS on the worst new path, a count's handover from the south strip, so the
 counts have no pipeline stage. The final top kept +25.1 ps of setup at SS and
 +9.8 ps of hold at FF in the flow's own timing, and took 63 minutes from the
-new netlist to GDS.
+new netlist to GDS. Its sign-off passed ``frozen``, ``equiv``, ``rtl``,
+``gatesim``, LVS, DRC and the other layout checks, and failed ``electrical``
+and ``slack``: 35 count registers hung on one clock leaf and one scan enable
+net, so their clock and scan enable pins were slow, and the flow did not see
+it because its SPEF missed the new registers' pins. Both causes are mended in
+the stage, and the next run has to show it.
 
 For the integrator
 ------------------

@@ -106,3 +106,38 @@ prerequisite, in the start's own build folder through a link, before it was
 stopped in the tile's routing; the tile's final database, DEF, GDS and views
 were not touched. The merge now takes the tile's GDS from the start without a
 rule, and the GDS of this run was streamed by hand with the same command.
+
+Sign-off
+--------
+
+``signoff run signoff/pau_top.toml -j 10`` on that final top (verdict lines
+in ``change-1/pau_top_signoff.txt``) ran until ``ir`` and was then stopped to
+free memory for the ECO run below, so ``clocks``, ``routing``, ``sdc``,
+``constrained``, ``exceptions``, ``goals`` and ``record`` were not judged.
+``frozen`` passed with the 68 count registers as new clock sinks and the 191
+removed cells as its only exceptions, and no start cell moved. ``equiv``
+proved the layout against the new netlist and ``rtl`` against the patched
+RTL. ``gatesim``, ``bench``, ``mutants`` (28 of 30 and 20 of 20, the
+survivors of release 1.2), ``coverage``, LVS, DRC, ``crossings``, ``grid``,
+``ir`` and the other layout checks passed. Two checks failed::
+
+    fail slew/func/SS: 46 pins over; worst g_port[2].u_count.count[1]$_SDFFE_PP0P_/SE 0.4108 ns (at most 0.32)
+    fail hold/func/FF: -0.014345 ns (at least 0), u_bcast.second_data[45]$_DFF_P_/QN to
+         g_port[0].u_count.count[0]$_SDFFE_PP0P_/SI; 3 of 25853 endpoints miss
+
+The nearest start register of 35 count registers was one register of port
+0's credit pipe, so they all took its clock leaf (57 sinks then) and its scan
+enable net. In the hold path the leaf's wire to the count register's clock pin
+takes 42.5 ps with a slew of 129 ps, which also puts the clock pins over the
+60 ps clock slew target. The flow saw neither, since its SPEF missed the new
+registers' pins: its own final timing read +9.8 ps of hold at FF. The stage
+now gives each start register one new register and each leaf four at most
+(``TOP_CHANGE_LEAF_SINKS``).
+
+What was not run
+----------------
+
+No run of the stage with both fixes has reached sign-off yet. The flat timing,
+the scan check's tile part, the slew and threshold checks and the hand-off
+were not run on this top. ``make check-scan-top`` passed on it (chain 0 grew
+from 8,845 to 8,913 flops, 53,528 cycles).
