@@ -345,7 +345,9 @@ puts [format "change: legalizing moved a new cell by %.1f um at most" [um $moved
 
 # clock and scan
 # Each new register takes the clock leaf and scan enable of the nearest start register on the same
-# ungated clock, and goes into the scan chain just ahead of it.
+# ungated clock, and goes into the scan chain just ahead of it. A start register serves one new
+# register, and a leaf takes TOP_CHANGE_LEAF_SINKS new ones at most: in the first run, 35 count
+# registers on one leaf and one scan enable net broke the clock slew and slew limits.
 set peers {}
 foreach name $change_clock_peers {
     set inst [find_inst $name]
@@ -356,6 +358,9 @@ foreach name $change_clock_peers {
 if {[llength $peers] == 0} {
     error "change: no start register on the new registers' clock"
 }
+set leaf_limit $::env(TOP_CHANGE_LEAF_SINKS)
+set used_peers {}
+set leaf_sinks {}
 set stitched {}
 foreach inst $new_registers {
     lassign [$inst getLocation] x y
@@ -364,11 +369,21 @@ foreach inst $new_registers {
     foreach peer $peers {
         lassign $peer other peer_x peer_y
         set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $other
-            set best_distance $distance
+        if {$distance >= $best_distance || [dict exists $used_peers [$other getName]]} {
+            continue
         }
+        set leaf [[[$other findITerm CLK] getNet] getName]
+        if {[dict exists $leaf_sinks $leaf] && [dict get $leaf_sinks $leaf] >= $leaf_limit} {
+            continue
+        }
+        set best $other
+        set best_distance $distance
     }
+    if {$best eq ""} {
+        error "change: no start register left to serve [$inst getName]"
+    }
+    dict set used_peers [$best getName] 1
+    dict incr leaf_sinks [[[$best findITerm CLK] getNet] getName]
     [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
     [$inst findITerm SE] connect [[$best findITerm SE] getNet]
     set chain [[$best findITerm SI] getNet]
@@ -378,6 +393,7 @@ foreach inst $new_registers {
     lappend stitched [format "%s: clock %s, scan ahead of %s, %.1f um" [$inst getName] \
         [[[$best findITerm CLK] getNet] getName] [$best getName] [um $best_distance]]
 }
+puts "change: [dict size $leaf_sinks] clock leaves take the new registers"
 puts "change: [llength $stitched] registers on clock leaves and scan chains"
 foreach line $stitched {
     puts "change:   $line"

@@ -344,6 +344,8 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 TOP_START_BUILD ?= $(BUILD)/start/build
 TOP_CHANGE_REGISTERS ?= ^u_regs\.core_rdata\[([0-9]|1[0-6])\]|^g_port\[[0-3]\]\.u_count\.
 TOP_CHANGE_LEFS := $(filter-out %tech_1x_201209.lef,$(TOP_LEFS))
+# new registers that one clock leaf takes at most
+TOP_CHANGE_LEAF_SINKS ?= 4
 
 top-change: $(TOP_DIR)/change.odb
 
@@ -353,7 +355,7 @@ $(TOP_DIR)/change_patch.tcl: $(TOP_DIR)/synth.v $(TOP_START_BUILD)/pau_top/synth
 
 $(TOP_DIR)/change.stamp: $(TOP_DIR)/change_patch.tcl FORCE
 	@$(TOP_STAMP) $@ --var "threads=$(TOP_ROUTE_THREADS)" --var "setup=$(TOP_SETUP_MARGIN)" --var "slew=$(TOP_ROUTE_SLEW_MARGIN)" \
-	  --var "ndr=$(TOP_NDR_CAP_SCALE_PLACEMENT)" $(TOP_START_BUILD)/pau_top/final.odb $(TOP_DIR)/change_patch.tcl \
+	  --var "ndr=$(TOP_NDR_CAP_SCALE_PLACEMENT)" --var "leaf=$(TOP_CHANGE_LEAF_SINKS)" $(TOP_START_BUILD)/pau_top/final.odb $(TOP_DIR)/change_patch.tcl \
 	  $(TOP_FLOW)/change.tcl $(TOP_FLOW)/eco.sh $(TOP_FLOW)/access.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
 	  $(PROJECT_ROOT)/flow/common/timing.tcl \
 	  $(PROJECT_ROOT)/flow/scripts/scale_spef.py \
@@ -361,7 +363,8 @@ $(TOP_DIR)/change.stamp: $(TOP_DIR)/change_patch.tcl FORCE
 
 $(TOP_DIR)/change.odb: $(TOP_DIR)/change.stamp
 	env $(TOP_ENV) TOP_CHANGE_START=$(TOP_START_BUILD)/pau_top/final.odb TOP_CHANGE_PATCH=$(TOP_DIR)/change_patch.tcl \
-	  TOP_ROUTE_SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) sh $(TOP_FLOW)/eco.sh $(TOP_DIR) $(TOP_ROUTE_THREADS) change
+	  TOP_ROUTE_SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) TOP_CHANGE_LEAF_SINKS=$(TOP_CHANGE_LEAF_SINKS) \
+	  sh $(TOP_FLOW)/eco.sh $(TOP_DIR) $(TOP_ROUTE_THREADS) change
 
 # hold ECO on the routed database, routing only the nets it changes and their neighbours
 top-eco: $(TOP_DIR)/eco.odb
