@@ -42,9 +42,19 @@ routed top with the new netlist's logic, and the ECO, threshold-voltage ECO
 and final stages follow on it. The tile is release 1.2's.
 
 Release 1.3 is not signed off yet: its release run, one `make signoff` from
-a clean checkout, has not been made. The change's first run, `change-1`
-(`runs/change-1.rst`), ran on release 1.2's own build as the start. It is
-the source of every figure in this table:
+a clean checkout, has not been made, and the signed-off release is still
+`release-1.2`. The change's first run, `change-1` (`runs/change-1.rst`), ran
+on release 1.2's own build as the start. Its sign-off passed `frozen` (no
+start cell moved; the only exceptions are the 191 removed cells and the 68
+new clock sinks), `equiv` against the new netlist, `rtl` against the patched
+RTL, `gatesim`, `bench`, `mutants`, `coverage`, LVS, DRC, `crossings`, `grid`
+and `ir`. It failed slew on 46 count register scan enable pins (0.43 ns at FF
+against 0.32) and hold on a count register's scan input (-14.3 ps at FF),
+because 35 count registers hung on one clock leaf and one scan enable net,
+which the flow did not see as its SPEF missed the new registers' pins. The
+stage now spreads the new registers and names them as the start's; no run
+with both fixes has reached sign-off (`signoff/pending`). `change-1` is the
+source of every figure in this table:
 
 | target of the change | measured in `change-1` |
 | --- | --- |
@@ -158,6 +168,13 @@ What release 1.2 changed against `release-1.1`, all carried by that run:
   `runs/` name files from the checkout.
 
 Open and thin, not failing any check:
+
+* Release 1.3: the change stage and the ECO after it each run a detailed
+  routing over the whole die, about 25 minutes each for a few hundred nets,
+  as the router's first passes cover every box (`runs/change-1.rst`).
+* Release 1.3: bit 16 of a pair count is never set, since the keep rule
+  leaves a tile at most 32,896 pairs a step, so no bench run can see that bit
+  (`tb/plan.rst`, Limits of the pair counter checks).
 
 * The tile's FF hold, +4.951 ps (+5.0 ps as reported), is the whole
   block's worst hold in flat timing, at the 5 ps that the final database
