@@ -129,7 +129,8 @@ project's own checks (`check-scan`, `check-slvt`, `check-floorplan-top`,
 `check-tile-shape`, `check-xprop`, the hand-off read-back); the
 specification, reference model, RTL and testbench of both levels, with
 coverage and mutants passing at both; `make handoff`, the integration notes
-and the constraint record. `signoff/pending` is empty.
+and the constraint record. `signoff/pending` lists only release 1.3's open
+items.
 
 What release 1.2 changed against `release-1.1`, all carried by that run:
 
