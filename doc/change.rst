@@ -44,8 +44,8 @@ works on release 1.2's final top as follows.
    out of the new netlist, traced back to registers, ports and macros, whose
    names match the start's.
 2. The fillers go. Each start net that the patch reads gets a buffer beside
-   its driver for the new loads (a tap), so the start net keeps its load and
-   length and the long wire to the patch is a new net.
+   its driver for the new loads (a tap), so the start net gains only the
+   tap's input and the long wire to the patch is a new net.
 3. The patch's gates and registers are added. The count registers become scan
    flops. The read data bits take their new inputs, and the gates that fed the
    old inputs and drive nothing else are removed.
