@@ -1,0 +1,31 @@
+change-2: the change stage with its two fixes
+=============================================
+
+The change stage again on release 1.2's own build as the start (not a clean
+run), at commit ``7d0c1e5`` and after, with the new registers named as the
+start's and spread over the start's registers and clock leaves
+(``runs/change-1.rst``, Sign-off). ``make top-final`` ran the change, the ECO,
+the threshold-voltage ECO and the final stage on 12 routing threads.
+
+The change stage ran once, in 1,872 s (peak 31.8 GB). It added the same 1,042
+cells and removed the same 191, moved no start cell, put the 68 count
+registers on 19 clock leaves (four at most on one, each at most 50.1 um from
+the start register whose chain position it takes), and routed 1,508 nets
+again, 35 of them for the router's box edges::
+
+    [INFO DRT-0199]   Number of violations = 3317.
+    [INFO DRT-0199]   Number of violations = 561.
+    [INFO DRT-0199]   Number of violations = 471.
+    [INFO DRT-0199]   Number of violations = 44.
+    [INFO DRT-0199]   Number of violations = 0.
+
+On extracted parasitics, now with every new register's pins annotated, the
+routed change kept +25.3 ps of setup at SS and +5.8 ps of hold at FF. The
+worst setup paths are the start's own (``u_step.pos_ready``, +25.3 ps), and
+no count or read path is among the ten worst, which are all above +30 ps.
+In change-1 the count path read +20.6 ps because its capture clock pin had no
+wire. The ECO found one slew miss within its 10% margin and 20 endpoints
+within 10 ps of hold, and added 1 buffer and 19 hold cells on 40 nets.
+
+The ECO's routing and the stages after it had not ended when the session's
+landing was due, so this record has no final or sign-off figures.
