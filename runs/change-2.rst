@@ -2,7 +2,7 @@ change-2: the change stage with its two fixes
 =============================================
 
 The change stage again on release 1.2's own build as the start (not a clean
-run), at commit ``7d0c1e5`` and after, with the new registers named as the
+run), with the flow of commit ``67934d8``, so with the new registers named as the
 start's and spread over the start's registers and clock leaves
 (``runs/change-1.rst``, Sign-off). ``make top-final`` ran the change, the ECO,
 the threshold-voltage ECO and the final stage on 12 routing threads.
