@@ -52,8 +52,11 @@ and `ir`. It failed slew on 46 count register scan enable pins (0.43 ns at FF
 against 0.32) and hold on a count register's scan input (-14.3 ps at FF),
 because 35 count registers hung on one clock leaf and one scan enable net,
 which the flow did not see as its SPEF missed the new registers' pins. The
-stage now spreads the new registers and names them as the start's; no run
-with both fixes has reached sign-off (`signoff/pending`). `change-1` is the
+stage now spreads the new registers and names them as the start's. With both
+fixes, `change-2` (`runs/change-2.rst`) ran the change stage once with no
+router violation and kept +25.3 ps of setup at SS and +5.8 ps of hold at FF
+before its ECO, whose routing had not ended at this landing, so no run with
+both fixes has reached sign-off (`signoff/pending`). `change-1` is the
 source of every figure in this table:
 
 | target of the change | measured in `change-1` |
