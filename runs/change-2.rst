@@ -27,5 +27,21 @@ In change-1 the count path read +20.6 ps because its capture clock pin had no
 wire. The ECO found one slew miss within its 10% margin and 20 endpoints
 within 10 ps of hold, and added 1 buffer and 19 hold cells on 40 nets.
 
-The ECO's routing and the stages after it had not ended when the session's
-landing was due, so this record has no final or sign-off figures.
+The ECO routed its 41 nets with no violation in 1,978 s, and the
+threshold-voltage ECO found no path to speed up. The final top has 58,366
+cells, and the flow's own timing on its extraction, now with no STA-1648
+warning, reads:
+
+=========================  ==========  ==========  ============  ===========
+stage                      setup SS    hold FF     cells added   time
+=========================  ==========  ==========  ============  ===========
+change, extracted          +25.3 ps    +5.8 ps     1,042         1,872 s
+ECO                        +25.3 ps    +9.8 ps     20            1,978 s
+threshold-voltage ECO      +25.3 ps    +9.8 ps     (0 faster)    90 s
+final                      +25.3 ps    +9.8 ps                   164 s
+=========================  ==========  ==========  ============  ===========
+
+From the new netlist to GDS the run took 70 minutes (with the 32 s
+extraction and 28 s GDS). Sign-off of this top had not been run when the
+session's landing was due, so the misses of change-1 stay in
+``signoff/pending`` until a sign-off run shows them closed.
