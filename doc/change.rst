@@ -94,7 +94,9 @@ new netlist to GDS. Its sign-off passed ``frozen``, ``equiv``, ``rtl``,
 and ``slack``: 35 count registers hung on one clock leaf and one scan enable
 net, so their clock and scan enable pins were slow, and the flow did not see
 it because its SPEF missed the new registers' pins. Both causes are mended in
-the stage, and the next run has to show it.
+the stage. The run after the fixes, ``change-2`` (``runs/change-2.rst``),
+routed each stage once with no violation and ended at +25.3 ps of setup at SS
+and +9.8 ps of hold at FF in the flow's timing, and has not been signed off.
 
 For the integrator
 ------------------
