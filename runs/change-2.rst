@@ -42,6 +42,15 @@ final                      +25.3 ps    +9.8 ps                   164 s
 =========================  ==========  ==========  ============  ===========
 
 From the new netlist to GDS the run took 70 minutes (with the 32 s
-extraction and 28 s GDS). Sign-off of this top had not been run when the
-session's landing was due, so the misses of change-1 stay in
-``signoff/pending`` until a sign-off run shows them closed.
+extraction and 28 s GDS). ``signoff run signoff/pau_top.toml --only
+electrical,slack,clocks -j 10`` on this top passed every slew, capacitance,
+setup and hold item at every mode and corner, and failed only on the pending
+rows for change-1's misses, which were then removed::
+
+    FAIL  electrical   13 of 14 items passed, 939 s
+            fail pending/*: nothing fails under the pending row pau_top:electrical: remove the row
+    FAIL  slack        36 of 37 items passed, 940 s
+            fail pending/*: nothing fails under the pending row pau_top:slack: remove the row
+
+``clocks`` had not ended when the landing was due, and no whole sign-off of
+this top has been run.

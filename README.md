@@ -55,8 +55,9 @@ which the flow did not see as its SPEF missed the new registers' pins. The
 stage now spreads the new registers and names them as the start's. With both
 fixes, `change-2` (`runs/change-2.rst`) ran the change stage once with no
 router violation and ended at +25.3 ps of setup at SS and +9.8 ps of hold at
-FF in the flow's own timing, 70 minutes from the new netlist to GDS. No run
-with both fixes has reached sign-off yet (`signoff/pending`). `change-1` is the
+FF in the flow's own timing, 70 minutes from the new netlist to GDS, and
+sign-off's `electrical` and `slack` alone passed on it; its whole sign-off
+and the release run are still to come (`signoff/pending`). `change-1` is the
 source of every figure in this table:
 
 | target of the change | measured in `change-1` |
