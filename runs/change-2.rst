@@ -52,5 +52,16 @@ rows for change-1's misses, which were then removed::
     FAIL  slack        36 of 37 items passed, 940 s
             fail pending/*: nothing fails under the pending row pau_top:slack: remove the row
 
-``clocks`` had not ended when the landing was due, and no whole sign-off of
-this top has been run.
+``clocks`` had not ended when that landing was due. It was run again alone
+on the same top, ``signoff run signoff/pau_top.toml --only clocks -j 4``
+(2,236 s), and passed all 16 items::
+
+    PASS  clocks       16 of 16 items passed, 2236 s
+
+The register clock slew at TT is now 51.31 ps at
+``g_port[2].u_count.count[2]`` (at most 60; release 1.2 49.3 ps), so a count
+register is the slowest clock pin, and none of 12,040 pins is over. The port
+registers lie within 29.8 / 21.9 / 21.9 ps of their mean at SS / TT / FF (at
+most 45.5), as in release 1.2. Change-1's ``clocks`` row left
+``signoff/pending`` on this. No whole sign-off of this top has been run: the
+release run is to give it.
