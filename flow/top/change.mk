@@ -51,3 +51,11 @@ start-tile: $(START_DIR)/build.stamp
 .PHONY: frozen-except
 frozen-except:
 	python3 $(PROJECT_ROOT)/flow/top/frozen_except.py $(BUILD)/pau_top/change_removed.txt signoff/pau_top.toml
+
+# The change's cells on the final top, on request, so that a build leaves the checkout clean: every
+# cell that the start's final top lacks, registers in magenta and the rest in green.
+.PHONY: top-change-image
+top-change-image:
+	mkdir -p doc/images
+	openroad -python -no_init -no_splash -exit $(TOP_FLOW)/picture.py $(TOP_DIR)/final.odb \
+	  doc/images/pau_top_change.png change $(START_DIR)/build/pau_top/final.odb

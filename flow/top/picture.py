@@ -1,8 +1,12 @@
 """Draw the placed pau_top as a small PNG: the L, the notch, tiles, macros, cells and pins.
 With "clock" after the paths, draw the clock trunk and its taps over the floorplan instead of the cells.
+With "change" and a start database, draw the cells that the start does not have larger and in colour:
+the change's registers in magenta, its other cells in green.
 
     openroad -python -no_init -exit flow/top/picture.py build/pau_top/place.odb doc/images/pau_top_place.png
     openroad -python -no_init -exit flow/top/picture.py build/pau_top/cts.odb doc/images/pau_top_clock.png clock
+    openroad -python -no_init -exit flow/top/picture.py build/pau_top/final.odb doc/images/pau_top_change.png \
+        change build/start/build/pau_top/final.odb
 """
 
 import re
@@ -30,6 +34,9 @@ TEXT = (20, 20, 20)
 TRUNK = (200, 30, 30)
 TAP = (20, 140, 40)
 DELAY = (230, 140, 0)
+PALE_CELL = (175, 195, 230)
+NEW_CELL = (0, 150, 60)
+NEW_REGISTER = (210, 0, 210)
 
 # 5 x 7 glyphs, one string of five columns per row
 GLYPHS = {
@@ -99,7 +106,18 @@ class Canvas:
                       + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
+def start_names(path):
+    """The instance names of the start database, which is freed again."""
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    names = {inst.getName() for inst in database.getChip().getBlock().getInsts()}
+    odb.dbDatabase.destroy(database)
+    return names
+
+
 def main():
+    change = len(sys.argv) > 4 and sys.argv[3] == "change"
+    start = start_names(sys.argv[4]) if change else None
     database = odb.dbDatabase.create()
     odb.read_db(database, sys.argv[1])
     block = database.getChip().getBlock()
@@ -144,7 +162,8 @@ def main():
         if clock or master.isBlock() or master.getType() == "CORE_WELLTAP":
             continue
         box = inst.getBBox()
-        canvas.point(x_of((box.xMin() + box.xMax()) // 2), y_of((box.yMin() + box.yMax()) // 2), CELL)
+        canvas.point(x_of((box.xMin() + box.xMax()) // 2), y_of((box.yMin() + box.yMax()) // 2),
+                     PALE_CELL if change else CELL)
 
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -175,12 +194,32 @@ def main():
 
     if clock:
         draw_clock(block, canvas, x_of, y_of)
+    if change:
+        draw_change(block, start, canvas, x_of, y_of)
     outline(die, TEXT)
     canvas.save(sys.argv[2])
 
 
 def centre(box):
     return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def draw_change(block, start, canvas, x_of, y_of):
+    """The cells that the start lacks: registers as 7-pixel boxes, other cells as 5-pixel boxes."""
+    added = [inst for inst in block.getInsts()
+             if inst.getName() not in start and inst.getMaster().getType() != "CORE_SPACER"
+             and not inst.getMaster().getName().startswith(("FILLER", "DECAP", "TAPCELL"))]
+    def register(inst):
+        return inst.getMaster().getName().startswith(("DFF", "SDF"))
+
+    # gates first, so that the registers stay on top
+    added.sort(key=register)
+    for inst in added:
+        x, y = centre(inst.getBBox())
+        size, colour = (3, NEW_REGISTER) if register(inst) else (2, NEW_CELL)
+        canvas.box(x_of(x) - size, y_of(y) - size, x_of(x) + size, y_of(y) + size, colour)
+    print(f"change picture: {len(added)} cells not in the start, "
+          f"{sum(register(inst) for inst in added)} of them registers")
 
 
 def draw_clock(block, canvas, x_of, y_of):
