@@ -34,7 +34,8 @@ test-function: eco-sources
 
 test-flow: tile-early top-early check-floorplan check-floorplan-selftest check-floorplan-top-selftest
 
-test-checks: check-xprop check-xprop-selftest check-scan-selftest check-steps-selftest integration-notes-selftest
+test-checks: check-xprop check-xprop-selftest check-scan-selftest check-steps-selftest integration-notes-selftest \
+  start-check-selftest
 
 # The summary of make signoff on a run that passed and on one whose tile verdict failed.
 check-steps-selftest:

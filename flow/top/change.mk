@@ -22,7 +22,9 @@ $(ECO_SOURCE)/applied.stamp: $(ECO_PATCH) $(wildcard $(PROJECT_ROOT)/rtl/*.sv $(
 
 # start
 # Release 1.2's commit, built in a folder of its own: the tile as it is, and the routed top that
-# the change starts from. Its make must not see this one's variables.
+# the change starts from. Its make must not see this one's variables. Each level is built by a make
+# of its own, as release 1.2's make signoff did: the top copies the tile's routed views only if they
+# exist when its make starts, and in one make with the tile it reads views of the unrouted tile.
 START_COMMIT ?= 3b9f833
 START_DIR := $(BUILD)/start
 
@@ -36,8 +38,30 @@ $(START_DIR)/source.stamp:
 
 $(START_DIR)/build.stamp: $(START_DIR)/source.stamp
 	cd $(START_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u BUILD -u PROJECT_ROOT \
-	  make -j1 tile-final tile-views tile-macro-libs top-final
+	  make -j1 tile-final tile-views tile-macro-libs
+	cd $(START_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u BUILD -u PROJECT_ROOT \
+	  make -j1 top-final top-views top-macro-libs
+	$(MAKE) -j1 start-check
 	touch $@
+
+# The start must be release 1.2's layout byte for byte: its tile, the tile views that its top read,
+# and its top's final DEF and netlist against release 1.2's checksums. The self-test holds a build
+# folder without the files and one with a wrong view to a failure.
+START_CHECK_DIR ?= $(START_DIR)/build
+START_SUMS := $(PROJECT_ROOT)/flow/top/start.sha256
+
+.PHONY: start-check start-check-selftest
+start-check:
+	cd $(START_CHECK_DIR) && grep -v '^#' $(START_SUMS) | sha256sum --strict -c -
+	@echo 'start-check PASS: the start is release 1.2 byte for byte'
+
+start-check-selftest:
+	rm -rf $(BUILD)/checks/start_selftest && mkdir -p $(BUILD)/checks/start_selftest/empty \
+	  $(BUILD)/checks/start_selftest/wrong/pau_top/views
+	! $(MAKE) -s start-check START_CHECK_DIR=$(BUILD)/checks/start_selftest/empty
+	cp tests/cases/start_wrong_view.lib $(BUILD)/checks/start_selftest/wrong/pau_top/views/pau_tile_SS.lib
+	! $(MAKE) -s start-check START_CHECK_DIR=$(BUILD)/checks/start_selftest/wrong
+	@echo 'start-check-selftest PASS: a start without the files and one with a wrong view fail'
 
 # The tile of release 1.3 is a copy of the start's, which its sign-off holds to the start's. Its
 # GDS goes into the top's from the start's build, which no rule here remakes.
