@@ -25,8 +25,9 @@ the three timing views
 top ``synth.v``, ``floorplan.odb``,       equal
 ``pdn.odb``, ``scan.odb``
 top's copy of the tile view at SS         differs: area 4,808.3 against
-(``pau_top/views/pau_tile_SS.lib``)       5,361.0 um2, first output arc
-                                          134.1 ps against 346.5 ps
+(``pau_top/views/pau_tile_SS.lib``)       5,361.0 um2, clock to
+                                          ``acc_valid`` 134.1 ps against
+                                          346.5 ps (1.44 fF)
 top ``place.odb``, ``cts.odb``            differ
 top routing                               19,535, 2,793, 2,071, 60, 2, 2
                                           and 0 violations in 3,604 s,
@@ -35,7 +36,7 @@ top routing                               19,535, 2,793, 2,071, 60, 2, 2
 ========================================  ==================================
 
 So the start was not release 1.2's top: it was placed, clocked and routed
-against a tile whose clock-to-output was 212 ps shorter than the routed
+against a tile whose clock-to-output was some 212 ps shorter than the routed
 tile's. The change would then have been made on another layout, and the
 claim that release 1.3 is release 1.2's layout with the change would not
 have held. The run was stopped there.
