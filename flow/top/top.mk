@@ -349,7 +349,10 @@ TOP_CHANGE_LEAF_SINKS ?= 4
 
 top-change: $(TOP_DIR)/change.odb
 
-$(TOP_DIR)/change_patch.tcl: $(TOP_DIR)/synth.v $(TOP_START_BUILD)/pau_top/synth.v $(TOP_FLOW)/change.py
+# The patch takes pin directions from the LEFs, the tile's among them, so the top's copies of the
+# tile views come first.
+$(TOP_DIR)/change_patch.tcl: $(TOP_DIR)/synth.v $(TOP_START_BUILD)/pau_top/synth.v $(TOP_FLOW)/change.py \
+  $(foreach corner,$(TILE_VIEW_CORNERS),$(TOP_DIR)/views/pau_tile_$(corner).lib) $(TOP_DIR)/views/pau_tile.lef
 	python3 $(TOP_FLOW)/change.py $(TOP_START_BUILD)/pau_top/synth.v $(TOP_DIR)/synth.v '$(TOP_CHANGE_REGISTERS)' \
 	  $@ $(TOP_DIR)/change_registers.txt $(TOP_CHANGE_LEFS)
 
