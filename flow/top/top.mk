@@ -4,6 +4,9 @@ TOP_DIR := $(BUILD)/pau_top
 TOP_FLOW := $(PROJECT_ROOT)/flow/top
 TOP_STAMP := python3 $(PROJECT_ROOT)/flow/scripts/stamp.py
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+# the routed top that release 1.3's change starts from (below, and flow/top/change.mk), set here
+# since rules further up name it among their prerequisites
+TOP_START_BUILD ?= $(BUILD)/start/build
 
 .PHONY: top-views top-synth top-floorplan top-pdn top-scan top-place top-image check-floorplan-top \
   check-floorplan-top-selftest
@@ -341,7 +344,6 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 # The start is the routed top of TOP_START_BUILD, whose synthesized netlist the patch is taken
 # against. The registers whose function the change touches are named by TOP_CHANGE_REGISTERS, a
 # regular expression: the read data bits that the pair counts reach, and the counts themselves.
-TOP_START_BUILD ?= $(BUILD)/start/build
 TOP_CHANGE_REGISTERS ?= ^u_regs\.core_rdata\[([0-9]|1[0-6])\]|^g_port\[[0-3]\]\.u_count\.
 TOP_CHANGE_LEFS := $(filter-out %tech_1x_201209.lef,$(TOP_LEFS))
 # new registers that one clock leaf takes at most
