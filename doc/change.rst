@@ -29,6 +29,20 @@ test plan and the new case ``pairs_full`` are in the tree itself, since
 release 1.2's bench reads none of them. Sign-off judges the patched sources
 (``eco/pau_top.json`` and ``eco/pau_tile.json``).
 
+The start
+---------
+
+``make start`` builds release 1.2 from its commit ``3b9f833`` in
+``build/start``, the tile and then the top each by a make of its own, as
+release 1.2's own ``make signoff`` did: the top copies the routed tile's
+views only if they exist when its make starts, and otherwise writes
+estimates from the placed tile. ``make start-check`` then holds the start to
+release 1.2's checksums (``flow/top/start.sha256``): the tile's DEF,
+netlist and views, the top's copies of the tile views, and the top's final
+DEF and netlist. A start built in one make failed it, and was not release
+1.2's top (``runs/release-1.3-first.rst``); the start built in two makes
+passed it (``runs/release-1.3-second.rst``).
+
 The change stage
 ----------------
 
@@ -96,7 +110,11 @@ net, so their clock and scan enable pins were slow, and the flow did not see
 it because its SPEF missed the new registers' pins. Both causes are mended in
 the stage. The run after the fixes, ``change-2`` (``runs/change-2.rst``),
 routed each stage once with no violation and ended at +25.3 ps of setup at SS
-and +9.8 ps of hold at FF in the flow's timing, and has not been signed off.
+and +9.8 ps of hold at FF in the flow's timing. Sign-off's ``electrical``,
+``slack`` and ``clocks`` passed on it, each run alone; its whole sign-off
+was not run. The release run, one ``make signoff`` from a clean checkout, has
+not ended (``runs/release-1.3-second.rst``): the tile is signed off on the
+rebuilt start, and the top's sign-off is still to come.
 
 For the integrator
 ------------------

@@ -20,10 +20,11 @@ release's build and commit the tables it writes.
 Release 1.3 adds the four pair counters PAIRS0 to PAIRS3 (*Balchik-PAU
 interface*, section Pair counters). It is release 1.2's layout with a change
 of function in the top (*Balchik-PAU release 1.3 change*), and the tile is
-release 1.2's. Its outline, pins, pin order, supply pins and SDC are release
-1.2's. An integrator takes again the top's netlist, SPEF, LEF, Liberty views
-and GDS. Release 1.3's release run has not been made yet, so the figures and
-tables below are still release 1.2's.
+release 1.2's. Its outline, pins, pin order, supply pins and constraint
+sources are release 1.2's. An integrator takes again the top's netlist, SPEF,
+LEF, Liberty views, GDS and the hand-off SDC files, which are written from
+the final database and name its cells. Release 1.3's release run has not
+ended yet, so the figures and tables below are still release 1.2's.
 
 Outline and notch
 -----------------

@@ -41,33 +41,51 @@ eco-sources` applies to a copy in `build/eco`. `make start` builds release
 routed top with the new netlist's logic, and the ECO, threshold-voltage ECO
 and final stages follow on it. The tile is release 1.2's.
 
-Release 1.3 is not signed off yet: its release run, one `make signoff` from
-a clean checkout, has not been made, and the signed-off release is still
-`release-1.2`. The change's first run, `change-1` (`runs/change-1.rst`), ran
-on release 1.2's own build as the start. Its sign-off passed `frozen` (no
-start cell moved; the only exceptions are the 191 removed cells and the 68
-new clock sinks), `equiv` against the new netlist, `rtl` against the patched
-RTL, `gatesim`, `bench`, `mutants`, `coverage`, LVS, DRC, `crossings`, `grid`
-and `ir`. It failed slew on 46 count register scan enable pins (0.43 ns at FF
-against 0.32) and hold on a count register's scan input (-14.3 ps at FF),
-because 35 count registers hung on one clock leaf and one scan enable net,
-which the flow did not see as its SPEF missed the new registers' pins. The
-stage now spreads the new registers and names them as the start's. With both
-fixes, `change-2` (`runs/change-2.rst`) ran the change stage once with no
-router violation and ended at +25.3 ps of setup at SS and +9.8 ps of hold at
-FF in the flow's own timing, 70 minutes from the new netlist to GDS, and
-sign-off's `electrical` and `slack` alone passed on it; its whole sign-off
-and the release run are still to come (`signoff/pending`). `change-1` is the
-source of every figure in this table:
+Release 1.3 is not signed off yet, and the signed-off release is still
+`release-1.2`. Its release run, one `make signoff` from a clean checkout, has
+not ended: the first try (`runs/release-1.3-first.rst`) built the start's
+tile and top in one make, so the start's top read estimated views of the
+placed tile and was not release 1.2's layout; `make start` now builds each
+level by a make of its own, as release 1.2 was built, and `make start-check`
+holds the start to release 1.2's checksums. The second try
+(`runs/release-1.3-second.rst`, commit `252f147`) built the start as release
+1.2 byte for byte (start-check PASS) and signed off the tile with `frozen`
+judged (**SIGNOFF PASS**, 29 checks; with `--release` 30 checks), but its
+top build stopped at once because the change's patch ran before the top's
+copy of the tile LEF existed (fixed in `4625413`), and `check-floorplan-top`
+stopped on an empty path (fixed in `cf17e76`). With the first fix, the top built by hand in that
+folder repeated `change-2`'s change stage line for line. The release run is
+to be one `make signoff SIGNOFF_FLAGS=--record` from a clean clone with
+that run's start copied in first (`signoff/pending`).
 
-| target of the change | measured in `change-1` |
+The change itself ran on release 1.2's own build as the start in `change-1`
+(`runs/change-1.rst`) and, with the stage's two fixes (new registers named
+as the start's, and spread over the start's clock leaves and scan enables),
+in `change-2` (`runs/change-2.rst`). `change-1`'s sign-off passed `frozen`
+(no start cell moved; the only exceptions are the 191 removed cells and the
+68 new clock sinks), `equiv` against the new netlist, `rtl` against the
+patched RTL, `gatesim`, `bench`, `mutants`, `coverage`, LVS, DRC,
+`crossings`, `grid` and `ir`, and failed slew and hold on the count
+registers, which the fixes mend. On `change-2`, sign-off's `electrical`,
+`slack` and `clocks`, each run alone, passed; no whole sign-off of a
+release 1.3 top has been run. `change-2` is the source of every figure in
+this table (flow figures, not sign-off's):
+
+| target of the change | measured in `change-2` |
 | --- | --- |
-| cells added, removed, resized | 1,042 added by the change stage (752 gates and 68 registers of the new netlist, 210 taps, 12 repair buffers) and 21 by the ECO; 191 removed (the old read mux of bits 16:0); 0 start cells resized by the change stage, 6 made faster by the threshold-voltage ECO |
-| start cells moved | 0 (the change stage's own count, and sign-off's `frozen` below) |
-| nets routed again | 1,456 by the change stage (36 of them for the router's box edges), 42 by the ECO; 0 router violations |
-| stage time against a full top build | 63 minutes from the new netlist to GDS (change 29, ECO 29), against 102 minutes from placement to GDS for release 1.2's top |
-| setup at SS and hold at FF after the last routing change, flow's figures | +25.1 ps and +9.8 ps (targets 10 and 5 ps) |
-| new read and count paths | the worst, a count's handover from the south strip, +20.6 ps at SS after routing, so no pipeline stage was added |
+| cells added, removed, resized | 1,042 added by the change stage (752 gates and 68 registers of the new netlist, taps and repair buffers) and 20 by the ECO (1 slew buffer, 19 hold cells); 191 removed (the old read mux of bits 16:0); 0 start cells resized; the threshold-voltage ECO found nothing to speed up |
+| start cells moved | 0 (the change stage's own count; sign-off's `frozen` passed on `change-1`) |
+| nets routed again | 1,508 by the change stage (35 of them for the router's box edges), 41 by the ECO; each routing ran once with 0 violations |
+| stage time against a full top build | 70 minutes from the new netlist to GDS (change 31, ECO 33), against 102 minutes from placement to GDS for release 1.2's top |
+| setup at SS and hold at FF after the last routing change | +25.3 ps and +9.8 ps in the flow's timing (targets 10 and 5 ps); sign-off's `slack` alone passed on this top |
+| new read and count paths | none among the ten worst setup paths after the change's routing, all above +30 ps, so no pipeline stage was added |
+| clock | register clock slew at TT 51.31 ps on a count register (at most 60), port registers within 29.8 ps of their mean at SS (sign-off's `clocks` alone) |
+
+![pau_top change](doc/images/pau_top_change.png)
+
+The picture shows `change-2`'s final top with the cells that release 1.2's
+top lacks: the 68 count registers in magenta, the other new cells in green
+(`make top-change-image`).
 
 ## Targets and results
 
