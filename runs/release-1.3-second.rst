@@ -93,7 +93,20 @@ differs from ``change-2``'s only in its source paths).
 The ECO that follows printed the same lines as in ``change-2`` (20 cells new
 or resized, 40 nets with changed connections and one for a box edge, 41
 routed again; 0 delay cells, 0 endpoints within 10 ps of hold after repair),
-and its routing began with the same 305 violations.
+and its routing ran 305, 222, 214 and 0 violations, as there. The
+threshold-voltage ECO (126 s) and the final stage (181 s, GDS 34 s) followed,
+and the final top's DEF and netlist are byte for byte ``change-2``'s::
+
+    492dcceaccec2bba831eb2e203e65290  build/pau_top/final.def   (change-2: the same)
+    268a72eaf097d30fd89aac9d4cf4a456  build/pau_top/final.v     (change-2: the same)
+
+So ``change-2``'s figures are this top's: 58,366 cells, +25.3 ps of setup at
+SS and +9.8 ps of hold at FF in the flow's timing, and sign-off's
+``electrical``, ``slack`` and ``clocks`` passed on it, each run alone
+(``runs/change-2.rst``). From the new netlist to GDS this build took 2,669 +
+45 + 2,354 + 126 + 181 + 34 s, 90 minutes, beside the tile's ``--release``
+run and a CI run, against 70 minutes for ``change-2``. The top's whole
+sign-off was not run in this session.
 
 What comes next
 ---------------

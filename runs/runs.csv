@@ -77,4 +77,4 @@ top-eco-access,pau_top,eco,-32.0,-136.4,9.2,,0,,,,,"ECO stage of 8436602 on rele
 change-1,pau_top,final,25.1,0.0,9.8,,0,58367,8972.3,50.3,5.0,"release 1.3's pair counters as a change of function on release 1.2's own build (not a clean run), commits dce0d25 to 41b466b: 1,042 cells added by the change stage and 21 by the ECO, 191 removed, 0 start cells moved, 1,456 and 42 nets routed again, 63 minutes from the new netlist to GDS; flow figures in this row; sign-off (stopped after ir): frozen, equiv, rtl, gatesim, LVS and DRC passed, slew failed on 46 count register SE pins (0.43 ns) and hold at FF on a count register's SI (-14.3 ps), 35 of them on one clock leaf, which the flow missed as its SPEF lacked the new registers' pins"
 change-2,pau_top,final,25.3,0.0,9.8,,0,58366,8972.4,50.3,5.0,"change-1's stage with the new registers named as the start's and spread (one per start register, at most four per clock leaf), flow of 67934d8, on release 1.2's own build (not a clean run): 1,042 cells added by the change stage and 20 by the ECO, 191 removed, 0 start cells moved, 1,508 and 41 nets routed again, each routing run once with 0 violations, 70 minutes from the new netlist to GDS; flow figures in this row; sign-off's electrical, slack and clocks passed, each run alone; no whole sign-off"
 release-1.3-first,pau_top,route,,,,,0,,,,,"make signoff from a clean clone of 3f51c77, stopped after the start's top routing: the start built both levels in one make, so its top read estimated views of the placed tile (clock-to-output 134.1 ps against 346.5 ps at SS) and its placement, tree and routing (7 passes, 3,604 s) differed from release 1.2's; the tile was equal; fixed in 252f147 (two makes, make start-check against release 1.2's checksums)"
-release-1.3-second,pau_tile,final,16.8,0.0,5.0,,0,,,,,"make signoff from a clean clone of 252f147: the start rebuilt as release 1.2 byte for byte (make start-check PASS); tile sign-off with frozen judged SIGNOFF PASS (29 checks), with --release SIGNOFF PASS (30 checks); the top build stopped as the patch ran before the top's copy of the tile LEF (fixed 4625413) and check-floorplan-top on an empty path (fixed cf17e76); the top then built by hand at 4625413 repeated change-2's change stage line for line; no top sign-off"
+release-1.3-second,pau_tile,final,16.8,0.0,5.0,,0,,,,,"make signoff from a clean clone of 252f147: the start rebuilt as release 1.2 byte for byte (make start-check PASS); tile sign-off with frozen judged SIGNOFF PASS (29 checks), with --release SIGNOFF PASS (30 checks); the top build stopped as the patch ran before the top's copy of the tile LEF (fixed 4625413) and check-floorplan-top on an empty path (fixed cf17e76); the top then built by hand at 4625413 repeated change-2 byte for byte (final DEF and netlist); no whole top sign-off"

@@ -54,7 +54,8 @@ judged (**SIGNOFF PASS**, 29 checks; with `--release` 30 checks), but its
 top build stopped at once because the change's patch ran before the top's
 copy of the tile LEF existed (fixed in `4625413`), and `check-floorplan-top`
 stopped on an empty path (fixed in `cf17e76`). With the first fix, the top built by hand in that
-folder repeated `change-2`'s change stage line for line. The release run is
+folder repeated `change-2` byte for byte (final DEF and netlist), so the
+table below is that top's too. The release run is
 to be one `make signoff SIGNOFF_FLAGS=--record` from a clean clone with
 that run's start copied in first (`signoff/pending`).
 
