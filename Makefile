@@ -129,9 +129,10 @@ signoff:
 signoff-steps: $(addprefix $(SIGNOFF_STEPS_DIR)/,$(SIGNOFF_STEPS))
 
 # The tile and the top's start are release 1.2's, built from its commit; the top then takes the
-# functional change.
+# functional change. start-check runs here too, so that a start built before the run is held to
+# release 1.2's checksums as well.
 $(SIGNOFF_STEPS_DIR)/start-build:
-	$(call signoff_step,start-build,$(MAKE) -j1 start start-tile eco-sources)
+	$(call signoff_step,start-build,$(MAKE) -j1 start start-check start-tile eco-sources)
 
 $(SIGNOFF_STEPS_DIR)/tile-signoff: $(SIGNOFF_STEPS_DIR)/start-build
 	$(call signoff_step,tile-signoff,signoff run signoff/pau_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS))
