@@ -146,7 +146,9 @@ $(SIGNOFF_STEPS_DIR)/top-signoff: $(SIGNOFF_STEPS_DIR)/top-build $(SIGNOFF_STEPS
 $(SIGNOFF_STEPS_DIR)/flat-timing: $(SIGNOFF_STEPS_DIR)/top-signoff
 	$(call signoff_step,flat-timing,$(MAKE) -j1 flat-timing)
 
-$(SIGNOFF_STEPS_DIR)/check-xprop:
+# check-xprop reads the change's sources, which start-build makes: with a start built ahead of the
+# run, both steps' makes would otherwise write build/eco at once.
+$(SIGNOFF_STEPS_DIR)/check-xprop: $(SIGNOFF_STEPS_DIR)/start-build
 	$(call signoff_step,check-xprop,$(MAKE) -j1 check-xprop)
 
 $(SIGNOFF_STEPS_DIR)/check-slvt: $(SIGNOFF_STEPS_DIR)/top-build
