@@ -159,7 +159,8 @@ integration-notes-latency:
 # the paths in the reports cut to the checkout's, and release-1.1's own manifest. It must pass on
 # them as they are, and fail on the top's timing report cut short after its first arcs, on a tile
 # abstract report with a line that it does not know and on the tile's SS arc records without their
-# end.
+# end. Views whose commit had only the recorded figures (runs/signoff.csv) changed pass, as a release
+# run with --record writes them before its hand-off step; one more changed file fails.
 NOTES_CASE := tests/cases/integration_notes
 NOTES_SELFTEST := $(BUILD)/notes_selftest
 NOTES_CASE_RUN := --tables readback --run release-1.1 --commit 54bd7cb --views-commit 5f3e6ba \
@@ -181,5 +182,14 @@ integration-notes-selftest:
 	sed -i '$$d' $(NOTES_SELFTEST)/unended/work/timing_pau_tile/view_SS.txt
 	$(NOTES) $(NOTES_CASE_RUN) --handoff $(NOTES_SELFTEST)/unended --out $(NOTES_SELFTEST)/unended/out \
 	  --expect-fail "view_SS.txt: does not close with its one end record"
-	test ! -e $(NOTES_SELFTEST)/truncated/out -a ! -e $(NOTES_SELFTEST)/unparsed/out -a ! -e $(NOTES_SELFTEST)/unended/out
-	@echo 'integration-notes-selftest PASS: the read-back reports and arc records as written give the tables, a report cut short, one with an unknown line and arc records cut short stop the generator before it writes'
+	cp -r $(NOTES_CASE) $(NOTES_SELFTEST)/recorded
+	sed -i '/^commit /s/$$/ with changes to runs\/signoff.csv/' $(NOTES_SELFTEST)/recorded/MANIFEST.txt
+	$(NOTES) $(NOTES_CASE_RUN) --handoff $(NOTES_SELFTEST)/recorded --out $(NOTES_SELFTEST)/recorded/out
+	cp -r $(NOTES_CASE) $(NOTES_SELFTEST)/changed
+	sed -i '/^commit /s/$$/ with changes to runs\/signoff.csv, flow\/handoff\/views.tcl/' \
+	  $(NOTES_SELFTEST)/changed/MANIFEST.txt
+	$(NOTES) $(NOTES_CASE_RUN) --handoff $(NOTES_SELFTEST)/changed --out $(NOTES_SELFTEST)/changed/out \
+	  --expect-fail "not from a clean commit"
+	test ! -e $(NOTES_SELFTEST)/truncated/out -a ! -e $(NOTES_SELFTEST)/unparsed/out -a ! -e $(NOTES_SELFTEST)/unended/out \
+	  -a ! -e $(NOTES_SELFTEST)/changed/out
+	@echo 'integration-notes-selftest PASS: the read-back reports and arc records as written give the tables, also from views whose commit had only the recorded figures changed; a report cut short, one with an unknown line, arc records cut short and views written with a changed flow file stop the generator before it writes'

@@ -14,6 +14,7 @@ CORNERS = ("SS", "TT", "FF")
 CLOCKS = ("clk_core", "clk_reg")
 TABLES = ("pins", "supplies", "clocks", "readback")
 GENERATOR = "flow/handoff/notes.py (make integration-notes)"
+RECORDED_FIGURES = "runs/signoff.csv"
 
 
 class NotesError(Exception):
@@ -60,9 +61,13 @@ def read_manifest(path, commit):
     found = [line.split(None, 1)[1] for line in lines if line.startswith("commit ")]
     if len(found) != 1:
         raise NotesError(f"{shown(path)}: {len(found)} commit lines, expected one")
-    written = found[0]
-    if not re.fullmatch(r"[0-9a-f]{40}", written):
-        raise NotesError(f"{shown(path)}: the views were written from '{written}', not from a clean commit")
+    # A run with --record writes its figures to runs/signoff.csv before its hand-off step, and no
+    # view reads that file: a commit with that change alone is the commit the views came from.
+    match = re.fullmatch(r"([0-9a-f]{40})(?: with changes to (.+))?", found[0])
+    changed = match.group(2).split(", ") if match and match.group(2) else []
+    if match is None or any(name != RECORDED_FIGURES for name in changed):
+        raise NotesError(f"{shown(path)}: the views were written from '{found[0]}', not from a clean commit")
+    written = match.group(1)
     if not written.startswith(commit):
         raise NotesError(f"{shown(path)}: the views were written from {written[:12]}, not from {commit}")
     if "Final databases:" not in lines:
