@@ -41,7 +41,10 @@ release 1.2's checksums (``flow/top/start.sha256``): the tile's DEF,
 netlist and views, the top's copies of the tile views, and the top's final
 DEF and netlist. A start built in one make failed it, and was not release
 1.2's top (``runs/release-1.3-first.rst``); the start built in two makes
-passed it (``runs/release-1.3-second.rst``).
+passed it (``runs/release-1.3-second.rst``). ``make signoff`` runs
+``start-check`` in its first step every time, so a start built ahead of the
+run is held to the same checksums in the run's own log; the release run
+``release-1.3`` ran so (``runs/release-1.3.rst``).
 
 The change stage
 ----------------
@@ -111,15 +114,28 @@ it because its SPEF missed the new registers' pins. Both causes are mended in
 the stage. The run after the fixes, ``change-2`` (``runs/change-2.rst``),
 routed each stage once with no violation and ended at +25.3 ps of setup at SS
 and +9.8 ps of hold at FF in the flow's timing. Sign-off's ``electrical``,
-``slack`` and ``clocks`` passed on it, each run alone; its whole sign-off
-was not run. The release run, one ``make signoff`` from a clean checkout, has
-not ended (``runs/release-1.3-second.rst``): the tile is signed off on the
-rebuilt start, and the top's sign-off is still to come.
+``slack`` and ``clocks`` passed on it, each run alone.
+
+The release run ``release-1.3`` (``runs/release-1.3.rst``), one ``make
+signoff`` from a clean checkout of ``0be6323`` with the start built first,
+repeated ``change-2``'s final top byte for byte and signed off both levels:
+SIGNOFF PASS at the tile (29 checks) and the top (30 checks), with
+``frozen``, ``equiv`` and ``rtl`` judged, and again with ``--release``.
+``frozen`` found 0 changes at the tile, and at the top none beyond the 191
+removed cells and the 68 new clock sinks. The top keeps +25.8 ps of setup at
+SS and +9.8 ps of hold at FF in sign-off after the last routing change, and
+flat timing +16.8 ps and +5.0 ps (inside a tile), and on the top's own paths
++25.8 ps and +7.7 ps. The change took 101 minutes from the new netlist to
+GDS on cores that ran 37% slower than in ``change-2`` (70 minutes), against
+102 minutes from placement to GDS for release 1.2's top.
 
 For the integrator
 ------------------
 
 Release 1.3 is release 1.2's layout with this change. The outline, pins, pin
-order, supply pins and constraints are unchanged. The integrator takes again
-the top's netlist, SPEF, LEF, Liberty views and GDS. The SDC is the same
-file. The tile's views are release 1.2's.
+order, supply pins and constraint sources are unchanged. The integrator takes
+again the top's netlist, SPEF, Liberty views (late and early) and GDS, and
+the hand-off SDC files, which are written from the final database and name
+its cells. The top's LEF of ``release-1.3`` has release 1.2's checksum, and
+the tile's views differ from release 1.2's only in the dates that the GDS
+and SPEF writers stamp (the hand-off manifests of both runs compared).

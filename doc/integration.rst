@@ -8,12 +8,12 @@ runs at 1.1 GHz in ASAP7. These notes are for the integrator who places it in
 the chip. They state what the block expects from its surroundings and what its
 sign-off assumed about them, so that the chip can provide the same.
 
-The block is released as run ``release-1.2``, one ``make signoff`` from a
-clean checkout of commit ``3b9f833``, in which both levels are signed off.
+The block is released as run ``release-1.3``, one ``make signoff`` from a
+clean checkout of commit ``0be6323``, in which both levels are signed off.
 Every figure here is from that run unless another run is named. The tables of
 pins, supply pins, clock latency and read-back are written from the run's
 routed databases and its own hand-off views by ``make integration-notes
-RUN=release-1.2 COMMIT=3b9f833``, and each table names the run and the files
+RUN=release-1.3 COMMIT=0be6323``, and each table names the run and the files
 it was read from. For the next release we run the same target on that
 release's build and commit the tables it writes.
 
@@ -21,10 +21,14 @@ Release 1.3 adds the four pair counters PAIRS0 to PAIRS3 (*Balchik-PAU
 interface*, section Pair counters). It is release 1.2's layout with a change
 of function in the top (*Balchik-PAU release 1.3 change*), and the tile is
 release 1.2's. Its outline, pins, pin order, supply pins and constraint
-sources are release 1.2's. An integrator takes again the top's netlist, SPEF,
-LEF, Liberty views, GDS and the hand-off SDC files, which are written from
-the final database and name its cells. Release 1.3's release run has not
-ended yet, so the figures and tables below are still release 1.2's.
+sources are release 1.2's. An integrator of release 1.2 takes again the
+top's netlist, SPEF, Liberty views (late and early), GDS and the hand-off SDC
+files, which are written from the final database and name its cells. The
+top's LEF of ``release-1.3`` has release 1.2's checksum, and the tile's views
+differ from release 1.2's only in the dates that the GDS and SPEF writers
+stamp (the two runs' hand-off manifests compared). The pins, supply pins and
+read-back tables are equal to release 1.2's; the clock table counts the 68
+new registers.
 
 Outline and notch
 -----------------
@@ -128,7 +132,7 @@ registers and its logic in the corner region.
 
 The Liberty views carry the layout's latency inside their arcs, because an
 input's setup and an output's clock to output are counted from the clock pin.
-The views of ``release-1.2`` hold the same routed tree as the tables.
+The views of ``release-1.3`` hold the same routed tree as the tables.
 
 Resets
 ------
@@ -224,10 +228,10 @@ drop points, the crossings of its M5 straps with the top's M8 straps
 bump points above.
 
 =====  ===============  =========================  ================================
-level  share            ``release-1.2``            worst point
+level  share            ``release-1.3``            worst point
 =====  ===============  =========================  ================================
 tile   0.8% (5.0 mV)    0.34% VDD, 0.49% VSS
-top    2.2% (13.9 mV)   1.61% VDD, 1.69% VSS       both nets over tile 0,
+top    2.2% (13.9 mV)   1.60% VDD, 1.69% VSS       both nets over tile 0,
                                                    (70.2, 212.8) um
 =====  ===============  =========================  ================================
 
@@ -245,10 +249,11 @@ into ``build/handoff``, one folder for each level. The folder is made afresh on
 every run. Its ``MANIFEST.txt`` gives each file's size and sha256, the database
 it came from and the commit of the checkout (with the changed files named when
 the tree had changes), followed by the results of the read-back checks. The
-views of ``release-1.2`` were written by the run's own hand-off step, ``make
+views of ``release-1.3`` were written by the run's own hand-off step, ``make
 handoff-views`` on the final databases that the same ``make signoff`` had
-built from the clean checkout, and their manifest names commit ``3b9f833``
-without changes.
+built from the clean checkout, and their manifest names commit ``0be6323``
+with changes to ``runs/signoff.csv`` only: the run's recorded sign-off writes
+its figures there before the hand-off step, and no view reads that file.
 
 =============  ==============================  ==============================  =================================
 view           ``pau_tile/``                   ``pau_top/``                    use
@@ -365,7 +370,7 @@ early delays behind an output follow the slew of the late path there.
 
 The read-back reads both views the same way and holds the clock to output of
 each at every output to the 2 ps tolerance (`Read-back checks`_). On the views of
-``release-1.2``, a hold check against the late view alone would have been off
+``release-1.3``, as on those of ``release-1.2``, a hold check against the late view alone would have been off
 by up to 32.5 ps at the top and 19.4 ps in the tile, both at SS, and the
 early view instead comes out 0.3 to 1.5 ps earlier than the layout, which is
 on the safe side. The read-back table gives the figures at each corner.
@@ -373,7 +378,7 @@ on the safe side. The read-back table gives the figures at each corner.
 The top's views and its layout's timing both see the tiles through the tile's
 late views, as sign-off does, so a tile register behind an output of the top
 would give that output the tile's late clock to output in both. On the routed top of
-``release-1.2`` we listed the timing start points behind each of the top's
+``release-1.2`` (not repeated on ``release-1.3``) we listed the timing start points behind each of the top's
 360 outputs in OpenSTA (``get_fanin -startpoints_only -flat`` on
 ``final.odb`` with the tile's SS view): each of the 354 that the read-back
 compares starts at one of the top's own scan flops, none at a tile, and the
@@ -383,26 +388,27 @@ top's early views are therefore not touched by this.
 What is thin
 ------------
 
-Both levels pass their whole sign-off in ``release-1.2``, the tile with 28
-checks and the top with 29, and again with ``signoff run --release`` on the
-same build (29 and 30 checks). Flat timing meets setup and hold in both modes
+Both levels pass their whole sign-off in ``release-1.3``, the tile with 29
+checks and the top with 30 (``frozen``, ``equiv`` and ``rtl`` judged on the
+change), and again with ``signoff run --release`` on the same build (30 and
+31 checks). Flat timing meets setup and hold in both modes
 at SS and FF at every input and output of the four tiles and on the top's own
 paths. The smallest margins of that run and its power estimate are below, and
 its IR drop, also an estimate, is under `IR drop`_.
 
 =======================  =====================================================
-item                     ``release-1.2``
+item                     ``release-1.3``
 =======================  =====================================================
-top hold at FF           +8.8 ps, ``u_import.g_bank[0].u_bank.a2_fx[13]`` to
-                         ``u_import.g_bank[0].u_bank.rd_fx[13]/D``
-top setup at SS          +25.9 ps, ``u_drain.fz_valid`` to
+top hold at FF           +9.8 ps, ``g_port[0].u_force.target_sum[39]`` to
+                         ``g_port[0].u_force.g_queue[0].sum[41]/SI``
+top setup at SS          +25.8 ps, ``u_drain.fz_valid`` to
                          ``u_drain.out_data[49]/D``
 tile hold at FF          +5.0 ps in the tile's own context, and the same
                          inside the four flat contexts, where it is the
                          worst hold of the whole block; every tile input
-                         and output keeps at least 16.8 ps
+                         and output keeps at least 16.6 ps
 tile setup at SS         +16.8 ps, in the tile's own context and flat
-power (estimate)         96.55 mW at SS for the top with its four tiles
+power (estimate)         96.49 mW at SS for the top with its four tiles
 =======================  =====================================================
 
 No port budget and no pin changes with any of these.
@@ -413,5 +419,7 @@ RTL freeze
 The RTL is frozen as of commit ``8229c22`` (*Lane: copy the per-axis stage
 registers element by element*). An RTL change since then needs a reason from
 a report, a review or a failing test, named in its commit, and CI runs the
-coverage check at both levels beside the testbench and the mutants. The
-release carries one such change, commit ``027f12e``.
+coverage check at both levels beside the testbench and the mutants. Release
+1.2 carries one such change, commit ``027f12e``; release 1.3 adds the pair
+counters, the patch ``eco/pair_counts.patch`` (commits ``dce0d25`` and
+``4c4c2f0``), for the specification's new registers.

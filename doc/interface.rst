@@ -244,6 +244,12 @@ empty, so no pair is handed over in IDLE. The first row is given for
 completeness. A register request in progress across a core reset is performed
 after the reset, like any other, and reads 0 from these registers.
 
+These registers are new in release 1.3, signed off in the release run
+``release-1.3`` (commit ``0be6323``), where the bench read them 1,062 times
+in its twelve sign-off runs, 18 of them across a step start or a core reset,
+and compared each read with the model. Release 1.2 has no register at
+these addresses, so it reads 0 there, as at any address outside its map.
+
 Register port
 -------------
 

@@ -245,6 +245,16 @@ flag. Both inputs therefore come from registers, and a count stands two cycles
 behind its port. The read mux in the register file takes the four counts into
 the core's read data register, so a read captures all 17 bits in one cycle.
 
+In the release run ``release-1.3`` (commit ``0be6323``) the change added 68
+count registers and 752 gates to release 1.2's routed top and removed the
+191 gates of the old read mux, with no start cell moved; the top kept
++25.8 ps of setup at SS and +9.8 ps of hold at FF in sign-off, and the worst
+setup path at SS is not a count or read path (*Balchik-PAU release 1.3
+change*). So the counts and the read path need no pipeline stage beyond the
+registered inputs above. The bench read the counters 1,062 times in its
+twelve sign-off runs, 18 of them across a step start or a core reset, each
+against the model.
+
 Position input and halo store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -11,22 +11,25 @@ an L-shaped outline around the node's link-interface block.
 
 ![pau_top routed](doc/images/pau_top.png)
 
-The routed top above is that of the release run `release-1.2` (commit
-`3b9f833`), with the tiles in pink and the notch in grey; the routed tile is
-in `doc/images/pau_tile.png`, the clock trunk in
-`doc/images/pau_top_clock.png` and the top's static IR drop on VSS in
-`doc/images/pau_top_ir.png`, all from the same run. The specification is
+The routed top above is that of the release run `release-1.3` (commit
+`0be6323`), with the tiles in pink and the notch in grey; the routed tile is
+in `doc/images/pau_tile.png` and the top's static IR drop on VSS in
+`doc/images/pau_top_ir.png`, both from the same run, and the clock trunk in
+`doc/images/pau_top_clock.png`, from `release-1.2`, whose trunk release 1.3
+keeps. The specification is
 `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the
 integrator's notes (outline, pins, clocks, resets, bumps, hand-off views,
 what is thin) in `doc/integration.rst`, and `doc/index.rst` lists the rest.
 
 The installed command `signoff` judges the design at each level. Only its
-`SIGNOFF PASS` counts as signed off. In `release-1.2`, one `make signoff`
-from a clean checkout of commit `3b9f833`, both levels gave **SIGNOFF PASS**:
-the tile with 28 checks and the top with 29, and again with `--release` on
-the same build (tile 29 checks, top 30 checks). Flat timing met setup
-and hold in both modes at SS and FF for all four tile instances, every own
-check passed, and `make` ended without an error.
+`SIGNOFF PASS` counts as signed off. In `release-1.3`, one `make signoff`
+from a clean checkout of commit `0be6323`, with the start (release 1.2's
+layout, rebuilt from its commit) built first and held to release 1.2's
+checksums, both levels gave **SIGNOFF PASS** with `frozen`, `equiv` and `rtl`
+judged: the tile with 29 checks and the top with 30, and again with
+`--release` on the same build (tile 30 checks, top 31 checks). Flat timing met
+setup and hold in both modes at SS and FF for all four tile instances, every
+own check passed, and `make` ended without an error.
 
 ## Release 1.3
 
@@ -41,52 +44,33 @@ eco-sources` applies to a copy in `build/eco`. `make start` builds release
 routed top with the new netlist's logic, and the ECO, threshold-voltage ECO
 and final stages follow on it. The tile is release 1.2's.
 
-Release 1.3 is not signed off yet, and the signed-off release is still
-`release-1.2`. Its release run, one `make signoff` from a clean checkout, has
-not ended: the first try (`runs/release-1.3-first.rst`) built the start's
-tile and top in one make, so the start's top read estimated views of the
-placed tile and was not release 1.2's layout; `make start` now builds each
-level by a make of its own, as release 1.2 was built, and `make start-check`
-holds the start to release 1.2's checksums. The second try
-(`runs/release-1.3-second.rst`, commit `252f147`) built the start as release
-1.2 byte for byte (start-check PASS) and signed off the tile with `frozen`
-judged (**SIGNOFF PASS**, 29 checks; with `--release` 30 checks), but its
-top build stopped at once because the change's patch ran before the top's
-copy of the tile LEF existed (fixed in `4625413`), and `check-floorplan-top`
-stopped on an empty path (fixed in `cf17e76`). With the first fix, the top built by hand in that
-folder repeated `change-2` byte for byte (final DEF and netlist), so the
-table below is that top's too. The release run is
-to be one `make signoff SIGNOFF_FLAGS=--record` from a clean clone with
-that run's start copied in first (`signoff/pending`).
+Release 1.3 is signed off in the release run `release-1.3`
+(`runs/release-1.3.rst`, commit `0be6323`). Its final top is byte for byte
+that of `change-2` (`runs/change-2.rst`), the same stage on release 1.2's own
+build, and of the top that `release-1.3-second` built by hand. Two clean
+runs came before it: `release-1.3-first` built the start's two levels in one
+make, so the start was not release 1.2's layout, and `release-1.3-second`
+stopped at the top's build on two flow misses (`runs/release-1.3-first.rst`,
+`runs/release-1.3-second.rst`). The release run took 3 h 6 min: its start was
+built first, in `release-1.3-second`, and copied into the run's empty build
+folder, where the run's first step held it to release 1.2's checksums; the
+start's own build takes 2 h 22 min.
 
-The change itself ran on release 1.2's own build as the start in `change-1`
-(`runs/change-1.rst`) and, with the stage's two fixes (new registers named
-as the start's, and spread over the start's clock leaves and scan enables),
-in `change-2` (`runs/change-2.rst`). `change-1`'s sign-off passed `frozen`
-(no start cell moved; the only exceptions are the 191 removed cells and the
-68 new clock sinks), `equiv` against the new netlist, `rtl` against the
-patched RTL, `gatesim`, `bench`, `mutants`, `coverage`, LVS, DRC,
-`crossings`, `grid` and `ir`, and failed slew and hold on the count
-registers, which the fixes mend. On `change-2`, sign-off's `electrical`,
-`slack` and `clocks`, each run alone, passed; no whole sign-off of a
-release 1.3 top has been run. `change-2` is the source of every figure in
-this table (flow figures, not sign-off's):
-
-| target of the change | measured in `change-2` |
+| target of the change | measured in `release-1.3` |
 | --- | --- |
-| cells added, removed, resized | 1,042 added by the change stage (752 gates and 68 registers of the new netlist, taps and repair buffers) and 20 by the ECO (1 slew buffer, 19 hold cells); 191 removed (the old read mux of bits 16:0); 0 start cells resized; the threshold-voltage ECO found nothing to speed up |
-| start cells moved | 0 (the change stage's own count; sign-off's `frozen` passed on `change-1`) |
-| nets routed again | 1,508 by the change stage (35 of them for the router's box edges), 41 by the ECO; each routing ran once with 0 violations |
-| stage time against a full top build | 70 minutes from the new netlist to GDS (change 31, ECO 33), against 102 minutes from placement to GDS for release 1.2's top |
-| setup at SS and hold at FF after the last routing change | +25.3 ps and +9.8 ps in the flow's timing (targets 10 and 5 ps); sign-off's `slack` alone passed on this top |
-| new read and count paths | none among the ten worst setup paths after the change's routing, all above +30 ps, so no pipeline stage was added |
-| clock | register clock slew at TT 51.31 ps on a count register (at most 60), port registers within 29.8 ps of their mean at SS (sign-off's `clocks` alone) |
+| cells added, removed, resized | 1,042 added by the change stage (752 gates and 68 registers of the new netlist, taps and repair buffers) and 20 by the ECO (1 slew buffer, 19 hold cells): 1,062 in sign-off's count; 191 removed (the old read mux of bits 16:0); 0 start cells resized; the threshold-voltage ECO found nothing to speed up |
+| start cells moved | 0 (the change stage's count, and sign-off's `frozen`: 0 changes beyond the 191 removed cells and the 68 new clock sinks listed as exceptions) |
+| nets routed again | 1,508 by the change stage (35 of them for the router's box edges), 41 by the ECO, each routing run once with 0 violations; sign-off counts 1,899 nets whose wiring differs from the start's, the rest being neighbours that the router moved on its own (not traced) |
+| stage time against a full top build | 101 minutes from the new netlist to GDS (change 48, ECO 45), on cores that ran the same work 37% slower than in `change-2` (70 minutes there), against 102 minutes from placement to GDS for release 1.2's top |
+| setup at SS and hold at FF after the last routing change | top sign-off +25.8 ps and +9.8 ps; flat timing +16.8 ps and +5.0 ps (inside a tile, the tile's own figures), the top's own paths +25.8 ps and +7.7 ps (targets 10 and 5 ps) |
+| new read and count paths | none among the worst: the worst setup at SS is the start's `u_drain.fz_valid` to `u_drain.out_data[49]`, so no pipeline stage was added |
+| clock | register clock slew at TT 51.31 ps on a count register (at most 60), port registers within 29.8 ps of their mean at SS |
 
 ![pau_top change](doc/images/pau_top_change.png)
 
-The picture shows `change-2`'s final top with the cells that release 1.2's
+The picture shows release 1.3's final top with the cells that release 1.2's
 top lacks: the 68 count registers in magenta, the other new cells in green
-(`make top-change-image`).
+(`make top-change-image`, `release-1.3`).
 
 ## Targets and results
 
@@ -94,43 +78,45 @@ Figures at SS 0.63 V 100 C with 5% OCV and 27 ps setup uncertainty, hold also at
 FF. Figures that rest on the SRAM macros' typical-only Liberty views (derated
 10%) are estimates, and so are the power and IR figures, which count each macro
 at the specification's figure. Unless another run is named, every figure is
-from `release-1.2`, one `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit `3b9f833` (record `runs/release-1.2.rst`). The release
-before it is `release-1.1` (commit `54bd7cb`, `runs/release-1.1.rst`), and
-the first try at this one `release-1.2-first` (commit `6ef8eae`,
-`runs/release-1.2-first.rst`).
+from `release-1.3`, one `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit `0be6323` with the start built first (record
+`runs/release-1.3.rst`). The release before it is `release-1.2` (commit
+`3b9f833`, `runs/release-1.2.rst`), whose layout release 1.3 keeps save the
+change; the tile's figures are release 1.2's layout signed off again.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (28 checks, 6 not applicable); with `--release` SIGNOFF PASS (29 checks) | release-1.2 |
-| tile setup / hold, func | >= 0 | +16.8 ps SS / +5.0 ps FF | release-1.2 |
-| tile static IR drop | 0.8% (tile's share of 3%) | 0.34% VDD, 0.49% VSS, fed every 5.4 um at the top's drops | release-1.2 |
-| tile power at SS (estimate) | | 13.27 mW | release-1.2 |
-| tile die area | <= 9,500 um2 | 9,494.5 um2 (118.80 x 79.92 um, fixed since RTL freeze) | release-1.2 |
-| tile utilization, aspect | 54%, near 3:2 | 60.1% routed; 1.500 | release-1.2, `make check-tile-shape` |
-| tile SLVT share | <= 32% of cells | 11.6% | release-1.2, `make check-slvt` |
-| top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (29 checks, 5 not applicable); with `--release` SIGNOFF PASS (30 checks) | release-1.2 |
-| top setup / hold, func | >= 0 | setup +25.9 / +138.2 / +198.2 ps at SS / TT / FF; hold +12.4 / +13.0 / +8.8 ps at SS / TT / FF | release-1.2 |
-| final margins after the last routing change | top and flat: >= 10 ps setup at SS, >= 5 ps hold at FF | top +25.9 ps / +8.8 ps; flat +16.8 ps / +5.0 ps inside a tile (the tile as in release-1.1, +4.951 ps), the top's own paths +25.9 ps / +8.2 ps | release-1.2 |
-| top port registers against the mean clock | within 45.5 ps | 29.5 / 22.1 / 22.1 ps at SS / TT / FF, none outside | release-1.2 |
-| top register clock slew at TT | <= 60 ps | 49.3 ps, none over | release-1.2 |
-| top mean clk_core arrival at the registers, SS | (recorded, not a target) | 600.1 ps, 66% of the period, 1,777 tree buffers | release-1.2, `make integration-notes` |
-| top power grid | every supply pin on its net | every pin on its net | release-1.2 |
-| top static IR drop (estimate) | 2.2% (top's share of 3%) | 1.61% VDD, 1.69% VSS (10.7 mV) | release-1.2 |
-| top power at SS with its tiles (estimate) | | 96.55 mW | release-1.2 |
-| top slew and capacitance | <= 320 ps | none over at any corner, worst 282.9 ps at SS | release-1.2 |
-| top routing, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | release-1.2 |
-| top cells | <= 86,000 (twice the planned 43,000) | 57,495 routed | release-1.2 |
-| top SLVT share | <= 32% of cells | 4.9% | release-1.2, `make check-slvt` |
-| top build, placement to GDS | no full reroute after detailed routing | 102 minutes (release-1.1: 139); one ECO of 270 cells with 551 nets routed again (release-1.1: 1,102 delay cells and a full reroute, then 8 cells and 797 nets) | release-1.2 |
-| flat timing, both modes, four instances | met | met at every tile input and output and on the top's own paths in both modes at SS and FF; worst setup +16.8 ps at SS, worst hold +5.0 ps at FF (both inside a tile); tile pins keep >= 133.4 ps setup, >= 16.8 ps hold | release-1.2, `make flat-timing` |
-| coverage (top bench) | 90% lines and branches | 100% lines, 99.0% branches | release-1.2 |
-| mutants | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20; tile 29 of 30 and 17 of 20, the four survivors shown in the test plan to change no output | release-1.2 |
-| pass length, 512/512 atoms, LANES = 4 | <= 16,384 cycles | 16,384 (step 16,493) | release-1.2 bench |
-| channels between tiles | <= 12 um | 10.8 um | release-1.2, `make check-floorplan-top` |
-| scan chains flushed | every chain | 5 chains (8,845 flops at most) in 53,120 cycles | release-1.2, `make check-scan` |
-| no unknown control output after reset | none | none in 1,027 cycles | release-1.2, `make check-xprop` |
-| hand-off views | every view of both levels | 24 views (late and early timing views at each corner) with their manifest, read-back checks pass; the manifest names `3b9f833` | release-1.2, `make handoff-views` |
+| tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (29 checks with `frozen`, 5 not applicable); with `--release` SIGNOFF PASS (30 checks) | release-1.3 |
+| tile held to release 1.2 | netlist, placement, clock tree, pins, outline unchanged | `frozen`: 0 changes in each | release-1.3 |
+| tile setup / hold, func | >= 0 | +16.8 ps SS / +5.0 ps FF | release-1.3 |
+| tile static IR drop | 0.8% (tile's share of 3%) | 0.34% VDD, 0.49% VSS, fed every 5.4 um at the top's drops | release-1.3 |
+| tile power at SS (estimate) | | 13.23 mW (the top bench's workload, which now reads the counters too) | release-1.3 |
+| tile die area | <= 9,500 um2 | 9,494.5 um2 (118.80 x 79.92 um, fixed since RTL freeze) | release-1.3 |
+| tile utilization, aspect | 54%, near 3:2 | 60.1% routed; 1.500 | release-1.3, `make check-tile-shape` |
+| tile SLVT share | <= 32% of cells | 11.6% | release-1.3, `make check-slvt` |
+| top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (30 checks with `frozen`, `equiv` and `rtl` on the change, 4 not applicable); with `--release` SIGNOFF PASS (31 checks) | release-1.3 |
+| top held to release 1.2 | every start cell kept save those the patch replaces | `frozen`: 0 changes in ports, clock tree, placement, pins, pin order and outline beyond the 191 removed cells and 68 new clock sinks listed | release-1.3 |
+| top setup / hold, func | >= 0 | setup +25.8 / +137.5 / +198.7 ps at SS / TT / FF; hold +12.4 / +13.0 / +9.8 ps at SS / TT / FF | release-1.3 |
+| final margins after the last routing change | top and flat: >= 10 ps setup at SS, >= 5 ps hold at FF | top +25.8 ps / +9.8 ps; flat +16.8 ps / +5.0 ps inside a tile (the tile's own, +4.951 ps), the top's own paths +25.8 ps / +7.7 ps | release-1.3 |
+| top port registers against the mean clock | within 45.5 ps | 29.8 / 21.9 / 21.9 ps at SS / TT / FF, none outside | release-1.3 |
+| top register clock slew at TT | <= 60 ps | 51.31 ps (a count register), none over | release-1.3 |
+| top mean clk_core arrival at the registers, SS | (recorded, not a target) | 600.4 ps over 11,963 registers, 66% of the period | release-1.3, `make integration-notes` |
+| top power grid | every supply pin on its net | every pin on its net | release-1.3 |
+| top static IR drop (estimate) | 2.2% (top's share of 3%) | 1.60% VDD, 1.69% VSS (10.6 mV) | release-1.3 |
+| top power at SS with its tiles (estimate) | | 96.49 mW | release-1.3 |
+| top slew and capacitance | <= 320 ps | none over at any corner, worst 282.9 ps at SS | release-1.3 |
+| top routing, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | release-1.3 |
+| top cells | <= 86,000 (twice the planned 43,000) | 58,366 routed | release-1.3 |
+| top SLVT share | <= 32% of cells | 5.0% | release-1.3, `make check-slvt` |
+| the change, new netlist to GDS | no new placement; start cells kept | 101 minutes, 1,062 cells added, 191 removed, 0 moved or resized, 1,549 nets routed again by the flow (change-2 on a quieter machine: 70 minutes); release 1.2's top from placement: 102 minutes | release-1.3 |
+| flat timing, both modes, four instances | met | met at every tile input and output and on the top's own paths in both modes at SS and FF; worst setup +16.8 ps at SS, worst hold +5.0 ps at FF (both inside a tile); tile pins keep >= 130.2 ps setup, >= 16.6 ps hold | release-1.3, `make flat-timing` |
+| coverage (top bench, new RTL) | 90% lines and branches | 100% lines, 99.0% branches | release-1.3 |
+| mutants (new RTL at the top) | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20; tile 29 of 30 and 17 of 20, the four survivors shown in the test plan to change no output | release-1.3 |
+| pass length, 512/512 atoms, LANES = 4 | <= 16,384 cycles | 16,384 (step 16,493) | release-1.3 bench |
+| channels between tiles | <= 12 um | 10.8 um | release-1.3, `make check-floorplan-top` |
+| scan chains flushed | every chain | 5 chains (8,913 flops at most, the count registers included) in 53,528 cycles | release-1.3, `make check-scan` |
+| no unknown control output after reset | none | none in 1,027 cycles (new RTL) | release-1.3, `make check-xprop` |
+| hand-off views | every view of both levels | 24 views (late and early timing views at each corner) with their manifest, read-back checks pass; the manifest names `0be6323`, with the recorded figures in `runs/signoff.csv` changed by the run itself | release-1.3, `make handoff-views` |
 
 Figures come from the runs in `runs/` (table `runs/runs.csv`, records
 `runs/*.rst`).
@@ -145,15 +131,43 @@ pair counters are the only change after that: the patch
 the counts rewritten in `4c4c2f0` so that Icarus reads it, for the
 specification's new registers.
 
-Closed, in `release-1.2` (commit `3b9f833`): both levels signed off, each
-with SIGNOFF PASS from one clean `make signoff` and again with `--release`;
-flat timing in both modes at SS and FF for the four tile contexts; the
-project's own checks (`check-scan`, `check-slvt`, `check-floorplan-top`,
-`check-tile-shape`, `check-xprop`, the hand-off read-back); the
-specification, reference model, RTL and testbench of both levels, with
-coverage and mutants passing at both; `make handoff`, the integration notes
-and the constraint record. `signoff/pending` lists only release 1.3's open
-items.
+Closed, in `release-1.3` (commit `0be6323`): both levels signed off, each
+with SIGNOFF PASS from one clean `make signoff` and again with `--release`,
+with `frozen`, `equiv` and `rtl` judged on the change; flat timing in both
+modes at SS and FF for the four tile contexts; the margins after the last
+routing change; the project's own checks (`start-check`, `check-scan`,
+`check-slvt`, `check-floorplan-top`, `check-tile-shape`, `check-xprop`, the
+hand-off read-back); the specification, reference model, RTL and testbench
+of both levels with the new registers, with coverage and mutants passing at
+both; `make handoff`, the integration notes' tables from the release build.
+`signoff/pending` has no row.
+
+After `0be6323`, the commits change no result of the release run:
+`4487a2f` makes `make signoff`'s `check-xprop` step wait for `start-build`,
+which writes the change's sources both steps read (with a start built ahead
+of the run, the two makes could have written them at once; in `release-1.3`
+the `check-xprop` step wrote them first and `start-build` found them made),
+and `3ebbc3c` lets the integration notes' generator take views whose commit
+had only `runs/signoff.csv` changed, which a recorded run writes itself. The
+rest are records and documents.
+
+What release 1.3 changed against `release-1.2`, all carried by that run:
+
+* The pair counters PAIRS0 to PAIRS3, in the specification, reference model,
+  RTL (a patch on release 1.2's) and both levels' bench, with mutants and
+  coverage on the new RTL (`doc/interface.rst`, Pair counters; `tb/plan.rst`).
+* A change stage from the start's routed top to the final one (`make
+  top-change`, `doc/change.rst`), and `[frozen]` sections that hold the tile
+  to release 1.2 and the top to its start save the listed exceptions.
+* The ECO's routing runs once: the stop on a pin without an access point
+  (DRT-1231) came from a kept wire with a vertex on a router box edge inside
+  the pin, and such nets are routed again (`runs/top-eco-access.rst`). In
+  `release-1.3` the change stage routed 35 nets again for this and the ECO
+  1, and each routing ran once; `flow/top/eco.sh` keeps its retry, which the
+  run did not use. The start, built at release 1.2's commit, still stops once.
+* `make start` and `make start-check` rebuild release 1.2 and hold it to its
+  checksums, and the integration notes' tables come from release 1.3's build
+  (`make integration-notes RUN=release-1.3 COMMIT=0be6323`).
 
 What release 1.2 changed against `release-1.1`, all carried by that run:
 
@@ -194,40 +208,35 @@ What release 1.2 changed against `release-1.1`, all carried by that run:
 Open and thin, not failing any check:
 
 * Release 1.3: the change stage and the ECO after it each run a detailed
-  routing over the whole die, about 25 minutes each for a few hundred nets,
-  as the router's first passes cover every box (`runs/change-1.rst`).
+  routing whose first two passes cover the whole die, 16 to 18 minutes each
+  for a few hundred open nets (`runs/release-1.3.rst`, Stage times).
+* Release 1.3: sign-off counts 1,899 nets whose wiring differs from the
+  start's, against the 1,549 that the flow's two routings were given; the
+  difference, neighbours that the router moved, was not traced.
 * Release 1.3: bit 16 of a pair count is never set, since the keep rule
   leaves a tile at most 32,896 pairs a step, so no bench run can see that bit
   (`tb/plan.rst`, Limits of the pair counter checks).
-
+* Stage times on this machine vary for the same work: the release run's ECO
+  routing used 37% more CPU time than `change-2`'s for a byte-identical
+  result.
 * The tile's FF hold, +4.951 ps (+5.0 ps as reported), is the whole
   block's worst hold in flat timing, at the 5 ps that the final database
   should keep, with the tile kept as it was in release 1.1; its setup at SS
-  is +16.8 ps. The tile's flow was left as in release 1.1, as its
-  correlation showed no gap of the top's kind.
-* The top's ECO routing stopped once on the same pin without an access point
-  in every run of release 1.2's database, and `flow/top/eco.sh` ran it again
-  (5.8 minutes lost). The cause was a kept wire with a vertex that the router
-  had left on an edge of its first-pass boxes, inside the pin. The ECO now
-  routes such nets again, and on that database its routing ran once
-  (`runs/top-eco-access.rst`). The clock-tree stage's database of two clean
-  runs differed in a few bytes, an order of object ids, while everything
-  after it timed and routed the same (`runs/release-1.2.rst`).
+  is +16.8 ps.
 * Top-level hold on paths from the tiles' outputs uses the tile's late view,
   in the flow and in sign-off; flat timing, which reads the tile's own
-  netlist and parasitics, covers them (tile outputs keep at least 16.8 ps of
-  hold at FF).
-* In flat timing the top's own worst FF hold is +8.2 ps (`pair1_ready` to
-  `g_port[1].u_pair.tail[0]`), where sign-off reads +14.9 ps for that
-  endpoint: flat timing counts the port budgets from the mean clock arrival
-  over both levels' registers, so an input's budget there counts from
-  another reference register (`runs/release-1.2.rst`, Margins).
-* The top's `clk_core` latency is 600.1 ps at SS at the registers (66% of
+  netlist and parasitics, covers them (tile outputs keep at least 16.6 ps of
+  hold at FF in `release-1.3`).
+* In flat timing the top's own worst FF hold is +7.7 ps (`pair1_ready` to
+  `g_port[1].u_pair.tail[0]`; release 1.2 +8.2 ps): flat timing counts the
+  port budgets from the mean clock arrival over both levels' registers, so
+  an input's budget there counts from another reference register than in
+  sign-off (`runs/release-1.2.rst`, Margins).
+* The top's `clk_core` latency is 600.4 ps at SS at the registers (66% of
   the period); it is recorded, not reduced.
 * The sign-off command's DRC runs the deck on a sample of the top's windows
-  (276 of 1,378 in `release-1.2`, also with `--release`). A second draw
-  (`--seed 2`) on the same build passed too; the two cover at most 552
-  windows, and the rest were not checked.
+  (276 of 1,378 in `release-1.3`); the other windows were not checked by
+  that run. In `release-1.2` a second draw (`--seed 2`) passed too.
 * Power and IR figures, and timing through the macros, rest on the macros'
   typical-only views and the specification's macro powers: estimates.
 
