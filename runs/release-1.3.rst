@@ -84,9 +84,9 @@ final                    58,366 cells, 8,972.4 um2, 5.0% SLVT
 No start cell moved or was resized (the change stage's count and sign-off's
 ``frozen``). Sign-off counts the change itself: 1,062 cells added, 191
 removed, 0 resized, 0 moved, and 1,899 nets whose wiring differs from the
-start's. The flow's stages routed 1,508 and 41 nets again; the other nets
-whose wires changed are neighbours that the router moved on its own. Which
-they are was not listed.
+start's. The flow's stages gave 1,508 and 41 nets to the router; the other 350
+nets whose wires changed are most likely neighbours whose wires the router
+moved, but which nets they are was not traced.
 
 The new read and count paths are not among the worst: the worst setup path
 at SS is the start's ``u_drain.fz_valid`` to ``u_drain.out_data[49]``

@@ -60,7 +60,7 @@ start's own build takes 2 h 22 min.
 | --- | --- |
 | cells added, removed, resized | 1,042 added by the change stage (752 gates and 68 registers of the new netlist, taps and repair buffers) and 20 by the ECO (1 slew buffer, 19 hold cells): 1,062 in sign-off's count; 191 removed (the old read mux of bits 16:0); 0 start cells resized; the threshold-voltage ECO found nothing to speed up |
 | start cells moved | 0 (the change stage's count, and sign-off's `frozen`: 0 changes beyond the 191 removed cells and the 68 new clock sinks listed as exceptions) |
-| nets routed again | 1,508 by the change stage (35 of them for the router's box edges), 41 by the ECO, each routing run once with 0 violations; sign-off counts 1,899 nets whose wiring differs from the start's, the rest being neighbours that the router moved on its own (not traced) |
+| nets routed again | 1,508 by the change stage (35 of them for the router's box edges), 41 by the ECO, each routing run once with 0 violations; sign-off counts 1,899 nets whose wiring differs from the start's; the 350 nets that the flow did not give to the router are most likely neighbours whose wires it moved, which was not traced |
 | stage time against a full top build | 101 minutes from the new netlist to GDS (change 48, ECO 45), on cores that ran the same work 37% slower than in `change-2` (70 minutes there), against 102 minutes from placement to GDS for release 1.2's top |
 | setup at SS and hold at FF after the last routing change | top sign-off +25.8 ps and +9.8 ps; flat timing +16.8 ps and +5.0 ps (inside a tile, the tile's own figures), the top's own paths +25.8 ps and +7.7 ps (targets 10 and 5 ps) |
 | new read and count paths | none among the worst: the worst setup at SS is the start's `u_drain.fz_valid` to `u_drain.out_data[49]`, so no pipeline stage was added |
@@ -211,8 +211,9 @@ Open and thin, not failing any check:
   routing whose first two passes cover the whole die, 16 to 18 minutes each
   for a few hundred open nets (`runs/release-1.3.rst`, Stage times).
 * Release 1.3: sign-off counts 1,899 nets whose wiring differs from the
-  start's, against the 1,549 that the flow's two routings were given; the
-  difference, neighbours that the router moved, was not traced.
+  start's, against the 1,549 that the flow's two routings were given; which
+  nets the other 350 are (most likely neighbours whose wires the router
+  moved) was not traced.
 * Release 1.3: bit 16 of a pair count is never set, since the keep rule
   leaves a tile at most 32,896 pairs a step, so no bench run can see that bit
   (`tb/plan.rst`, Limits of the pair counter checks).
