@@ -377,9 +377,9 @@ on the safe side. The read-back table gives the figures at each corner.
 
 The top's views and its layout's timing both see the tiles through the tile's
 late views, as sign-off does, so a tile register behind an output of the top
-would give that output the tile's late clock to output in both. On the routed top of
-``release-1.2`` (not repeated on ``release-1.3``) we listed the timing start points behind each of the top's
-360 outputs in OpenSTA (``get_fanin -startpoints_only -flat`` on
+would give that output the tile's late clock to output in both. On the routed
+tops of ``release-1.2`` and ``release-1.3`` we listed the timing start points
+behind each of the top's 360 outputs in OpenSTA (``get_fanin -startpoints_only -flat`` on
 ``final.odb`` with the tile's SS view): each of the 354 that the read-back
 compares starts at one of the top's own scan flops, none at a tile, and the
 other six are the constant ``drain_data[106]`` to ``drain_data[111]``. The

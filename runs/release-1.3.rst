@@ -204,6 +204,15 @@ with the generator of ``3ebbc3c``, wrote the notes' tables
 release 1.2's; the clock table counts 11,963 ``clk_core`` registers (68
 more) with a mean arrival of 600.4 ps at SS (release 1.2 600.1 ps).
 
+Listed in OpenSTA on ``build/pau_top/final.odb`` with the SS libraries, the
+tile's SS view and ``constraints/pau_top_func.sdc`` (``get_fanin -to $port
+-startpoints_only -flat`` for each output port), as in release 1.2: 354 of
+the 360 outputs start only at the top's own scan flops (350 SDFHx1, 4
+SDFHx3), none at a tile, and the other six, ``drain_data[106]`` to
+``drain_data[111]``, have no start point but themselves (constant). So the
+top's early views are not touched by the tile's late views. That script was
+run by hand and is not part of the flow.
+
 Release
 -------
 
