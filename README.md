@@ -260,7 +260,7 @@ Python 3 with pytest. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make top-ir-estimate` | the project's own IR estimate of the placed top from its bump points (a guide for grid changes, not sign-off) |
 | `make eco-sources` | release 1.3's RTL and bench: `eco/pair_counts.patch` applied to a copy of `rtl/`, `tb/`, `model/` and `tests/` in `build/eco` |
 | `make start` | release 1.2 built from its commit (`START_COMMIT`, `3b9f833`) in `build/start`: the tile and the routed top that release 1.3 starts from, each level by a make of its own as release 1.2 was built, then `make start-check` |
-| `make start-check` | holds the start to release 1.2's build byte for byte (`flow/top/start.sha256`: the tile's DEF, netlist and views, the top's copies of the tile views, the top's final DEF and netlist); `make start-check-selftest`, in `make test`, shows it failing on a folder without the files and on a wrong tile view |
+| `make start-check` | (also the first step of `make signoff`, every time) holds the start to release 1.2's build byte for byte (`flow/top/start.sha256`: the tile's DEF, netlist and views, the top's copies of the tile views, the top's final DEF and netlist); `make start-check-selftest`, in `make test`, shows it failing on a folder without the files and on a wrong tile view |
 | `make top-change-image` | `doc/images/pau_top_change.png`: the final top with every cell that the start lacks in colour (`flow/top/picture.py`) |
 | `make top-change` | the pair counters on the start's routed top: the new netlist's gates in front of the changed registers (`flow/top/change.py`), placed in free sites with every start cell locked, on the nearest clock leaves and scan chains, repaired on placement estimates, and only the changed nets routed again (`flow/top/change.tcl`, run by `flow/top/eco.sh`); `make top-final` then runs the ECO, the threshold-voltage ECO and the final stage on it |
 | `make frozen-except` | the cells that the change stage removed, written into the top's `[frozen]` exceptions |
