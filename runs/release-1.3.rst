@@ -230,8 +230,11 @@ Its ``record`` item found the 23 figures within their tolerance of those
 that the recorded run wrote to ``runs/signoff.csv``, and its ``levels`` item
 read the tile's ``--release`` report (PASS). As in the recorded run, the DRC
 deck ran on a sample of 276 of the die's 1,378 windows, the tool's own draw;
-the other windows were not checked by this run, and no second draw was run
-on release 1.3.
+the other windows were not checked by this run. A second draw on the same
+build, ``signoff run signoff/pau_top.toml --only drc --seed 2 -j 8`` (a
+review run, not a sign-off; ``release-1.3/pau_top_drc_seed2.txt``), ran the
+deck on another 276 windows in 40 minutes and passed. The two draws cover at
+most 552 of the 1,378 windows; how far they overlap the tool does not say.
 
 Stage times
 -----------
@@ -286,4 +289,4 @@ nets (1,899) exceeds the flow's (1,549), and the difference was not traced.
 Bit 16 of a pair count can never be set under the keep rule, so no bench run
 sees it. The IR and power figures rest on the macros' typical-only views and
 the specification's macro powers, and are estimates. The DRC deck ran on a
-sample of 276 of 1,378 windows, the tool's own draw.
+sample of 276 of 1,378 windows in each of two draws, at most 552 in all.
