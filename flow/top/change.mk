@@ -1,10 +1,12 @@
-# Release 1.3: the pair counters as a functional change on release 1.2's routed top
+# Release 1.4: the pair counters and the repaired register port as one functional change on
+# release 1.2's routed top
 
 # change sources
 # The RTL and tests of release 1.2 stay as they are in rtl/, tb/, model/ and tests/, so that make
-# rebuilds the start from them. The change is a patch, applied to a copy of them in ECO_SOURCE.
+# rebuilds the start from them. The change is a series of patches, applied in order to a copy of
+# them in ECO_SOURCE: the pair counters of release 1.3, then the register port's handshake.
 ECO_SOURCE := $(BUILD)/eco
-ECO_PATCH := $(PROJECT_ROOT)/eco/pair_counts.patch
+ECO_PATCHES := $(PROJECT_ROOT)/eco/pair_counts.patch $(PROJECT_ROOT)/eco/reg_port.patch
 ECO_NEW_RTL := pau_top_count.sv
 ECO_RTL := $(addprefix $(ECO_SOURCE)/rtl/,$(sort $(notdir $(wildcard $(PROJECT_ROOT)/rtl/*.sv)) $(ECO_NEW_RTL)))
 
@@ -12,12 +14,12 @@ ECO_RTL := $(addprefix $(ECO_SOURCE)/rtl/,$(sort $(notdir $(wildcard $(PROJECT_R
 
 eco-sources: $(ECO_SOURCE)/applied.stamp
 
-$(ECO_SOURCE)/applied.stamp: $(ECO_PATCH) $(wildcard $(PROJECT_ROOT)/rtl/*.sv $(PROJECT_ROOT)/rtl/macros/*.sv \
+$(ECO_SOURCE)/applied.stamp: $(ECO_PATCHES) $(wildcard $(PROJECT_ROOT)/rtl/*.sv $(PROJECT_ROOT)/rtl/macros/*.sv \
   $(PROJECT_ROOT)/tb/* $(PROJECT_ROOT)/model/*.py $(PROJECT_ROOT)/tests/cases/*)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $(PROJECT_ROOT)/model $(PROJECT_ROOT)/tests $(ECO_SOURCE)/
-	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
 # start
@@ -63,7 +65,7 @@ start-check-selftest:
 	! $(MAKE) -s start-check START_CHECK_DIR=$(BUILD)/checks/start_selftest/wrong
 	@echo 'start-check-selftest PASS: a start without the files and one with a wrong view fail'
 
-# The tile of release 1.3 is a copy of the start's, which its sign-off holds to the start's. Its
+# The tile of release 1.4 is a copy of the start's, which its sign-off holds to the start's. Its
 # GDS goes into the top's from the start's build, which no rule here remakes.
 TOP_TILE_GDS := $(START_DIR)/build/pau_tile/final.gds
 

@@ -14,6 +14,7 @@ set dbu [$block getDbUnitsPerMicron]
 set change_cells {}
 set change_inputs {}
 set change_clock_peers {}
+set change_renames {}
 source $::env(TOP_CHANGE_PATCH)
 
 proc um {value} {
@@ -53,6 +54,15 @@ proc net_connections {net} {
     }
     return [lsort $pins]
 }
+
+# registers whose generic cell type changed take the new netlist's names
+foreach rename $change_renames {
+    lassign $rename old_name new_name
+    if {![[find_inst $old_name] rename [string map {[ \\[ ] \\]} $new_name]]} {
+        error "change: $old_name cannot be renamed to $new_name"
+    }
+}
+puts "change: [llength $change_renames] registers renamed"
 
 # start state
 set connections {}
@@ -124,6 +134,7 @@ proc reference_net {reference} {
 # pins are not found by name, and become scan flops, as in the start's scan stage.
 set added {}
 set new_registers {}
+set register_clocks {}
 foreach entry $change_cells {
     lassign $entry kind name master pins
     if {$kind eq "register"} {
@@ -149,6 +160,7 @@ foreach entry $change_cells {
     foreach pin $pins {
         set reference [lrange $pin 1 end]
         if {[lindex $reference 0] eq "clock"} {
+            dict set register_clocks [$inst getName] [lindex $reference 1]
             continue
         }
         [find_iterm $inst [lindex $pin 0]] connect [reference_net $reference]
@@ -248,6 +260,9 @@ while {[llength $old_nets] > 0} {
     odb::dbNet_destroy $net
 }
 puts "change: [llength $removed] dead cells removed"
+set file [open $::env(TOP_DIR)/change_removed.txt w]
+puts $file [join [lsort $removed] \n]
+close $file
 
 # placement
 # Each new cell starts at the mean of the cells it connects to, new ones included, which settles
@@ -348,15 +363,19 @@ puts [format "change: legalizing moved a new cell by %.1f um at most" [um $moved
 # ungated clock, and goes into the scan chain just ahead of it. A start register serves one new
 # register, and a leaf takes TOP_CHANGE_LEAF_SINKS new ones at most: in the first run, 35 count
 # registers on one leaf and one scan enable net broke the clock slew and slew limits.
-set peers {}
-foreach name $change_clock_peers {
-    set inst [find_inst $name]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend peers [list $inst {*}[$inst getLocation]]
+set clock_peers {}
+dict for {clock names} $change_clock_peers {
+    set peers {}
+    foreach name $names {
+        set inst [find_inst $name]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend peers [list $inst {*}[$inst getLocation]]
+        }
     }
-}
-if {[llength $peers] == 0} {
-    error "change: no start register on the new registers' clock"
+    if {[llength $peers] == 0} {
+        error "change: no start register on $clock"
+    }
+    dict set clock_peers $clock $peers
 }
 set leaf_limit $::env(TOP_CHANGE_LEAF_SINKS)
 set used_peers {}
@@ -366,7 +385,7 @@ foreach inst $new_registers {
     lassign [$inst getLocation] x y
     set best ""
     set best_distance 1e30
-    foreach peer $peers {
+    foreach peer [dict get $clock_peers [dict get $register_clocks [$inst getName]]] {
         lassign $peer other peer_x peer_y
         set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
         if {$distance >= $best_distance || [dict exists $used_peers [$other getName]]} {
@@ -511,9 +530,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set file [open $::env(TOP_DIR)/change_removed.txt w]
-puts $file [join [lsort $removed] \n]
-close $file
 write_metrics $::env(TOP_DIR)/change_metrics.txt [dict create cells_added [llength $added] \
     registers_added [llength $new_registers] register_inputs_moved [llength $change_inputs] \
     cells_removed [llength $removed] cells_resized $resized start_cells_moved $moved_cells \

@@ -22,7 +22,7 @@ if text.count(BEGIN) != 1 or text.count(END) != 1:
 head, rest = text.split(BEGIN)
 _, tail = rest.split(END)
 rows = ["except = ["]
-rows.append('  "g_port*.u_count.count*",')
+rows.append('  "g_port*.u_count.count*", "u_reg_port.abandoned*", "u_regs.acknowledge_level*",')
 line = " "
 for name in names:
     item = f' "{name}",'
@@ -32,7 +32,9 @@ for name in names:
     line += item
 rows.append(line)
 rows.append("]")
-block = BEGIN + "\n" + f"# {len(names)} cells of the old read data mux that the change replaced, and the count registers as new\n" \
-    + "# clock tree sinks\n" + "\n".join(rows) + "\n" + END
+block = BEGIN + "\n" + f"# {len(names)} start cells that the change replaced (the old read data mux and register port\n" \
+    + "# logic), the count registers and the register port's abandoned flag as new clock tree sinks, and\n" \
+    + "# the acknowledge register, which the change renames after its new cell type\n" \
+    + "\n".join(rows) + "\n" + END
 open(config_path, "w").write(head + block + tail)
 print(f"frozen_except.py: {len(names)} removed cells listed")

@@ -4,7 +4,7 @@ TOP_DIR := $(BUILD)/pau_top
 TOP_FLOW := $(PROJECT_ROOT)/flow/top
 TOP_STAMP := python3 $(PROJECT_ROOT)/flow/scripts/stamp.py
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
-# the routed top that release 1.3's change starts from (below, and flow/top/change.mk), set here
+# the routed top that release 1.4's change starts from (below, and flow/top/change.mk), set here
 # since rules further up name it among their prerequisites
 TOP_START_BUILD ?= $(BUILD)/start/build
 
@@ -343,8 +343,9 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 # functional change on the routed start
 # The start is the routed top of TOP_START_BUILD, whose synthesized netlist the patch is taken
 # against. The registers whose function the change touches are named by TOP_CHANGE_REGISTERS, a
-# regular expression: the read data bits that the pair counts reach, and the counts themselves.
-TOP_CHANGE_REGISTERS ?= ^u_regs\.core_rdata\[([0-9]|1[0-6])\]|^g_port\[[0-3]\]\.u_count\.
+# regular expression: the read data bits that the pair counts reach, the counts themselves, and
+# the register port's handshake registers on both sides (its synchronizer stages keep their logic).
+TOP_CHANGE_REGISTERS ?= ^u_regs\.core_rdata\[([0-9]|1[0-6])\]|^g_port\[[0-3]\]\.u_count\.|^u_regs\.acknowledge_level$$|^u_reg_port\.(request_|reg_ack$$|reg_rdata|abandoned$$)
 TOP_CHANGE_LEFS := $(filter-out %tech_1x_201209.lef,$(TOP_LEFS))
 # new registers that one clock leaf takes at most
 TOP_CHANGE_LEAF_SINKS ?= 4
