@@ -93,9 +93,12 @@ clk_reg     4 ns (250 MHz)    10 ns  27 / 8 ps                the register port'
                                                               own side
 ==========  ================  =====  =======================  ====================
 
-The two clocks are asynchronous and need no phase relation. The only paths
-between them are the register port's synchronized handshake with its held data
-and the reset synchronizers, and the block bounds them itself (*Balchik-PAU
+The two clocks are asynchronous and need no phase or frequency relation.
+Either may run slower than its rated frequency, ``clk_core`` with a period of
+909 ps or more and ``clk_reg`` with one of 4 ns or more, and ``clk_reg`` may
+stop while no register request is in progress. The only paths between the
+clocks are the register port's synchronized handshake with its held data and
+the reset synchronizers, and the block bounds them itself (*Balchik-PAU
 constraints*, Exceptions).
 
 Latency
@@ -142,14 +145,15 @@ either order or together. Each is synchronized by two flops in its own domain,
 for assertion as well as release, so every ready, valid and acknowledge output
 changes only on its own clock.
 
-==============  ========  ========================  ==============================
-reset           clock     minimum low time          what it clears
-==============  ========  ========================  ==============================
-``rst_core_n``  clk_core  8 cycles (7.3 ns)         the whole core and the tiles:
-                                                    phase, settings, accumulators,
-                                                    queues, counts, arming
-``rst_reg_n``   clk_reg   8 cycles (32 ns)          the register port's handshake
-==============  ========  ========================  ==============================
+==============  ========  ===========================  ==============================
+reset           clock     minimum low time             what it clears
+==============  ========  ===========================  ==============================
+``rst_core_n``  clk_core  8 cycles (7.3 ns)            the whole core and the tiles:
+                                                       phase, settings, accumulators,
+                                                       queues, counts, arming
+``rst_reg_n``   clk_reg   8 cycles (32 ns), and at     the register port's handshake
+                          least 10 cycles of clk_core
+==============  ========  ===========================  ==============================
 
 The core reset's 8 cycles come from its path. The tiles' logic is first reset
 at the seventh edge that samples the pin low (synchronizer, three pipeline
@@ -159,8 +163,10 @@ uncertain capture of the pin's fall.
 cycles after the pin is seen low and stay low after the release until every
 tile has left reset. The block is then running but not armed. Software writes
 CONTROL.ARM only after the reset, once the force pipelines hold no return for a
-pair sent before it. *Balchik-PAU interface* (Resets) gives the behaviour in
-full.
+pair sent before it. The register port's reset must outlast the core's view of
+the request that it abandons, whatever the ratio of the clocks, so its minimum
+is given in cycles of both clocks. *Balchik-PAU interface* (Resets) gives the
+behaviour in full.
 
 With ``test_mode`` at 1 the synchronizers are bypassed and the pins drive the
 resets directly, so the tester controls reset. In the functional mode the path
@@ -291,6 +297,14 @@ database after its SPEF, as sign-off reads them, and written out whole. The
 port budgets appear there as plain ``set_input_delay`` and
 ``set_output_delay`` commands with a ``-reference_pin`` at the register nearest
 the mean clock arrival, so no procedure of the project is needed to read them.
+
+The shift-mode files hold ``scan_en`` at 1 by case analysis. With the kit's
+ICG Liberty view, whose clock arc carries a condition on its enables, OpenSTA
+then passes no clock edge through a clock gate, so it times no register behind
+a clock gate in ``pau_top_shift.sdc`` or ``pau_tile_shift.sdc``. Read them
+with an ICG view whose clock arc has no enable condition, or with the case
+analysis on ``scan_en`` lifted and a false path from ``scan_en``, as the
+block's flat timing does.
 
 Read-back checks
 ~~~~~~~~~~~~~~~~

@@ -166,7 +166,8 @@ first:
 
 The copied ``N_STREAM`` is limited to 512 and the copied ``N_HOME`` to the
 copied ``N_STREAM``. START in any other phase, or while the block is not
-armed, is ignored.
+armed, is ignored. A write of ARM and START together while the block is not
+armed arms it and ignores START.
 
 Arming after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,9 +178,11 @@ CONTROL.ARM once the force pipelines hold no return for a pair sent before the
 reset, for example after resetting them too. From then on the block is armed
 until the next core reset. Writing ARM while armed has no effect.
 
-An ARM write that is in progress on the register port when a core reset
-happens is performed after the reset and arms the block. Software therefore
-writes ARM only after the reset has ended and the force pipelines are clear.
+An ARM write can be in progress on the register port when a core reset
+happens. If the core performed it before the reset, the write is acknowledged
+but the block is not armed after the reset. Otherwise it is performed after the
+reset and arms the block. Software therefore writes ARM only after the reset
+has ended and the force pipelines are clear.
 
 This keeps a return for a pair that was sent before the reset from being taken
 as the return of a new pair with the same interface, since nothing in a return
@@ -241,8 +244,9 @@ first access after a register port reset   every count reads as before the reset
 
 A step starts only in IDLE, and the drain begins only when every pair buffer is
 empty, so no pair is handed over in IDLE. The first row is given for
-completeness. A register request in progress across a core reset is performed
-after the reset, like any other, and reads 0 from these registers.
+completeness. A read of these registers that is in progress across a core
+reset returns the count from before the reset if the core performed it before
+the reset. Otherwise it is performed after the reset and reads 0.
 
 These registers are new in release 1.3, signed off in the release run
 ``release-1.3`` (commit ``0be6323``), where the bench read them 1,062 times
@@ -256,21 +260,31 @@ Register port
 The register port is a four-phase handshake on ``clk_reg``:
 
 1. The host sets ``reg_write``, ``reg_addr`` and (for a write) ``reg_wdata``
-   and raises ``reg_req``. These stay stable until ``reg_ack`` is high.
+   and raises ``reg_req``. It holds all four until ``reg_ack`` is high.
 2. The block performs the access in the core domain and raises ``reg_ack``.
    For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. The host lowers ``reg_req``.
-4. The block lowers ``reg_ack``. The next request may be raised on the cycle
-   after ``reg_ack`` is seen low.
-
-A request that the host lowers before ``reg_ack`` rises is abandoned. It may
-still be performed once, and it is never acknowledged.
+4. The block lowers ``reg_ack`` once the core has seen the request fall. The
+   next request may be raised on the cycle after ``reg_ack`` is seen low.
 
 A read returns the register's value at one cycle of ``clk_core`` between the
-request and the acknowledge. A write takes effect in one such cycle. The
-acknowledge follows the request after about ten cycles of ``clk_reg`` (two
-synchronizers and the core's access), and no bound on it is promised while the
-core is in reset.
+request and the acknowledge. A write takes effect in one such cycle. At the
+rated clocks ``reg_ack`` is seen high at the fifth edge of ``clk_reg`` after
+the request is raised, four cycles after the block first samples ``reg_req``
+high, and the whole handshake takes about nine cycles of ``clk_reg``. No bound
+on the acknowledge is promised while the core is in reset.
+
+A request that the host lowers before ``reg_ack`` rises is abandoned. It is
+still performed once, as soon as the core is running, and it is never
+acknowledged. A request raised after it waits until the abandoned request has
+been performed and the core has seen it fall. The new request is then
+performed and acknowledged with its own read data, so an acknowledge always
+belongs to the request that it answers.
+
+Either clock may run slower than its rated frequency, ``clk_core`` with a
+period of 909 ps or more and ``clk_reg`` with one of 4 ns or more, and the two
+clocks need no phase or frequency relation. ``clk_reg`` may stop while no
+request is in progress.
 
 Position input
 --------------
@@ -322,8 +336,10 @@ The drain starts when all of these hold: the pass has ended, no pair is held
 in a tile (lanes, lane queues, pair queue, output register) or in the top's
 pair buffers and pipelines, no interface has a pair outstanding, the import
 queues and both accumulators' pipelines are empty, and no force return or pair
-has been transferred for the last 32 cycles. The last condition covers the
-returns still on their way from a force pin to tile 0's accumulator.
+has been transferred for 33 cycles. Transfers 33 cycles apart or closer keep
+the drain from starting, and transfers 34 cycles apart do not. The last
+condition covers the returns still on their way from a force pin to tile 0's
+accumulator.
 
 The drain emits 1,024 flits in order: home atoms 0 to 511, then streamed atoms
 0 to 511. Entries that no return reached read zero with a count of 0. Each
@@ -338,13 +354,14 @@ Resets
 in its own domain, for assertion as well as release, so every ready, valid and
 acknowledge output changes only on its own clock.
 
-============  ====================  ====================================
-reset         minimum length        what it clears
-============  ====================  ====================================
-rst_core_n    8 cycles of clk_core  the whole core: phase, settings,
-                                    accumulators, queues, counts, arming
-rst_reg_n     8 cycles of clk_reg   the register port's handshake
-============  ====================  ====================================
+============  ===========================  ====================================
+reset         minimum length               what it clears
+============  ===========================  ====================================
+rst_core_n    8 cycles of clk_core         the whole core: phase, settings,
+                                           accumulators, queues, counts, arming
+rst_reg_n     8 cycles of clk_reg, and at  the register port's handshake
+              least 10 cycles of clk_core
+============  ===========================  ====================================
 
 Core reset
 ~~~~~~~~~~
@@ -358,17 +375,24 @@ but not armed.
 
 Pairs that were sent before the reset are no longer outstanding. Their returns
 are dropped as stray until software arms the block. Every accumulator entry
-reads zero after the reset. A register request in progress completes after the
-core is running again. A write can then be performed twice, with the same
-data.
+reads zero after the reset.
+
+A register request that the core performed before the reset is acknowledged,
+during the reset or after it, and is not performed again. The reset undoes its
+write, and a read returns the value from before the reset. Any other request
+in progress is performed once the core is running again, and then
+acknowledged.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
 
 A reset of ``clk_reg``'s domain alone abandons a request in progress. The core
-may still perform it once. ``reg_ack`` is low during the reset and stays low
-after it until the core has seen the request fall. The core goes on with its
-step unchanged.
+may still perform it once, and it is never acknowledged. ``reg_ack`` is low
+during the reset. A request raised as soon as the reset has ended is captured
+once the core has seen the abandoned request fall, and it is acknowledged with
+its own data. If the host keeps ``reg_req`` high through the reset, the
+request is performed again after the reset and acknowledged. The core goes on
+with its step unchanged.
 
 Both resets may be asserted together or in either order, at any time.
 
@@ -453,11 +477,12 @@ home atoms from ``N_HOME`` and its ``tile_id``.
 A HOME record with index ``k`` is written by the tile whose ``tile_id`` is
 ``k mod 4``, at entry ``k div 4``.
 
-A group of up to ``LANES`` streamed atoms arrives in ``ceil(LANES / 2)`` SHADOW
-beats, lanes 0 and 1 in the first beat, and so on. A lane that receives no
-record is empty for that sweep. The top sends the first beat of a group only
-while it holds the tile's credit. Each tile has one credit after reset, uses
-it with the first beat, and gets it back with ``lane_free``.
+A group of ``n`` streamed atoms (``n`` at most ``LANES``) arrives in
+``ceil(n / 2)`` SHADOW beats, lanes 0 and 1 in the first beat, and so on. Only
+the last group of a step can hold fewer than ``LANES`` atoms. A lane that
+receives no record is empty for that sweep. The top sends the first beat of a
+group only while it holds the tile's credit. Each tile has one credit after
+reset, uses it with the first beat, and gets it back with ``lane_free``.
 
 The tile moves its shadow into its lanes as the next sweep's first home entry
 reaches them, once the lanes have finished the previous sweep, and pulses

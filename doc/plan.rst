@@ -49,12 +49,12 @@ the start, and two registers behind the input register keep the HOME beats two
 cycles behind the position input. With an odd ``N_STREAM`` the upper record of
 the last flit is ignored.
 
-**MATCH.** The group sender reads ``LANES`` streamed atoms out of the halo
-store, two a cycle, and broadcasts them in SHADOW beats, which reach the
-shadow registers of all four tiles in the same cycle. When its current sweep
-has ended, a tile swaps its shadow into its lanes, returns its credit with
-``lane_free`` and sweeps its home entries ``0`` to ``count - 1``. The sender
-starts the next group once it holds all four credits. Kept pairs go through
+**MATCH.** The group sender reads a group of up to ``LANES`` streamed atoms
+out of the halo store, two a cycle, and broadcasts them in SHADOW beats, which
+reach the shadow registers of all four tiles in the same cycle. When its
+current sweep has ended, a tile swaps its shadow into its lanes, returns its
+credit with ``lane_free`` and sweeps its home entries ``0`` to ``count - 1``.
+The sender starts the next group once it holds all four credits. Kept pairs go through
 the lane queues and the pair queue to the tile's pair port, and force returns
 arrive at any time after their pair left. The pass ends when the last group
 has been swept in all four tiles.
@@ -217,6 +217,19 @@ raises its acknowledge level, which crosses back the same way. Address, write
 data and read data are held stable for the whole handshake and cross as
 qualified data, without synchronizers. A level handshake recovers from a reset
 of either side alone.
+
+The ``clk_reg`` side keeps its request level up until it has seen the core's
+acknowledge level, even when the host lowers ``reg_req`` first. A flag
+(``abandoned``) then keeps ``reg_ack`` low for that request. The next request
+is captured only when both the level and the synchronized acknowledge are low,
+so an acknowledge seen while the level is up always belongs to the captured
+request, whatever the ratio of the clocks. The core's acknowledge level rises
+when the request has been performed and falls when the request is seen low.
+It has no reset, so a core reset neither drops the acknowledge of a request
+performed before it nor lets that request be performed again. A command in a
+cycle of core reset counts as not performed, and its request is performed once
+the core runs again. Only a reset of the register port lowers the request
+level early, which sets that reset's minimum length under `Resets`_.
 
 Step control and pass counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,12 +423,13 @@ The drain starts when all of these hold:
 * no interface has a pair outstanding,
 * the force input registers, tile 0's force stages, the intake FIFOs, the
   bank queue entries and both accumulators' pipelines are empty,
-* no force return or pair has been transferred for the last 32 cycles.
+* no force return or pair has been transferred for 33 cycles (transfers 33
+  cycles apart or closer keep the drain from starting, 34 apart do not).
 
 A tile can still hold kept pairs while all four interfaces have run dry for a
-moment, and the outstanding counts alone are not enough. The 32-cycle quiet
-window covers what the other terms cannot see yet, above all a return on its
-way to tile 0, the longest force path. A return on the ``force0`` pins at edge
+moment, and the outstanding counts alone are not enough. The quiet window
+covers what the other terms cannot see yet, above all a return on its way to
+tile 0, the longest force path. A return on the ``force0`` pins at edge
 e0 is written into tile 0's accumulator at e6 (input register, two stages,
 tile input register, A0 to A2). The quiet count restarts after the last
 transfer, the phase is DRAIN after e36, and the first DRAIN beat cannot read
@@ -427,9 +441,9 @@ streamed atoms 0 to 511 (bank ``n mod 4``, entry ``n div 4``). For home atoms
 the rate is at most ``D_d / T_d`` flits a cycle, where ``D_d`` is the depth of
 the output buffer and ``T_d``, 14 cycles, runs from a DRAIN read being issued
 until its slot is free again. A streamed read holds its slot for 7 cycles.
-With eight slots, home atoms drain at about 8 flits in 14 cycles and streamed
-atoms at one a cycle, about 1,470 cycles for a full drain with ``drain_ready``
-high.
+With eight slots, home atoms drain at about 8 flits in 15 cycles (953 cycles
+for the 512 home flits) and streamed atoms at one a cycle, about 1,470 cycles
+for a full drain with ``drain_ready`` high.
 
 Resets
 ------
@@ -447,20 +461,26 @@ rst_core_n    The port outputs fall two cycles after the pin is seen low, then t
               top and the tiles are reset: phase, settings, queues, counts, valid bits
               and arming. Pairs already sent are no longer outstanding, and their late
               returns are dropped until software arms the block. The register port
-              keeps its handshake. A request in progress completes once the core runs
-              again, and a write may then be performed twice.
-rst_reg_n     The request in progress is abandoned, though the core may still perform
-              it once. ``reg_ack`` stays low until the core has seen the request fall.
-              The core goes on with its step.
+              keeps its handshake. A request that the core performed before the reset
+              is acknowledged and not performed again. Its write is undone by the
+              reset, and a read returns the value from before the reset. Any other
+              request in progress is performed once the core runs again, and then
+              acknowledged.
+rst_reg_n     The request in progress is abandoned. The core may still perform it
+              once, and it is never acknowledged. ``reg_ack`` is low during the reset.
+              A request raised after the reset is captured once the core has seen the
+              abandoned one fall. A request held through the reset is performed again
+              and acknowledged. The core goes on with its step.
 ============  =========================================================================
 
-Because a request in progress is completed after a core reset, a CONTROL.ARM
-write that straddles the reset would arm the block too early. Software
-finishes its register accesses before a core reset and arms only after it.
+A CONTROL.ARM write that straddles a core reset arms the block after the reset
+unless the core performed it before the reset, and would then arm the block
+too early. Software finishes its register accesses before a core reset and
+arms only after it.
 
-The logic itself needs the pin sampled low on one edge, which a low time of
-two cycles guarantees, because the top's logic stays in reset while any stage
-of the pipeline to the tiles is set. The top's logic and the tiles then leave
+The core's logic itself needs the pin sampled low on one edge, which a low
+time of two cycles guarantees, because the top's logic stays in reset while
+any stage of the pipeline to the tiles is set. The top's logic and the tiles then leave
 reset on the same edge, and the ports open one cycle later (*Top-level units*,
 section Reset). The minimum lengths of *Balchik-PAU interface*, section
 Resets, are longer, so that the pin is still low when the reset has cleared
@@ -470,11 +490,17 @@ everything behind it.
   at the seventh edge that samples the pin low (synchronizer, three pipeline
   stages, the tile's reset register), and one more cycle covers the uncertain
   capture of the pin's fall.
-* ``rst_reg_n``, 8 cycles of ``clk_reg``: synchronizer (2), the request
-  register's reset (1), the core seeing the request fall and dropping its
-  acknowledge (under one ``clk_reg`` cycle) and the acknowledge crossing back
-  (2), about 6 in all. At that length the handshake is idle before the release,
-  provided the core is running.
+* ``rst_reg_n``, 8 cycles of ``clk_reg`` and at least 10 of ``clk_core``: the
+  reset must outlast the core's view of the abandoned request, whatever the
+  ratio of the clocks. The request level falls at the third edge of
+  ``clk_reg`` that samples the pin low (synchronizer and the level's own
+  reset). The core's synchronizer passes the fall on at its second edge of
+  ``clk_core``, and the acknowledge level falls at the third. After the
+  release, the first capture uses the acknowledge level as the ``clk_reg`` side
+  sampled it at the first edge that sees the pin high, so the level must be low
+  by then. With one more cycle of each clock for an uncertain capture, that is
+  about four cycles of each clock in all, which the larger of the two minimums
+  covers at any ratio.
 
 The last stage of the pipeline to the tiles is built once for each tile and
 placed beside it, and the top keeps one more copy for its own logic. One
@@ -750,12 +776,15 @@ four macros add 1,025 um2 and the tap cells about 40 um2. At 54% utilization
 the core is about 8,300 um2, 111 x 74 um at 3:2, and the tile outline with its
 core margin about 113 x 76 um.
 
-**Pass length.** A pass is ``ceil(N_STREAM / LANES)`` groups. Without stalls
-each group takes ``max(c, T)`` cycles and the last one ``c``, where
-``c = ceil(N_HOME / 4)`` is tile 0's count and ``T`` the broadcast round trip
-below. At 512 and 512 that is 128 groups of 128 cycles, 16,384 at ``LANES`` =
-4. At ``LANES`` = 3 it would be 171 x 128 = 21,888 and at 5, 103 x 128 =
-13,184. Only ``LANES`` of 4 or more meets the goal of 16,384.
+**Pass length.** A pass is ``ceil(N_STREAM / LANES)`` groups, of which only
+the last can be short. Without stalls each group but the last takes
+``max(c, T)`` cycles, where ``c = ceil(N_HOME / 4)`` is tile 0's count and
+``T`` is the broadcast round trip of the group that follows, given below. The
+last group takes ``c``. ``T`` is 12 cycles at ``LANES`` = 4, and 11 before a
+last group of one or two atoms. At 512 and 512 that is 128 groups of 128
+cycles, 16,384 at ``LANES`` = 4. At ``LANES`` = 3 it would be 171 x 128 =
+21,888 and at 5, 103 x 128 = 13,184. Only ``LANES`` of 4 or more meets the
+goal of 16,384.
 
 **Pair rate.** A tile tests ``LANES`` pairs a cycle. About 40% of the tested
 pairs fall inside the cutoff and the keep rule drops half of them, which
@@ -779,16 +808,19 @@ register in ``X + 5`` and is in the tile's credit input register in ``X + 6``,
 when the tile can use it again.
 
 **Broadcast round trip.** The sender reads the first beat of a group in cycle
-``X`` and the last in ``X + B - 1``, with ``B = ceil(LANES / 2)``. A beat is on
-the tile's pins four cycles after its read. The tile starts the sweep two
-cycles after the last beat is on its pins and raises ``lane_free`` two cycles
-after that. Three more registers (two status stages and the credit register)
-bring the credit back, and the next group's first read is in ``X + B + 10``.
-The round trip is therefore ``T = B + 10``, 12 cycles at ``LANES`` = 4, and the
-first sweep of a pass starts ``B + 5`` = 7 cycles after its first read. Sweeps
-of 12 entries or more (``N_HOME`` of 45 or more) run back to back. With
-``N_HOME`` = ``N_STREAM`` = 40, each group takes 12 cycles instead of 10 and
-the pass 9 x 12 + 10 = 118 cycles. With 40 home atoms but 512 streamed ones,
+``X`` and the last in ``X + B - 1``, where ``B = ceil(n / 2)`` is the number of
+beats of a group of ``n`` atoms. A beat is on the tile's pins four cycles after
+its read. The tile starts the sweep two cycles after the last beat is on its
+pins and raises ``lane_free`` two cycles after that. Three more registers (two
+status stages and the credit register) bring the credit back, and the next
+group's first read is in ``X + B + 10``. The round trip of a group is
+therefore ``T = B + 10``, 12 cycles for a full group at ``LANES`` = 4 and 11
+for a group of one or two atoms, and the first sweep of a pass starts
+``B + 5`` = 7 cycles after its first read. Sweeps of 12 entries or more
+(``N_HOME`` of 45 or more) run back to back. With ``N_HOME`` = ``N_STREAM`` =
+40, each group takes 12 cycles instead of 10 and the pass 9 x 12 + 10 = 118
+cycles. With ``N_STREAM`` = 41 the last group holds one atom, and the pass is
+9 x 12 + 11 + 10 = 129 cycles. With 40 home atoms but 512 streamed ones,
 most pairs have a streamed atom that is not a home atom and escape the keep
 rule. A tile then keeps about 16 of its 40 tests a group, and its pair port
 rather than the round trip sets a period of about 16 cycles.

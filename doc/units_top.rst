@@ -93,35 +93,59 @@ f8                first edge at which a port can accept a transfer
 The logic needs the pin to be sampled low on one edge, which a low time of two
 cycles of ``clk_core`` guarantees. A single sampled edge resets the top for four
 cycles and every tile for one, and clears the ports, the accumulators' valid bits and
-the register handshake. The interface's minimum of 8 cycles therefore leaves a margin
-of six cycles. The register port needs one sampled edge of ``clk_reg`` as well, two
-cycles of ``clk_reg``, against the interface's 8. In ``test_mode`` both resets and the
-tiles' ``rst_core_n`` come straight from the pins.
+the register file's pending command. The interface's minimum of 8 cycles therefore
+leaves a margin of six cycles. In ``test_mode`` both resets and the tiles'
+``rst_core_n`` come straight from the pins.
+
+The register port's reset must last until the core has seen the abandoned request fall
+and its acknowledge level is low again. With r0 the first edge of ``clk_reg`` that
+samples ``rst_reg_n`` low, the request level is low after r2. The core's synchronizer
+passes the fall on at its second edge of ``clk_core`` and the acknowledge level falls at
+the third. The first capture after the release, at the third edge that samples the pin
+high, uses the acknowledge level as sampled at the first of them. The pin must therefore
+stay low for about three cycles of each clock, four with an uncertain capture at either
+synchronizer. The interface's minimum of 8 cycles of ``clk_reg`` and 10 of ``clk_core``
+covers that at any ratio of the clocks, and leaves about three cycles of ``clk_reg`` at
+the rated clocks.
 
 A core reset alone clears the phase, the settings, the counts, the queues and the
 arming, and every accumulator entry reads zero after it. The core's acknowledge level
-falls. If the host still holds its request, the core performs it again once it runs,
-so a write can happen twice with the same data. The clk_reg side sees nothing until
-the core acknowledges.
+has no reset. A request that the core performed before the reset keeps its acknowledge,
+during the reset or after it, and is not performed again. Its write is undone by the
+reset, and the read data register, which has no reset either, still holds a read's
+value from before the reset. A command in a cycle of core reset counts as not
+performed, so its request waits like any other until the core runs again, and is then
+performed and acknowledged. The clk_reg side sees nothing of a core reset.
 
-A register-port reset alone returns the clk_reg side to idle with ``reg_ack`` low.
-The captured address and data have no reset, because the core may still be reading
-them. A new request is captured only after the core's acknowledge level is seen low,
-so an abandoned request is performed at most once and never mixed with the next one.
-The core goes on with its step.
+A register-port reset alone returns the clk_reg side to idle with ``reg_ack`` low. It
+is the only event that lowers the request level before the core has acknowledged. The
+captured address and data have no reset, because the core may still be reading them,
+and the core may still perform the abandoned request once. A new request is captured
+only when the synchronized acknowledge is low, so it is performed on its own and
+acknowledged with its own data. A request that the host holds through the reset is
+captured again after it, performed again and acknowledged. The core goes on with its
+step.
 
 Register port
 -------------
 
 The clk_reg side captures ``reg_write``, ``reg_addr`` and bits 21:0 of ``reg_wdata``
 (no register has a field above bit 21) when it raises its request level, and holds
-them for the whole handshake. The core synchronizes the level, captures the fields
-into a clock-gated register while it is running, performs the access in the next
-cycle and raises its acknowledge level. The clk_reg side copies the read data into
-``reg_rdata`` when it sees that level and raises ``reg_ack``. It lowers its level when
-the host lowers ``reg_req`` and lowers ``reg_ack`` once the core's level has fallen.
-A request that the host lowers before its acknowledge is abandoned and never
-acknowledged. A read takes about 10 cycles of ``clk_reg``.
+them for the whole handshake. It captures a request only while ``reg_ack``, the level
+and the synchronized acknowledge are all low. The core synchronizes the level, captures
+the fields into a clock-gated register while it is running, performs the access in the
+next cycle and raises its acknowledge level at the end of that cycle. The acknowledge
+level stays high until the core sees the request level low.
+
+The clk_reg side lowers its level as soon as it sees the core's acknowledge level,
+whether or not the host still holds ``reg_req``. If the host still holds it and has not
+lowered it since the capture, the side copies the read data into ``reg_rdata`` and
+raises ``reg_ack`` at the same edge. If the host lowered ``reg_req`` before that, the
+flag ``abandoned`` is set and ``reg_ack`` stays low, so the request is performed once
+and never acknowledged. ``reg_ack`` falls once ``reg_req``, the level and the
+synchronized acknowledge are all low. At the rated clocks the core's acknowledge level
+rises within about one cycle of ``clk_reg`` after the capture, so ``reg_ack`` rises
+three edges after the capture and the handshake takes about nine cycles of ``clk_reg``.
 
 The force ports' stray flags are registered once more in the register file before they
 are counted, so a drop reaches STRAY two cycles after its return left the input register.
@@ -160,7 +184,7 @@ without a sweep. It wraps at 2^32.
 The drain starts when the pass has ended, every ``tile_idle`` is seen high, the pair
 buffers and the pair stages are empty, no interface has a pair outstanding, the
 input registers, intake head registers, intake FIFOs and queue entries are empty, no
-bank holds a grant or is busy, and no transfer has been seen for 32 cycles. These empty
+bank holds a grant or is busy, and no transfer has been seen for 33 cycles. These empty
 flags come from every corner of the block. Each pair port, force port and the import
 banks register their own flag, and the step control registers the AND of all of them, so
 the start condition sees the flags two cycles old (``tile_idle`` four cycles old). That
@@ -170,8 +194,11 @@ than the flag that gives it up. The quiet count uses the registered transfers (t
 input register and the pair pop register), and the step control registers their OR once
 more, because they too come from every port. For a last transfer on the pins at edge e0
 the count restarts at e2, reaches 32 at e34, the empty flags of cycle 33 are seen in
-cycle 35, the registered condition is set at e35 and the phase is DRAIN after e36. The
-first DRAIN beat reaches tile 0's input register at e40, so the tile reads entry 0 at
+cycle 35, the registered condition is set at e35 and the phase is DRAIN after e36. A
+further transfer at e33 is seen in cycle 35 and still holds the condition off at e35,
+while one at e34 comes too late to stop it. Transfers 33 cycles apart or closer
+therefore keep the drain from starting, and transfers 34 apart do not. The first
+DRAIN beat reaches tile 0's input register at e40, so the tile reads entry 0 at
 e41 at the earliest. A return that crossed the pins at e0 is written into tile 0's
 accumulator at e6, which leaves 35 cycles of margin on the longest force path, and the
 tile's own ``tile_idle`` has long caught up by then. In cycle 1 the transfer at e0 is
@@ -211,15 +238,15 @@ cycle  SHADOW beat
 6      shadow write in the tile
 =====  ==========================================================
 
-A group of ``LANES`` records goes out as ``ceil(LANES / 2)`` beats on consecutive
-cycles. A beat that starts on an odd record r reads SRAM B at r / 2 and SRAM A at
-(r + 1) / 2 and swaps the halves, which happens for ``LANES`` = 3 and 5. The last group
-of a step can be short, and its last beat marks the upper record invalid when the
-group ends on an even count. The first beat of a group waits until all four tiles hold
-their credit. A tile that raises ``lane_free`` in cycle X has its credit back in
-cycle X + 3, when the next group's first read can happen, and that group's first beat
-reaches the tile's input register in cycle X + 8 and its last one in cycle
-X + 7 + ``ceil(LANES / 2)``.
+A group of n streamed atoms (n at most ``LANES``) goes out as ``ceil(n / 2)`` SHADOW
+beats on consecutive cycles. Every group holds ``LANES`` atoms except the last of a
+step, which can be short. A beat that starts on an odd record r reads SRAM B at
+r / 2 and SRAM A at (r + 1) / 2 and swaps the halves, which happens for
+``LANES`` = 3 and 5. When n is odd, the group's last beat marks its upper record
+invalid. The first beat of a group waits until all four tiles hold their credit. A
+tile that raises ``lane_free`` in cycle X has its credit back in cycle X + 3, when the
+next group's first read can happen, and that group's first beat reaches the tile's
+input register in cycle X + 8 and its last one in cycle X + 7 + ``ceil(n / 2)``.
 
 Pair ports
 ----------
@@ -403,7 +430,7 @@ register, so the skid adds no latency.
 A read is issued only while fewer than eight flits are counted between issue and
 departure. The count falls one cycle after a flit leaves, so a home read holds a slot
 for 14 cycles and a streamed read for 7. With ``drain_ready`` held high the home atoms
-drain at about 8 flits in 14 cycles and the streamed atoms at one a cycle, and the
+drain at about 8 flits in 15 cycles and the streamed atoms at one a cycle, and the
 whole drain takes about 1,470 cycles. The phase returns to IDLE in the cycle after the
 last flit leaves.
 
