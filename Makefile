@@ -16,6 +16,7 @@ include flow/top/change.mk
 include flow/top/top.mk
 include flow/top/libs.mk
 include flow/handoff/handoff.mk
+include flow/checks/pass_length.mk
 
 # The test suite that CI runs: model, sign-off of the function group with coverage at both levels, the
 # four-state reset simulation, the checks' own failing cases,
@@ -35,7 +36,7 @@ test-function: eco-sources
 test-flow: tile-early top-early check-floorplan check-floorplan-selftest check-floorplan-top-selftest
 
 test-checks: check-xprop check-xprop-selftest check-scan-selftest check-steps-selftest integration-notes-selftest \
-  start-check-selftest
+  start-check-selftest pass-length-selftest
 
 # The summary of make signoff on a run that passed and on one whose tile verdict failed.
 check-steps-selftest:

@@ -4,9 +4,11 @@
 # change sources
 # The RTL and tests of release 1.2 stay as they are in rtl/, tb/, model/ and tests/, so that make
 # rebuilds the start from them. The change is a series of patches, applied in order to a copy of
-# them in ECO_SOURCE: the pair counters of release 1.3, then the register port's handshake.
+# them in ECO_SOURCE: the pair counters of release 1.3, then the register port's handshake with
+# its tests, then the workload position sets of the pass-length run.
 ECO_SOURCE := $(BUILD)/eco
-ECO_PATCHES := $(PROJECT_ROOT)/eco/pair_counts.patch $(PROJECT_ROOT)/eco/reg_port.patch
+ECO_PATCHES := $(PROJECT_ROOT)/eco/pair_counts.patch $(PROJECT_ROOT)/eco/reg_port.patch \
+  $(PROJECT_ROOT)/eco/pass_length.patch
 ECO_NEW_RTL := pau_top_count.sv
 ECO_RTL := $(addprefix $(ECO_SOURCE)/rtl/,$(sort $(notdir $(wildcard $(PROJECT_ROOT)/rtl/*.sv)) $(ECO_NEW_RTL)))
 
