@@ -792,8 +792,12 @@ leaves about 0.8 kept pairs a cycle for each tile at ``LANES`` = 4, against a
 pair queue that writes one. The lane queues work within that 20% margin, and
 dense stretches still stall a sweep now and then. *Match tile units*, section
 Pair path, measures 13 stall cycles in the median pass and 54 at most over 12
-position sets, which the pass counter includes. At ``LANES`` = 5 the rate
-reaches 1.0 and the pair port would set the pass length.
+position sets, which the pass counter includes. At the workload's own density
+(``make pass-length``, 16 sets made like the bench's workload) the median pass
+takes 16,394 cycles and the longest 16,454, so the goal of 16,384 is met only
+by sets without a dense stretch, such as the bench's own. A stall happens when
+one tile's pair queue is full and a lane queue fills behind it. At ``LANES`` =
+5 the rate reaches 1.0 and the pair port would set the pass length.
 
 **Pair credit loop.** A credit comes back to the tile's send decision
 ``4 + p + c`` cycles after it was used, where ``p`` and ``c`` are the top's

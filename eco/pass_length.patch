@@ -84,7 +84,7 @@ index fa0718f..7c63168 100644
      for old in CASES.glob("*.hex"):
          old.unlink()
 diff --git a/tb/pau_tb.sv b/tb/pau_tb.sv
-index 3383dc9..315926a 100644
+index 6b0f8b8..d1cbc22 100644
 --- a/tb/pau_tb.sv
 +++ b/tb/pau_tb.sv
 @@ -1453,10 +1453,13 @@ module pau_tb;

@@ -108,7 +108,7 @@ index 80df678..aa8d8af 100644
    end
  
 diff --git a/tb/pau_tb.sv b/tb/pau_tb.sv
-index ffd3897..3383dc9 100644
+index ffd3897..6b0f8b8 100644
 --- a/tb/pau_tb.sv
 +++ b/tb/pau_tb.sv
 @@ -31,9 +31,15 @@ module pau_tb;
@@ -422,7 +422,7 @@ index ffd3897..3383dc9 100644
 +    end
 +  endtask
 +
-+  // The case of the review first, then every period, phase and hold.
++  // The known failing case first, then every period, phase and hold.
 +  task automatic abandon_sweep();
 +    int core_periods [$];
 +    int reg_periods [$];
