@@ -1,11 +1,12 @@
-Balchik-PAU release 1.3 change
+Balchik-PAU release 1.4 change
 ==============================
 
-Release 1.3 adds the pair counters PAIRS0 to PAIRS3 (*Balchik-PAU interface*,
-section Pair counters) to the signed-off block of release 1.2. It is made as a
-change of function on release 1.2's routed top, and not by a new placement.
-Only ``pau_top`` changes. The tile keeps the RTL, netlist and layout of
-release 1.2.
+Release 1.4 is the signed-off block of release 1.2 with two changes of
+function in ``pau_top``: the pair counters PAIRS0 to PAIRS3 of release 1.3
+(*Balchik-PAU interface*, section Pair counters) and the register port's
+repaired handshake (*Balchik-PAU interface*, section Register port). Both are
+made as one change on release 1.2's routed top, not by a new placement. The
+tile keeps the RTL, netlist and layout of release 1.2.
 
 The design
 ----------
@@ -17,17 +18,33 @@ controller (``step_begun``). Both inputs come from registers, so a count
 stands two cycles behind its port. The handover only selects the incremented
 count, since it comes across the block from the south strip. The register
 file's read mux takes the four counts for the new addresses, and a read loads
-all 17 bits into the core's read data register in one cycle. No RTL changed
-elsewhere.
+all 17 bits into the core's read data register in one cycle.
+
+In release 1.3 the register port's clk_reg side lowered its request level as
+soon as the host abandoned a request, and captured the next one once the
+synchronized acknowledge was low. The core could then still be performing the
+old request, and its acknowledge, not yet through the synchronizer, was taken
+for the new one with the old read data. Now the clk_reg side keeps the level
+up until it has seen the core's acknowledge, a new flag ``abandoned`` keeps
+``reg_ack`` low for such a request, and the next request waits until the
+acknowledge is low again. The core's acknowledge level
+(``u_regs.acknowledge_level``) rises for a performed command and falls when
+the request is seen low, and has no reset, so a core reset neither drops the
+acknowledge of a request performed before it nor lets the request be
+performed twice. Only a reset of the register port lowers the level early,
+which sets its minimum length of 8 cycles of ``clk_reg`` and 10 of
+``clk_core``. No RTL changed elsewhere.
 
 The RTL of release 1.2 stays as it is in ``rtl/``, and so does its
 testbench, so that ``make start`` rebuilds release 1.2 from its commit and
-its sources. The change is the patch ``eco/pair_counts.patch`` to the RTL and
-to the testbench, which ``make eco-sources`` applies to a copy in
-``build/eco``. The specification, the reference model's ``pair_counts``, the
-test plan and the new case ``pairs_full`` are in the tree itself, since
-release 1.2's bench reads none of them. Sign-off judges the patched sources
-(``eco/pau_top.json`` and ``eco/pau_tile.json``).
+its sources. The change is three patches, which ``make eco-sources`` applies
+in turn to a copy in ``build/eco``: ``eco/pair_counts.patch`` (the counters,
+their bench and the read mux), ``eco/reg_port.patch`` (the handshake and the
+bench's register port sweeps) and ``eco/pass_length.patch`` (the position
+sets of ``make pass-length``). The specification, the reference model's
+``pair_counts``, the test plan and the new case ``pairs_full`` are in the
+tree itself, since release 1.2's bench reads none of them. Sign-off judges
+the patched sources (``eco/pau_top.json`` and ``eco/pau_tile.json``).
 
 The start
 ---------
@@ -56,23 +73,29 @@ works on release 1.2's final top as follows.
    as release 1.2. Synthesis maps the whole design afresh, so the gates in
    front of most registers differ in form from the start's while their
    function is the same. The registers whose function the change touches are
-   named by ``TOP_CHANGE_REGISTERS``: bits 16:0 of ``u_regs.core_rdata`` and
-   the 68 count registers. ``change.py`` copies the gates in front of them
-   out of the new netlist, traced back to registers, ports and macros, whose
-   names match the start's.
+   named by ``TOP_CHANGE_REGISTERS``: bits 16:0 of ``u_regs.core_rdata``,
+   the 68 count registers, the register port's request, field, read data and
+   acknowledge registers on the clk_reg side, its new ``abandoned`` flag, and
+   the core's acknowledge level. ``change.py`` copies the gates in front of
+   them out of the new netlist, traced back to registers, ports and macros,
+   whose names match the start's. Synthesis names a register after its
+   signal and its generic cell type, and the acknowledge level, which lost
+   its reset, changes type: the stage renames the start's register to the
+   new netlist's name and keeps its cell and place.
 2. The fillers go. Each start net that the patch reads gets a buffer beside
    its driver for the new loads (a tap), so the start net gains only the
    tap's input and the long wire to the patch is a new net.
-3. The patch's gates and registers are added. The count registers become scan
-   flops. The read data bits take their new inputs, and the gates that fed the
-   old inputs and drive nothing else are removed.
+3. The patch's gates and registers are added. The new registers become scan
+   flops. The changed registers take their new inputs, and the gates that fed
+   the old inputs and drive nothing else are removed.
 4. The new cells start at the mean place of the cells that they connect to and
    are legalized in free sites while every start cell is locked.
-5. Each count register takes the clock leaf and scan enable of the nearest
-   start register on ``clk_core`` and goes into the scan chain just ahead of
-   it. A start register serves one count register, and a leaf takes four at
-   most (``TOP_CHANGE_LEAF_SINKS``), so that no leaf or scan enable net gets
-   more than a few new loads.
+5. Each new register takes the clock leaf and scan enable of the nearest
+   start register on its own clock (``clk_core`` for the counts, ``clk_reg``
+   for ``abandoned``) and goes into the scan chain just ahead of it, so no
+   chain crosses clocks. A start register serves one new register, and a leaf
+   takes four at most (``TOP_CHANGE_LEAF_SINKS``), so that no leaf or scan
+   enable net gets more than a few new loads.
 6. With every start cell and net held, slew and setup repair on placement
    estimates size the new cells and buffer the new nets.
 7. Only the nets whose connections changed are routed again, with the kept
