@@ -6,7 +6,9 @@ started, and a second time after the first fixes. The first check covered
 normal operation (O), limits, errors and mode changes (L) and the budgets (B).
 The second covered the drain, the settings, the resets and the pair port (R).
 A third covered the revised clock distribution at the top (C), with only the
-specification and that section of the plan.
+specification and that section of the plan. A fourth covered the register
+port's handshake as repaired in release 1.4 (P), with the specification, the
+plan's register port and resets, and that RTL.
 Each row gives the failing case, its severity, the fix now in *Balchik-PAU
 plan* or *Balchik-PAU interface*, and the run that covers it. Testbench runs
 are named by their ``+test=`` plusarg. Runs that do not exist yet are marked
@@ -281,3 +283,51 @@ as planned.
        by their tap. ``T`` at each corner is reported by the clock check and
        given in the integration notes.
      - ``make top-cts-check``; *Balchik-PAU integration notes*, Clocks
+   * - P1
+     - ``clk_core`` at 1.1 ns, ``clk_reg`` at 4 ns. A read of ID is abandoned
+       after one cycle and a read of ``N_STREAM`` raised in the cycle after
+       ``reg_ack`` is seen low. The clk_reg side had dropped its level and
+       taken the core's acknowledge of the abandoned read, still on its way
+       through the synchronizer, for the new one: it returned 0x50415501.
+     - high
+     - The level stays up until the acknowledge is seen, an abandoned request
+       is not answered (``abandoned``), and the next request is captured only
+       once the acknowledge is low again. The core's acknowledge has no reset.
+     - ``+test=registers`` (abandon sweep, clk_core 909 ps to 5.3 ns),
+       ``+test=reset_min`` (port and core resets around a request)
+   * - P2
+     - The host lowers ``reg_req`` just after the edge at which ``reg_ack``
+       rises for it, and raises its next request before it sees ``reg_ack``
+       low. The new request is answered with the first one's data and never
+       performed.
+     - high
+     - The interface states that such a request is acknowledged, and that the
+       host raises every next request only on the cycle after it has seen
+       ``reg_ack`` low.
+     - this document and *Balchik-PAU interface*, Register port; the bench
+       drives ``reg_req`` on falling edges, where this case cannot arise
+   * - P3
+     - At power-up with ``clk_reg`` at 4.5 ns, ``rst_core_n`` is released
+       after 8 core cycles, before the port's reset has cleared a request
+       level that came up high. The core performs an access that no host
+       made, such as an ARM write.
+     - medium
+     - At power-up ``rst_core_n`` is released only once ``rst_reg_n`` has been
+       low for its minimum (interface, Resets; integration notes, Resets).
+     - the bench's first reset in every run and the gate-level runs from
+       random starts
+   * - P4
+     - ``rst_reg_n`` falls just before the edge at which ``reg_ack`` rises.
+       The synchronized reset acts two edges later, so ``reg_ack`` is high
+       for two cycles of the reset and a held request is performed again
+       after it.
+     - low
+     - The interface states that ``reg_ack`` is low from the third edge that
+       samples the pin low, and that an earlier acknowledge counts.
+     - *Balchik-PAU interface*, Register port reset
+   * - P5
+     - With 400 ps on the acknowledge crossing and a late capture, ``reg_ack``
+       is seen at the sixth edge, not the fifth.
+     - low
+     - The interface gives the fifth edge, one later for each late capture.
+     - *Balchik-PAU interface*, Register port

@@ -18,9 +18,10 @@ document                           contents
 *Balchik-PAU integration notes*    outline, pins, supply pins, clock latency,
                                    resets, power bumps and IR split, hand-off
                                    views and their read-back, what is thin
-*Balchik-PAU release 1.3 change*  the pair counters as a change of function on
-                                   release 1.2's layout: the patch, the change
-                                   stage and its sign-off
+*Balchik-PAU release 1.4 change*   the pair counters and the register port's
+                                   repair as a change of function on release
+                                   1.2's layout: the patches, the change stage
+                                   and its sign-off
 *Balchik-PAU design review*        failing cases found in the plan, their
                                    fixes and the runs that cover them
 *Balchik-PAU top-level test plan*  the testbench and its runs (kept with the

@@ -165,8 +165,11 @@ tile has left reset. The block is then running but not armed. Software writes
 CONTROL.ARM only after the reset, once the force pipelines hold no return for a
 pair sent before it. The register port's reset must outlast the core's view of
 the request that it abandons, whatever the ratio of the clocks, so its minimum
-is given in cycles of both clocks. *Balchik-PAU interface* (Resets) gives the
-behaviour in full.
+is given in cycles of both clocks. At power-up both resets are asserted, and
+``rst_core_n`` must not be released before ``rst_reg_n`` has been low for its
+minimum, because the port's request level comes up at any value and only its
+own reset clears it. *Balchik-PAU interface* (Resets) gives the behaviour in
+full.
 
 With ``test_mode`` at 1 the synchronizers are bypassed and the pins drive the
 resets directly, so the tester controls reset. In the functional mode the path

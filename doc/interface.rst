@@ -271,7 +271,8 @@ A read returns the register's value at one cycle of ``clk_core`` between the
 request and the acknowledge. A write takes effect in one such cycle. At the
 rated clocks ``reg_ack`` is seen high at the fifth edge of ``clk_reg`` after
 the request is raised, four cycles after the block first samples ``reg_req``
-high, and the whole handshake takes about nine cycles of ``clk_reg``. No bound
+high, or one edge later for each synchronizer that captures a level late, and
+the whole handshake takes about nine cycles of ``clk_reg``. No bound
 on the acknowledge is promised while the core is in reset.
 
 A request that the host lowers before ``reg_ack`` rises is abandoned. It is
@@ -280,6 +281,11 @@ acknowledged. A request raised after it waits until the abandoned request has
 been performed and the core has seen it fall. The new request is then
 performed and acknowledged with its own read data, so an acknowledge always
 belongs to the request that it answers.
+
+A request whose ``reg_ack`` rises in the cycle in which the host lowers
+``reg_req`` has been performed and is acknowledged, with its read data. The
+host raises its next request, after an abandoned request as after any other,
+only on the cycle after it has seen ``reg_ack`` low.
 
 Either clock may run slower than its rated frequency, ``clk_core`` with a
 period of 909 ps or more and ``clk_reg`` with one of 4 ns or more, and the two
@@ -388,13 +394,18 @@ Register port reset
 
 A reset of ``clk_reg``'s domain alone abandons a request in progress. The core
 may still perform it once, and it is never acknowledged. ``reg_ack`` is low
-during the reset. A request raised as soon as the reset has ended is captured
+from the third edge of ``clk_reg`` that samples ``rst_reg_n`` low until after
+the reset, and a request acknowledged before that edge counts as
+acknowledged. A request raised as soon as the reset has ended is captured
 once the core has seen the abandoned request fall, and it is acknowledged with
 its own data. If the host keeps ``reg_req`` high through the reset, the
 request is performed again after the reset and acknowledged. The core goes on
 with its step unchanged.
 
-Both resets may be asserted together or in either order, at any time.
+Both resets may be asserted together or in either order, at any time. At
+power-up both are asserted, and ``rst_core_n`` must not be released before
+``rst_reg_n`` has been low for its minimum length, so that the core never runs
+while the register port's request level still holds its power-up value.
 
 Match rules
 -----------

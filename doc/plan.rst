@@ -473,6 +473,11 @@ rst_reg_n     The request in progress is abandoned. The core may still perform i
               and acknowledged. The core goes on with its step.
 ============  =========================================================================
 
+At power-up both resets are asserted, and ``rst_core_n`` is released only once
+``rst_reg_n`` has been low for its minimum length. The register port's request
+level, like its fields, comes up at any value, and only the port's reset clears
+it, so the core must not run before that reset has acted.
+
 A CONTROL.ARM write that straddles a core reset arms the block after the reset
 unless the core performed it before the reset, and would then arm the block
 too early. Software finishes its register accesses before a core reset and

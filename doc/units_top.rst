@@ -144,8 +144,17 @@ raises ``reg_ack`` at the same edge. If the host lowered ``reg_req`` before that
 flag ``abandoned`` is set and ``reg_ack`` stays low, so the request is performed once
 and never acknowledged. ``reg_ack`` falls once ``reg_req``, the level and the
 synchronized acknowledge are all low. At the rated clocks the core's acknowledge level
-rises within about one cycle of ``clk_reg`` after the capture, so ``reg_ack`` rises
-three edges after the capture and the handshake takes about nine cycles of ``clk_reg``.
+rises within about one cycle of ``clk_reg`` after the capture, so ``reg_ack`` usually
+rises three edges after the capture, one edge later for each synchronizer that captures
+a level late, and the handshake takes about nine cycles of ``clk_reg``. The side samples
+``reg_req`` at the edge that raises ``reg_ack``, so a host that lowers ``reg_req`` just
+after that edge still gets the acknowledge. It must then wait for ``reg_ack`` low before
+its next request, as after any other.
+
+The request level and fields come up at any value at power-up and only the port's reset
+clears them, three edges after it samples the pin low. The core must therefore stay in
+reset until then, so at power-up ``rst_core_n`` is released only once ``rst_reg_n`` has
+been low for its minimum.
 
 The force ports' stray flags are registered once more in the register file before they
 are counted, so a drop reaches STRAY two cycles after its return left the input register.

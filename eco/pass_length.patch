@@ -84,10 +84,10 @@ index fa0718f..7c63168 100644
      for old in CASES.glob("*.hex"):
          old.unlink()
 diff --git a/tb/pau_tb.sv b/tb/pau_tb.sv
-index 6b0f8b8..d1cbc22 100644
+index 13fe4d9..6d87b63 100644
 --- a/tb/pau_tb.sv
 +++ b/tb/pau_tb.sv
-@@ -1453,10 +1453,13 @@ module pau_tb;
+@@ -1457,10 +1457,13 @@ module pau_tb;
    task automatic run_workload();
      StepRun r;
      StepCase c;
@@ -103,7 +103,7 @@ index 6b0f8b8..d1cbc22 100644
      start_step(c, r);
      check_pass(r);
 diff --git a/tb/plan.rst b/tb/plan.rst
-index 6c38cf8..fed9305 100644
+index fbc9d29..f5a4cfd 100644
 --- a/tb/plan.rst
 +++ b/tb/plan.rst
 @@ -12,9 +12,10 @@ clocks meet differently in every run. The register port sweeps of the
@@ -120,7 +120,7 @@ index 6c38cf8..fed9305 100644
  with the RTL of the change (*Balchik-PAU release 1.4 change*).
  
  How it works
-@@ -273,6 +274,26 @@ counter reads it made.
+@@ -276,6 +277,26 @@ counter reads it made.
       - L1, R3; Resets, Register port reset, Pair counters, Arming after a
         core reset
  

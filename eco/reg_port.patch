@@ -108,7 +108,7 @@ index 80df678..aa8d8af 100644
    end
  
 diff --git a/tb/pau_tb.sv b/tb/pau_tb.sv
-index ffd3897..6b0f8b8 100644
+index ffd3897..13fe4d9 100644
 --- a/tb/pau_tb.sv
 +++ b/tb/pau_tb.sv
 @@ -31,9 +31,15 @@ module pau_tb;
@@ -243,7 +243,20 @@ index ffd3897..6b0f8b8 100644
      repeat (edges) @(posedge clk_core);
      #((core_high_ps / 3 + 37) * 1ps);
      rst_core_n <= 1'b1;
-@@ -1821,6 +1855,7 @@ module pau_tb;
+@@ -1119,8 +1153,12 @@ module pau_tb;
+   // Both resets from time 0, each released after its minimum length or `extra` cycles more.
+   task automatic initial_reset(input int extra);
+     fork
++      // At power-up rst_core_n rises only after rst_reg_n, so that the core never runs while the
++      // port's request level still holds its power-up value.
+       begin
+         repeat (RESET_MIN + extra) @(posedge clk_core);
++        wait (rst_reg_n);
++        @(posedge clk_core);
+         #((core_high_ps / 2 + 11) * 1ps);
+         rst_core_n <= 1'b1;
+       end
+@@ -1821,6 +1859,7 @@ module pau_tb;
      wait_done(next);
  
      counter_timing();
@@ -251,7 +264,7 @@ index ffd3897..6b0f8b8 100644
    endtask
  
    function automatic string distances(longint values [$]);
-@@ -1941,6 +1976,220 @@ module pau_tb;
+@@ -1941,6 +1980,220 @@ module pau_tb;
      end
    endtask
  
@@ -472,7 +485,7 @@ index ffd3897..6b0f8b8 100644
    task automatic run_geometry();
      StepRun r;
      quiet_ports();
-@@ -2344,6 +2593,273 @@ module pau_tb;
+@@ -2344,6 +2597,273 @@ module pau_tb;
        wait_running();
    endtask
  
@@ -746,7 +759,7 @@ index ffd3897..6b0f8b8 100644
    task automatic run_reset_min();
      StepRun r;
      logic [31:0] value;
-@@ -2445,6 +2961,17 @@ module pau_tb;
+@@ -2445,6 +2965,17 @@ module pau_tb;
      for (int offset = 0; offset <= reg_span; offset++)
        reset_in_transfer(2, offset, 1);
  
@@ -764,7 +777,7 @@ index ffd3897..6b0f8b8 100644
      arm();
      run_step("tiny", r);
    endtask
-@@ -2471,8 +2998,16 @@ module pau_tb;
+@@ -2471,8 +3002,16 @@ module pau_tb;
      core_rise_time = 0;
      reg_rise_time = 0;
      reg_fall_time = 0;
@@ -781,7 +794,7 @@ index ffd3897..6b0f8b8 100644
      core_judge = 0;
      reg_judge = 0;
      random_inputs = 0;
-@@ -2576,15 +3111,19 @@ module pau_tb;
+@@ -2576,15 +3115,19 @@ module pau_tb;
        period_ns = 0.909;
      void'($urandom(seed));
      period_ps = int'(period_ns * 1000.0);
@@ -803,7 +816,7 @@ index ffd3897..6b0f8b8 100644
      endcase
      last_progress = 0;
 diff --git a/tb/plan.rst b/tb/plan.rst
-index 097b5fd..6c38cf8 100644
+index 097b5fd..fbc9d29 100644
 --- a/tb/plan.rst
 +++ b/tb/plan.rst
 @@ -7,12 +7,15 @@ from *Balchik-PAU interface* and knows nothing of the RTL beyond its port list
@@ -848,7 +861,19 @@ index 097b5fd..6c38cf8 100644
  * STRAY is predicted from the returns that reach an interface with nothing
    outstanding, and compared where the runs read it.
  * PASS_CYCLES is read during each drain. It is 0 for a pass with no sweep and
-@@ -162,8 +168,21 @@ counter reads it made.
+@@ -86,7 +92,10 @@ Every run applies these checks throughout:
+   and at a cycle limit of its own.
+ 
+ Outputs are judged only once the first reset has been applied, so the
+-gate-level runs may start from any state.
++gate-level runs may start from any state. The first reset releases
++``rst_core_n`` one ``clk_core`` cycle after ``rst_reg_n``, as the integration
++notes ask at power-up, so that the core never runs while the register port's
++request level still holds its power-up value.
+ 
+ Runs
+ ----
+@@ -162,8 +171,21 @@ counter reads it made.
         that a read includes must lie at the same distance as the last step
         start that it sees, as the rows for a read with a handover and with a
         step start require. With the RTL both turn at 4 cycles.
@@ -871,7 +896,7 @@ index 097b5fd..6c38cf8 100644
     * - ``+test=geometry``
       - Box [0, 10)^3 in units of 4096 with the two imported atoms whose
         midpoint lies inside. Then 48 atoms around the frame's corner, run
-@@ -228,7 +247,31 @@ counter reads it made.
+@@ -228,7 +250,31 @@ counter reads it made.
         In IDLE after a step, a register port reset alone is followed in its
         first cycle by reads of PAIRS0 to PAIRS3, which must return the step's
         counts, and a core reset alone by reads that must return 0.
@@ -904,7 +929,7 @@ index 097b5fd..6c38cf8 100644
  
  Surviving mutants
  -----------------
-@@ -257,6 +300,24 @@ functional mode, so no test at the ports can catch them.
+@@ -257,6 +303,24 @@ functional mode, so no test at the ports can catch them.
    beat ends it, and the step's own HOME beats write any entry it touched
    before a sweep reads it.
  
