@@ -345,7 +345,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 # against. The registers whose function the change touches are named by TOP_CHANGE_REGISTERS, a
 # regular expression: the read data bits that the pair counts reach, the counts themselves, and
 # the register port's handshake registers on both sides (its synchronizer stages keep their logic).
-TOP_CHANGE_REGISTERS ?= ^u_regs\.core_rdata\[([0-9]|1[0-6])\]|^g_port\[[0-3]\]\.u_count\.|^u_regs\.acknowledge_level$$|^u_reg_port\.(request_|reg_ack$$|reg_rdata|abandoned$$)
+TOP_CHANGE_REGISTERS ?= ^u_regs\.core_rdata\[([0-9]|1[0-6])\]|^g_port\[[0-3]\]\.u_count\.|^u_regs\.acknowledge_level\$$|^u_reg_port\.(request_|reg_ack\$$|reg_rdata|abandoned\$$)
 TOP_CHANGE_LEFS := $(filter-out %tech_1x_201209.lef,$(TOP_LEFS))
 # new registers that one clock leaf takes at most
 TOP_CHANGE_LEAF_SINKS ?= 4
