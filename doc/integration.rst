@@ -439,4 +439,7 @@ a report, a review or a failing test, named in its commit, and CI runs the
 coverage check at both levels beside the testbench and the mutants. Release
 1.2 carries one such change, commit ``027f12e``; release 1.3 adds the pair
 counters, the patch ``eco/pair_counts.patch`` (commits ``dce0d25`` and
-``4c4c2f0``), for the specification's new registers.
+``4c4c2f0``), for the specification's new registers, and release 1.4 the
+register port's repair, the patch ``eco/reg_port.patch`` (RTL of commit
+``7373cf6``, bench of ``9e3c740`` and ``bd7e9f9``), for an acknowledge taken
+for the wrong request (``runs/reg-port-bench.rst``).

@@ -248,7 +248,8 @@ Release 1.3 adds the four pair counters PAIRS0 to PAIRS3, so that software can
 balance the force pipelines from one step to the next. They were added late, as
 a change of function on the signed-off layout of release 1.2 (see *Balchik-PAU
 release 1.3 change*), so they lie in ``pau_top`` and the tile is unchanged.
-This is the RTL's only change since commit ``027f12e``. It is the patch
+With the register port's repair of release 1.4 (``eco/reg_port.patch``), it
+is one of the two RTL changes since commit ``027f12e``. It is the patch
 ``eco/pair_counts.patch`` of commit ``dce0d25``, with the register file's
 read of the counts rewritten in ``4c4c2f0`` so that Icarus reads it.
 Each counter is 17 bits. It counts the
