@@ -116,15 +116,17 @@ Sign-off of the change
 ``signoff/pau_top.toml`` has a ``[frozen]`` section on the start. The ports,
 pins, pin order and outline are the start's, no start cell moved, and the
 clock tree's cells, places and sinks are the start's save the 68 count
-registers. The gates that the change removed are listed as exceptions by
-``make frozen-except``, from the stage's own list. ``files.synth`` is the new
-netlist, so ``equiv`` compares the layout with it and ``rtl`` with the
-patched RTL. The tile of release 1.3 is a copy of the start's tile (``make
-start-tile``), and ``signoff/pau_tile.toml`` holds its netlist, placement,
-clock tree, pins and outline to the start's.
+registers, ``abandoned`` and the renamed acknowledge register, which keeps
+its cell and place but not its name. The gates that the change removed are
+listed as exceptions by ``make frozen-except``, from the stage's own list.
+``files.synth`` is the new netlist, so ``equiv`` compares the layout with it
+and ``rtl`` with the patched RTL. The tile of release 1.4 is a copy of the
+start's tile (``make start-tile``), and ``signoff/pau_tile.toml`` holds its
+netlist, placement, clock tree, pins and outline to the start's.
 
-The first run, ``change-1`` (``runs/change-1.rst``), added 1,042 cells in
-the change stage and 21 in the ECO, removed 191, moved no start cell and
+The counters alone were first made as release 1.3's change. Its first run,
+``change-1`` (``runs/change-1.rst``), added 1,042 cells in the change stage
+and 21 in the ECO, removed 191, moved no start cell and
 routed 1,456 and then 42 nets again. The routed change kept +20.6 ps of setup
 at SS on the worst new path, a count's handover from the south strip, so the
 counts have no pipeline stage. The final top kept +25.1 ps of setup at SS and
@@ -139,26 +141,32 @@ routed each stage once with no violation and ended at +25.3 ps of setup at SS
 and +9.8 ps of hold at FF in the flow's timing. Sign-off's ``electrical``,
 ``slack`` and ``clocks`` passed on it, each run alone.
 
-The release run ``release-1.3`` (``runs/release-1.3.rst``), one ``make
-signoff`` from a clean checkout of ``0be6323`` with the start built first,
-repeated ``change-2``'s final top byte for byte and signed off both levels:
-SIGNOFF PASS at the tile (29 checks) and the top (30 checks), with
-``frozen``, ``equiv`` and ``rtl`` judged, and again with ``--release``.
-``frozen`` found 0 changes at the tile, and at the top none beyond the 191
-removed cells and the 68 new clock sinks. The top keeps +25.8 ps of setup at
-SS and +9.8 ps of hold at FF in sign-off after the last routing change, and
-flat timing +16.8 ps and +5.0 ps (inside a tile), and on the top's own paths
-+25.8 ps and +7.7 ps. The change took 101 minutes from the new netlist to
-GDS on cores that ran 37% slower than in ``change-2`` (70 minutes), against
-102 minutes from placement to GDS for release 1.2's top.
+Release 1.3's run, ``release-1.3`` (``runs/release-1.3.rst``), repeated
+``change-2``'s final top byte for byte and signed off both levels.
+
+The release run ``release-1.4`` (``runs/release-1.4.rst``), one ``make
+signoff`` from a clean checkout of ``4cf6cc4`` with the start built first,
+made the counters and the register port's repair in one change and signed
+off both levels: SIGNOFF PASS at the tile (29 checks) and the top (30
+checks), with ``frozen``, ``equiv`` and ``rtl`` judged, and the tile again
+with ``--release``. The change stage added 1,428 cells and removed 426, renamed
+one register, moved no start cell and routed 2,073 nets again, and the ECO
+added 53 hold buffers and routed 106 nets, each routing once with no
+violation. ``frozen`` found 0 changes at the tile, and at the top none beyond
+the listed exceptions. The top keeps +25.0 ps of setup at SS and +9.8 ps of
+hold at FF in sign-off after the last routing change, and flat timing
++16.8 ps and +5.0 ps (inside a tile), and on the top's own paths +25.0 ps and
++7.7 ps. The change took 69 minutes from the new netlist to GDS, against 102
+minutes from placement to GDS for release 1.2's top.
 
 For the integrator
 ------------------
 
-Release 1.3 is release 1.2's layout with this change. The outline, pins, pin
+Release 1.4 is release 1.2's layout with this change. The outline, pins, pin
 order, supply pins and constraint sources are unchanged. The integrator takes
 again the top's netlist, SPEF, Liberty views (late and early) and GDS, and
 the hand-off SDC files, which are written from the final database and name
-its cells. The top's LEF of ``release-1.3`` has release 1.2's checksum, and
-the tile's views differ from release 1.2's only in the dates that the GDS
-and SPEF writers stamp (the hand-off manifests of both runs compared).
+its cells. Two rules are new for the chip (*Balchik-PAU interface*, Resets):
+the register port's reset lasts 10 cycles of ``clk_core`` as well as 8 of
+``clk_reg``, and at power-up ``rst_core_n`` stays low until ``rst_reg_n`` has
+been low for its minimum.

@@ -8,27 +8,28 @@ runs at 1.1 GHz in ASAP7. These notes are for the integrator who places it in
 the chip. They state what the block expects from its surroundings and what its
 sign-off assumed about them, so that the chip can provide the same.
 
-The block is released as run ``release-1.3``, one ``make signoff`` from a
-clean checkout of commit ``0be6323``, in which both levels are signed off.
+The block is released as run ``release-1.4``, one ``make signoff`` from a
+clean checkout of commit ``4cf6cc4``, in which both levels are signed off.
 Every figure here is from that run unless another run is named. The tables of
 pins, supply pins, clock latency and read-back are written from the run's
 routed databases and its own hand-off views by ``make integration-notes
-RUN=release-1.3 COMMIT=0be6323``, and each table names the run and the files
+RUN=release-1.4 COMMIT=4cf6cc4``, and each table names the run and the files
 it was read from. For the next release we run the same target on that
 release's build and commit the tables it writes.
 
-Release 1.3 adds the four pair counters PAIRS0 to PAIRS3 (*Balchik-PAU
-interface*, section Pair counters). It is release 1.2's layout with a change
-of function in the top (*Balchik-PAU release 1.3 change*), and the tile is
-release 1.2's. Its outline, pins, pin order, supply pins and constraint
-sources are release 1.2's. An integrator of release 1.2 takes again the
-top's netlist, SPEF, Liberty views (late and early), GDS and the hand-off SDC
-files, which are written from the final database and name its cells. The
-top's LEF of ``release-1.3`` has release 1.2's checksum, and the tile's views
-differ from release 1.2's only in the dates that the GDS and SPEF writers
-stamp (the two runs' hand-off manifests compared). The pins, supply pins and
-read-back tables are equal to release 1.2's; the clock table counts the 68
-new registers.
+Release 1.4 carries the four pair counters PAIRS0 to PAIRS3 of release 1.3
+(*Balchik-PAU interface*, section Pair counters) and the register port's
+repaired handshake (section Register port). It is release 1.2's layout with
+one change of function in the top (*Balchik-PAU release 1.4 change*), and
+the tile is release 1.2's. Its outline, pins, pin order, supply pins and
+constraint sources are release 1.2's. An integrator of release 1.3 takes
+again the top's netlist, SPEF, Liberty views (late and early), GDS and the
+hand-off SDC files, which are written from the final database and name its
+cells, and applies the two new reset rules below (the register port's reset
+length in cycles of both clocks, and ``rst_core_n`` held at power-up until
+``rst_reg_n`` has acted). The pins, supply pins and read-back tables are
+equal to release 1.3's; the clock table counts the new ``clk_reg`` register
+``abandoned``.
 
 Outline and notch
 -----------------
@@ -135,7 +136,7 @@ registers and its logic in the corner region.
 
 The Liberty views carry the layout's latency inside their arcs, because an
 input's setup and an output's clock to output are counted from the clock pin.
-The views of ``release-1.3`` hold the same routed tree as the tables.
+The views of ``release-1.4`` hold the same routed tree as the tables.
 
 Resets
 ------
@@ -237,10 +238,10 @@ drop points, the crossings of its M5 straps with the top's M8 straps
 bump points above.
 
 =====  ===============  =========================  ================================
-level  share            ``release-1.3``            worst point
+level  share            ``release-1.4``            worst point
 =====  ===============  =========================  ================================
 tile   0.8% (5.0 mV)    0.34% VDD, 0.49% VSS
-top    2.2% (13.9 mV)   1.60% VDD, 1.69% VSS       both nets over tile 0,
+top    2.2% (13.9 mV)   1.61% VDD, 1.69% VSS       both nets over tile 0,
                                                    (70.2, 212.8) um
 =====  ===============  =========================  ================================
 
@@ -258,11 +259,14 @@ into ``build/handoff``, one folder for each level. The folder is made afresh on
 every run. Its ``MANIFEST.txt`` gives each file's size and sha256, the database
 it came from and the commit of the checkout (with the changed files named when
 the tree had changes), followed by the results of the read-back checks. The
-views of ``release-1.3`` were written by the run's own hand-off step, ``make
+views of ``release-1.4`` were written by the run's own hand-off step, ``make
 handoff-views`` on the final databases that the same ``make signoff`` had
-built from the clean checkout, and their manifest names commit ``0be6323``
+built from the clean checkout, and their manifest names commit ``4cf6cc4``
 with changes to ``runs/signoff.csv`` only: the run's recorded sign-off writes
-its figures there before the hand-off step, and no view reads that file.
+its figures there before the hand-off step, and no view reads that file. (The
+manifest was written again after the run, with the same views, because a
+picture made in the checkout during the run had left a second changed file
+in it; ``runs/release-1.4.rst`` says how.)
 
 =============  ==============================  ==============================  =================================
 view           ``pau_tile/``                   ``pau_top/``                    use
@@ -387,7 +391,7 @@ early delays behind an output follow the slew of the late path there.
 
 The read-back reads both views the same way and holds the clock to output of
 each at every output to the 2 ps tolerance (`Read-back checks`_). On the views of
-``release-1.3``, as on those of ``release-1.2``, a hold check against the late view alone would have been off
+``release-1.4``, as on those of ``release-1.2`` and ``release-1.3``, a hold check against the late view alone would have been off
 by up to 32.5 ps at the top and 19.4 ps in the tile, both at SS, and the
 early view instead comes out 0.3 to 1.5 ps earlier than the layout, which is
 on the safe side. The read-back table gives the figures at each corner.
@@ -400,32 +404,34 @@ behind each of the top's 360 outputs in OpenSTA (``get_fanin -startpoints_only -
 ``final.odb`` with the tile's SS view): each of the 354 that the read-back
 compares starts at one of the top's own scan flops, none at a tile, and the
 other six are the constant ``drain_data[106]`` to ``drain_data[111]``. The
-top's early views are therefore not touched by this.
+top's early views are therefore not touched by this. The listing was not
+repeated on release 1.4's top, whose change adds logic only in front of the
+top's own registers.
 
 What is thin
 ------------
 
-Both levels pass their whole sign-off in ``release-1.3``, the tile with 29
+Both levels pass their whole sign-off in ``release-1.4``, the tile with 29
 checks and the top with 30 (``frozen``, ``equiv`` and ``rtl`` judged on the
-change), and again with ``signoff run --release`` on the same build (30 and
-31 checks). Flat timing meets setup and hold in both modes
+change), and the tile again with ``signoff run --release`` on the same build
+(30 checks). Flat timing meets setup and hold in both modes
 at SS and FF at every input and output of the four tiles and on the top's own
 paths. The smallest margins of that run and its power estimate are below, and
 its IR drop, also an estimate, is under `IR drop`_.
 
 =======================  =====================================================
-item                     ``release-1.3``
+item                     ``release-1.4``
 =======================  =====================================================
 top hold at FF           +9.8 ps, ``g_port[0].u_force.target_sum[39]`` to
                          ``g_port[0].u_force.g_queue[0].sum[41]/SI``
-top setup at SS          +25.8 ps, ``u_drain.fz_valid`` to
+top setup at SS          +25.0 ps, ``u_drain.fz_valid`` to
                          ``u_drain.out_data[49]/D``
 tile hold at FF          +5.0 ps in the tile's own context, and the same
                          inside the four flat contexts, where it is the
                          worst hold of the whole block; every tile input
-                         and output keeps at least 16.6 ps
+                         and output keeps at least 16.7 ps
 tile setup at SS         +16.8 ps, in the tile's own context and flat
-power (estimate)         96.49 mW at SS for the top with its four tiles
+power (estimate)         96.61 mW at SS for the top with its four tiles
 =======================  =====================================================
 
 No port budget and no pin changes with any of these.

@@ -247,7 +247,7 @@ Pair counters
 Release 1.3 adds the four pair counters PAIRS0 to PAIRS3, so that software can
 balance the force pipelines from one step to the next. They were added late, as
 a change of function on the signed-off layout of release 1.2 (see *Balchik-PAU
-release 1.3 change*), so they lie in ``pau_top`` and the tile is unchanged.
+release 1.4 change*), so they lie in ``pau_top`` and the tile is unchanged.
 With the register port's repair of release 1.4 (``eco/reg_port.patch``), it
 is one of the two RTL changes since commit ``027f12e``. It is the patch
 ``eco/pair_counts.patch`` of commit ``dce0d25``, with the register file's
@@ -259,15 +259,15 @@ flag. Both inputs therefore come from registers, and a count stands two cycles
 behind its port. The read mux in the register file takes the four counts into
 the core's read data register, so a read captures all 17 bits in one cycle.
 
-In the release run ``release-1.3`` (commit ``0be6323``) the change added 68
-count registers and 752 gates to release 1.2's routed top and removed the
-191 gates of the old read mux, with no start cell moved; the top kept
-+25.8 ps of setup at SS and +9.8 ps of hold at FF in sign-off, and the worst
-setup path at SS is not a count or read path (*Balchik-PAU release 1.3
-change*). So the counts and the read path need no pipeline stage beyond the
-registered inputs above. The bench read the counters 1,062 times in its
-twelve sign-off runs, 18 of them across a step start or a core reset, each
-against the model.
+In the release run ``release-1.4`` (commit ``4cf6cc4``) the change, counters
+and register port together, added 1,428 cells to release 1.2's routed top
+and removed 426 of the old read mux and register port logic, with no start
+cell moved; the top kept +25.0 ps of setup at SS and +9.8 ps of hold at FF in
+sign-off, and the worst setup path at SS is not a count, read or register
+port path (*Balchik-PAU release 1.4 change*). So the counts and the read path
+need no pipeline stage beyond the registered inputs above. The bench reads
+the counters in its twelve sign-off runs, across step starts and core resets
+too, each against the model.
 
 Position input and halo store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

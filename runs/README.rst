@@ -12,7 +12,7 @@ column         meaning
 run            name of the run, also the name of its record
 level          ``pau_tile`` or ``pau_top``
 stage          last stage reached: synth, floorplan, pdn, scan, place, cts,
-               route, eco, final
+               route, eco, final; bench for a run of the testbench alone
 wns_ps         worst setup slack at SS, 5 % OCV, clocks ideal before the tree
 tns_ps         total negative setup slack
 hold_ps        worst hold slack at the last stage's corners
