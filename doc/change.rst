@@ -148,8 +148,8 @@ The release run ``release-1.4`` (``runs/release-1.4.rst``), one ``make
 signoff`` from a clean checkout of ``4cf6cc4`` with the start built first,
 made the counters and the register port's repair in one change and signed
 off both levels: SIGNOFF PASS at the tile (29 checks) and the top (30
-checks), with ``frozen``, ``equiv`` and ``rtl`` judged, and the tile again
-with ``--release``. The change stage added 1,428 cells and removed 426, renamed
+checks), with ``frozen``, ``equiv`` and ``rtl`` judged, and again with
+``--release`` (30 and 31 checks). The change stage added 1,428 cells and removed 426, renamed
 one register, moved no start cell and routed 2,073 nets again, and the ECO
 added 53 hold buffers and routed 106 nets, each routing once with no
 violation. ``frozen`` found 0 changes at the tile, and at the top none beyond

@@ -413,8 +413,8 @@ What is thin
 
 Both levels pass their whole sign-off in ``release-1.4``, the tile with 29
 checks and the top with 30 (``frozen``, ``equiv`` and ``rtl`` judged on the
-change), and the tile again with ``signoff run --release`` on the same build
-(30 checks). Flat timing meets setup and hold in both modes
+change), and again with ``signoff run --release`` on the same build (30 and
+31 checks). Flat timing meets setup and hold in both modes
 at SS and FF at every input and output of the four tiles and on the top's own
 paths. The smallest margins of that run and its power estimate are below, and
 its IR drop, also an estimate, is under `IR drop`_.

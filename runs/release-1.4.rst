@@ -235,8 +235,20 @@ Release
 -------
 
 ``signoff run signoff/pau_top.toml --release -j 8 --out
-build/signoff/pau_top.release`` on this build, after the recorded run, had
-not ended when this record was written.
+build/signoff/pau_top.release`` on this build, after the recorded run,
+compared with the figures that run had written
+(``release-1.4/pau_top_release.txt``, 20:59 to 22:16)::
+
+    PASS  frozen       7 of 7 items passed, 324 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS pau_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its ``record`` item found the 23 figures within their tolerance of those
+that the recorded run wrote to ``runs/signoff.csv``, and its ``levels`` item
+read the tile's ``--release`` report (PASS). The DRC deck ran on the same
+sample of 276 of the die's 1,378 windows, the tool's own draw; the other
+windows were not checked by this run.
 
 Stage times
 -----------

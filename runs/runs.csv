@@ -80,4 +80,4 @@ release-1.3-first,pau_top,route,,,,,0,,,,,"make signoff from a clean clone of 3f
 release-1.3-second,pau_tile,final,16.8,0.0,5.0,,0,,,,,"make signoff from a clean clone of 252f147: the start rebuilt as release 1.2 byte for byte (make start-check PASS); tile sign-off with frozen judged SIGNOFF PASS (29 checks), with --release SIGNOFF PASS (30 checks); the top build stopped as the patch ran before the top's copy of the tile LEF (fixed 4625413) and check-floorplan-top on an empty path (fixed cf17e76); the top then built by hand at 4625413 repeated change-2 byte for byte (final DEF and netlist); no whole top sign-off"
 release-1.3,pau_top,final,25.8,0.0,9.8,,0,58366,8972.4,50.3,5.0,"make signoff from a clean clone of 0be6323 with the start built first (release-1.3-second's, start-check PASS in the run): the change and its ECO repeated change-2 byte for byte (1,062 cells added, 191 removed, 0 moved or resized; 1,508 and 41 nets routed again, each routing once); SIGNOFF PASS at pau_tile (29 checks) and pau_top (30 checks) with frozen, equiv and rtl judged, and with --release; flat timing met both modes at SS and FF (+16.8 / +5.0 ps inside a tile; the top's own paths +25.8 / +7.7 ps); 101 minutes from the new netlist to GDS; sign-off figures in this row"
 reg-port-bench,pau_top,bench,,,,,,,,,,"the bench's register port sweeps (commits 9e3c740 and bd7e9f9) on release 1.3's RTL: registers and both reset_min runs fail (an abandoned read of ID answered into the next read of N_STREAM at clk_core 1.1 ns, 132 of 588 abandon trials wrong from 1.1 to 5.3 ns, an ARM write performed again after a core reset); on the repaired RTL all twelve runs pass, mutants 28 of 30 and 20 of 20"
-release-1.4,pau_top,final,25.0,0.0,9.8,,0,58550,8983.9,50.3,5.0,"make signoff from a clean clone of 4cf6cc4 with the start built first (start-check PASS in the run): the pair counters and the register port's repair as one change on release 1.2's top (1,428 cells added by the change, 53 hold buffers by the ECO, 426 removed, 0 moved, 14 given a faster threshold voltage; 2,073 and 106 nets routed again, each routing once); SIGNOFF PASS at pau_tile (29 checks) and pau_top (30 checks) with frozen, equiv and rtl judged; flat timing met both modes at SS and FF (+16.8 / +5.0 ps inside a tile; the top's own paths +25.0 / +7.7 ps); 69 minutes from the new netlist to GDS; sign-off figures in this row"
+release-1.4,pau_top,final,25.0,0.0,9.8,,0,58550,8983.9,50.3,5.0,"make signoff from a clean clone of 4cf6cc4 with the start built first (start-check PASS in the run): the pair counters and the register port's repair as one change on release 1.2's top (1,428 cells added by the change, 53 hold buffers by the ECO, 426 removed, 0 moved, 14 given a faster threshold voltage; 2,073 and 106 nets routed again, each routing once); SIGNOFF PASS at pau_tile (29 checks) and pau_top (30 checks) with frozen, equiv and rtl judged, and with --release (30 and 31 checks); flat timing met both modes at SS and FF (+16.8 / +5.0 ps inside a tile; the top's own paths +25.0 / +7.7 ps); 69 minutes from the new netlist to GDS; sign-off figures in this row"

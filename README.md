@@ -27,7 +27,7 @@ from a clean checkout of commit `4cf6cc4`, with the start (release 1.2's
 layout, rebuilt from its commit) built first and held to release 1.2's
 checksums, both levels gave **SIGNOFF PASS** with `frozen`, `equiv` and `rtl`
 judged: the tile with 29 checks and the top with 30, and again with
-`--release` on the same build (tile 30 checks, top not yet judged when this was written). Flat timing
+`--release` on the same build (tile 30 checks, top 31 checks). Flat timing
 met setup and hold in both modes at SS and FF for all four tile instances,
 every own check passed, and `make` ended without an error. One target is
 not met: the pass length at the workload density (below), which stands in
@@ -106,7 +106,7 @@ off again.
 | tile die area | <= 9,500 um2 | 9,494.5 um2 (118.80 x 79.92 um, fixed since RTL freeze) | release-1.4 |
 | tile utilization, aspect | 54%, near 3:2 | 60.1% routed; 1.500 | release-1.4, `make check-tile-shape` |
 | tile SLVT share | <= 32% of cells | 11.6% | release-1.4, `make check-slvt` |
-| top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (30 checks with `frozen`, `equiv` and `rtl` on the change, 4 not applicable); with `--release` not yet judged when this was written | release-1.4 |
+| top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (30 checks with `frozen`, `equiv` and `rtl` on the change, 4 not applicable); with `--release` SIGNOFF PASS (31 checks) | release-1.4 |
 | top held to release 1.2 | every start cell kept save those the patch replaces | `frozen`: 0 changes in ports, clock tree, placement, pins, pin order and outline beyond the listed exceptions | release-1.4 |
 | top setup / hold, func | >= 0 | setup +25.0 / +137.8 / +198.6 ps at SS / TT / FF; hold +12.4 / +13.0 / +9.8 ps at SS / TT / FF | release-1.4 |
 | final margins after the last routing change | top and flat: >= 10 ps setup at SS, >= 5 ps hold at FF | top +25.0 ps / +9.8 ps; flat +16.8 ps / +5.0 ps (inside a tile, the tile's own figures), the top's own paths +25.0 ps / +7.7 ps | release-1.4 |
