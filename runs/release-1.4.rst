@@ -247,8 +247,12 @@ compared with the figures that run had written
 Its ``record`` item found the 23 figures within their tolerance of those
 that the recorded run wrote to ``runs/signoff.csv``, and its ``levels`` item
 read the tile's ``--release`` report (PASS). The DRC deck ran on the same
-sample of 276 of the die's 1,378 windows, the tool's own draw; the other
-windows were not checked by this run.
+sample of 276 of the die's 1,378 windows, the tool's own draw. A second draw
+on the same build, ``signoff run signoff/pau_top.toml --only drc --seed 2 -j
+4`` (a review run, not a sign-off; ``release-1.4/pau_top_drc_seed2.txt``),
+ran the deck on another 276 windows in 63 minutes beside the ``--release``
+run and passed. The two draws cover at most 552 of the 1,378 windows; how far
+they overlap the tool does not say, and the rest were not checked.
 
 Stage times
 -----------
@@ -285,6 +289,6 @@ at the 5 ps asked. Sign-off's count of rerouted nets (2,750) exceeds the
 flow's (2,179), and the difference was not traced. The IR and power figures
 rest on the macros' typical-only views and the specification's macro
 powers, so they are estimates. The DRC deck ran on 276 of the 1,378 windows
-only. The integration notes' OpenSTA listing of the top's output fan-in was
+in each of two draws, at most 552 in all. The integration notes' OpenSTA listing of the top's output fan-in was
 not repeated on this top.
 

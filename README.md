@@ -193,7 +193,9 @@ Thin, not failing any check:
 * The top's `clk_core` latency is about 600 ps at SS at the registers (66%
   of the period); it is recorded, not reduced.
 * The sign-off command's DRC runs the deck on a sample of the top's windows
-  (276 of 1,378 in `release-1.4`); the rest were not checked in this run.
+  (276 of 1,378 in `release-1.4`). A second draw (`--seed 2`) on the same
+  build passed too; the two cover at most 552 windows, and the rest were not
+  checked.
 * Power and IR figures, and timing through the macros, rest on the macros'
   typical-only views and the specification's macro powers: estimates.
 
