@@ -250,7 +250,7 @@ read the tile's ``--release`` report (PASS). The DRC deck ran on the same
 sample of 276 of the die's 1,378 windows, the tool's own draw. A second draw
 on the same build, ``signoff run signoff/pau_top.toml --only drc --seed 2 -j
 4`` (a review run, not a sign-off; ``release-1.4/pau_top_drc_seed2.txt``),
-ran the deck on another 276 windows in 63 minutes beside the ``--release``
+ran the deck on another 276 windows in 62 minutes beside the ``--release``
 run and passed. The two draws cover at most 552 of the 1,378 windows; how far
 they overlap the tool does not say, and the rest were not checked.
 
