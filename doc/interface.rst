@@ -275,10 +275,12 @@ high, or one edge later for each synchronizer that captures a level late, and
 the whole handshake takes about nine cycles of ``clk_reg``. No bound
 on the acknowledge is promised while the core is in reset.
 
-A request that the host lowers before ``reg_ack`` rises is abandoned. It is
-still performed once, as soon as the core is running, and it is never
-acknowledged. A request raised after it waits until the abandoned request has
-been performed and the core has seen it fall. The new request is then
+A request that the host lowers before ``reg_ack`` rises is abandoned and never
+acknowledged. It is performed once, as soon as the core is running, if the
+request before it was acknowledged. After an abandoned request or a
+register-port reset, with no acknowledged request since, it may not be
+performed at all. A request raised after it waits until the abandoned request
+has been performed and the core has seen it fall. The new request is then
 performed and acknowledged with its own read data, so an acknowledge always
 belongs to the request that it answers.
 

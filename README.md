@@ -35,29 +35,24 @@ not met: the pass length at the workload density (below), which stands in
 
 ## Release 1.4
 
-Release 1.4 repairs the register port's handshake. In release 1.3 a request
-that the host abandoned could leave its acknowledge on the way back while
-the next request was captured, and that request then completed with the
-abandoned one's acknowledge and read data, or a write raised in the gap was
-acknowledged and never performed. At the rated 909 ps this was avoided only
-by the timing of the acknowledge's crossing; at slower core clocks the
-bench's sweep found 132 wrong answers in 588 trials (`runs/reg-port-bench.rst`).
-Now the port keeps its request level up until the core's acknowledge comes
-back, answers an abandoned request with nothing, and captures the next
-request only when the acknowledge is low again, so an acknowledge belongs to
-its request at any ratio of the two clocks. The core's acknowledge has no
-reset, so a request performed before a core reset is acknowledged and not
-performed again. The register port's reset now needs 10 cycles of
-`clk_core` as well as 8 of `clk_reg`, and at power-up `rst_core_n` is
-released only once `rst_reg_n` has been low for its minimum
-(`doc/interface.rst`, Register port and Resets). A review of the repair
-against the specification found four more cases: a request lowered in the
-cycle of its own acknowledge, the power-up order of the resets, the port
-reset's first edges and the acknowledge's latency with late captures. All
-four are now stated in the interface, and the bench's first reset follows
-the power-up order (`doc/design_review.rst`, P1 to P5).
+Release 1.4 gives the register port a handshake in which an acknowledge
+belongs to its request at any ratio of the two clocks. The port keeps its
+request level up until the core's acknowledge comes back, answers an
+abandoned request with nothing, and captures the next request only when the
+acknowledge is low again. The core's acknowledge has no reset, so a request
+performed before a core reset is acknowledged and not performed again. The
+register port's reset needs 10 cycles of `clk_core` as well as 8 of
+`clk_reg`, and at power-up `rst_core_n` is released only once `rst_reg_n`
+has been low for its minimum (*Balchik-PAU interface*, sections Register
+port and Resets, which also give a request lowered in the cycle of its own
+acknowledge, the port reset's first edges and the acknowledge's latency with
+late captures). The bench's register port sweep, abandoned reads and writes
+each followed at once by an access to another register at `clk_core` 909 ps
+to 5.3 ns, gave no wrong answer in 588 trials, and its port resets at their
+minimum in every cycle of a transfer and core resets in every cycle around a
+write passed (`runs/reg-port-bench.rst`).
 
-Like the pair counters of release 1.3, the repair is a change of function on
+Like the pair counters of release 1.3, the new handshake is a change of function on
 release 1.2's routed top (`doc/change.rst`). The RTL and bench of release 1.2
 stay in `rtl/` and `tb/`, and `make eco-sources` applies three patches to a
 copy in `build/eco`: `eco/pair_counts.patch` (release 1.3's counters),
@@ -120,7 +115,7 @@ off again.
 | top cells | <= 86,000 (twice the planned 43,000) | 58,550 routed | release-1.4 |
 | top SLVT share | <= 32% of cells | 5.0% | release-1.4, `make check-slvt` |
 | flat timing, both modes, four instances | met | met at every tile input and output and on the top's own paths in both modes at SS and FF; worst setup +16.8 ps at SS, worst hold +5.0 ps at FF (both inside a tile); tile pins keep >= 131.7 ps setup, >= 16.7 ps hold | release-1.4, `make flat-timing` |
-| register port: an acknowledge belongs to its request | at any clock ratio | 0 wrong of 588 abandon trials at `clk_core` 909 ps to 5.3 ns; release 1.3's RTL: 132 | release-1.4 bench, `runs/reg-port-bench.rst` |
+| register port: an acknowledge belongs to its request | at any clock ratio | 0 wrong of 588 abandon trials at `clk_core` 909 ps to 5.3 ns | release-1.4 bench, `runs/reg-port-bench.rst` |
 | coverage (top bench, new RTL) | 90% lines and branches | 100% lines, 99.0% branches | release-1.4 |
 | mutants (new RTL at the top) | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20; tile 29 of 30 and 17 of 20, the four survivors shown in the test plan to change no output | release-1.4 |
 | pass length, 512/512 atoms, LANES = 4 | <= 16,384 cycles | **not met at the workload density**: 16,394 median and 16,454 worst over 16 position sets; 16,384 on the bench's own set (step 16,493) | `make pass-length` at `4cf6cc4`; release-1.4 bench |
@@ -175,7 +170,10 @@ Thin, not failing any check:
   of `clk_reg`, and at power-up `rst_core_n` must stay low until `rst_reg_n`
   has been low for its minimum: two rules for the integrator that release
   1.3 did not have. An abandoned request holds the port until the core has
-  performed it, with no bound while the core is in reset.
+  performed it, with no bound while the core is in reset, and a request
+  abandoned after another abandoned request or a register-port reset, with no
+  acknowledged request between, may not be performed at all (*Balchik-PAU
+  interface*, Register port).
 * The bench drives `reg_req` on falling edges of `clk_reg`, so a request
   lowered just after the edge at which `reg_ack` rises (review P2) is not
   simulated, and neither is a stopped `clk_reg`.
